@@ -1,0 +1,242 @@
+Nosing-CMB interface
+====================
+
+Nosing-CMB takes coherence messages from the coherence engine on a 256-bit
+ingress port, groups them into batches per destination and sends each batch to
+the optical PHY over four 64-bit forwarded-clock lanes. This document gives
+what is seen at the ports and registers. The internal design is in the
+specification.
+
+Parameters
+----------
+
+=========== ======= =========================================================
+Name        Value   Meaning
+=========== ======= =========================================================
+``BUFFERS`` 64      batch buffers, accepted 32 to 80
+``DEPTH``   32      beats per buffer, 8 x floor(256 / ``BUFFERS``)
+=========== ======= =========================================================
+
+At 32 buffers the depth is 64 beats. Every figure below that depends on the
+parameters is given for 64 buffers unless stated.
+
+Ports
+-----
+
+========================= ===== ======== ==========================================
+Port                      Dir   Clock    Description
+========================= ===== ======== ==========================================
+``core_clk``              in             core clock, 1.12 GHz, west edge
+``core_rst_n``            in    async    core domain reset, active low
+``lnk_clk``               in             link clock from the PHY, 1.0 GHz
+``lnk_rst_n``             in    async    link domain reset, active low
+``crx_clk``               in             credit clock from the PHY, 500 MHz
+``crx_rst_n``             in    async    credit domain reset, active low
+``in_valid``              in    core     ingress beat valid
+``in_ready``              out   core     ingress beat accepted when both are 1
+``in_data[255:0]``        in    core     ingress beat
+``in_hdr[31:0]``          in    core     header sideband, read on a message's first beat
+``cpl_valid``             out   core     completion valid
+``cpl_ready``             in    core     completion taken when both are 1
+``cpl_data[63:0]``        out   core     configuration read data
+``ftx_data<n>[63:0]``     out   ftx_clk<n> lane n data, n = 0 to 3
+``ftx_ctl<n>[3:0]``       out   ftx_clk<n> lane n control bits
+``ftx_clk<n>``            out            lane n forwarded clock, lnk_clk inverted
+``crx_credit[15:0]``      in    crx      running credit count from the PHY
+``crx_ack``               in    crx      one-cycle strobe per batch taken by the PHY
+``scan_mode``             in    static   1 in scan test, 0 in functional operation
+``scan_en``               in    static   scan shift enable
+``scan_in[15:0]``         in             scan chain inputs
+``scan_out[15:0]``        out            scan chain outputs
+========================= ===== ======== ==========================================
+
+Every ingress and completion port is registered at the block boundary.
+``scan_mode`` and ``scan_en`` must be 0 in functional operation.
+
+Header sideband
+---------------
+
+``in_hdr`` is read on the first beat of each packet and ignored on the other
+beats.
+
+========= ========= ===========================================================
+Bits      Field     Meaning
+========= ========= ===========================================================
+4:0       dest      logical destination, 0 to 31
+8:5       type      0xE configuration write, 0xF configuration read, any other
+                    value is a coherence message
+12:9      length    beats in the message, 1 to 8
+13        fence     order this message after every message ahead of it
+31:14     tag       carried to the PHY, never read
+========= ========= ===========================================================
+
+A message with length 0 is taken as one beat and a length above 8 as eight
+beats. Both count as length errors in the ``ERROR`` register. A configuration
+packet is always one beat, and its length, fence and tag fields are ignored.
+
+Messages
+--------
+
+A message is 1 to 8 consecutive accepted beats. ``in_valid`` may drop between
+beats of a message for any number of cycles. The beats of a message are stored
+whole in one batch buffer, in acceptance order.
+
+The logical destination is translated through the destination map to a
+physical destination, and batches are formed per physical destination. Messages
+to one physical destination leave in acceptance order. Messages to different
+destinations may leave in any order, except across a fence.
+
+A fence is a message with the fence bit, or a write to a ``DEST_MAP`` register.
+Every message accepted before a fence leaves before the fenced message (or, for
+a map write, the next message) and every message after it.
+
+Batches
+-------
+
+A batch is one buffer's content: the header beats, then the payload beats.
+
+- A buffer holds messages of one physical destination. A destination holds at
+  most two buffers from the first message until the batch is drained.
+- A buffer is closed when its fill reaches the ``FILL`` threshold, when the
+  next message for its destination does not fit, when it is ``TIMEOUT`` cycles
+  old, at a fence, and when the ingress is stalled for want of a buffer while
+  the link is about to run dry. In the last case the oldest filling buffer is
+  closed. A batch always holds whole messages.
+- Closed batches are sent oldest first, by the time their first beat was
+  accepted, subject to the order rules above.
+
+The full link rate is promised for ``FILL`` of 16 beats or more. Below that the
+header beats take a larger share and the ingress may not keep up.
+
+Link beats
+----------
+
+All four lanes carry the same beat in the same link cycle. Lane n carries bits
+64n+63 to 64n of a 256-bit beat.
+
+A batch of M messages sends ceil(M / 8) header beats. Header beat k carries the
+descriptor words 8k to 8k+7, word w in bits 32(w mod 8)+31 to 32(w mod 8) of the
+beat, so lane n carries words 8k+2n (low half) and 8k+2n+1 (high half). A
+descriptor word is the message's ``in_hdr`` with the physical destination in
+bits 4:0 and the length as taken in bits 12:9. Words past M are zero. A zero
+word therefore marks an unused slot, since no message has length 0.
+
+The payload beats follow, every beat of every message in acceptance order.
+
+================= =======================================================
+``ftx_ctl<n>``    Meaning
+================= =======================================================
+bit 0             beat valid
+bit 1             header beat
+bit 2             last beat of the batch
+bit 3             even parity, the XOR of the lane's 64 data bits
+================= =======================================================
+
+When bit 0 is 0 the other three bits are 0 and the data bits are not
+specified. A beat is never sent twice. Each bit is valid from 400 ps before to
+400 ps after the rising edge of its lane's ``ftx_clk<n>`` at the pins.
+
+A header beat that follows a payload beat without a last beat between them
+starts a new batch, and the receiver discards the incomplete one. This happens
+only after a reset, as described below.
+
+Credits
+-------
+
+``crx_credit`` is a running count, modulo 2^16, of the beats that the PHY can
+accept since its credit count last restarted. The block counts the beats it
+sends, modulo 2^16, and sends while the credit count is ahead of the sent count:
+(credit - sent) mod 2^16 between 1 and 32,767. At most 32,767 credits may be
+outstanding. ``crx_credit`` and ``crx_ack`` are valid from 800 ps before to
+800 ps after the rising edge of ``crx_clk`` at the pins.
+
+The count is sampled every ``crx_clk`` cycle and crosses into the link domain
+as a held value, refreshed about every 20 ns. The full link rate therefore
+needs a window of at least 48 beats between the sent count and the credit
+count, counted when the PHY frees a slot. A smaller window works at a lower
+rate.
+
+The PHY's credit count restarts, from its free space, exactly when
+``crx_rst_n`` is asserted. The sent count is cleared then and at no other time.
+
+``crx_ack`` is counted in the credit domain. The count, modulo 2^16, crosses
+into the core domain and is read in ``ACK_COUNT``. Strobes in consecutive
+``crx_clk`` cycles are each counted.
+
+Configuration
+-------------
+
+A configuration packet is one ingress beat. Its address is ``in_data[15:0]`` and
+its write data ``in_data[127:64]``. Packets take effect in acceptance order with
+the messages around them: a message accepted after a write is handled with the
+new value.
+
+A configuration read returns one completion with the register's 64 bits on
+``cpl_data``. Completions return in the order of the reads. While a completion
+waits for ``cpl_ready``, a further read holds the ingress. Reads of an address
+that is not listed return 0, and writes to it or to a read-only register are
+ignored. Both count as address errors.
+
+======== ============= ====== ============ =========================================
+Address  Name          Access Reset        Bits
+======== ============= ====== ============ =========================================
+0x000    ``ID``        RO     see bits     7:0 ``BUFFERS``, 15:8 ``DEPTH``, 63:16 zero
+0x001    ``TIMEOUT``   RW     1024         15:0 age limit in core cycles, 0 disables age closes
+0x002    ``FILL``      RW     ``DEPTH``    6:0 fill threshold in beats, 0 or above ``DEPTH`` means ``DEPTH``
+0x003    ``ACK_COUNT`` RO     0            15:0 acknowledge count as last crossed
+0x004    ``MSG_COUNT`` RO     0            31:0 messages accepted, wraps
+0x005    ``BATCH_COUNT`` RO   0            31:0 batches whose last read was issued, wraps
+0x006    ``ERROR``     RO     0            15:0 length errors, 31:16 address errors, both wrap
+0x100+d  ``DEST_MAP``  RW     d            4:0 physical destination of logical destination d
+======== ============= ====== ============ =========================================
+
+Unused bits read as 0. A write changes only the listed bits.
+
+Where requests meet
+-------------------
+
+=============================================== ===========================================
+Case                                            Outcome
+=============================================== ===========================================
+Two messages to one physical destination        leave in acceptance order
+Messages to different destinations, no fence    order is free
+Message and a fence ahead of it                 leaves after everything ahead of the fence
+``DEST_MAP`` write and messages around it       acts as a fence
+Configuration write then read of one register   the read returns the written value
+Age close and a message in progress             the message completes in the batch
+Fill close and the message that fills           the message is in the batch
+Next message does not fit                       the buffer closes, the message opens the
+                                                destination's second buffer
+Destination already holds two buffers           the ingress waits until one is drained
+Two closed batches eligible in one cycle        the older by first beat leaves first
+Credit count and sent count equal               nothing is sent
+=============================================== ===========================================
+
+Resets
+------
+
+Each reset is asynchronous in assertion and must stay asserted for at least
+16 ns, with every clock running. It is released synchronously inside the block.
+No port accepts a transfer while the logic behind it is in reset: ``in_ready``
+and ``cpl_valid`` stay 0 until the core domain and the lane FIFO flush are out
+of reset.
+
+============ ================================================ =========================================
+Reset alone  Drops                                            Keeps
+============ ================================================ =========================================
+core_rst_n   every buffer, batch and packet in the core,      the sent count and the link state; the
+             the completion, configuration (to reset values), link sends nothing more until the core
+             the core's copy of ``ACK_COUNT``, the lane FIFOs is out of reset
+lnk_rst_n    the lane FIFOs and the link pipeline, the rest   every other buffer and batch, configuration,
+             of the batch being drained, the credit sample    the sent count
+crx_rst_n    the captured credit and acknowledge counts, the  every buffer, batch and lane FIFO entry
+             sent count
+============ ================================================ =========================================
+
+After a link reset alone, the drain ends its current batch, releases its
+buffer and goes on with the next batch, so the first beat at the pins is a
+header beat. Batches whose beats were in the lane FIFOs are lost. After a core
+reset alone, a batch that was on the link is cut short and the next beat is
+also a header beat. After a link or credit reset the link sends nothing until a
+credit sample taken after the reset has crossed. After a credit reset the sent
+count restarts at 0.

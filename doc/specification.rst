@@ -1,0 +1,309 @@
+Nosing-CMB specification
+========================
+
+Nosing-CMB is the coherence message batcher of one optical port of the node
+controller. It collects coherence messages into batches per destination, holds
+them in on-chip SRAM and sends each batch to the PHY over four forwarded-clock
+lanes. It is one flat level, ``nosing_cmb``, in ASAP7 at 1.12 GHz (SS, 0.63 V,
+100 C). The ports, header, registers and the behaviour seen from outside are in
+the interface document; this document gives the design behind them.
+
+Sizes
+-----
+
+==================================== ================================================
+Item                                 Value
+==================================== ================================================
+Buffer count ``BUFFERS``             64 (accepted 32 to 80, synthesized at 64)
+Buffer depth ``DEPTH``               8 x floor(256 / ``BUFFERS``) = 32 beats
+Payload store                        2,048 beats of 256 bits, 8 banks of 256 rows
+Payload macros                       32 ``fakeram_256x64``, 4 per bank, 16 per end
+Descriptor store                     2,048 words of 32 bits, 8 banks of 256 rows
+Descriptor macros                    8 ``fakeram7_256x32``, 4 per end
+Lane FIFOs                           8 ``fakeregfile_32x46``, 2 per lane, 32 deep
+Write queues                         2 entries per payload bank, 4 per descriptor bank
+==================================== ================================================
+
+The depth keeps every buffer on whole descriptor rows at every count, so a
+header beat never spans two batches and a buffer can never hold more messages
+than its descriptor words. A destination holds at most two buffers, so 32
+destinations use at most 64 buffers. A count above 64 adds buffers that no
+destination can use, and the sizing step chooses within 32 to 64.
+
+Clocks and resets
+-----------------
+
+=========== ========== ============= ================================================
+Clock       Period     Source        Sinks
+=========== ========== ============= ================================================
+core_clk    0.8928 ns  west edge     ingress, config, assembler, arbiter, drain,
+                                     bank ends, lane FIFO write side
+lnk_clk     1.0 ns     south, centre lane FIFO read side, link pacing, launch flops
+ftx_clk0-3  1.0 ns     lnk_clk       PHY receiver of each lane, inverted
+crx_clk     2.0 ns     south-east    credit capture
+=========== ========== ============= ================================================
+
+The three input clocks are asynchronous to each other. Every crossing goes
+through a synchronizer wrapper, a held-value handshake or the lane FIFO. The
+crossings are:
+
+================================ ========================= =====================================
+Signal                           From, to                  Scheme
+================================ ========================= =====================================
+lane FIFO write pointer (Gray)   core to link              two-stage synchronizer, bounded 0.5 ns
+lane FIFO read pointer (Gray)    link to core              two-stage synchronizer
+credit sample, 16 bits           credit to link            held value, four-phase handshake
+acknowledge count, 16 bits       credit to core            held value, four-phase handshake
+reset state of each domain       each to the others        two-stage synchronizer
+FIFO data                        core to link              dual-clock register file
+================================ ========================= =====================================
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer in its own domain. Only the synchronizers and the port handshake
+flops take an asynchronous clear. Other control registers take a synchronous
+reset, pipelined by one stage into each region. Data registers have no reset.
+In scan mode the reset synchronizers pass the reset pin straight through.
+
+A domain's minimum reset length of 16 ns covers two synchronizer stages and one
+pipeline stage in the slowest clock (8 ns at 2 ns), and the other domains'
+sight of it through their own synchronizers (4 ns more at most).
+
+Data flow
+---------
+
+============== ========== =======================================================
+Unit           Clock      Job
+============== ========== =======================================================
+ingress        core       port registers and skid buffer, header decode, length
+                          fix, configuration packets out of the stream
+config         core       registers, destination map, counters, completion port
+assembler      core       free list, the two buffers of each destination, fill,
+                          message count, age, epoch, closes, write commands
+arbiter        core       eligibility, 64 x 64 age matrix, pick
+drain          core       header and payload reads, hazard check, buffer release
+bank end (x2)  core       macros of one end, write queues, read select
+FIFO control   core, link write pointer, read pointer, Gray crossing, flush
+lane (x4)      link       two FIFO macros, launch flops, forwarded clock
+link pacing    link       credit check, read enable, control bits, sent count
+credit capture credit     pin capture, acknowledge count, held-value crossings
+============== ========== =======================================================
+
+The ingress accepts one beat per core cycle. A message's first beat reserves
+room for the whole message in its destination's filling buffer. If the
+message does not fit, that buffer closes and the message opens the
+destination's second buffer. A message that finds its destination holding two
+buffers, or no free buffer, waits in the ingress. Payload and descriptor writes
+go to the bank ends, one beat per cycle.
+
+Beat slot o of buffer b lives in payload bank (o + b) mod 8, row
+(b x ``DEPTH`` + o) div 8. The offset by buffer spreads the first beats of
+different buffers over the banks, so one-beat messages to many destinations do
+not all meet at bank 0. Descriptor word w of buffer b lives in descriptor bank
+w mod 8, row (b x ``DEPTH`` + w) div 8, with no offset, because a header beat is
+one row read across the eight descriptor banks in lane order.
+
+Each payload bank is four macros, one per lane. The west end holds lanes 0 and
+1 of every bank and descriptor banks 0 to 3 (words for lanes 0 and 1). The east
+end holds lanes 2 and 3 and descriptor banks 4 to 7. Each lane therefore reads
+from one end.
+
+Batching rules
+--------------
+
+A buffer is filling from its first message until it is closed. It is closed:
+
+- on fill, when its reserved fill reaches ``FILL``, or when the next message of
+  its destination does not fit in ``DEPTH``;
+- on age, when ``TIMEOUT`` core cycles have passed since its first beat was
+  accepted;
+- on fence, when a fence is accepted, which closes every filling buffer;
+- on a dry link, when the ingress holds a message for want of a buffer,
+  nothing is eligible, nothing is picked ahead and the drain has at most four
+  reads left. The oldest filling buffer is then closed. In any other state a
+  buffer closes only on fill, age or fence, so batching keeps its effect at
+  light load.
+
+Room is reserved for the whole message at its first beat, and a batch becomes
+eligible only when every reserved beat has been accepted. A close on age, fence
+or a dry link therefore takes effect at a message boundary even when the
+sender pauses inside a message for longer than the timeout.
+
+Fence epochs
+------------
+
+Each buffer records the fence epoch that was current when it opened. A fence
+starts a new epoch only if a buffer has opened in the current one, so a run of
+map writes or fences with no message between them costs nothing and cannot
+wrap the count. Every epoch between the oldest with an unpicked batch and the
+current one holds at least one unpicked buffer, so at most 65 epochs are
+outstanding. Epochs are 7-bit numbers compared modulo 128.
+
+Eligibility and pick
+--------------------
+
+A closed buffer is eligible when:
+
+- every beat reserved in it has been accepted at the ingress;
+- its epoch is the oldest epoch that still has an unpicked buffer;
+- its destination's other buffer, if older, has been picked.
+
+A picked batch counts as done for the last two rules, so a destination's next
+batch and the next epoch can be picked while the previous batch drains. The
+drain is one stream in pick order, so order on the link follows.
+
+The arbiter keeps a 64 x 64 age matrix. When a buffer opens, its row is set to
+the buffers then held, so every held buffer is older than it. Among the
+eligible buffers it picks the one with no older eligible buffer, which is the
+one whose first beat was accepted first. Pick and the matrix update take one
+core cycle. The arbiter holds one picked batch ahead of the drain, so the drain
+goes from a batch's last read to the next header read with no idle cycle. A
+batch that depends on a picked one becomes eligible three cycles after that
+pick.
+
+Drain
+-----
+
+The drain reads ceil(M / 8) descriptor rows (one header beat each), then the
+payload slots 0 to fill-1, one read per core cycle. The descriptor words past
+M are forced to zero on the way out, so a header beat never carries a word
+that the row held before. The buffer returns to the free list when its last
+read is issued, and the destination's count drops then.
+
+A bank takes one access per cycle. Drain reads win, and a write that meets a
+read waits in that bank's write queue. Write and read commands leave the
+centre in the same pipeline stage, so the centre keeps an exact copy of each
+queue's content (buffer number and row). Before a read is issued:
+
+- a payload read of buffer b waits while its bank's queue holds a write of b;
+- a header read of buffer b waits while any descriptor queue holds a write of b.
+
+A waiting read leaves its bank free, so the queue drains in at most four
+cycles. A write leaves the ingress at most two cycles after its beat is
+accepted, and the first read of a batch comes at least three cycles after its
+last beat is accepted, so no write is still in the ingress when its read is
+issued. The testbench asserts that every read returns the written beat.
+
+The ingress holds its next beat while the write queue that the beat needs is
+full, counting writes already in flight. The occupancy is kept at the centre
+beside ``in_ready``.
+
+The drain issues a read only while the lane FIFO has room for it and for every
+read in flight.
+
+Lanes and link
+--------------
+
+A read's data goes straight from the bank select mux into the lane FIFO
+macros, one write pointer for all four lanes. Each lane stores 64 data bits,
+header and last, 66 of the 92 bits of its two macros. The parity bit is formed
+in the link domain after the FIFO read.
+
+The link side reads all four lanes in lockstep while the FIFO is not empty and
+the credit rule allows. Beat valid comes from the read pipeline, not from the
+FIFO. Header, last and parity are 0 whenever valid is 0, so an idle cycle never
+repeats a beat. The launch flops sit at the pins. Each lane's forwarded clock
+is its leaf branch of ``lnk_clk`` inverted, so its rising edge falls in the
+middle of the data bit.
+
+The sent count counts beats loaded into the launch flops with valid set. It is
+kept through a link reset alone and cleared only by the credit reset. The read
+side also counts beats read but not yet launched, so that the credit check
+covers them. After a link reset alone that count restarts from the sent count.
+
+Latency
+-------
+
+Without contention the first header beat of a batch is at the pins at most
+11.25 ns after the core edge that registers its close. That is 7 core cycles
+and 5 link cycles (7 x 0.8928 + 5 x 1.0 ns).
+
+===== ========================================================
+Edge  Core domain, no contention
+===== ========================================================
+a     first beat of the closing message accepted at the port
+a+1   header decoded, destination mapped
+a+2   0: reservation and close registered
+a+3   1: eligible
+a+4   2: pick and age-matrix update
+a+5   3: header read command registered and sent to both ends
+a+6   4: SRAM read
+a+7   5: lane FIFO written, write pointer registered
+===== ========================================================
+
+The write pointer leaves at 4.46 ns after edge 0. The first link edge that can
+take it comes at most 0.5 + 1.0 ns later, and the second synchronizer stage one
+cycle after that. The read enable is driven from that stage and the credit
+state with no further register. The FIFO read and the launch flop follow, so
+the header is at the pins about 9.1 ns after edge 0, or 10.1 ns when a
+synchronizer resolves a cycle late. For a close on fill by a message's first
+beat, the testbench measures from edge a and allows two core cycles more.
+
+Resets
+------
+
+Each domain's reset state reaches the other two through synchronizers.
+
+- A core reset alone drops everything in the core. The link side sees it, stops
+  reading the lane FIFOs, clears its read pointer and pipeline, and holds until
+  the core is out of reset. The core holds ``in_ready`` at 0 until the link side
+  has confirmed the flush.
+- A link reset alone clears the read side. The core side sees it, clears its
+  write pointer, ends the batch that the drain is reading (releasing its
+  buffer) and resumes only after the link side is out of reset and has
+  confirmed the flush. The picked-ahead batch and all other buffers are kept.
+- A credit reset alone clears the credit domain. The link side sees it, clears
+  its sent count and credit sample, and sends nothing until a sample taken after
+  the release has crossed.
+
+The four-phase handshakes recover from a reset of either side: a side that
+leaves reset waits for the other side's request or acknowledge to return to 0
+before it starts a new transfer.
+
+Floorplan
+---------
+
+The outline is about 4 to 1, between the coherence engine to the north and the
+PHY to the south. The macros alone take 26,100 um2. With 11,000 to 13,000 um2 of
+standard cells at 62% utilization the core is about 61,000 um2, about 490 x
+124 um. The outline is fixed at RTL freeze.
+
+- Payload and descriptor macros sit at both ends in two rows in the northern
+  85 um, pins facing a shared channel. The write queues and bank select muxes
+  sit in the band under each macro group.
+- The centre holds ingress, config, assembler, arbiter, drain and the FIFO
+  control, with the age matrix and buffer state in one compact region.
+- The southern strip, about 35 um tall, holds lanes 0 to 3 from west to east,
+  each with its FIFO macros and launch flops at its pins, then the credit
+  capture at the east end.
+- Ingress and completion pins sit on the north edge over the centre. Lane pins
+  are grouped by lane on the south edge, each lane's clock in the middle of its
+  68 data and control pins. ``core_clk``, its reset and the scan ports are on the
+  west edge. ``lnk_clk`` sits in the middle of the south edge between lanes 1
+  and 2, and the credit pins east of lane 3.
+- Signals route on M1 to M7. The grid uses M1 rails and straps on M5 to M7.
+  Macros keep R0 or MY orientation, since their pins are on one vertical edge
+  in M4.
+
+Clock trees
+-----------
+
+- ``core_clk`` runs from the west pin on an M6 and M7 trunk of at most 150 ps to
+  a balanced tree of at most 200 ps. Skew is at most 60 ps and insertion at
+  most 380 ps. SRAM clock pins join the register tree after it is built. The
+  ingress and completion registers sit within 35 ps of the mean arrival.
+- ``lnk_clk`` enters in the middle of the south edge and branches to the four
+  lanes with equal delay. Skew at most 60 ps, insertion at most 380 ps, lane
+  clocks within 150 ps of each other.
+- Each forwarded clock is taken from the leaf branch that clocks its lane's
+  launch flops, through an inverter, and leaves through the same output buffer
+  as the data.
+- Clock gates are ``ICGx1`` cells behind a wrapper, with the test enable tied to
+  ``scan_en``.
+
+Scan
+----
+
+Sixteen chains, each within one clock domain. Flops are swapped for scan flops
+after the floorplan and stitched by location after the first global placement.
+No chain ends on a synchronizer's first stage, and ``scan_en`` gets a buffer
+tree.
