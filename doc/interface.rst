@@ -156,12 +156,16 @@ needs a window of at least 48 beats between the sent count and the credit
 count, counted when the PHY frees a slot. A smaller window works at a lower
 rate.
 
-The PHY's credit count restarts, from its free space, exactly when
-``crx_rst_n`` is asserted. The sent count is cleared then and at no other time.
+The PHY's credit count restarts from its free space when ``crx_rst_n`` is
+released. The block clears its sent count while ``crx_rst_n`` is asserted and at
+no other time. Up to five beats launched just after the assertion, before the
+link side sees it, still reach the PHY, and the 16 ns minimum reset length lets
+them arrive before the release, so the restarted count already allows for them.
 
 ``crx_ack`` is counted in the credit domain. The count, modulo 2^16, crosses
 into the core domain and is read in ``ACK_COUNT``. Strobes in consecutive
-``crx_clk`` cycles are each counted.
+``crx_clk`` cycles are each counted. Strobes while ``crx_rst_n`` is asserted,
+and in the first three ``crx_clk`` cycles after its release, are not counted.
 
 Configuration
 -------------
