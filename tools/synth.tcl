@@ -1,0 +1,69 @@
+lassign $argv file_list sdc netlist reports buffers
+set_thread_count 8
+
+# LIBRARIES
+set nldm $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+    foreach library {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                     AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend libraries $nldm/asap7sc7p5t_[format $library $vt]
+    }
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_32x46} {
+    lappend libraries $nldm/$macro.lib
+}
+read_liberty $libraries
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and the tiny xp cells do not route well.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*}
+
+# REGISTERS
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# SOURCES
+set sources {}
+set includes {}
+foreach line [split [read [open $file_list]] \n] {
+    regsub {(//|#).*$} $line {} line
+    foreach word $line {
+        if {[string match +incdir+* $word]} {
+            lappend includes {*}[lrange [split $word +] 2 end]
+        } elseif {[string match -I* $word]} {
+            lappend includes [string range $word 2 end]
+        } else {
+            lappend sources $word
+        }
+    }
+}
+set options [list -top nosing_cmb -parameter BUFFERS=$buffers]
+foreach folder [lsort -unique $includes] {
+    if {$folder ne ""} { lappend options -include $folder }
+}
+read_rtl {*}$options $sources
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff $sdc
+
+# Each lane clock is taken from the leaf of the link tree that clocks its launch flops, through a
+# delay chain matched to their clock-to-output delay. Ideal clocks leave both out, and the lane
+# outputs would then miss by far and relax the whole link clock. 200 ps stands for the link tree
+# of the synthesis estimate (about 160 ps) and the chain.
+set_clock_latency -source 200 [get_clocks ftx_clk*]
+
+# Clock gates stay as the RTL places them. Without this an always-enabled one is removed.
+set clock_gates [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
+
+synthesize
+
+# RESULTS
+write_netlist $netlist
+report_results > $reports/results.txt
+report_cell_usage > $reports/cells.txt
+report_design_area > $reports/area.txt
+report_checks -path_count 20 > $reports/paths.txt
