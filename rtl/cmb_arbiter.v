@@ -1,0 +1,215 @@
+// Arbiter: eligibility, age matrix and pick.
+module cmb_arbiter #(
+  parameter BUFFERS = 64,
+  parameter BW      = 6
+) (
+  input                      clk,
+  input                      rst_n,
+
+  // BUFFER STATE
+  input      [BUFFERS-1:0]   held,
+  input      [BUFFERS-1:0]   closed,
+  input      [BUFFERS-1:0]   complete,
+  input      [BUFFERS*7-1:0] buffer_epoch,
+  input      [BUFFERS*5-1:0] buffer_dest,
+  input      [BUFFERS*7-1:0] buffer_fill,
+  input      [BUFFERS*7-1:0] buffer_msgs,
+  input      [6:0]           current_epoch,
+  input                      open_valid,
+  input      [BW-1:0]        open_buffer,
+  input                      release_valid,
+  input      [BW-1:0]        release_buffer,
+
+  // DRY LINK
+  input                      stall,
+  input                      drain_low,
+  output reg                 dry_valid,
+  output reg [BW-1:0]        dry_buffer,
+  output reg [4:0]           dry_dest,
+
+  // PICKED BATCH
+  input                      take,
+  output reg                 ahead_valid,
+  output reg [BW-1:0]        ahead_buffer,
+  output reg [4:0]           ahead_dest,
+  output reg [6:0]           ahead_fill,
+  output reg [6:0]           ahead_msgs
+);
+
+  // RESET PIPELINE
+  reg reset;
+
+  always @(posedge clk) begin
+    reset <= ~rst_n;
+  end
+
+  // HEAD EPOCH
+  reg  [BUFFERS-1:0] picked;
+  reg  [BUFFERS-1:0] eligible;
+  reg  [6:0]         head_epoch;
+  reg  [BUFFERS-1:0] in_head;
+
+  always @(*) begin : p_head
+    integer n;
+    for (n = 0; n < BUFFERS; n = n + 1) begin
+      in_head[n] = buffer_epoch[n*7 +: 7] == head_epoch;
+    end
+  end
+
+  wire head_busy = |(held & ~picked & in_head);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      head_epoch <= 7'd0;
+    end else if (~head_busy & (head_epoch != current_epoch)) begin
+      head_epoch <= head_epoch + 7'd1;
+    end
+  end
+
+  // ELIGIBILITY
+  always @(posedge clk) begin
+    if (reset) begin
+      eligible <= {BUFFERS{1'b0}};
+    end else begin
+      eligible <= held & closed & complete & ~picked & in_head;
+    end
+  end
+
+  // AGE MATRIX
+  // Only the upper triangle is stored. For i < j the bit is set when buffer i opened after buffer j.
+  wire [BUFFERS*BUFFERS-1:0] newer;
+  wire [BUFFERS*BUFFERS-1:0] older;   // bit i*BUFFERS+j: buffer j opened before buffer i
+
+  genvar i;
+  genvar j;
+  generate
+    for (i = 0; i < BUFFERS; i = i + 1) begin : g_row
+      for (j = 0; j < BUFFERS; j = j + 1) begin : g_column
+        if (i < j) begin : g_stored
+          reg bit_q;
+
+          always @(posedge clk) begin
+            if (open_valid & (open_buffer == i[BW-1:0])) begin
+              bit_q <= 1'b1;
+            end else if (open_valid & (open_buffer == j[BW-1:0])) begin
+              bit_q <= 1'b0;
+            end
+          end
+
+          assign newer[i*BUFFERS+j] = bit_q;
+          assign older[i*BUFFERS+j] = bit_q;
+        end else if (i > j) begin : g_mirrored
+          assign newer[i*BUFFERS+j] = 1'b0;
+          assign older[i*BUFFERS+j] = ~newer[j*BUFFERS+i];
+        end else begin : g_diagonal
+          assign newer[i*BUFFERS+j] = 1'b0;
+          assign older[i*BUFFERS+j] = 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  // PICK
+  reg  dry_mode;
+  reg  [2:0] holdoff;
+  wire [BUFFERS-1:0] filling   = held & ~closed;
+  wire [BUFFERS-1:0] ready     = eligible & ~picked;
+  wire [BUFFERS-1:0] candidate = dry_mode ? filling : ready;
+  reg  [BUFFERS-1:0] winner;
+
+  always @(*) begin : p_winner
+    integer n;
+    for (n = 0; n < BUFFERS; n = n + 1) begin
+      winner[n] = candidate[n] & ~|(older[n*BUFFERS +: BUFFERS] & candidate);
+    end
+  end
+
+  reg [BW-1:0] winner_index;
+  reg [4:0]    winner_dest;
+  reg [6:0]    winner_fill;
+  reg [6:0]    winner_msgs;
+
+  always @(*) begin : p_winner_fields
+    integer n;
+    winner_index = {BW{1'b0}};
+    winner_dest  = 5'd0;
+    winner_fill  = 7'd0;
+    winner_msgs  = 7'd0;
+    for (n = 0; n < BUFFERS; n = n + 1) begin
+      winner_index = winner_index | ({BW{winner[n]}} & n[BW-1:0]);
+      winner_dest  = winner_dest | ({5{winner[n]}} & buffer_dest[n*5 +: 5]);
+      winner_fill  = winner_fill | ({7{winner[n]}} & buffer_fill[n*7 +: 7]);
+      winner_msgs  = winner_msgs | ({7{winner[n]}} & buffer_msgs[n*7 +: 7]);
+    end
+  end
+
+  wire pick = ~ahead_valid & ~dry_mode & (|ready);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      ahead_valid <= 1'b0;
+    end else if (pick) begin
+      ahead_valid <= 1'b1;
+    end else if (take) begin
+      ahead_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pick) begin
+      ahead_buffer <= winner_index;
+      ahead_dest   <= winner_dest;
+      ahead_fill   <= winner_fill;
+      ahead_msgs   <= winner_msgs;
+    end
+  end
+
+  genvar b;
+  generate
+    for (b = 0; b < BUFFERS; b = b + 1) begin : g_picked
+      always @(posedge clk) begin
+        if (reset) begin
+          picked[b] <= 1'b0;
+        end else if (pick & winner[b]) begin
+          picked[b] <= 1'b1;
+        end else if (release_valid & (release_buffer == b[BW-1:0])) begin
+          picked[b] <= 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  // DRY LINK CLOSE
+  // The hold-off gives a dry close time to make its batch eligible before the next one is considered.
+  always @(posedge clk) begin
+    if (reset) begin
+      dry_mode <= 1'b0;
+    end else begin
+      dry_mode <= stall & drain_low & ~ahead_valid & ~(|ready) & (holdoff == 3'd0) & ~dry_mode;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      holdoff <= 3'd0;
+    end else if (dry_mode) begin
+      holdoff <= 3'd6;
+    end else if (holdoff != 3'd0) begin
+      holdoff <= holdoff - 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      dry_valid <= 1'b0;
+    end else begin
+      dry_valid <= dry_mode & (|filling);
+    end
+  end
+
+  always @(posedge clk) begin
+    dry_buffer <= winner_index;
+    dry_dest   <= winner_dest;
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+model/cmb_ref_model.sv
+tb/nosing_cmb_tb.sv
