@@ -1,0 +1,62 @@
+# DESIGN
+set design nosing_cmb
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/nosing_cmb.v"}]
+set results [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_32x46}
+set func_sdc constraints/func.sdc
+set signal_layers M2-M7
+set clock_layers M2-M7
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}   ;# as in synthesis
+
+# FLOORPLAN
+set site asap7sc7p5t
+set utilization 0.62                   ;# macros, cells with scan flops and taps over the core
+set aspect_ratio 4.0
+set outline_step {0.432 2.16}          ;# on sites, rows and M4 tracks
+set core_margin {0.864 2.16}
+set macro_band 85.0                    ;# northern band that holds the bank ends
+set channel_width 10.0                 ;# between the facing macros of a pair
+set macro_halo 1.0                     ;# no rows this close to a macro
+set fifo_lift 5.4                      ;# lane FIFO macros stand this far above the south edge
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set pin_layers {north {M5 M7} south {M5 M7} west {M4 M6}}
+set lane_pin_pitch 1.08
+set credit_pin_pitch 1.08
+set west_pin_pitch 0.864
+
+# POWER GRID
+set rail_width 0.018
+set straps {
+    M5 {width 0.120 spacing 0.072 pitch 5.40 offset 0.300}
+    M6 {width 0.288 spacing 0.096 pitch 5.40 offset 0.513}
+    M7 {width 0.544 spacing 0.160 pitch 10.80 offset 1.000}
+}
+set m6_m7_cut_pitch 0.078
+
+# SCAN
+set scan_masters {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_controls {scan_mode scan_en}
+source constraints/scan_chains.sdc
+
+# PLACEMENT
+set threads 8
+set placement_density 0.70
+set placement_seed 1
+
+# Each lane clock leaves through a delay chain matched to its launch flops, which ideal clocks
+# leave out, so the stages before the clock tree see the lane clock edges this much later.
+set lane_clock_chain 80
+
+# REPAIR
+set setup_margin 0.0
