@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through the plan and reported only faults they could
+show. R1 to R20 come from that review. R21 to R24 were found later by reading
+the plan against the requirements. Each fault is fixed in the specification and
+covered by the test or run named in the last column. Bench runs are named by
+their plusargs, as in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - After 65,500 beats the PHY count wraps to 28 and an unsigned compare
+       stops the link. A lone link reset clears the sent count and the link
+       overruns the PHY window.
+     - serious
+     - Compare modulo 2^16 with fewer than 32,768 outstanding. The sent count
+       survives a lone link reset and is cleared only by the credit reset.
+       Nothing is sent until a fresh sample has crossed.
+     - ``test=credit`` (count starts at 65,500), ``test=reset_link``,
+       ``test=reset_credit``
+   * - R2
+     - The credit count moves by several a cycle, and a bitwise synchronizer
+       can read 0x00FF to 0x0101 as 0x01FF.
+     - serious
+     - The count crosses as a held value with a four-phase handshake. The
+       interface states the window needed for full rate (48 beats).
+     - ``test=credit`` (window 48, rate checked); the crossings check
+   * - R3
+     - At 80 buffers a depth of 25 beats needs 320 descriptor rows of 256.
+     - serious
+     - Depth is 8 x floor(256 / count), so every buffer owns whole rows.
+     - ``make bench32`` (all runs at 32 buffers)
+   * - R4
+     - A count above 64 adds buffers that no destination can use.
+     - serious
+     - The count is chosen within 32 to 64 from the first synthesis.
+     - first synthesis and chosen count in ``runs/``
+   * - R5
+     - With a link edge just before the write pointer arrives the header
+       reaches the pins after 11.38 ns against 11.25 ns.
+     - serious
+     - The FIFO is written straight from the bank mux, the read enable comes
+       from the second synchronizer stage, the pointer crossing is bounded at
+       0.5 ns, and the limit is stated as 11.25 ns.
+     - ``test=latency`` (phase swept, exact-fill close)
+   * - R6
+     - A batch of three messages sends descriptor words 3 to 7 as X or as old
+       headers of another batch.
+     - serious
+     - Words past the message count are forced to zero at the read side.
+     - ``test=header`` (every word checked); four-state reset simulation
+   * - R7
+     - Waiting for an epoch's last read costs two drain cycles per fence.
+     - serious
+     - An epoch ends at its last pick.
+     - ``test=fence`` (2-beat messages, fence every fourth, rate checked)
+   * - R8
+     - An age close in the middle of a paused 8-beat message drains stale
+       slots and the late beats land in the next owner's buffer.
+     - serious
+     - Room is reserved whole at the first beat and a batch is eligible only
+       when every reserved beat has been accepted.
+     - ``test=header`` (gaps longer than the timeout)
+   * - R9
+     - A 40 ps lane relation held in the SDC leaves 10 to 13 ps after
+       uncertainty and OCV.
+     - serious
+     - The SDC holds the PHY window of 400 ps. The 40 ps relation is measured
+       per bit by the per-lane table at SS and FF.
+     - per-lane table (after routing)
+   * - R10
+     - Ingress registers can sit 50 ps from the mean clock arrival, past
+       sign-off's 44.6 ps.
+     - serious
+     - Port registers within 35 ps of the mean. Lane launch flops are listed
+       under ``[[timing.offset]]``.
+     - sign-off clocks check; skew script (after the clock tree)
+   * - R11
+     - Channel rows under 14 um between macros get no taps.
+     - serious
+     - The floorplan script places taps in every channel row.
+     - ``signoff run --early`` on the placed design in CI
+   * - R12
+     - A stored valid bit repeats the last beat when credits stop.
+     - minor
+     - Beat valid comes from the read pipeline; header, last and parity are 0
+       when it is 0.
+     - ``test=credit`` (no repeated beat when credits stop or the FIFO
+       empties)
+   * - R13
+     - ``in_ready`` rises while later stages still hold their reset.
+     - minor
+     - ``in_ready`` and ``cpl_valid`` wait for every stage behind them and the
+       FIFO flush.
+     - ``test=reset_core``, ``test=reset_link`` (access in the first cycle
+       after each reset)
+   * - R14
+     - Back-to-back acknowledges merge in a level synchronizer, and a one-sided
+       reset of a toggle crossing counts a false acknowledge.
+     - minor
+     - Acknowledges are counted in the credit domain and the count crosses as
+       a held value.
+     - ``test=credit`` (back-to-back strobes), ``test=reset_credit``
+   * - R15
+     - 550 um from the west pin costs 237 ps on M5 at SS.
+     - minor
+     - An M6 and M7 trunk of at most 150 ps and a tree of at most 200 ps.
+     - insertion script at SS (after the clock tree)
+   * - R16
+     - The link runs dry while 31 filling buffers hold about 500 beats and the
+       ingress is stalled on one destination.
+     - serious
+     - The oldest filling buffer is closed when the ingress is stalled for a
+       buffer, nothing is eligible and the drain is about to run dry. The rate
+       is promised from ``FILL`` = 16.
+     - ``test=workload`` (uniform 1 to 8 beats, 32 destinations, 99.9%)
+   * - R17
+     - A destination's next batch waits until the previous one has drained,
+       and a fill close slips a cycle behind its last write.
+     - serious
+     - Pick ahead, a picked batch counts as done, and the header read starts
+       once the descriptor writes are out.
+     - ``test=fence`` (hot destination), ``test=latency`` (exact fill)
+   * - R18
+     - Every buffer starts at bank 0, so one-beat traffic needs deep write
+       queues.
+     - minor
+     - The first bank is offset by buffer number. Queue depths are 2 (payload)
+       and 4 (descriptor), with the full rule at the centre and an RTL
+       assertion on overflow.
+     - ``test=queues`` (round-robin one-beat traffic)
+   * - R19
+     - A map write moves a destination while its older batch fills, and a
+       newer batch leaves first.
+     - minor
+     - A map write acts as a fence.
+     - ``test=fence`` (map write in mid-traffic)
+   * - R20
+     - A fence on every message leaves many epochs outstanding.
+     - minor
+     - 7-bit epochs compared modulo 128, with at most 65 outstanding.
+     - ``test=fence`` (fence on every message)
+   * - R21
+     - The dry-link close fires at light load, so 16 one-beat messages 10
+       cycles apart leave as 16 batches of 2 beats.
+     - serious
+     - The dry-link close applies only while the ingress holds a message for
+       want of a buffer.
+     - ``test=header`` (light-load batching gives one batch)
+   * - R22
+     - After a lone link reset the sent count is lost, and neither a restart
+       at 0 nor the new sample gives it back.
+     - serious
+     - The sent count survives the link reset, counting every beat that
+       reached the pins, and is cleared only by the credit reset, when the
+       PHY restarts its count.
+     - ``test=reset_link``
+   * - R23
+     - 96 map writes with no message between them start 96 epochs and wrap a
+       7-bit epoch, so a later batch passes an earlier one.
+     - serious
+     - A fence starts a new epoch only if a buffer opened in the current one.
+     - ``test=fence`` (96 map writes out of credit)
+   * - R24
+     - A lone link reset flushes two header beats and the drain goes on, so
+       the receiver pairs the wrong headers with the payload.
+     - serious
+     - A flush ends the current drain and releases its buffer; the next beat
+       is the first header beat of a batch.
+     - ``test=reset_link``
