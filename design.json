@@ -80,7 +80,8 @@
       "+test=config",
       "+test=reset",
       "+test=reset_sweep",
-      "+test=stress"
+      "+test=stress",
+      "+test=stress +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
