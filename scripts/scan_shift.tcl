@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set def [expr {[info exists ::env(SCAN_DEF)] ? $::env(SCAN_DEF) : "$results/placed.def"}]
+set def [expr {[info exists ::env(SCAN_DEF)] ? $::env(SCAN_DEF) : "$results/final.def"}]
 set work [expr {[info exists ::env(SCAN_WORK)] ? $::env(SCAN_WORK) : "build/scripts/scan_shift"}]
 set sim_run $::env(SIM_RUN)
 set sim_netlist $::env(SIM_NETLIST)
@@ -13,6 +13,7 @@ foreach file [list $def $cell_models tests/cases/scan_shift_tb.sv] {
 file delete -force $work
 file mkdir $work
 
+# LAYOUT
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -31,6 +32,7 @@ set block [ord::get_db_block]
 # Each chain is walked back from its scan output through the shift inputs. Every SDFH has only
 # QN, so a chain inverts once per flop and once per inverter that repair put on it.
 set failures 0
+set instances [llength [$block getInsts]]
 set lengths {}
 set inversions {}
 set clocks {}
@@ -44,7 +46,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set flops 0
     set inverters 0
     set start ""
-    while {$net ne "NULL" && $flops <= [llength [$block getInsts]]} {
+    while {$net ne "NULL" && $flops <= $instances} {
         if {[$block findBTerm "scan_in\[$chain\]"] in [$net getBTerms]} {
             set start "scan_in\[$chain\]"
             break
@@ -75,6 +77,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend inversions [expr {($flops + $inverters) % 2}]
     puts [format "chain %2d: %5d flops, %d inverters, on %s" $chain $flops $inverters \
               [lindex {core_clk lnk_clk crx_clk} [dict get $clocks $chain]]]
+}
+
+set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
+set chained [tcl::mathop::+ {*}$lengths]
+if {$chained != $scan_flops} {
+    puts "FAIL [expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain"
+    incr failures
+}
+
+# A net that bears a port's name but is not on that port becomes the port itself in Verilog.
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        puts "FAIL net [$net getName] is not on the port of that name, and the netlist joins the two"
+        incr failures
+    }
 }
 
 set include [open $work/scan_chains.svh w]

@@ -1,4 +1,3 @@
-// Four-state reset check: control outputs and header words must be known after reset.
 `timescale 1ns/1ps
 
 module reset_xcheck_tb;
@@ -114,13 +113,18 @@ module reset_xcheck_tb;
   end
 
   // INGRESS
+  // in_ready is registered, so its value at the falling edge holds for the next rising one. This
+  // keeps the bench out of the race with netlist flops that switch at the rising edge.
   task automatic send_beat(logic [31:0] header, logic [255:0] data);
+    bit taken;
     @(negedge core_clk);
     in_valid = 1;
     in_hdr = header;
     in_data = data;
-    do @(posedge core_clk); while (in_ready !== 1'b1);
-    #0.1;
+    do begin
+      taken = in_ready === 1'b1;
+      @(negedge core_clk);
+    end while (!taken);
     in_valid = 0;
     in_hdr = 0;
     in_data = 0;

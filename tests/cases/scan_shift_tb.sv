@@ -1,4 +1,3 @@
-// Scan shift through every chain of the stitched netlist.
 `timescale 1ns/1ps
 
 module scan_shift_tb;

@@ -1,0 +1,104 @@
+# PROJECT CHECKS
+BUILD ?= build
+FLOW_DIR ?= $(BUILD)/flow
+SYNTH_DIR ?= $(BUILD)/synth
+FILE_LIST ?= rtl/files.f
+CHECK_DIR := $(BUILD)/scripts
+CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/placed.def)
+CHECK_SPEF ?= $(wildcard $(FLOW_DIR)/final.spef)
+CHECK_RUN = env $(VIEWER_RUN) -threads 4
+CHECK_TIMEOUT := timeout 1800
+CELL_MODELS := $(CHECK_DIR)/cells/cells.f
+SIM_ENV = SIM_RUN='$(SIM_RUN)' SIM_NETLIST='$(SIM_NETLIST)' CELL_MODELS=$(CELL_MODELS) FILE_LIST=$(FILE_LIST)
+
+# Tool messages stay in the log, and the check's own lines are shown.
+show = grep -v -E '^(\[(INFO|WARNING) |  |$$)' $(1)
+
+.PHONY: checks xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
+        lane-table lane-table-bad cell-mix cell-mix-bad
+
+checks: xcheck scan-shift clock-report lane-table cell-mix
+
+# CELL MODELS
+# The kit models only its RVT cells. The LVT and SLVT cells have the same function, so renamed
+# copies stand in for them, less the UDPs that the RVT files already define.
+KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+             $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+$(CELL_MODELS): $(KIT_MODELS)
+	mkdir -p $(@D)
+	: > $@.new
+	for model in $(KIT_MODELS); do \
+	    echo "-v $$model" >> $@.new; \
+	    for vt in L SL; do \
+	        copy=$(@D)/$$(basename $$model .v)_$$vt.v; \
+	        sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy; \
+	        echo "-v $$copy" >> $@.new; \
+	    done; \
+	done
+	mv $@.new $@
+
+# RESET
+# Each -bad target passes only when its check fails on the broken input, and for that reason.
+xcheck: $(CELL_MODELS) $(SYNTH_DIR)/nosing_cmb.v
+	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck
+	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck -o $(CHECK_DIR)/reset_xcheck_synth $(SYNTH_DIR)/nosing_cmb.v
+
+# The ingress port valid flop loses its reset, so in_ready is unknown after reset.
+xcheck-bad: $(CELL_MODELS)
+	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck -p tests/cases/reset_xcheck_port_valid.patch \
+	    -o $(CHECK_DIR)/reset_xcheck_bad > $(CHECK_DIR)/reset_xcheck_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL .* in_ready is x" $(CHECK_DIR)/reset_xcheck_bad.log
+
+# SCAN
+scan-shift: $(CELL_MODELS) $(CHECK_DEF)
+	$(SIM_ENV) SCAN_DEF=$(CHECK_DEF) $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/scan_shift.tcl \
+	    > $(CHECK_DIR)/scan_shift.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/scan_shift.log); exit $$status
+
+# Chain 5 is cut halfway, so nothing of the pattern reaches scan_out[5].
+scan-shift-bad: $(CELL_MODELS) $(CHECK_DEF)
+	$(SIM_ENV) SCAN_DEF=$(CHECK_DEF) SCAN_CASE=tests/cases/scan_cut_chain.tcl SCAN_WORK=$(CHECK_DIR)/scan_shift_bad \
+	    $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/scan_shift.tcl > $(CHECK_DIR)/scan_shift_bad.log 2>&1; test $$? -eq 1
+	grep -q "FAIL chain 5 does not lead back to scan_in" $(CHECK_DIR)/scan_shift_bad.log
+	grep -q "^chain 5: 500 flops, 0 of 256 bits intact" $(CHECK_DIR)/scan_shift_bad.log
+
+# CLOCK TREES
+clock-report: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	CLOCK_DEF=$(CHECK_DEF) CLOCK_SPEF=$(CHECK_SPEF) $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/clock_report.tcl \
+	    > $(CHECK_DIR)/clock_report.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/clock_report.log); exit $$status
+
+clock-report-bad: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	CLOCK_DEF=$(CHECK_DEF) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_CASE=tests/cases/clock_tight_skew.tcl \
+	    $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/clock_report.tcl > $(CHECK_DIR)/clock_report_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL core_clk skew" $(CHECK_DIR)/clock_report_bad.log
+
+# LANE TABLE
+# Both corners run even when the first misses, so that both tables are written.
+lane-table: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	status=0; for corner in ss ff; do \
+	    LANE_DEF=$(CHECK_DEF) LANE_SPEF=$(CHECK_SPEF) LANE_CORNER=$$corner $(CHECK_TIMEOUT) $(CHECK_RUN) \
+	        scripts/lane_table.tcl > $(CHECK_DIR)/lane_table_$$corner.log 2>&1 || status=1; \
+	    $(call show,$(CHECK_DIR)/lane_table_$$corner.log); \
+	done; exit $$status
+
+lane-table-bad: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	LANE_DEF=$(CHECK_DEF) LANE_SPEF=$(CHECK_SPEF) LANE_CASE=tests/cases/lane_tight_relation.tcl \
+	    LANE_OUT=$(CHECK_DIR)/lane_table_bad $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/lane_table.tcl \
+	    > $(CHECK_DIR)/lane_table_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL ss .*: offset" $(CHECK_DIR)/lane_table_bad.log
+
+# CELL MIX
+cell-mix: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	CELL_DEF=$(CHECK_DEF) $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/cell_mix.tcl \
+	    > $(CHECK_DIR)/cell_mix.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/cell_mix.log); exit $$status
+
+cell-mix-bad: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	CELL_DEF=$(CHECK_DEF) CELL_CASE=tests/cases/cell_mix_tight_slvt.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) \
+	    scripts/cell_mix.tcl > $(CHECK_DIR)/cell_mix_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL SLVT share" $(CHECK_DIR)/cell_mix_bad.log
