@@ -86,3 +86,42 @@ picture: $(FLOW_DIR)/placed.def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# FUNCTION
+# The bench runs in Verilator as sign-off builds it; bench32 runs it again at 32 buffers (64-beat
+# buffers) from a copy whose only change is the parameter on the dut.
+BENCH_DIR := $(BUILD)/bench
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_CELLS := -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+BENCH_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' design.json | tr ' ' ',')
+
+.PHONY: bench bench32 function signoff-early signoff-function model check
+
+$(BENCH_DIR)/%/sim: $(RTL_FILES) tb/nosing_cmb_tb.sv model/cmb_ref_model.sv tb/macros/*.v
+	mkdir -p $(@D)
+	if [ $* = b32 ]; then sed 's/^  nosing_cmb dut (/  nosing_cmb #(.BUFFERS(32)) dut (/' tb/nosing_cmb_tb.sv > $(@D)/tb.sv; \
+	    grep -q 'BUFFERS(32)' $(@D)/tb.sv; else cp tb/nosing_cmb_tb.sv $(@D)/tb.sv; fi
+	verilator --binary --timing -Wno-fatal -j 4 --top-module nosing_cmb_tb -f $(FILE_LIST) \
+	    model/cmb_ref_model.sv $(@D)/tb.sv tb/macros/*.v $(BENCH_CELLS) --Mdir $(@D)/obj -o ../sim > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+# A run passes when its last line before the simulator's report is BENCH PASS.
+define run_bench
+	@pass=0; fail=0; for run in $(BENCH_RUNS); do \
+	    args=$$(echo "$$run" | tr ',' ' '); \
+	    $(BENCH_DIR)/$(1)/sim $$args +period_ns=0.8928 > $(BENCH_DIR)/$(1)/$$run.log 2>&1; \
+	    if [ "$$(grep -v "^- " $(BENCH_DIR)/$(1)/$$run.log | tail -n 1)" = "BENCH PASS" ]; \
+	    then pass=$$((pass+1)); echo "pass $$run"; else fail=$$((fail+1)); echo "FAIL $$run"; fi; \
+	done; echo "$(1): $$pass passed, $$fail failed"; test $$fail -eq 0
+endef
+
+bench: $(BENCH_DIR)/b64/sim
+	$(call run_bench,b64)
+
+bench32: $(BENCH_DIR)/b32/sim
+	$(call run_bench,b32)
+
+# Sign-off's own checks of the sources; each call gets its own out folder.
+function:
+	signoff run signoff/nosing_cmb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+include scripts/checks.mk

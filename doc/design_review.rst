@@ -25,8 +25,8 @@ their plusargs, as in ``design.json``.
      - Compare modulo 2^16 with fewer than 32,768 outstanding. The sent count
        survives a lone link reset and is cleared only by the credit reset.
        Nothing is sent until a fresh sample has crossed.
-     - ``test=credit`` (count starts at 65,500), ``test=reset_link``,
-       ``test=reset_credit``
+     - ``test=workload`` (68,000 beats, both counts pass the wrap),
+       ``test=reset``, ``test=reset_sweep``
    * - R2
      - The credit count moves by several a cycle, and a bitwise synchronizer
        can read 0x00FF to 0x0101 as 0x01FF.
@@ -57,19 +57,19 @@ their plusargs, as in ``design.json``.
        headers of another batch.
      - serious
      - Words past the message count are forced to zero at the read side.
-     - ``test=header`` (every word checked); four-state reset simulation
+     - ``test=batching`` (every word checked); four-state reset simulation
    * - R7
      - Waiting for an epoch's last read costs two drain cycles per fence.
      - serious
      - An epoch ends at its last pick.
-     - ``test=fence`` (2-beat messages, fence every fourth, rate checked)
+     - ``test=order`` (2-beat messages, fence every fourth, rate checked)
    * - R8
      - An age close in the middle of a paused 8-beat message drains stale
        slots and the late beats land in the next owner's buffer.
      - serious
      - Room is reserved whole at the first beat and a batch is eligible only
        when every reserved beat has been accepted.
-     - ``test=header`` (gaps longer than the timeout)
+     - ``test=batching`` (gaps longer than the timeout)
    * - R9
      - A 40 ps lane relation held in the SDC leaves 10 to 13 ps after
        uncertainty and OCV.
@@ -101,15 +101,14 @@ their plusargs, as in ``design.json``.
      - minor
      - ``in_ready`` and ``cpl_valid`` wait for every stage behind them and the
        FIFO flush.
-     - ``test=reset_core``, ``test=reset_link`` (access in the first cycle
-       after each reset)
+     - ``test=reset`` (access in the first cycle after each reset)
    * - R14
      - Back-to-back acknowledges merge in a level synchronizer, and a one-sided
        reset of a toggle crossing counts a false acknowledge.
      - minor
      - Acknowledges are counted in the credit domain and the count crosses as
        a held value.
-     - ``test=credit`` (back-to-back strobes), ``test=reset_credit``
+     - ``test=credit`` (runs of back-to-back strobes, credit reset)
    * - R15
      - 550 um from the west pin costs 237 ps on M5 at SS.
      - minor
@@ -129,7 +128,7 @@ their plusargs, as in ``design.json``.
      - serious
      - Pick ahead, a picked batch counts as done, and the header read starts
        once the descriptor writes are out.
-     - ``test=fence`` (hot destination), ``test=latency`` (exact fill)
+     - ``test=order`` (hot destination), ``test=latency`` (exact fill)
    * - R18
      - Every buffer starts at bank 0, so one-beat traffic needs deep write
        queues.
@@ -137,25 +136,25 @@ their plusargs, as in ``design.json``.
      - The first bank is offset by buffer number. Queue depths are 2 (payload)
        and 4 (descriptor), with the full rule at the centre and an RTL
        assertion on overflow.
-     - ``test=queues`` (round-robin one-beat traffic)
+     - ``test=order`` (round-robin one-beat traffic)
    * - R19
      - A map write moves a destination while its older batch fills, and a
        newer batch leaves first.
      - minor
      - A map write acts as a fence.
-     - ``test=fence`` (map write in mid-traffic)
+     - ``test=order`` (map write in mid-traffic)
    * - R20
      - A fence on every message leaves many epochs outstanding.
      - minor
      - 7-bit epochs compared modulo 128, with at most 65 outstanding.
-     - ``test=fence`` (fence on every message)
+     - ``test=order`` (fence on every message)
    * - R21
      - The dry-link close fires at light load, so 16 one-beat messages 10
        cycles apart leave as 16 batches of 2 beats.
      - serious
      - The dry-link close applies only while the ingress holds a message for
        want of a buffer.
-     - ``test=header`` (light-load batching gives one batch)
+     - ``test=batching`` (light-load batching gives one batch)
    * - R22
      - After a lone link reset the sent count is lost, and neither a restart
        at 0 nor the new sample gives it back.
@@ -163,17 +162,17 @@ their plusargs, as in ``design.json``.
      - The sent count survives the link reset, counting every beat that
        reached the pins, and is cleared only by the credit reset, when the
        PHY restarts its count.
-     - ``test=reset_link``
+     - ``test=reset``, ``test=reset_sweep``
    * - R23
      - 96 map writes with no message between them start 96 epochs and wrap a
        7-bit epoch, so a later batch passes an earlier one.
      - serious
      - A fence starts a new epoch only if a buffer opened in the current one.
-     - ``test=fence`` (96 map writes out of credit)
+     - ``test=order`` (96 map writes out of credit)
    * - R24
      - A lone link reset flushes two header beats and the drain goes on, so
        the receiver pairs the wrong headers with the payload.
      - serious
      - A flush ends the current drain and releases its buffer; the next beat
        is the first header beat of a batch.
-     - ``test=reset_link``
+     - ``test=reset``, ``test=reset_sweep``
