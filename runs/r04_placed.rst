@@ -17,64 +17,77 @@ Results
 Item                             Result
 ================================ ==========================================
 stage reached                    detailed placement
-synthesized cells                60,182 (14,452 registers)
-placed cells, without taps       65,452 (14,444 scan flops)
-outline (core)                   481.68 x 120.96 um, 58,264 um2
+synthesized cells                60,976 (14,772 registers)
+placed cells, without taps       66,122 (14,764 scan flops)
+outline (core)                   482.54 x 120.96 um, 58,369 um2
 utilization                      62.6% (macros, cells and taps)
-worst setup slack, ``core_clk``  +80.8 ps
-worst setup slack, all clocks    +47.1 ps (``lnk_clk``)
+worst setup slack, ``core_clk``  +54.1 ps
+worst setup slack, all clocks    +54.1 ps (``core_clk``)
 total negative slack             0
 hold                             not judged before the clock trees
-global route overflow            0 (1.5% of the die above 100% on the way)
+global route overflow            0 (1.3% of the die above 100% on the way)
 router DRC                       not routed
-SLVT share                       4.4%
+SLVT share                       4.5%
 ================================ ==========================================
 
 ============================ ======== =============
 Area                         cells    um2
 ============================ ======== =============
 macros                       48       26,098
-flops                        14,452   5,288
-other logic                  48,364   4,512
-repair buffers               2,636    274
+flops                        14,772   5,407
+other logic                  48,713   4,497
+repair buffers               2,637    270
 taps                         9,328    272
-total                                 36,444
+total                                 36,544
 ============================ ======== =============
 
-The early sign-off run (``make early``) on the placed DEF passed its lock, tap, SDC,
-constrained and exceptions checks in both modes.
+The early sign-off checks passed on the placed DEF in both modes: lock, taps, SDC,
+constrained and exceptions. They ran in a copy of the project with a design description of
+the same clocks, resets and files, since the project's own ``design.json`` is not written yet,
+so ``make early`` itself has not run.
+
+An earlier version of the RTL placed with less room on the link clock, and the credit check
+then had the worst path of the block:
+
+================== ============= =============
+Worst setup slack  earlier RTL   this RTL
+================== ============= =============
+``core_clk``       +80.8 ps      +54.1 ps
+``lnk_clk``        +47.1 ps      +162.4 ps
+synthesized cells  60,182        60,976
+================== ============= =============
 
 Worst paths
 -----------
 
-======== ========== ===== =========================================== =========================================
-Clock    slack (ps) cells start                                       end
-======== ========== ===== =========================================== =========================================
-core_clk +80.8      17    ``u_assembler.held[35]``                    ``u_arbiter.ahead_buffer[2]``
-core_clk +81.8      13    ``u_arbiter.head_epoch[3]``                 ``u_arbiter.head_epoch[2]``
-core_clk +82.3      17    ``u_arbiter.dry_mode``                      ``u_arbiter.ahead_msgs[0]``
-lnk_clk  +47.1      20    ``u_link.u_pacing.issued_count[1]``         ``u_link.u_pacing.credit_open``
-lnk_clk  +89.3      8     lane 1 FIFO ``rdata_out[38]``               ``u_link.g_lane[1].u_lane.launch_ctl[3]``
-ftx_clk0 +63.5      1     ``u_link.g_lane[0].u_lane.launch_data[54]`` ``ftx_data0[54]``
-======== ========== ===== =========================================== =========================================
+======== ========== ===== ========================================== ==================================
+Clock    slack (ps) cells start                                      end
+======== ========== ===== ========================================== ==================================
+core_clk +54.1      16    ``u_assembler.held[37]``                   ``u_arbiter.ahead_dest[3]``
+core_clk +58.5      15    ``u_assembler.held[37]``                   ``u_arbiter.ahead_dest[2]``
+core_clk +67.0      16    ``u_arbiter.dry_mode``                     ``u_arbiter.ahead_fill[4]``
+core_clk +67.6      18    ``u_arbiter.picked[38]``                   ``u_arbiter.ahead_msgs[6]``
+lnk_clk  +162.4     17    ``u_link.u_pacing.sent_count[0]``          ``u_link.u_pacing.sent_count[14]``
+lnk_clk  +163.0     22    ``u_link.u_credit.u_credit_cross.held[0]`` ``u_link.u_pacing.credit_open``
+ftx_clk0 +64.6      1     ``u_link.g_lane[0].u_lane.launch_ctl[0]``  ``ftx_ctl0[0]``
+======== ========== ===== ========================================== ==================================
 
-- The worst ``core_clk`` paths are the pick. They run from the buffer state through the
-  eligibility terms, the oldest-first search and the index encoder into the picked-ahead
-  registers, in 17 to 19 cells and about 760 ps of the 866 ps left after uncertainty. Three
-  buffer trees of fan-out 10 to 34 carry the eligibility terms across the matrix.
-- The worst ``lnk_clk`` path is the credit check. The 16-bit difference of the credit sample
-  and the issued count is a ripple of 13 full adders (about 600 ps), followed by the range
-  compare, 898 ps of the 945 ps allowed.
+- The worst ``core_clk`` paths are the pick. They run from the buffer state and the picked
+  flags through the eligibility terms, the oldest-first search and the encoders into the
+  picked-ahead registers (``ahead_dest``, ``ahead_fill``, ``ahead_msgs``), in 15 to 19 cells
+  and about 780 ps of the 836 ps allowed. Two buffer trees of fan-out 18 and 28 carry the
+  eligibility terms across the matrix, and the search ends in a row of OR4 and OR5 cells.
+- The ``lnk_clk`` paths have over 160 ps to spare. The credit check, which was a ripple of 13
+  full adders and 47 ps from failing in an earlier version of the RTL, now takes 22 cells
+  with 163 ps to spare.
 - The lane outputs leave their launch flops, which stand 3.5 um from their pins on average
-  (5.1 um at most), with 61 to 65 ps of setup slack against the 80 ps chain.
-- The shift-mode reset path from ``core_rst_n`` on the west edge to the asynchronously cleared
-  port flops in the centre takes 825 ps of its 890 ps bound. It crosses 240 um in a string of
-  about 20 small buffers, which repair sized only as far as the bound needed.
+  (4.9 um at most), with 63 to 66 ps of setup slack against the 80 ps chain.
+- The reset and crossing bounds have at least 420 ps to spare.
 
-Nothing misses at placement. The credit check and the pick have the least room for the clock
-trees. Registering the credit difference one cycle ahead would take the adder off the
-``credit_open`` path, while the pick has no spare stage by design. The reset path has room to
-gain from better buffers if routing takes its margin.
+Nothing misses at placement. The pick has the least room for the clock trees, 54 ps before
+skew, and no spare stage by design. If the trees take more than that, the RTL must shorten the
+search from ``held`` and ``picked`` to the picked-ahead registers, for example by registering
+the eligibility vector, since placement has no more to give there.
 
-Not checked here: clock trees, hold, shift-mode timing in the flow, routing, IR drop and the
-per-lane table. The RTL instantiates no clock gates yet.
+Not checked here: ``make early`` with the project's own design description, clock trees,
+hold, shift-mode timing in the flow, routing, IR drop and the per-lane table.

@@ -1,9 +1,10 @@
 run,record,netlist,buffers,stage,synth_cells,placed_cells,wns_ps,core_clk_wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,note
 r01,r01_floorplan_ports_macros.rst,ports and macros,,detailed placement,3389,,,,,,,,,,grid pins and macro vias
-r02a,r02_first_synthesis.rst,complete RTL,64,synthesis,60182,,,,,,,,33943,,
-r02b,r02_first_synthesis.rst,complete RTL,48,synthesis,54785,,,,,,,,33140,,
-r02c,r02_first_synthesis.rst,complete RTL,32,synthesis,49279,,,,,,,,32367,,
+r02a,r02_first_synthesis.rst,complete RTL,64,synthesis,60976,,,,,,,,34049,,
+r02b,r02_first_synthesis.rst,complete RTL,48,synthesis,55287,,,,,,,,33240,,
+r02c,r02_first_synthesis.rst,complete RTL,32,synthesis,50358,,,,,,,,32497,,
 r03a,r03_scan_chain_order.rst,RTL with placeholder link side,64,detailed placement,57667,,-51.6,-51.6,-102.5,,,,,,chains in strips
 r03b,r03_scan_chain_order.rst,RTL with placeholder link side,64,detailed placement,57667,,30.7,30.7,0,,,,,,chains in bands
-r03c,r03_scan_chain_order.rst,complete RTL,64,detailed placement,59547,,48.0,48.0,0,,,,,,chains in strips
-r04,r04_placed.rst,complete RTL,64,detailed placement,60182,65452,47.1,80.8,0,,0,,36444,62.6,chains in bands
+r03c,r03_scan_chain_order.rst,earlier complete RTL,64,detailed placement,59547,,48.0,48.0,0,,,,,,chains in strips
+r04a,r04_placed.rst,earlier complete RTL,64,detailed placement,60182,65452,47.1,80.8,0,,0,,36444,62.6,credit check 47 ps
+r04,r04_placed.rst,complete RTL,64,detailed placement,60976,66122,54.1,54.1,0,,0,,36544,62.6,
