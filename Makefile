@@ -125,3 +125,19 @@ bench32: $(BENCH_DIR)/b32/sim
 function:
 	signoff run signoff/nosing_cmb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 include scripts/checks.mk
+
+# PROTOCOL MODELS
+# Outside CI: each model is compiled from the model checker's C output and must end with no error.
+MODEL_DIR := $(BUILD)/model
+MODELS := cmb_messages cmb_pipeline
+
+$(MODEL_DIR)/%.log: model/%.m
+	mkdir -p $(@D)
+	rumur --threads 4 --output $(MODEL_DIR)/$*.c $<
+	cc -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	timeout 600 $(MODEL_DIR)/$* > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	grep -q 'No error found' $@.new
+	mv $@.new $@
+
+model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODELS)))
+	@grep -h -A3 'State Space Explored' $^
