@@ -141,3 +141,16 @@ $(MODEL_DIR)/%.log: model/%.m
 
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODELS)))
 	@grep -h -A3 'State Space Explored' $^
+
+# CI
+# Each step runs even when an earlier one fails, and the last line counts them.
+CHECK_STEPS := function place early check-floorplan check-floorplan-bad
+CHECK_LOG := $(BUILD)/check
+
+check:
+	@mkdir -p $(CHECK_LOG); pass=0; fail=0; for step in $(CHECK_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step > $(CHECK_LOG)/$$step.log 2>&1; \
+	    then pass=$$((pass+1)); echo "pass $$step"; tail -n 3 $(CHECK_LOG)/$$step.log; \
+	    else fail=$$((fail+1)); echo "FAIL $$step"; tail -n 30 $(CHECK_LOG)/$$step.log; fi; \
+	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0

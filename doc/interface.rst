@@ -105,7 +105,7 @@ A batch is one buffer's content: the header beats, then the payload beats.
 - Closed batches are sent oldest first, by the time their first beat was
   accepted, subject to the order rules above.
 
-The full link rate is promised for ``FILL`` of 16 beats or more. Below that the
+The full link rate is promised at 64 buffers for ``FILL`` of 16 beats or more. Below that the
 header beats take a larger share and the ingress may not keep up.
 
 Link beats

@@ -259,6 +259,62 @@ The four-phase handshakes recover from a reset of either side: a side that
 leaves reset waits for the other side's request or acknowledge to return to 0
 before it starts a new transfer.
 
+Flush handshake
+---------------
+
+The core side sends one request bit and steps through request, clear,
+release and up. The link side answers with a two-bit state (run 00,
+acknowledge 01, down 10, wait 11), in which every change flips one bit, so the
+synchronized state is never read as a state that was not there. A reset from
+run passes through down.
+
+- The write pointer is cleared only by the handshake, never by the core reset
+  alone, because the link side may still be reading. It is cleared one core
+  edge before the request falls, which relies on the 0.5 ns bound on the
+  pointer crossing being shorter than a core period.
+- The read pointer is held at 0 whenever the link side is not in run.
+- ``fifo_flush`` is the complement of ``link_up``, and the FIFO shows no room
+  while ``link_up`` is 0. Room means a fill of at most 28 of 32 entries.
+- Every handshake synchronizer is cleared through its own side's synchronized
+  reset, not by the raw pin, so that a side never sees a false release in the
+  two edges before its reset reaches the state machine.
+
+The design needs about 7.6 ns of core reset (the round trip of the flush
+request), 7.3 ns of link reset and 5 ns of credit reset. The stated minimum of
+16 ns covers all three.
+
+Credit and acknowledge crossings
+--------------------------------
+
+The held-value crossing does not load a request that is already high when its
+destination leaves reset. Its source waits for the acknowledge to fall before
+it starts a transfer. The credit sample is refreshed about every 18 to 20 ns.
+A sample that arrives while the synchronized credit reset is asserted is
+discarded, which costs one refresh. Acknowledge strobes while ``crx_rst_n`` is
+asserted and for about three ``crx_clk`` cycles after its release are not
+counted. The core's copy of the count clears on a core reset and takes the
+next transfer.
+
+Lane storage
+------------
+
+The low macro of a lane holds data bits 45 to 0. The high macro holds last,
+header and data bits 63 to 46 in its bits 19 to 0, and its bits 45 to 20 are
+written as 0.
+
+Sizing
+------
+
+The first synthesis gave 60,976 cells at 64 buffers, 55,287 at 48 and 50,358
+at 32 (run r02). 64 is the count nearest to the estimate of 80,000 within 32 to
+64, so the planned size is corrected to about 61,000 cells rather than padded.
+Standard cells take about 9,700 um2 with scan flops, against the 11,000 to
+13,000 um2 first assumed.
+
+At 32 buffers each destination that is active at once holds one buffer, so
+round-robin traffic over all 32 destinations cannot double buffer. The full
+rate is promised at 64 buffers only.
+
 Floorplan
 ---------
 
