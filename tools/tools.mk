@@ -6,7 +6,18 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # PLACE AND ROUTE
 PNR := laypnr
 PNR_THREADS := 8
-PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+# The tree builder spends skew on setup unless a limit is given. The limit holds a reserve for
+# routing, so it stands below the 60 ps target.
+CTS_ARGS := -max_skew 40
+PNR_RUN = CTS_ARGS='$(CTS_ARGS)' $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# EQUIVALENCE
+# The script writes the reference and the job, and runs the check in the folder given.
+EQUIV_RUN := tools/equivalence.sh
+
+# GDS MERGE
+STREAM_RUN := klayout -zz
+STREAM_SCRIPT := $(FLOW_HOME)/util/def2stream.py
 
 # PICTURES AND CHECKS
 VIEWER := openroad
