@@ -41,7 +41,8 @@ synth: $(SYNTH_DIR)/nosing_cmb.v
 
 # PHYSICAL FLOW
 # Each stage reads the database of the stage before it and writes its own.
-FLOW_STAGES := floorplan pdn scan_swap global_place scan_stitch repair detail_place
+FLOW_STAGES := floorplan pdn scan_swap global_place scan_stitch repair detail_place \
+               clock_tree cts_repair global_route detail_route eco fill final
 floorplan_FROM := $(SYNTH_DIR)/nosing_cmb.v
 pdn_FROM := $(FLOW_DIR)/floorplan.odb
 scan_swap_FROM := $(FLOW_DIR)/pdn.odb
@@ -49,9 +50,16 @@ global_place_FROM := $(FLOW_DIR)/scan_swap.odb
 scan_stitch_FROM := $(FLOW_DIR)/global_place.odb
 repair_FROM := $(FLOW_DIR)/scan_stitch.odb
 detail_place_FROM := $(FLOW_DIR)/repair.odb
+clock_tree_FROM := $(FLOW_DIR)/detail_place.odb
+cts_repair_FROM := $(FLOW_DIR)/clock_tree.odb
+global_route_FROM := $(FLOW_DIR)/cts_repair.odb
+detail_route_FROM := $(FLOW_DIR)/global_route.odb
+eco_FROM := $(FLOW_DIR)/detail_route.odb
+fill_FROM := $(FLOW_DIR)/eco.odb
+final_FROM := $(FLOW_DIR)/fill.odb
 
 $(FLOW_DIR)/%.sum: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/$*.tcl $(SDC_FILES),)
+	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl flow/$*.tcl $(SDC_FILES),)
 
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum $$($$*_FROM)
@@ -62,6 +70,46 @@ $(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/detail_place.odb
 	@test -f $@
 place: $(FLOW_DIR)/placed.def
+
+# ROUTED VIEWS
+# The GDS takes the cells' layouts from the kit. The memory macros have none, so their cells stay
+# empty in it.
+KIT := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_32x46,$(KIT)/lef/$(macro).lef)
+LAYOUT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
+	@test -f $@
+
+$(FLOW_DIR)/layout.lyt: $(KIT)/KLayout/asap7.lyt
+	sed 's@<lef-files>.*</lef-files>@$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(abspath $(lef))</lef-files>)@' $< > $@
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/layout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(STREAM_RUN) -rd design_name=nosing_cmb -rd in_def=$(abspath $<) \
+	    -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$(abspath $(@:.gds=.new.gds)) \
+	    -rd tech_file=$(abspath $(FLOW_DIR)/layout.lyt) -rd layer_map="" -r $(STREAM_SCRIPT) \
+	    > $(FLOW_DIR)/final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final_gds.log; exit 1; }
+	! grep -q '^\[ERROR\]' $(FLOW_DIR)/final_gds.log
+	mv $(@:.gds=.new.gds) $@
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.27 $(VIEWER_RUN) flow/picture.tcl
+
+.PHONY: route
+route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+
+# EQUIVALENCE
+# The last netlist of the flow is proved equal to the RTL, with scan held off. The check must run
+# in the resolved build folder, not through the build link.
+EQUIV_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/placed.v)
+EQUIV_DIR = $(realpath $(BUILD))/equivalence
+
+.PHONY: eqcheck
+eqcheck: $(FLOW_DIR)/placed.def
+	@test -f $(EQUIV_NETLIST) || { echo "no netlist at $(EQUIV_NETLIST)"; exit 1; }
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) > $(BUILD)/equivalence.log 2>&1; \
+	    status=$$?; tail -n 15 $(BUILD)/equivalence.log; exit $$status
 
 # CHECKS
 early: $(FLOW_DIR)/placed.def

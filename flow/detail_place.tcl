@@ -27,3 +27,4 @@ report_design_area
 
 write_db $results/detail_place.odb
 write_def $results/placed.def
+write_verilog -remove_cells [list $tap_master] $results/placed.v

@@ -92,6 +92,32 @@ if {$chained != [llength $flops]} {
 }
 
 # STITCHING
+# Synthesis ties each scan output low through a buffer. The buffers, the tie cell and their nets
+# must all go, because a net left with the port's name drives the port a second time in a
+# written netlist.
+proc remove_tie_off {net} {
+    if {$net eq "NULL"} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    if {[llength [$net getBTerms]]} return
+    odb::dbNet_destroy $net
+    foreach cell $drivers {
+        set master [[$cell getMaster] getName]
+        if {[string match TIE* $master]} {
+            odb::dbInst_destroy $cell
+        } elseif {[string match BUF* $master]} {
+            set input [[$cell findITerm A] getNet]
+            odb::dbInst_destroy $cell
+            remove_tie_off $input
+        } else {
+            error "scan output net [$net getName] is driven by $master, not a tie-off"
+        }
+    }
+}
+
 dict for {chain members} $chains {
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $members {
@@ -101,17 +127,11 @@ dict for {chain members} $chains {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # The scan output leaves its tie cell for the last flop of the chain.
+    # The scan output leaves its tie-off for the last flop of the chain.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     $port disconnect
-    if {$old ne "NULL"} {
-        foreach iterm [$old getITerms] {
-            set cell [$iterm getInst]
-            if {[string match TIE* [[$cell getMaster] getName]]} { odb::dbInst_destroy $cell }
-        }
-        if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
-    }
+    remove_tie_off $old
     $port connect $previous
     puts "Chain $chain: [llength $members] flops on [dict get $domain [lindex $members 0]]"
 }

@@ -60,3 +60,16 @@ set lane_clock_chain 80
 
 # REPAIR
 set setup_margin 0.0
+set hold_margin 5.0
+
+# CLOCK TREES
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_stages 4
+set trunk_layers M6-M7
+set clock_wire_layer M5               ;# estimates of the tree's own wires
+set macro_clock_pins {clk wclk rclk}
+set lane_clock_cell {u_link.g_lane\[%d\].u_lane.u_clock_invert.u_cell}
+
+# FILL
+set fill_masters [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]

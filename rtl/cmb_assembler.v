@@ -391,8 +391,10 @@ module cmb_assembler #(
         end
       end
 
+      // A spare buffer is free, so its epoch and destination are written every cycle and hold
+      // the values of the open once it is no longer the spare.
       always @(posedge clk) begin
-        if (opening & is_spare) begin
+        if (spare_valid & is_spare) begin
           buffer_epoch[b*7 +: 7] <= open_epoch;
           buffer_dest[b*5 +: 5]  <= d_dest;
         end

@@ -1,0 +1,21 @@
+source flow/settings.tcl
+source flow/platform.tcl
+read_db $results/clock_tree.odb
+source flow/clocked.tcl
+set_thread_count $threads
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_summary cts_repair
+
+write_db $results/cts_repair.odb

@@ -1,0 +1,23 @@
+source flow/settings.tcl
+source flow/platform.tcl
+read_db $results/cts_repair.odb
+source flow/clocked.tcl
+set_thread_count $threads
+
+# GLOBAL ROUTE
+file mkdir $results/reports
+global_route -congestion_report_file $results/reports/congestion.rpt -verbose
+
+# HOLD ON ROUTED WIRES
+# Hold at the fast corner reads worse on the routed estimate than on placement, so it is
+# repaired again, and the routes follow the moved cells.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+write_summary global_route
+
+write_db $results/global_route.odb
