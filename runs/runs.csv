@@ -8,3 +8,4 @@ r03b,r03_scan_chain_order.rst,RTL with placeholder link side,64,detailed placeme
 r03c,r03_scan_chain_order.rst,earlier complete RTL,64,detailed placement,59547,,48.0,48.0,0,,,,,,chains in strips
 r04a,r04_placed.rst,earlier complete RTL,64,detailed placement,60182,65452,47.1,80.8,0,,0,,36444,62.6,credit check 47 ps
 r04,r04_placed.rst,complete RTL,64,detailed placement,60976,66122,54.1,54.1,0,,0,,36544,62.6,
+r05,r05_routed.rst,complete RTL,64,GDS,,,13.8,13.8,0,-13.9,1,23,,,flow figures; hold and M4 DRC open
