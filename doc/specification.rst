@@ -259,6 +259,19 @@ The four-phase handshakes recover from a reset of either side: a side that
 leaves reset waits for the other side's request or acknowledge to return to 0
 before it starts a new transfer.
 
+Rules settled by the protocol models
+------------------------------------
+
+The two Murphi models (see the protocol models note) found three faults in
+first readings of the rules, and the design keeps these rules:
+
+- When a buffer opens, its age-matrix row is set to the buffers then held and
+  its column is cleared, so a reused buffer never keeps a stale older bit.
+- The oldest-epoch register advances in every cycle in which it differs from
+  the current epoch and no unpicked buffer holds it, not only at a pick.
+- At a link reset the read commands and SRAM data in flight are cancelled, and
+  the lane FIFO takes no write until the flush is confirmed.
+
 Flush handshake
 ---------------
 
