@@ -9,12 +9,13 @@ a credit return. It is one flat block, `nosing_cmb`, in ASAP7 at 1.12 GHz (SS,
 
 ![Placed design, run r04](runs/r04_placed/placed.png)
 
-The design is **not signed off**. The layout has reached detailed placement;
-clock trees, routing and the whole sign-off run are the next work.
+The design is **not signed off**. The layout has reached a first routed GDS
+(run r05) with 23 router markers on M4 and hold misses after routing; the
+whole sign-off run has not been made yet.
 
 ## Targets and results
 
-Figures come from commit `31c8e90` or earlier, from the run named in each row.
+Figures come from commit `07c6c0f` or earlier, from the run named in each row. `make check` passed 5 of 5 steps at that commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,8 +42,9 @@ Figures come from commit `31c8e90` or earlier, from the run named in each row.
   Verilator and in the four-state simulator, coverage, the flow through
   detailed placement with `signoff run --early` passing.
 - Open: mutants in the main draw, the bench at 32 buffers (two runs miss their
-  rate checks, see below), the scan shift check on the placed netlist, clock
-  trees, routing, GDS, the own clock and lane checks, the whole sign-off run.
+  rate checks, see below), the scan shift check, the router markers and hold
+  after routing (r05), the own clock and lane checks on the routed design,
+  equivalence in CI, the whole sign-off run.
 
 `make bench32` runs the bench at 32 buffers. There the `batching` and `order`
 runs miss their rate checks, because with 32 buffers every active destination
@@ -56,9 +58,9 @@ The test command, which CI runs through `.ci/run`:
     make check
 
 It runs the sign-off command's source checks (lock, design, bench, coverage,
-mutants), the flow at full size as far as it goes, `signoff run --early` on the
-placed design, the floorplan check and equivalence of the last netlist against
-the RTL. Other targets: `make bench`, `make bench32`, `make model` (outside
+mutants), the flow at full size through detailed placement, `signoff run --early` on the
+placed design and the floorplan check with its bad case. Equivalence
+(`make eqcheck`) and the routed flow (`make route`) are not in it yet. Other targets: `make bench`, `make bench32`, `make model` (outside
 CI), `make place`, `make early`, `make checks` (the project's own scripts).
 
 ## Tools
