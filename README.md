@@ -46,6 +46,19 @@ Figures come from commit `07c6c0f` or earlier, from the run named in each row. `
   after routing (r05), the own clock and lane checks on the routed design,
   equivalence in CI, the whole sign-off run.
 
+Known weaknesses, found by runs outside the committed bench seeds:
+
+- `test=workload` gave 99.805% on two of nine seeds. The idle link cycles come
+  30 to 60 ns after an ingress stall ends, when the narrowed dry-link close no
+  longer applies. The rule needs a decision in the specification.
+- `test=order` hung on some seeds in the phase that rewrites the map while a
+  batch waits for credit: with `TIMEOUT` 100 both buffers of one destination
+  close by age, and its third message must wait for a drain that the held PHY
+  prevents. The bench's expectation is wrong there.
+- Logic-only timing of the RTL after sizing with RVT cells alone was about
+  -0.1 ns in the assembler's one-cycle reservation loop. The placed run r04
+  with the flow's cell mix met timing (+54.1 ps).
+
 `make bench32` runs the bench at 32 buffers. There the `batching` and `order`
 runs miss their rate checks, because with 32 buffers every active destination
 holds one buffer and round-robin traffic cannot double buffer. The rate is
