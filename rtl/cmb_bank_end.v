@@ -24,6 +24,7 @@ module cmb_bank_end #(
   input              read_last,
 
   // LANE FIFO WRITE
+  input              fifo_flush,      // cancels the reads in flight
   output             fifo_write,
   output     [131:0] fifo_lanes      // two lanes of {last, header, data}
 );
@@ -169,7 +170,7 @@ module cmb_bank_end #(
     if (reset) begin
       s_valid <= 1'b0;
     end else begin
-      s_valid <= r_valid;
+      s_valid <= r_valid & ~fifo_flush;
     end
   end
 
@@ -200,7 +201,7 @@ module cmb_bank_end #(
                               {32{s_kept[0]}} & descriptor_read[31:0]};
   wire [127:0] beat = s_header ? header_beat : payload_beat;
 
-  assign fifo_write = s_valid;
+  assign fifo_write = s_valid & ~fifo_flush;
   assign fifo_lanes = {s_last, s_header, beat[127:64], s_last, s_header, beat[63:0]};
 
 endmodule

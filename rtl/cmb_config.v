@@ -58,7 +58,8 @@ module cmb_config #(
   wire readable  = is_id | is_time | is_fill | is_ack | is_msg | is_batch | is_error | is_map;
   wire writable  = is_time | is_fill | is_map;
 
-  assign config_free = ~cpl_valid | cpl_ready;
+  // A read waits while any completion is held, so cpl_ready feeds only the cpl_valid flop.
+  assign config_free = ~cpl_valid;
 
   wire write_take = d_valid & d_config_write;
   wire read_take  = d_valid & d_config_read & config_free;

@@ -174,19 +174,19 @@ module cmb_ingress (
   end
 
   always @(posedge decode_clk) begin
-    d_first        <= first;
-    d_message      <= is_message;
-    d_config_write <= is_write;
-    d_config_read  <= is_read;
-    d_map_write    <= is_write & map_address;
-    d_dest         <= physical;
-    d_dest_select  <= 32'd1 << physical;
-    d_length       <= length;
+    d_first         <= first;
+    d_message       <= is_message;
+    d_config_write  <= is_write;
+    d_config_read   <= is_read;
+    d_map_write     <= is_write & map_address;
+    d_dest          <= physical;
+    d_dest_select   <= 32'd1 << physical;
+    d_length        <= length;
     d_length_select <= 8'd1 << (length - 4'd1);
-    d_fence        <= first & is_message & head_hdr[13];
-    d_length_error <= first & is_message & (too_short | too_long);
-    d_descriptor   <= {head_hdr[31:13], length, kind, physical};
-    d_data         <= head_data;
+    d_fence         <= first & is_message & head_hdr[13];
+    d_length_error  <= first & is_message & (too_short | too_long);
+    d_descriptor    <= {head_hdr[31:13], length, kind, physical};
+    d_data          <= head_data;
   end
 
 endmodule

@@ -63,12 +63,18 @@ module cmb_write_queue #(
   genvar k;
   generate
     for (k = 0; k < ENTRIES; k = k + 1) begin : g_entry
-      always @(posedge clk) begin
-        if (fill_slot[k]) begin
-          entry[k] <= push_data;
-        end else if (pop) begin
-          if (k < ENTRIES - 1) begin
-            entry[k] <= entry[(k < ENTRIES - 1) ? k + 1 : k];
+      if (k == ENTRIES - 1) begin : g_last
+        always @(posedge clk) begin
+          if (fill_slot[k]) begin
+            entry[k] <= push_data;
+          end
+        end
+      end else begin : g_inner
+        always @(posedge clk) begin
+          if (fill_slot[k]) begin
+            entry[k] <= push_data;
+          end else if (pop) begin
+            entry[k] <= entry[k + 1];
           end
         end
       end

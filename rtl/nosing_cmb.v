@@ -363,6 +363,7 @@ module nosing_cmb #(
     .read_row     (read_row),
     .read_words   (read_words),
     .read_last    (read_last),
+    .fifo_flush   (fifo_flush),
     .fifo_write   (west_write),
     .fifo_lanes   (west_lanes)
   );
@@ -386,6 +387,7 @@ module nosing_cmb #(
     .read_row     (read_row),
     .read_words   (read_words),
     .read_last    (read_last),
+    .fifo_flush   (fifo_flush),
     .fifo_write   (),
     .fifo_lanes   (east_lanes)
   );
