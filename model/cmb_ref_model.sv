@@ -96,6 +96,7 @@ package cmb_ref_model_pkg;
     read_check_e check = CHECK_MODEL;
     bit [63:0] expect_value = 0;
     bit probe = 0;                       // latency is measured from its last beat
+    bit never_held = 0;                  // no rule lets the ingress hold its beats
     cmb_read read;
   endclass
 

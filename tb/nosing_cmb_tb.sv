@@ -185,6 +185,8 @@ module nosing_cmb_tb;
       if (cpl_valid !== 1'b0)
         fail("cpl_valid is not 0 while core_rst_n is asserted");
     end
+    else if (tx_packet != null && in_valid === 1'b1 && in_ready !== 1'b1 && tx_packet.never_held)
+      fail($sformatf("in_ready is 0 for beat %0d of a message that nothing may hold", tx_beat));
     else if (tx_packet != null && in_valid === 1'b1 && in_ready === 1'b1) begin
       bit done;
       done = model.accept_beat(tx_packet, in_hdr, in_data);
@@ -999,6 +1001,7 @@ module nosing_cmb_tb;
 
   task automatic test_credit();
     profile_t pr = profile(1, 8);
+    cmb_packet packet;
     bit [63:0] value;
 
     phase("smallest window for the full rate");
@@ -1044,6 +1047,35 @@ module nosing_cmb_tb;
     check_ack_count();
     if (ack_run_max < 8)
       fail($sformatf("longest run of acknowledge strobes is %0d", ack_run_max));
+
+    // Every destination gets a full batch and one message in its next
+    // buffer. A window of 48 beats and the 32-beat lane FIFO let the drain
+    // read the first two batches and then stop, so the last open of the
+    // top-up below takes the 64th buffer. The drain reads nothing then, and
+    // the opening messages follow two idle cycles, so they may not wait.
+    phase("every buffer held while the credits are stopped");
+    new_window(48, 0.0);
+    phy_hold = 1;
+    write_register(ADDR_FILL, 0);
+    write_register(ADDR_TIMEOUT, 0);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      repeat (4)
+        send(make_message(d, 8, 0));
+      send(make_message(d, 1, 0));
+    end
+    wait_tx_idle();
+    #(400.0);
+    for (int d = 0; d < 2; d++) begin
+      repeat (3)
+        send(make_message(d, 8, 0));
+      packet = make_message(d, 8, 0);
+      packet.gap_before[0] = 2;
+      packet.never_held = 1;
+      send(packet);
+    end
+    #(1000.0);
+    phy_hold = 0;
+    new_window(64, 2.0);
 
     phase("credit reset in mid-traffic restarts both counts");
     write_register(ADDR_FILL, 16);
@@ -1129,11 +1161,13 @@ module nosing_cmb_tb;
     else if (batch_log[first].launch - last_accept > 100.0)
       fail("light-load batch did not close on fill");
 
+    // Destination d gets d + 1 messages, so every destination but the last
+    // closes on age once.
     phase("partial header beats at every message count");
     write_register(ADDR_FILL, 0);
     write_register(ADDR_TIMEOUT, 60);
     for (int count = 1; count <= 32; count++) begin
-      int dest = rng.range(0, DESTINATIONS - 1);
+      int dest = count - 1;
 
       // full descriptor rows ahead, so that stale words would show
       if (count % 2 == 1) begin
@@ -1210,6 +1244,79 @@ module nosing_cmb_tb;
     if (batch_log.size() - first < 10)
       fail($sformatf("only %0d full batches with age closes off", batch_log.size() - first));
     settle();
+
+    // Four seven-beat messages leave four beats free, so the fifth waits
+    // for a buffer while the other batch drains. Only a dry-link close of the
+    // filling buffer keeps the link busy then.
+    phase("one hot destination that waits for a buffer");
+    write_register(ADDR_FILL, 0);
+    write_register(ADDR_TIMEOUT, 0);
+    pr = profile(7, 7);
+    pr.dest_mode = 1;
+    pr.dest = 9;
+    traffic_start(pr);
+    rate_measure("dry_close_beats_pct", 600.0, 5000.0, 99.9);
+    traffic_stop();
+    settle();
+
+    // Two one-message batches close on age just ahead of a fill close. Their
+    // header reads hold second descriptor words of other buffers in bank 1,
+    // so the word of the fill-closed batch is still queued behind another one
+    // when the drain turns to it. The spacing is swept around the alignment
+    // that the age closes give.
+    phase("header read of a batch whose descriptor write is still queued");
+    write_register(ADDR_FILL, 3);
+    write_register(ADDR_TIMEOUT, 20);
+    for (int shift = -4; shift <= 4; shift++) begin
+      wait_tx_idle();
+      #(300.0);
+      send(make_message(10, 1, 0));
+      packet = make_message(11, 1, 0);
+      packet.gap_before[0] = 1;
+      send(packet);
+      packet = make_message(12, 2, 0);
+      packet.gap_before[0] = 2;
+      send(packet);
+      send(make_message(13, 1, 0));
+      send(make_message(14, 1, 0));
+      packet = make_message(13, 1, 0);
+      packet.gap_before[0] = 13 + shift;
+      send(packet);
+      send(make_message(14, 1, 0));
+      send(make_message(12, 1, 0));
+      wait_tx_idle();
+      #(300.0);
+    end
+    settle();
+
+    // The seventh message of one buffer writes descriptor bank 6 while the
+    // four header reads of a full batch hold that bank. The seventh messages
+    // of two more buffers follow back to back, the first of them two cycles
+    // later. No payload read has started, and only two descriptor writes can
+    // be in bank 6 or on their way there, so nothing may hold the last one.
+    phase("ingress beside a descriptor bank held by header reads");
+    for (int shift = 0; shift <= 4; shift++) begin
+      write_register(ADDR_FILL, 0);
+      write_register(ADDR_TIMEOUT, 0);
+      for (int i = 0; i < 6; i++)
+        for (int d = 20; d <= 22; d++)
+          send(make_message(d, 1, 0));
+      for (int i = 0; i < 31; i++)
+        send(make_message(23, 1, 0));
+      wait_tx_idle();
+      #(100.0);
+      send(make_message(23, 1, 0));
+      packet = make_message(20, 1, 0);
+      packet.gap_before[0] = shift;
+      send(packet);
+      packet = make_message(21, 1, 0);
+      packet.gap_before[0] = 2;
+      send(packet);
+      packet = make_message(22, 8, 0);
+      packet.never_held = 1;
+      send(packet);
+      settle();
+    end
 
     phase("thresholds that mean DEPTH, and a mid-size threshold");
     write_register(ADDR_FILL, 100);
@@ -1434,6 +1541,47 @@ module nosing_cmb_tb;
     traffic_pause = 0;
   endtask
 
+  // The core and credit resets are asserted together and the core leaves
+  // reset first, with ACK_COUNT reads waiting at the port. Both counts
+  // restart and the PHY sends no strobe, so every read returns 0, also while
+  // the first sample after the credit reset crosses. The credit release is
+  // stepped against the core clock.
+  task automatic ack_count_through_resets(int trials);
+    realtime start;
+    write_register(ADDR_FILL, 1);
+    for (int i = 0; i < trials; i++) begin
+      send(make_message(rng.range(0, DESTINATIONS - 1), 1, 0));
+      send(make_message(rng.range(0, DESTINATIONS - 1), 1, 0));
+      wait_tx_idle();
+      start = $realtime;
+      while (model.required() > 0 || phy_ack_pending > 0) begin
+        @(posedge core_clk);
+        if ($realtime - start > 5000.0) begin
+          fatal("batches or acknowledges missing before the paired reset");
+          return;
+        end
+      end
+      #(100.0);
+
+      avoid_core_edge();
+      core_rst_n = 0;
+      core_reset_asserted();
+      crx_rst_n = 0;
+      phy_restart();
+      phy_ack_quiet_until = $realtime + 1.0e6;
+      repeat (48)
+        read_register(ADDR_ACK_COUNT, CHECK_VALUE, 0);
+      #(20.0);
+      core_rst_n = 1;
+      #(8.0 + (i % 7) * 0.93);
+      crx_rst_n = 1;
+      wait_tx_idle();
+      #(100.0);
+      phy_ack_quiet_until = $realtime;
+      write_register(ADDR_FILL, 1);
+    end
+  endtask
+
   task automatic test_reset();
     profile_t pr = profile(1, 8);
     bit [63:0] value;
@@ -1489,6 +1637,10 @@ module nosing_cmb_tb;
     traffic_stop();
     settle();
     check_ack_count();
+
+    phase("ACK_COUNT read while core and credit domains leave reset");
+    ack_count_through_resets(20);
+    settle();
     read_wait(ADDR_FILL, value, CHECK_MODEL);
   endtask
 
