@@ -29,26 +29,32 @@ done
 # The scan outputs are tied low in the RTL and driven by the chains in the layout, so they are
 # left out on both sides.
 sources=$(sed -e 's@//.*@@' -e 's@#.*@@' "$file_list" | grep -v '^ *[-+]' | xargs)
-gatesyn ref --top $top --lib "${libraries[@]}" --remove-port scan_out \
+library_options=()
+for library in "${libraries[@]}"; do
+    library_options+=(--lib "$library")
+done
+gatesyn ref --top $top "${library_options[@]}" --remove-port scan_out \
     --findings "$work/inputs/findings.txt" -o "$work/inputs/reference.v" $sources
 
 # NETLIST WITHOUT SCAN OUTPUTS
+# The port becomes an inner wire, so the cells that drove it stay and drive nothing.
 python3 - "$netlist" "$work/inputs/netlist.v" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 header, body = text.split(");", 1)
-header = re.sub(r",\s*scan_out\b", "", header)
-body = re.sub(r"^\s*output\s+\[15:0\]\s+scan_out;\n", "", body, count=1, flags=re.M)
-body = re.sub(r"^\s*assign\s+scan_out\[\d+\]\s*=.*;\n", "", body, flags=re.M)
-if re.search(r"\bscan_out\b", header + body):
-    sys.exit("scan_out is still named in " + sys.argv[1])
+header, ports = re.subn(r",\s*scan_out\b", "", header)
+body, outputs = re.subn(r"^(\s*)output\s+\[15:0\]\s+scan_out;", r"\1wire [15:0] scan_out;", body, count=1, flags=re.M)
+if ports != 1 or outputs != 1:
+    sys.exit("scan_out is not an output port of " + sys.argv[1])
 open(sys.argv[2], "w").write(header + ");" + body)
 EOF
 
 # JOB
 library_list=$(printf "'%s', " "${libraries[@]}")
 cat > "$work/job.yaml" <<EOF
-input_paths: [['inputs/reference.v', 'inputs/reference.v.boxes'], ['inputs/netlist.v', 'inputs/reference.v.boxes']]
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${library_list%, }]
