@@ -99,6 +99,24 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def
 .PHONY: route
 route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
+# FLOW GATE
+# The routed design must have every endpoint constrained, every constraint matched, legal macros,
+# connected supplies, every net routed, and no router violation or negative slack that
+# signoff/pending does not list.
+GATE_SHOW = grep -E '^(FAIL|PASS|pending|macros|router|ss:|ff:)'
+
+.PHONY: ci-flow ci-flow-bad
+ci-flow: route
+	$(PNR_RUN) -log $(FLOW_DIR)/flow_gate.log scripts/flow_gate.tcl > /dev/null 2>&1; \
+	    status=$$?; $(GATE_SHOW) $(FLOW_DIR)/flow_gate.log; exit $$status
+
+# The bad case takes the wires off one trunk net and adds a constraint on a missing register.
+ci-flow-bad: route
+	GATE_CASE=tests/cases/flow_gate_broken.tcl $(PNR_RUN) -log $(FLOW_DIR)/flow_gate_bad.log \
+	    scripts/flow_gate.tcl > /dev/null 2>&1; test $$? -eq 1
+	grep -q "^FAIL 1 nets are not routed, first core_clk_trunk_1" $(FLOW_DIR)/flow_gate_bad.log
+	grep -q "^FAIL 1 constraints match nothing" $(FLOW_DIR)/flow_gate_bad.log
+
 # EQUIVALENCE
 # The last netlist of the flow is proved equal to the RTL, with scan held off. The check must run
 # in the resolved build folder, not through the build link.
@@ -192,7 +210,7 @@ model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODELS)))
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them.
-CHECK_STEPS := function place early check-floorplan check-floorplan-bad
+CHECK_STEPS := function place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad eqcheck
 CHECK_LOG := $(BUILD)/check
 
 check:

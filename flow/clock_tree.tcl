@@ -54,13 +54,18 @@ set core [$block getCoreArea]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
-set root_net [$port getNet]
-$port disconnect
-set trunk_input [odb::dbNet_create $block core_clk_trunk_in]
-$trunk_input setSigType CLOCK
-$port connect $trunk_input
-set trunk_nets [list [$trunk_input getName]]
-set driven $trunk_input
+
+# The port keeps its own net, since a written netlist joins a net to the port of the same name.
+# The sinks move to the root net at the end of the trunk.
+set port_net [$port getNet]
+set root_net [odb::dbNet_create $block core_clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+set trunk_nets [list [$port_net getName]]
+set driven $port_net
 for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
     set buffer [odb::dbInst_create $block $trunk_master core_clk_trunk_$stage]
     set x [expr {$stage * $middle_x / $trunk_stages}]

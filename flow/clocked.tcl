@@ -1,13 +1,34 @@
-# The port budgets count from the mean arrival of the tree, so the SDC is read again once the
-# tree stands.
-set ::clock_tree_built 1
-read_sdc $func_sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $dont_use
-unset_case_analysis [get_ports $scan_controls]
-set_propagated_clock [all_clocks]
+
+# CONSTRAINTS
+# The port budgets count from a register whose clock arrival is nearest the mean of the tree.
+# That register is picked as the SDC is read, so the SDC is read once the wires have parasitics,
+# as sign-off does. Read before them, the pick moved by 20 ps between sessions.
+proc read_constraints {} {
+    global func_sdc scan_controls
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+    unset_case_analysis [get_ports $scan_controls]
+    set_propagated_clock [all_clocks]
+
+    # The flow times the functional mode alone. The shift mode times the credit inputs from the
+    # mean crx_clk arrival with no minimum delay, and the capture flops sit at the pins, so that
+    # hold is added here for repair to see.
+    set_input_delay {*}[at_mean_arrival crx_clk] -min 0 -add_delay [get_ports {crx_credit[*] crx_ack}]
+}
+
+# EXTRACTION
+# The timer sees extracted wires only once they are read back as SPEF, for each corner.
+proc read_extraction {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
 
 # SUMMARY
 proc write_summary {stage} {

@@ -3,11 +3,13 @@ source flow/platform.tcl
 read_db $results/clock_tree.odb
 source flow/clocked.tcl
 set_thread_count $threads
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+read_constraints
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION

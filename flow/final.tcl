@@ -5,9 +5,9 @@ source flow/clocked.tcl
 set_thread_count $threads
 
 # TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extraction $results/final.spef
+read_constraints
 write_summary final
-write_spef $results/final.spef
 
 # VIEWS
 write_def $results/final.def

@@ -51,9 +51,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # BANK ENDS
-# Each end holds two rows of macros in the northern band. Facing macros of a pair share a channel
-# for their pins, and the pairs stand back to back. From the outer edge inwards come the outer
-# lane, the inner lane and the descriptors.
+# Each end holds two rows of macros in the northern band, a small gap apart. Facing macros of a
+# pair share a channel for their pins, and the pairs stand back to back. From the outer edge
+# inwards come the outer lane, the inner lane and the descriptors.
 proc microns {value} {
     return [expr {round($value / 0.001) * 0.001}]
 }
@@ -62,7 +62,7 @@ set descriptor [[ord::get_db] findMaster fakeram7_256x32]
 set payload_width [expr {double([$payload getWidth]) / $dbu}]
 set descriptor_width [expr {double([$descriptor getWidth]) / $dbu}]
 set macro_height [expr {double([$payload getHeight]) / $dbu}]
-set row_y [list [expr {$margin_y + $height - $macro_height}] [expr {$margin_y + $height - 2 * $macro_height}]]
+set row_y [list [expr {$margin_y + $height - $macro_height}] [expr {$margin_y + $height - 2 * $macro_height - $macro_row_gap}]]
 set pair_width [expr {2 * $payload_width + $channel_width}]
 
 proc place_in_pair {inst end offset macro_width row side} {

@@ -8,11 +8,13 @@ set_thread_count $threads
 file mkdir $results/reports
 global_route -congestion_report_file $results/reports/congestion.rpt -verbose
 
-# HOLD ON ROUTED WIRES
-# Hold at the fast corner reads worse on the routed estimate than on placement, so it is
-# repaired again, and the routes follow the moved cells.
+# REPAIR ON ROUTED WIRES
+# Setup reads worse on the routed estimate than on placement, and hold at the fast corner too,
+# so both are repaired again, and the routes follow the moved cells.
 estimate_parasitics -global_routing
+read_constraints
 global_route -start_incremental
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

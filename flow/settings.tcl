@@ -16,6 +16,8 @@ set outline_step {0.432 2.16}          ;# on sites, rows and M4 tracks
 set core_margin {0.864 2.16}
 set macro_band 85.0                    ;# northern band that holds the bank ends
 set channel_width 10.0                 ;# between the facing macros of a pair
+set macro_row_gap 0.864                ;# between the two macro rows, on M4 tracks (r06: abutted rows left
+                                       ;# 23 M4 spacing markers at the pins nearest the shared edge)
 set macro_halo 1.0                     ;# no rows this close to a macro
 set fifo_lift 5.4                      ;# lane FIFO macros stand this far above the south edge
 set tap_master TAPCELL_ASAP7_75t_R
@@ -60,11 +62,15 @@ set lane_clock_chain 80
 
 # REPAIR
 set setup_margin 0.0
+# Routing took about 40 ps of core_clk setup slack after the tree repair (r07), so that repair
+# and the one at global route aim above zero.
+set routed_setup_margin 30.0
 set hold_margin 5.0
 
 # CLOCK TREES
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set trunk_buffer BUFx16f_ASAP7_75t_L
+# SLVT clock buffers: in LVT the tree below the trunk took 209 ps (r06), over its 200 ps share.
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_stages 4
 set trunk_layers M6-M7
 set clock_wire_layer M5               ;# estimates of the tree's own wires

@@ -9,3 +9,7 @@ r03c,r03_scan_chain_order.rst,earlier complete RTL,64,detailed placement,59547,,
 r04a,r04_placed.rst,earlier complete RTL,64,detailed placement,60182,65452,47.1,80.8,0,,0,,36444,62.6,credit check 47 ps
 r04,r04_placed.rst,complete RTL,64,detailed placement,60976,66122,54.1,54.1,0,,0,,36544,62.6,
 r05,r05_routed.rst,complete RTL,64,GDS,,,13.8,13.8,0,-13.9,1,23,,,flow figures; hold and M4 DRC open
+r05a,r05_clock_trees.rst,complete RTL,64,clock tree,60706,,,,,,,,,,core_clk skew 137.0 ps; gated branch 120 ps late
+r05b,r05_clock_trees.rst,complete RTL,64,clock tree,60706,,,,,,,,,,core_clk skew 83.3 ps; macros late on shared leaves
+r05c,r05_clock_trees.rst,complete RTL,64,clock tree,60706,,,,,,,,,,core_clk skew 36.2 ps; all clock limits met at placement
+r06,r06_routed.rst,RTL working copy,64,GDS,61350,,16.8,16.8,0,11.7,0,23,37515,64,sign-off slack electrical clocks pass; tree below trunk 209 ps; M4 DRC open

@@ -10,6 +10,12 @@ foreach file [list $database $drc_report] {
     }
 }
 read_db $database
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/flow_gate.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $results/flow_gate.spef
+}
 set block [ord::get_db_block]
 set failures 0
 proc fail {message} {
@@ -19,12 +25,12 @@ proc fail {message} {
 }
 
 # PENDING MISSES
-# A row of signoff/pending under nosing_cmb:flow:ITEM lets that item of this gate stand.
+# A row of signoff/pending under flow_gate.ITEM lets that item of this gate stand.
 set pending {}
 if {[file exists $pending_file]} {
     set handle [open $pending_file]
     foreach line [split [read $handle] \n] {
-        if {[regexp {^nosing_cmb:flow:(\S+)} $line -> item]} { dict set pending $item 1 }
+        if {[regexp {^flow_gate\.(\S+)} $line -> item]} { dict set pending $item 1 }
     }
     close $handle
 }
@@ -53,7 +59,6 @@ if {$unmatched} {
     fail "$unmatched constraints match nothing"
     puts [join [lsearch -all -inline -regexp [split $text \n] {not found|matches nothing|no objects}] \n]
 }
-source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_controls]
 set checks [with_output_to_variable report { check_setup -unconstrained_endpoints }]
@@ -127,7 +132,6 @@ if {$violations} {
 }
 
 # SLACK
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {ss ff} {
     set setup [sta::worst_slack -max -corner $corner]
     set hold [sta::worst_slack -min -corner $corner]
