@@ -114,7 +114,7 @@ ci-flow: route
 ci-flow-bad: route
 	GATE_CASE=tests/cases/flow_gate_broken.tcl $(PNR_RUN) -log $(FLOW_DIR)/flow_gate_bad.log \
 	    scripts/flow_gate.tcl > /dev/null 2>&1; test $$? -eq 1
-	grep -q "^FAIL 1 nets are not routed, first core_clk_trunk_1" $(FLOW_DIR)/flow_gate_bad.log
+	grep -q "^FAIL 1 nets are not routed, first core_clk_trunk_net_1" $(FLOW_DIR)/flow_gate_bad.log
 	grep -q "^FAIL 1 constraints match nothing" $(FLOW_DIR)/flow_gate_bad.log
 
 # EQUIVALENCE

@@ -56,7 +56,8 @@ set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 
 # The port keeps its own net, since a written netlist joins a net to the port of the same name.
-# The sinks move to the root net at the end of the trunk.
+# The sinks move to the root net at the end of the trunk. Trunk nets and buffers take different
+# names, because a netlist reader refuses a cell named like a wire.
 set port_net [$port getNet]
 set root_net [odb::dbNet_create $block core_clk_root]
 $root_net setSigType CLOCK
@@ -76,7 +77,7 @@ for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
     if {$stage == $trunk_stages} {
         [$buffer findITerm Y] connect $root_net
     } else {
-        set driven [odb::dbNet_create $block core_clk_trunk_$stage]
+        set driven [odb::dbNet_create $block core_clk_trunk_net_$stage]
         $driven setSigType CLOCK
         [$buffer findITerm Y] connect $driven
         lappend trunk_nets [$driven getName]
