@@ -208,15 +208,26 @@ $(MODEL_DIR)/%.log: model/%.m
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODELS)))
 	@grep -h -A3 'State Space Explored' $^
 
+# SIGN-OFF
+# The whole sign-off of the routed design, then the project's own checks on it. Both run even
+# when the first fails.
+SIGNOFF_DIR := $(BUILD)/signoff/full
+
+.PHONY: signoff
+signoff: route
+	status=0; signoff run signoff/nosing_cmb.toml --out $(SIGNOFF_DIR) || status=1; \
+	    $(MAKE) -k --no-print-directory checks || status=1; exit $$status
+
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them.
-CHECK_STEPS := function place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad eqcheck
+CHECK_STEPS := function place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad eqcheck \
+               checks checks-bad
 CHECK_LOG := $(BUILD)/check
 
 check:
 	@mkdir -p $(CHECK_LOG); pass=0; fail=0; for step in $(CHECK_STEPS); do \
 	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step > $(CHECK_LOG)/$$step.log 2>&1; \
+	    if $(MAKE) -k --no-print-directory $$step > $(CHECK_LOG)/$$step.log 2>&1; \
 	    then pass=$$((pass+1)); echo "pass $$step"; tail -n 3 $(CHECK_LOG)/$$step.log; \
 	    else fail=$$((fail+1)); echo "FAIL $$step"; tail -n 30 $(CHECK_LOG)/$$step.log; fi; \
 	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0

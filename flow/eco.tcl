@@ -15,7 +15,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 global_connect
-detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 write_db $results/eco.odb
 read_extraction $results/eco.spef

@@ -9,14 +9,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and straps on M5, M6 and M7. The M7 straps are the block's supply pins.
+# Rails on M1 and M2 and straps on M5, M6 and M7. The M7 straps are the block's supply pins.
+# With M1 rails alone, the lone V1 of each stack under an M5 strap broke the V1 corner spacing
+# against signal vias in the rule deck (r07), which the continuous M1 to M2 rail vias do not.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 dict for {layer strap} $straps {
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
         -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The rule deck wants more space between the M6 to M7 cuts than the default via arrays give.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]

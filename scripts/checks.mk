@@ -14,10 +14,11 @@ SIM_ENV = SIM_RUN='$(SIM_RUN)' SIM_NETLIST='$(SIM_NETLIST)' CELL_MODELS=$(CELL_M
 # Tool messages stay in the log, and the check's own lines are shown.
 show = grep -v -E '^(\[(INFO|WARNING) |  |$$)' $(1)
 
-.PHONY: checks xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
+.PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
         lane-table lane-table-bad cell-mix cell-mix-bad
 
 checks: xcheck scan-shift clock-report lane-table cell-mix
+checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells have the same function, so renamed
