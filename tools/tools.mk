@@ -30,3 +30,11 @@ SIM := poppy
 SIM_THREADS := 4
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --seed 1 --top
 SIM_NETLIST = -nospecify
+
+# INSTALLED TOOLS
+# CI calls this first, so that a missing tool stops the run with its name.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) eqcheck $(VIEWER) klayout verilator signoff; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done; echo "tools: all found"
