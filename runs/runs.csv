@@ -13,3 +13,6 @@ r05a,r05_clock_trees.rst,complete RTL,64,clock tree,60706,,,,,,,,,,core_clk skew
 r05b,r05_clock_trees.rst,complete RTL,64,clock tree,60706,,,,,,,,,,core_clk skew 83.3 ps; macros late on shared leaves
 r05c,r05_clock_trees.rst,complete RTL,64,clock tree,60706,,,,,,,,,,core_clk skew 36.2 ps; all clock limits met at placement
 r06,r06_routed.rst,RTL working copy,64,GDS,61350,,16.8,16.8,0,11.7,0,23,37515,64,sign-off slack electrical clocks pass; tree below trunk 209 ps; M4 DRC open
+r07a,r07_first_signoff.rst,RTL fb26060,64,GDS,61164,,-33.9,-33.9,-871.4,10.9,0,0,,,macro row gap; SLVT clock buffers
+r07b,r07_first_signoff.rst,RTL fb26060,64,GDS,61164,,17.5,17.5,0,12.4,0,0,37653,65,setup margin 30 ps after the tree; whole sign-off: netlist names and V1/V0 deck rules
+r07c,r07_first_signoff.rst,RTL fb26060,64,GDS,61164,,17.5,17.5,0,12.4,0,0,37653,65,trunk nets renamed; own checks pass
