@@ -261,6 +261,17 @@ module nosing_cmb_tb;
     end
   endtask
 
+  task automatic wait_tx_queue_below(int size, real limit = 50000.0);
+    realtime start = $realtime;
+    while (tx_queue.size() >= size) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        fatal("ingress made no progress");
+        break;
+      end
+    end
+  endtask
+
   // Posts a read and waits for its completion. The value is 0 when a core
   // reset dropped the read.
   task automatic read_wait(bit [15:0] addr, output bit [63:0] value, input read_check_e check = CHECK_NONE,
@@ -358,8 +369,7 @@ module nosing_cmb_tb;
 
   task automatic send_messages(profile_t pr, int count);
     for (int i = 0; i < count; i++) begin
-      while (tx_queue.size() >= 8)
-        @(posedge core_clk);
+      wait_tx_queue_below(8);
       send_message(pr, i);
     end
   endtask
@@ -388,9 +398,15 @@ module nosing_cmb_tb;
   endtask
 
   task automatic traffic_stop();
+    realtime start = $realtime;
     traffic_on = 0;
-    while (traffic_busy)
+    while (traffic_busy) begin
       @(posedge core_clk);
+      if ($realtime - start > 1000.0) begin
+        fatal("traffic did not stop");
+        break;
+      end
+    end
   endtask
 
   // COMPLETIONS
@@ -1119,8 +1135,7 @@ module nosing_cmb_tb;
       end
       packet.probe = 1;
       send(packet);
-      while (tx_queue.size() > 0)
-        @(posedge core_clk);
+      wait_tx_queue_below(1);
     end
     settle();
     foreach (latency_bins[b])
@@ -1338,6 +1353,9 @@ module nosing_cmb_tb;
   task automatic test_order();
     profile_t pr;
     bit [63:0] value;
+    int held_messages[DESTINATIONS] = '{default: 0};
+    int held_batches;
+    realtime start;
 
     phase("short fenced epochs at full rate");
     write_register(ADDR_FILL, 16);
@@ -1376,6 +1394,13 @@ module nosing_cmb_tb;
     send_messages(pr, 800);
     settle();
 
+    // The last map sends logical d to physical (7d + 3) mod 32, so logical
+    // 14 lands on the destination whose batch waits for credit. That batch
+    // fits in the window and the lane FIFO, so its buffer is already free.
+    // While the PHY is held each physical destination gets at most two
+    // messages, which its two buffers always take, so every one must be
+    // accepted. Credit returns before the unrestricted messages, since those
+    // may wait for a drained buffer.
     phase("map rewritten while a batch is stuck for want of credit");
     new_window(24, 0.0);
     phy_hold = 1;
@@ -1386,25 +1411,33 @@ module nosing_cmb_tb;
     #(400.0);
     if (parse_state != 2)
       fail("the batch meant to wait for credit is not on the link");
+    held_batches = batches;
     for (int pass = 0; pass < 3; pass++)
       for (int d = 0; d < DESTINATIONS; d++)
         write_register(ADDR_DEST_MAP + 16'(d), (pass == 2) ? 64'((d * 7 + 3) % DESTINATIONS) : {rng.next(), rng.next()});
     write_register(ADDR_FILL, 16);
+
+    for (int i = 0; i < 60; i++) begin
+      int dest;
+      do
+        dest = (5 + rng.range(1, DESTINATIONS - 1)) % DESTINATIONS;
+      while (held_messages[(dest * 7 + 3) % DESTINATIONS] == 2);
+      held_messages[(dest * 7 + 3) % DESTINATIONS]++;
+      send(make_message(dest, rng.range(1, 8), 0));
+    end
+    start = $realtime;
+    while ((tx_queue.size() > 0 || tx_packet != null) && $realtime - start < 3000.0)
+      @(posedge core_clk);
+    if (tx_queue.size() > 0 || tx_packet != null)
+      fail("a message that needs no third buffer was not accepted while the PHY was held");
+    if (batches != held_batches || parse_state != 2)
+      fail("a batch ended while the PHY was held");
+    phy_hold = 0;
+
     pr = profile(1, 8);
     pr.dest_mode = 3;
     pr.dest = 5;
-
-    // A new destination may land on the stuck batch and hold the ingress,
-    // so credit returns after a fixed time whether or not all went in.
-    fork
-      begin
-        #(3000.0);
-        phy_hold = 0;
-      end
-    join_none
     send_messages(pr, 60);
-    while (phy_hold)
-      @(posedge core_clk);
     settle();
     for (int d = 0; d < DESTINATIONS; d++)
       read_register(ADDR_DEST_MAP + 16'(d));

@@ -51,10 +51,6 @@ Known weaknesses, found by runs outside the committed bench seeds:
 - `test=workload` gave 99.805% on two of nine seeds. The idle link cycles come
   30 to 60 ns after an ingress stall ends, when the narrowed dry-link close no
   longer applies. The rule needs a decision in the specification.
-- `test=order` hung on some seeds in the phase that rewrites the map while a
-  batch waits for credit: with `TIMEOUT` 100 both buffers of one destination
-  close by age, and its third message must wait for a drain that the held PHY
-  prevents. The bench's expectation is wrong there.
 - Logic-only timing of the RTL after sizing with RVT cells alone was about
   -0.1 ns in the assembler's one-cycle reservation loop. The placed run r04
   with the flow's cell mix met timing (+54.1 ps).
