@@ -118,9 +118,10 @@ their plusargs, as in ``design.json``.
      - The link runs dry while 31 filling buffers hold about 500 beats and the
        ingress is stalled on one destination.
      - serious
-     - The oldest filling buffer is closed when the ingress is stalled for a
-       buffer, nothing is eligible and the drain is about to run dry. The rate
-       is promised from ``FILL`` = 16.
+     - The oldest filling buffer is closed when nothing is eligible and the
+       drain is about to run dry, while the ingress is stalled for a buffer or
+       was stalled in the last 1,024 cycles with at least 16 buffers held. The
+       rate is promised from ``FILL`` = 16.
      - ``test=workload`` (uniform 1 to 8 beats, 32 destinations, 99.9%)
    * - R17
      - A destination's next batch waits until the previous one has drained,
@@ -153,7 +154,8 @@ their plusargs, as in ``design.json``.
        cycles apart leave as 16 batches of 2 beats.
      - serious
      - The dry-link close applies only while the ingress holds a message for
-       want of a buffer.
+       want of a buffer, or within 1,024 cycles of that with at least 16
+       buffers held.
      - ``test=batching`` (light-load batching gives one batch)
    * - R22
      - After a lone link reset the sent count is lost, and neither a restart

@@ -99,9 +99,10 @@ A batch is one buffer's content: the header beats, then the payload beats.
   most two buffers from the first message until the batch is drained.
 - A buffer is closed when its fill reaches the ``FILL`` threshold, when the
   next message for its destination does not fit, when it is ``TIMEOUT`` cycles
-  old, at a fence, and when the ingress is stalled for want of a buffer while
-  the link is about to run dry. In the last case the oldest filling buffer is
-  closed. A batch always holds whole messages.
+  old, at a fence, and when the link is about to run dry while the ingress is
+  stalled for want of a buffer, or was stalled in the last 1,024 core cycles
+  and at least 16 buffers are held. In the last case the oldest filling buffer
+  is closed. A batch always holds whole messages.
 - Closed batches are sent oldest first, by the time their first beat was
   accepted, subject to the order rules above.
 

@@ -117,11 +117,20 @@ A buffer is filling from its first message until it is closed. It is closed:
 - on age, when ``TIMEOUT`` core cycles have passed since its first beat was
   accepted;
 - on fence, when a fence is accepted, which closes every filling buffer;
-- on a dry link, when the ingress holds a message for want of a buffer,
-  nothing is eligible, nothing is picked ahead and the drain has at most four
-  reads left. The oldest filling buffer is then closed. In any other state a
-  buffer closes only on fill, age or fence, so batching keeps its effect at
-  light load.
+- on a dry link, when nothing is eligible, nothing is picked ahead and the
+  drain has at most four reads left, while the ingress holds a message for
+  want of a buffer, or has held one in the last 1,024 core cycles and at least
+  16 buffers are held. The oldest filling buffer is then closed.
+
+A dry-link close needs a loaded ingress. While a message waits for a buffer no
+filling buffer can grow, so closing one costs nothing. After a long wait many
+buffers hold part of a batch, and none of them reaches ``FILL`` for several
+hundred cycles, so the rule holds for 1,024 cycles after the last wait. We
+ask for 16 held buffers then because a single busy destination holds at most
+two, and its filling buffer has only just opened when the drain runs low.
+Closed there, it would leave with one message, and the link would idle between
+such batches. In any other state a buffer closes only on fill, age or fence, so
+batching keeps its effect at light load.
 
 Room is reserved for the whole message at its first beat, and a batch becomes
 eligible only when every reserved beat has been accepted. A close on age, fence

@@ -180,12 +180,48 @@ module cmb_arbiter #(
   endgenerate
 
   // DRY LINK CLOSE
+  localparam [9:0] STALL_WINDOW = 10'd1023;
+  localparam [6:0] LOADED_HELD  = 7'd16;
+
+  reg  [9:0] stall_window;
+  reg  [6:0] held_count;
+  reg        loaded;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stall_window <= 10'd0;
+    end else if (stall) begin
+      stall_window <= STALL_WINDOW;
+    end else if (stall_window != 10'd0) begin
+      stall_window <= stall_window - 10'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      held_count <= 7'd0;
+    end else begin
+      held_count <= held_count + {6'd0, open_valid} - {6'd0, release_valid};
+    end
+  end
+
+  // After a long stall many buffers hold part of a batch and none fills for hundreds of cycles, so
+  // the close stays on for 1,024 cycles while 16 buffers are held. A lone busy destination holds two
+  // at most, and its buffer is left to close on fill rather than leave with one message.
+  always @(posedge clk) begin
+    if (reset) begin
+      loaded <= 1'b0;
+    end else begin
+      loaded <= (stall_window != 10'd0) & (held_count >= LOADED_HELD);
+    end
+  end
+
   // The hold-off gives a dry close time to make its batch eligible before the next one is considered.
   always @(posedge clk) begin
     if (reset) begin
       dry_mode <= 1'b0;
     end else begin
-      dry_mode <= stall & drain_low & ~ahead_valid & ~(|ready) & (holdoff == 3'd0) & ~dry_mode;
+      dry_mode <= (stall | loaded) & drain_low & ~ahead_valid & ~(|ready) & (holdoff == 3'd0) & ~dry_mode;
     end
   end
 

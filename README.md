@@ -48,9 +48,6 @@ Figures come from commit `07c6c0f` or earlier, from the run named in each row. `
 
 Known weaknesses, found by runs outside the committed bench seeds:
 
-- `test=workload` gave 99.805% on two of nine seeds. The idle link cycles come
-  30 to 60 ns after an ingress stall ends, when the narrowed dry-link close no
-  longer applies. The rule needs a decision in the specification.
 - Logic-only timing of the RTL after sizing with RVT cells alone was about
   -0.1 ns in the assembler's one-cycle reservation loop. The placed run r04
   with the flow's cell mix met timing (+54.1 ps).
