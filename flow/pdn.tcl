@@ -27,9 +27,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6
 
 # MACROS
 # The macros bring their supply on M4 stripes, which the M5 straps over them pick up.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo 0
+define_pdn_grid -name macros -macro -cells $bank_macro_masters -voltage_domains CORE -halo 0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# A lane FIFO macro draws about 8 mA through a 6 um width, which one pair of core straps fed
+# with a 4.3% drop (r08). Its own M5 stripes stay 1 um clear of the pin edge on either side.
+define_pdn_grid -name lane_fifos -macro -cells $lane_fifo_master -voltage_domains CORE -halo 0
+add_pdn_stripe -grid lane_fifos -layer M5 -width [dict get $lane_fifo_straps width] \
+    -spacing [dict get $lane_fifo_straps spacing] -pitch [dict get $lane_fifo_straps pitch] \
+    -offset [dict get $lane_fifo_straps offset]
+add_pdn_connect -grid lane_fifos -layers {M4 M5}
+add_pdn_connect -grid lane_fifos -layers {M5 M6}
 
 pdngen
 

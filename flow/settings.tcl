@@ -35,6 +35,9 @@ set straps {
     M7 {width 0.544 spacing 0.160 pitch 10.80 offset 1.000}
 }
 set m6_m7_cut_pitch 0.078
+set bank_macro_masters {fakeram_256x64 fakeram7_256x32}
+set lane_fifo_master fakeregfile_32x46
+set lane_fifo_straps {width 0.120 spacing 0.072 pitch 1.08 offset 1.0}
 
 # SCAN
 set scan_masters {
