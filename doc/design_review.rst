@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it.
-They worked concrete cases through the plan and reported only faults they could
-show. R1 to R20 come from that review. R21 to R24 were found later by reading
+R1 to R20 are the findings of the Design review of the architecture plan, each
+shown by a concrete failing case. R21 to R24 were found later by reading
 the plan against the requirements. Each fault is fixed in the specification and
 covered by the test or run named in the last column. Bench runs are named by
 their plusargs, as in ``design.json``.
@@ -76,14 +75,15 @@ their plusargs, as in ``design.json``.
      - serious
      - The SDC holds the PHY window of 400 ps. The 40 ps relation is measured
        per bit by the per-lane table at SS and FF.
-     - per-lane table (after routing)
+     - ``make lane-table`` on the routed design at SS and FF (run r09)
    * - R10
      - Ingress registers can sit 50 ps from the mean clock arrival, past
        sign-off's 44.6 ps.
      - serious
      - Port registers within 35 ps of the mean. Lane launch flops are listed
        under ``[[timing.offset]]``.
-     - sign-off clocks check; skew script (after the clock tree)
+     - sign-off clocks check; ``make clock-report`` on the routed design
+       (run r09)
    * - R11
      - Channel rows under 14 um between macros get no taps.
      - serious
@@ -113,7 +113,7 @@ their plusargs, as in ``design.json``.
      - 550 um from the west pin costs 237 ps on M5 at SS.
      - minor
      - An M6 and M7 trunk of at most 150 ps and a tree of at most 200 ps.
-     - insertion script at SS (after the clock tree)
+     - ``make clock-report`` at SS on the routed design (run r09)
    * - R16
      - The link runs dry while 31 filling buffers hold about 500 beats and the
        ingress is stalled on one destination.

@@ -168,16 +168,27 @@ puts "Macro clock buffers: $macro_buffers"
 
 # GATED BRANCHES
 # The builder does not balance a gated branch against the rest. Each clock gate moves up the
-# core tree to the net whose arrival brings its registers nearest the mean of the others.
+# core tree to the net that brings its registers nearest the mean of the others. The four
+# nearest by driver arrival are tried with the gate connected, since the wire to the gate adds
+# up to 20 ps (r09).
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set registers [get_pins -of_objects [get_cells -of_objects [all_registers -clock_pins -clock core_clk]] -filter "name == CLK"]
-set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { get_property $pin arrival_max_rise }]] / [llength $registers]}]
+proc mean_arrival {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}
+}
+proc gated_offset {gated} {
+    global registers
+    estimate_parasitics -placement
+    set branch [expr {[tcl::mathop::+ {*}[lmap iterm $gated { arrival $iterm }]] / [llength $gated]}]
+    expr {$branch - [mean_arrival $registers]}
+}
+set mean [mean_arrival $registers]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
     set nets [list [[$inst findITerm GCLK] getNet]]
-    set times {}
+    set gated {}
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -187,24 +198,33 @@ foreach inst [$block getInsts] {
             if {[string match BUF* [[$cell getMaster] getName]]} {
                 lappend nets [[$cell findITerm Y] getNet]
             } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend times [arrival $iterm]
+                lappend gated $iterm
             }
         }
     }
+    set times [lmap iterm $gated { arrival $iterm }]
     set aim [expr {[arrival $clock_pin] - ([tcl::mathop::+ {*}$times] / [llength $times] - $mean)}]
-    set best ""
+    set ranked {}
     foreach net [concat [list [list 0 0 $root_net 0 ""]] [dict get $tree core_clk]] {
         lassign $net x y candidate
         set driver [lindex [lmap iterm [$candidate getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-        set gap [expr {abs([arrival $driver] - $aim)}]
-        if {$best eq "" || $gap < $least} {
+        lappend ranked [list $candidate [expr {abs([arrival $driver] - $aim)}]]
+    }
+    set best ""
+    foreach entry [lrange [lsort -real -index 1 $ranked] 0 3] {
+        set candidate [lindex $entry 0]
+        $clock_pin disconnect
+        $clock_pin connect $candidate
+        set offset [gated_offset $gated]
+        puts [format "%s on %s: registers %.1f ps from the mean" [$inst getName] [$candidate getName] $offset]
+        if {$best eq "" || abs($offset) < abs($least)} {
             set best $candidate
-            set least $gap
+            set least $offset
         }
     }
     $clock_pin disconnect
     $clock_pin connect $best
-    puts [format "%s: %d registers, clocked from %s, %.1f ps from the aim" [$inst getName] [llength $times] [$best getName] $least]
+    puts [format "%s: %d registers, clocked from %s, %.1f ps from the mean" [$inst getName] [llength $gated] [$best getName] $least]
 }
 
 # LANE CLOCKS
