@@ -1,3 +1,7 @@
+# The flow scripts' platform files
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 
 BUILD := build
