@@ -16,3 +16,6 @@ r06,r06_routed.rst,RTL working copy,64,GDS,61350,,16.8,16.8,0,11.7,0,23,37515,64
 r07a,r07_first_signoff.rst,RTL fb26060,64,GDS,61164,,-33.9,-33.9,-871.4,10.9,0,0,,,macro row gap; SLVT clock buffers
 r07b,r07_first_signoff.rst,RTL fb26060,64,GDS,61164,,17.5,17.5,0,12.4,0,0,37653,65,setup margin 30 ps after the tree; whole sign-off: netlist names and V1/V0 deck rules
 r07c,r07_first_signoff.rst,RTL fb26060,64,GDS,61164,,17.5,17.5,0,12.4,0,0,37653,65,trunk nets renamed; own checks pass
+r08,r08_grid_and_crossings.rst,RTL fb26060,64,GDS,61302,,19.4,19.4,0,9.6,0,0,,,whole sign-off: crossings unlisted and drop 4.30% at lane FIFO macros; both fixed
+r09,r09_signoff.rst,RTL 2526b24,64,GDS,61016,,19.5,19.5,0,12.4,0,0,37525,64,tree below trunk 205.4 ps (gated branch late)
+r09b,r09_signoff.rst,RTL 2526b24,64,GDS,61016,,22.2,22.2,0,11.9,0,0,37525,64,SIGNOFF PASS; RTL freeze

@@ -7,55 +7,80 @@ sends each batch to the optical PHY over four 64-bit forwarded-clock lanes with
 a credit return. It is one flat block, `nosing_cmb`, in ASAP7 at 1.12 GHz (SS,
 0.63 V, 100 C), with 48 macros.
 
-![Placed design, run r04](runs/r04_placed/placed.png)
+![Routed design, run r09b](runs/r09_signoff/final.png)
 
-The design is **not signed off**. The layout has reached a first routed GDS
-(run r05) with 23 router markers on M4 and hold misses after routing; the
-whole sign-off run has not been made yet.
+The design is **signed off**: the whole sign-off run on the routed design of
+run r09b ended with SIGNOFF PASS (28 checks passed, 5 not applicable), in both
+modes and at every corner. The RTL is frozen.
 
 ## Targets and results
 
-Figures come from commit `07c6c0f` or earlier, from the run named in each row. `make check` passed 5 of 5 steps at that commit.
+Figures come from the layout built at commit `b3eb073` (run r09b, RTL of
+commit `2526b24`). Later commits change only documents and run records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `core_clk` | 1.12 GHz at SS | worst setup slack +54.1 ps after placement, ideal clocks | r04 |
-| Setup and hold, SS and FF, both modes | met | setup met after placement; hold not judged before the trees | r04 |
-| Link rate while credits allow | at least 99.9% | 100.0% (`link_beats_pct`) | bench `test=workload` |
-| Close to header at the pins | 11.25 ns (+2 core cycles from acceptance) | 10.24 ns worst over the phase sweep | bench `test=latency` |
+| Clock, `core_clk` | 1.12 GHz at SS | worst setup slack +22.2 ps (a lane output at SS), register paths +49.2 ps at SS | r09b sign-off |
+| Hold, every corner and mode | met | worst hold slack +11.9 ps (FF) | r09b sign-off |
+| Link rate while credits allow | at least 99.9% | 100.000% (`link_beats_pct`), and on seeds 1 to 60 | bench `test=workload` |
+| Close to header at the pins | 11.25 ns | 10.24 ns worst over the phase sweep | bench `test=latency` |
 | Smallest credit window at full rate | 48 beats | 100.0% | bench `test=credit` |
 | Fenced short epochs, hot destination, round robin | 99.9% | 100.0% each | bench `test=order` |
-| Size | about 80,000 cells (estimate) | 60,976 at 64 buffers, the largest count of use | r02 |
-| Utilization at the start | 62% | 62.6%, core 482.5 x 121.0 um | r04 |
-| SLVT share | at most 25% | 4.5% | r04 |
-| `core_clk`, `lnk_clk` skew and insertion | 60 ps, 380 ps | not built yet | |
-| Lane clocks | within 150 ps | not built yet | |
-| Lane pins, 68 bits | within 40 ps, PHY window 400 ps | not measured (per-lane table after routing) | |
-| Static IR drop | 3% per rail | not measured | |
-| Coverage, lines and branches | 90% | passed | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 (open), control passed | sign-off mutants |
+| Size | about 80,000 cells (estimate) | 61,016 at 64 buffers, the largest count of use | r02, r09 synthesis |
+| Utilization at the start | 62% at 4:1 | core 482.544 x 120.960 um (58,369 um2), die 60,670 um2 | r09 floorplan |
+| Utilization at the end | | 64.3% (76,666 cells) | r09b `make cell-mix` |
+| SLVT share | at most 25% of cells | 6.9% | r09b `make cell-mix` |
+| `core_clk` skew, insertion | 60 ps, 380 ps | 43.2 ps, 340.6 ps | r09b `make clock-report` |
+| `core_clk` trunk, tree below it | 150 ps, 200 ps | 143.7 ps, 196.9 ps | r09b `make clock-report` |
+| `lnk_clk` skew, insertion | 60 ps, 380 ps | 17.4 ps, 137.0 ps | r09b `make clock-report` |
+| Lane clocks | within 150 ps | 4.8 ps | r09b `make clock-report` |
+| Port registers from the mean arrival | 35 ps | 7.1 ps | r09b `make clock-report` |
+| Lane pins, 68 bits a lane | 40 ps from the bit's middle | -36.0 to -20.9 ps at SS, -24.2 to -14.5 ps at FF | r09b `make lane-table` |
+| Static drop | 3% a rail | VDD 1.80%, VSS 1.47% | r09b sign-off |
+| Power in the workload | | 255.1 mW | r09b sign-off |
+| DRC and LVS | clean | passed (DRC on sampled windows) | r09b sign-off |
+| Coverage, lines and branches | 90% | 99.5%, 98.8% | sign-off coverage |
+| Mutants | 85% | 26 of 30 (86.7%), control 18 of 20 | sign-off mutants |
 
 ## What is closed and what is open
 
-- Closed: the specification and interface, the review table, the two protocol
-  models (no error found), RTL at full size, the bench with ten runs passing in
-  Verilator and in the four-state simulator, coverage, the flow through
-  detailed placement with `signoff run --early` passing.
-- Open: mutants in the main draw, the bench at 32 buffers (two runs miss their
-  rate checks, see below), the scan shift check, the router markers and hold
-  after routing (r05), the own clock and lane checks on the routed design,
-  equivalence in CI, the whole sign-off run.
+Closed: the specification and interface, the review table (R1 to R24, each
+with its test or run), the two protocol models (no error found), the RTL at
+full size, the bench with ten runs in Verilator and in the four-state
+simulator, the layout to GDS with scan chains, clock trees, routing and fill,
+the whole sign-off, and the project's own checks, each seen to fail on its bad
+case.
 
-Known weaknesses, found by runs outside the committed bench seeds:
+Open and known:
 
+- Four mutants survive, each judged not visible at the ports: the second entry
+  of a payload write queue (never used, since a bank is never read in two
+  cycles in a row), a bank-end busy compare bit (the extra stall loses no
+  write), a descriptor write enable stuck at 1 (it rewrites the row being read
+  with its old word), and bit 6 of the arbiter's held-buffer count (it matters
+  only with all 64 buffers held and the ingress not waiting).
+  In the control draw, 91 sets a bit of the dry-close hold-off that is already
+  0, and 110 acts on the same unused queue entry.
+- The reset assertion that reaches the units through a synchronizer's clear is
+  listed as a crossing of scheme `other`, which sign-off does not verify. The
+  bench covers it with every reset alone and together.
+- `make bench32` fails `credit`, `batching` and `order` at 32 buffers: with one
+  buffer per active destination, round-robin traffic cannot double buffer. The
+  rate is promised at 64 buffers only (interface, Batches).
+- The clock figures stand close to their limits: the `core_clk` trunk at
+  143.7 of 150 ps and the tree below it at 196.9 of 200 ps.
+- The DRC deck of the sign-off command ran on a sample of the die's windows.
 - Logic-only timing of the RTL after sizing with RVT cells alone was about
-  -0.1 ns in the assembler's one-cycle reservation loop. The placed run r04
-  with the flow's cell mix met timing (+54.1 ps).
+  -0.1 ns in the assembler's one-cycle reservation loop. The flow's cell mix
+  meets timing.
 
-`make bench32` runs the bench at 32 buffers. There the `batching` and `order`
-runs miss their rate checks, because with 32 buffers every active destination
-holds one buffer and round-robin traffic cannot double buffer. The rate is
-promised at 64 buffers only (interface, Batches).
+## RTL freeze
+
+The RTL is frozen at commit `2526b24`. A later change needs a reason from a
+report, a review or a failing test. The outline that 62% utilization gives at
+4:1, with macros (26,098 um2), cells with scan flops (9,689 um2) and taps
+(273 um2) over the core, is a core of 482.544 x 120.960 um (58,369 um2) in a
+die of 484.272 x 125.280 um (60,670 um2).
 
 ## Use
 
@@ -64,18 +89,22 @@ The test command, which CI runs through `.ci/run`:
     make check
 
 It runs the sign-off command's source checks (lock, design, bench, coverage,
-mutants), the flow at full size through detailed placement, `signoff run --early` on the
-placed design and the floorplan check with its bad case. Equivalence
-(`make eqcheck`) and the routed flow (`make route`) are not in it yet. Other targets: `make bench`, `make bench32`, `make model` (outside
-CI), `make place`, `make early`, `make checks` (the project's own scripts).
+mutants), the flow at full size through detailed routing and GDS, `signoff run
+--early` on the placed design, the floorplan check, the flow gate on the
+routed design (unconstrained endpoints, unmatched constraints, macros,
+supplies, unrouted nets, router markers and slack not listed in
+`signoff/pending`), equivalence of the routed netlist with the RTL, and the
+project's own checks with their bad cases. Other targets: `make signoff` (the
+flow to GDS, the whole sign-off and the own checks), `make bench`, `make
+bench32`, `make model` (outside CI), `make route`, `make checks`.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
-OpenROAD, Yosys, Verilator and KLayout. The tools for synthesis, place and
-route, simulation and equivalence, their versions and which step each runs are
-in [tools/README.rst](tools/README.rst). The block is flat, so flat timing
-across a hierarchy does not apply.
+OpenROAD, Verilator and KLayout. The tools for synthesis, place and route,
+simulation and equivalence, their versions and which step each runs are in
+[tools/README.rst](tools/README.rst). The block is flat, so flat timing across
+a hierarchy does not apply.
 
 ## Layout of the repository
 
@@ -88,5 +117,6 @@ across a hierarchy does not apply.
 | `flow/` | one script per stage of the layout |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `runs/` | run table and records |
+| `tests/cases/` | bad inputs for the project's own checks |
+| `runs/` | run table, records and `signoff.csv` |
 | `tools/` | everything that names the team's tools |
