@@ -75,15 +75,17 @@ their plusargs, as in ``design.json``.
      - serious
      - The SDC holds the PHY window of 400 ps. The 40 ps relation is measured
        per bit by the per-lane table at SS and FF.
-     - ``make lane-table`` on the routed design at SS and FF (run r09)
+     - ``make lane-table`` on the routed design at SS and FF (run r09b)
    * - R10
      - Ingress registers can sit 50 ps from the mean clock arrival, past
        sign-off's 44.6 ps.
      - serious
-     - Port registers within 35 ps of the mean. Lane launch flops are listed
-       under ``[[timing.offset]]``.
-     - sign-off clocks check; ``make clock-report`` on the routed design
-       (run r09)
+     - Port registers within 35 ps of the mean. The lane launch flops share
+       their lane's leaf with its forwarded clock and stand 6.5 ps from the
+       mean ``lnk_clk`` arrival, so they need no ``[[timing.offset]]``
+       entry.
+     - sign-off clocks check (port skew 9.2 ps ``core_clk``, 6.5 ps
+       ``lnk_clk``); ``make clock-report`` (run r09b)
    * - R11
      - Channel rows under 14 um between macros get no taps.
      - serious
@@ -113,7 +115,7 @@ their plusargs, as in ``design.json``.
      - 550 um from the west pin costs 237 ps on M5 at SS.
      - minor
      - An M6 and M7 trunk of at most 150 ps and a tree of at most 200 ps.
-     - ``make clock-report`` at SS on the routed design (run r09)
+     - ``make clock-report`` at SS on the routed design (run r09b)
    * - R16
      - The link runs dry while 31 filling buffers hold about 500 beats and the
        ingress is stalled on one destination.

@@ -83,6 +83,9 @@ Excerpts::
         note: survivor 24 (all): rtl/cmb_arbiter.v:200: u_arbiter.held_count[6] stuck at 0
 
 The run wrote its figures to ``runs/signoff.csv``, which later runs are compared against.
+``r09_signoff/final.png`` is the picture that ``make route`` draws (``flow/picture.tcl``), and
+``final_small.png`` is the same picture scaled to 900 pixels wide with ImageMagick's
+``convert``.
 
 Own checks on r09b
 ------------------

@@ -7,7 +7,7 @@ sends each batch to the optical PHY over four 64-bit forwarded-clock lanes with
 a credit return. It is one flat block, `nosing_cmb`, in ASAP7 at 1.12 GHz (SS,
 0.63 V, 100 C), with 48 macros.
 
-![Routed design, run r09b](runs/r09_signoff/final.png)
+![Routed design, run r09b](runs/r09_signoff/final_small.png)
 
 The design is **signed off**: the whole sign-off run on the routed design of
 run r09b ended with SIGNOFF PASS (28 checks passed, 5 not applicable), in both
@@ -16,7 +16,8 @@ modes and at every corner. The RTL is frozen.
 ## Targets and results
 
 Figures come from the layout built at commit `b3eb073` (run r09b, RTL of
-commit `2526b24`). Later commits change only documents and run records.
+commit `2526b24`). Later commits change only documents, run records and the
+Makefile's default for `FLOW_HOME`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
