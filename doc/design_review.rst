@@ -37,7 +37,9 @@ their plusargs, as in ``design.json``.
      - At 80 buffers a depth of 25 beats needs 320 descriptor rows of 256.
      - serious
      - Depth is 8 x floor(256 / count), so every buffer owns whole rows.
-     - ``make bench32`` (all runs at 32 buffers)
+     - ``make bench32`` (all runs at 32 buffers). There ``test=credit``,
+       ``test=batching`` and ``test=order`` fail their checks, which assume the
+       double buffering that only 64 buffers give, and are listed as misses.
    * - R4
      - A count above 64 adds buffers that no destination can use.
      - serious
