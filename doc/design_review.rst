@@ -38,8 +38,8 @@ their plusargs, as in ``design.json``.
      - serious
      - Depth is 8 x floor(256 / count), so every buffer owns whole rows.
      - ``make bench32`` (all runs at 32 buffers). There ``test=credit``,
-       ``test=batching`` and ``test=order`` fail their checks, which assume the
-       double buffering that only 64 buffers give, and are listed as misses.
+       ``test=batching`` and ``test=order`` fail, and are listed as misses in
+       the README.
    * - R4
      - A count above 64 adds buffers that no destination can use.
      - serious
