@@ -67,11 +67,11 @@ Open and known:
   bench covers it with every reset alone and together.
 - `make bench32` fails three runs at 32 buffers, where each active
   destination holds one buffer and round-robin traffic cannot double buffer.
-  The rate is promised at 64 buffers only (interface, Batches). First errors:
-  `credit` "in_ready is 0 for beat 4 of a message that nothing may hold",
-  `batching` "only 7 full batches with age closes off", `order` round-robin
-  rate 42 to 88% over seeds 1 to 4. The `credit` error was not analysed
-  further.
+  The rate is promised at 64 buffers only (interface, Batches). First errors
+  at commit `8c5d7db`: `credit` "in_ready is 0 for beat 4 of a message that
+  nothing may hold", `batching` "only 7 full batches with age closes off",
+  `order` "round_robin_beats_pct is 42.020%, below 99.9%". The `credit` error
+  was not analysed further.
 - The clock figures stand close to their limits: the `core_clk` trunk at
   143.7 of 150 ps and the tree below it at 196.9 of 200 ps.
 - The DRC deck of the sign-off command ran on a sample of the die's windows.
