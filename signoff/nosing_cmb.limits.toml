@@ -82,3 +82,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_link_beats_pct"    # FIGURE link_beats_pct of the workload run
 min = 99.9                         # one beat per link cycle while credits allow
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 62% utilization at 4:1, die 484.272 x 125.280 um
+max = 60670
