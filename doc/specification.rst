@@ -343,7 +343,17 @@ Floorplan
 The outline is about 4 to 1, between the coherence engine to the north and the
 PHY to the south. The macros alone take 26,100 um2. With 11,000 to 13,000 um2 of
 standard cells at 62% utilization the core is about 61,000 um2, about 490 x
-124 um. The outline is fixed at RTL freeze.
+124 um.
+
+The outline was fixed at RTL freeze from the synthesized netlist of that commit.
+Macros take 26,098 um2, standard cells with their scan flops 9,689 um2 and tap
+cells 273 um2. At 62% this gives 58,161 um2 of core, which at 4 to 1 is
+482.33 x 120.58 um. The width is rounded to the 0.432 um site and M4 track step
+and the height to the 2.16 um double row, so the core is 482.544 x 120.960 um
+(58,369 um2). The core stands 0.864 um in from the die's east and west edges
+and 2.16 um in from its north and south edges, so the die is 484.272 x
+125.280 um (60,670 um2). The floorplan takes these figures as fixed numbers, so
+that a later change of the RTL leaves the outline in place.
 
 - Payload and descriptor macros sit at both ends in two rows in the northern
   85 um, pins facing a shared channel. The write queues and bank select muxes

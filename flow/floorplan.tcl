@@ -7,38 +7,8 @@ read_sdc $func_sdc
 # OUTLINE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        continue
-    }
-    set cell_area [expr {$cell_area + $area}]
-    if {[dict exists $scan_masters [$master getName]]} {
-        set scan_master [[ord::get_db] findMaster [dict get $scan_masters [$master getName]]]
-        set cell_area [expr {$cell_area + double([$scan_master getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-}
-
-# Taps depend on the outline, so the core is sized twice.
-set tap [[ord::get_db] findMaster $tap_master]
-set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
-set row_height [expr {double([$tap getHeight]) / $dbu}]
-set core_area [expr {($macro_area + $cell_area) / $utilization}]
-for {set pass 0} {$pass < 2} {incr pass} {
-    set height [expr {sqrt($core_area / $aspect_ratio)}]
-    set width [expr {$aspect_ratio * $height}]
-    set taps [expr {($height / $row_height) * (ceil($width / $tap_distance) + 1)}]
-    set core_area [expr {($macro_area + $cell_area + $taps * $tap_area) / $utilization}]
-}
-lassign $outline_step step_x step_y
-set width [expr {round(sqrt($core_area * $aspect_ratio) / $step_x) * $step_x}]
-set height [expr {round(sqrt($core_area / $aspect_ratio) / $step_y) * $step_y}]
-puts [format "Outline %.3f x %.3f um: macros %.0f um2, cells with scan %.0f um2, taps %.0f um2" \
-          $width $height $macro_area $cell_area [expr {$taps * $tap_area}]]
+lassign $core_size width height
+puts [format "Outline %.3f x %.3f um, fixed at RTL freeze" $width $height]
 
 # The core stands back from the die edge, so that only the M7 straps of the grid reach it.
 lassign $core_margin margin_x margin_y
@@ -140,6 +110,7 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     dict lappend taps_by_row $y $x
 }
+set tap [[ord::get_db] findMaster $tap_master]
 set tap_width [$tap getWidth]
 set tap_step [expr {round($tap_distance * $dbu)}]
 set channel_taps 0

@@ -10,9 +10,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}   ;# as in synthesis
 
 # FLOORPLAN
 set site asap7sc7p5t
-set utilization 0.62                   ;# macros, cells with scan flops and taps over the core
-set aspect_ratio 4.0
-set outline_step {0.432 2.16}          ;# on sites, rows and M4 tracks
+# The outline was set at RTL freeze from 62% utilization at 4 to 1 (specification, Floorplan)
+# and stays fixed, so that later RTL changes leave it in place.
+set core_size {482.544 120.960}
 set core_margin {0.864 2.16}
 set macro_band 85.0                    ;# northern band that holds the bank ends
 set channel_width 10.0                 ;# between the facing macros of a pair

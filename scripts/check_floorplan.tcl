@@ -31,8 +31,9 @@ set height [um [$core dy]]
 if {abs($width / $height - 4.0) > 0.4} {
     fail [format "outline %.1f x %.1f um is not about 4 to 1" $width $height]
 }
-if {$utilization != 0.62} {
-    fail "the floorplan starts from a utilization of $utilization, not 0.62"
+lassign $core_size frozen_width frozen_height
+if {abs($width - $frozen_width) > 0.001 || abs($height - $frozen_height) > 0.001} {
+    fail [format "core %.3f x %.3f um is not the outline of RTL freeze, %.3f x %.3f um" $width $height $frozen_width $frozen_height]
 }
 set used 0.0
 foreach inst [$block getInsts] {
