@@ -212,6 +212,20 @@ $(MODEL_DIR)/%.log: model/%.m
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODELS)))
 	@grep -h -A3 'State Space Explored' $^
 
+# FORMAL PROOFS
+# Each job in formal/ runs in its own folder and passes only when the solver ends in PASS.
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_JOBS := $(basename $(notdir $(wildcard formal/*.sby)))
+
+.PHONY: formal
+formal:
+	@test -n "$(FORMAL_JOBS)" || { echo "no proofs in formal/"; exit 1; }
+	@mkdir -p $(FORMAL_DIR); pass=0; fail=0; for job in $(FORMAL_JOBS); do \
+	    if timeout 900 sby -f -d $(FORMAL_DIR)/$$job formal/$$job.sby > $(FORMAL_DIR)/$$job.log 2>&1 \
+	        && grep -q "DONE (PASS" $(FORMAL_DIR)/$$job.log; \
+	    then pass=$$((pass+1)); echo "pass $$job"; else fail=$$((fail+1)); echo "FAIL $$job"; tail -n 5 $(FORMAL_DIR)/$$job.log; fi; \
+	done; echo "formal: $$pass passed, $$fail failed"; test $$fail -eq 0
+
 # SIGN-OFF
 # The whole sign-off of the routed design, then the project's own checks on it. Both run even
 # when the first fails.
