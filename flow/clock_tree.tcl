@@ -245,6 +245,20 @@ foreach lane {0 1 2 3} {
     $input disconnect
     $input connect [$block findNet $leaf]
     puts "ftx_clk$lane: from $leaf, which clocks [dict get $counts $leaf] of [llength $flops] launch flops"
+
+    # The delay cells go between the inverter and its loads, next to the inverter.
+    set loads [lmap iterm [[[$inverter findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { sta::db_to_sta_pin $iterm } else continue
+    }]
+    lassign [$inverter getLocation] x y
+    set stage 0
+    foreach cell [lreverse $lane_clock_delay] {
+        set delay [insert_buffer -buffer_cell $cell -load_pins $loads -location [list [microns $x] [microns $y]] \
+                       -buffer_name ftx_clk${lane}_delay_$stage -net_name ftx_clk${lane}_delay_net_$stage]
+        set loads [get_pins -of_objects $delay -filter "direction == input"]
+        incr stage
+    }
+    puts "ftx_clk$lane: [llength $lane_clock_delay] delay cells after the inverter"
 }
 
 # LEGALIZATION

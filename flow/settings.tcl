@@ -79,6 +79,11 @@ set trunk_layers M6-M7
 set clock_wire_layer M5               ;# estimates of the tree's own wires
 set macro_clock_pins {clk wclk rclk}
 set lane_clock_cell {u_link.g_lane\[%d\].u_lane.u_clock_invert.u_cell}
+# Delay cells after each lane clock's inverter stand for the launch flops' clock-to-output, which
+# the clock alone lacks. Without them the clock edge came 21 to 36 ps (SS) and 15 to 24 ps (FF)
+# ahead of the middle of the bit (r09b). SLVT, as the launch flops, so that both track over
+# the corners.
+set lane_clock_delay {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 # FILL
 set fill_masters [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]
