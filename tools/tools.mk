@@ -13,6 +13,7 @@ PNR_RUN = CTS_ARGS='$(CTS_ARGS)' $(PNR) -no_init -no_splash -exit -threads $(PNR
 
 # EQUIVALENCE
 # The script writes the reference and the job, and runs the check in the folder given.
+EQUIV := eqcheck
 EQUIV_RUN := tools/equivalence.sh
 
 # GDS MERGE
@@ -22,6 +23,11 @@ STREAM_SCRIPT := $(FLOW_HOME)/util/def2stream.py
 # PICTURES AND CHECKS
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# The project's own timing checks (scripts/checks.mk) read DEF in the place-and-route tool.
+CHECK_RUN = $(PNR) -no_init -no_splash -exit -threads 4
+# The tools' own lines in a check's log, which the check's summary leaves out
+CHECK_TOOL_LINES := ^(\[(INFO|WARNING) |read .* generated-by: |generated-by: )
 
 # SIMULATION (project checks, scripts/checks.mk)
 # The checks call $(SIM_RUN) TOP followed by files and -f lists, and add $(SIM_NETLIST) when a
@@ -35,6 +41,6 @@ SIM_NETLIST = -nospecify
 # CI calls this first, so that a missing tool stops the run with its name.
 .PHONY: tools-check
 tools-check:
-	@for tool in $(SYNTH) $(PNR) $(SIM) eqcheck $(VIEWER) klayout verilator signoff; do \
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(VIEWER) klayout verilator signoff; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done; echo "tools: all found"
