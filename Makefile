@@ -127,8 +127,8 @@ ci-flow-bad: route
 EQUIV_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/placed.v)
 EQUIV_DIR = $(realpath $(BUILD))/equivalence
 
-.PHONY: eqcheck
-eqcheck: $(FLOW_DIR)/placed.def
+.PHONY: equivalence
+equivalence: $(FLOW_DIR)/placed.def
 	@test -f $(EQUIV_NETLIST) || { echo "no netlist at $(EQUIV_NETLIST)"; exit 1; }
 	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) > $(BUILD)/equivalence.log 2>&1; \
 	    status=$$?; tail -n 15 $(BUILD)/equivalence.log; exit $$status
@@ -238,7 +238,7 @@ signoff: route
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them.
-CHECK_STEPS := function place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad eqcheck \
+CHECK_STEPS := function place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence \
                checks checks-bad
 CHECK_LOG := $(BUILD)/check
 

@@ -89,7 +89,7 @@ Checks
 ------
 
 - ``make scan-shift``: 16 chains, 256 of 256 bits intact on each.
-- ``make eqcheck``: equivalent, with the 48 macros compared at their pins. A copy of the
+- ``make equivalence``: equivalent, with the 48 macros compared at their pins. A copy of the
   netlist with one ``AND2x2`` turned into ``OR2x2`` gave ``NOT-EQUIVALENT (exit 1)``.
 - ``make ci-flow``: fails on the 23 router markers, as intended while they are not pending.
   ``make ci-flow-bad`` passes: the gate fails on one unrouted trunk net and on a constraint

@@ -6,13 +6,12 @@ FILE_LIST ?= rtl/files.f
 CHECK_DIR := $(BUILD)/scripts
 CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/placed.def)
 CHECK_SPEF ?= $(wildcard $(FLOW_DIR)/final.spef)
-CHECK_RUN = env $(VIEWER_RUN) -threads 4
 CHECK_TIMEOUT := timeout 1800
 CELL_MODELS := $(CHECK_DIR)/cells/cells.f
 SIM_ENV = SIM_RUN='$(SIM_RUN)' SIM_NETLIST='$(SIM_NETLIST)' CELL_MODELS=$(CELL_MODELS) FILE_LIST=$(FILE_LIST)
 
 # Tool messages stay in the log, and the check's own lines are shown.
-show = grep -v -E '^(\[(INFO|WARNING) |  |$$)' $(1)
+show = grep -v -E '$(CHECK_TOOL_LINES)|^(  |$$)' $(1)
 
 .PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
         lane-table lane-table-bad cell-mix cell-mix-bad
