@@ -382,9 +382,13 @@ Clock trees
 - ``lnk_clk`` enters in the middle of the south edge and branches to the four
   lanes with equal delay. Skew at most 60 ps, insertion at most 380 ps, lane
   clocks within 150 ps of each other.
-- Each forwarded clock is taken from the leaf branch that clocks its lane's
-  launch flops, through an inverter, and leaves through the same output buffer
-  as the data.
+- Each forwarded clock is taken from the leaf branch that clocks most of its
+  lane's launch flops, through an inverter and two SLVT delay cells, and leaves
+  through an output buffer. The delay cells stand for the launch flop's
+  clock-to-output, about 30 ps at SS and 19 ps at FF, which the clock path
+  would otherwise lack. Without them every bit's clock edge came 21 to 36 ps
+  (SS) ahead of the middle of the bit (run r09b), with them each lane's mean
+  offset is within 7 ps of the middle at SS and FF (run r10a).
 - Clock gates are ``ICGx1`` cells behind a wrapper, with the test enable tied to
   ``scan_en``.
 
