@@ -144,7 +144,9 @@ set tree [clock_nets $block]
 
 # MACROS ON THE TREE
 # A macro clock pin loads a leaf as much as 40 flops, so each macro gets a buffer of its own,
-# of the same size as its nearest leaf's and fed from that leaf's input.
+# fed from its nearest leaf's input and placed beside the pin. A buffer of the leaf's size took
+# up to 73 ps with the 25 fF pin and made two macros the latest sinks of the tree, 10 ps after
+# the latest register (r10a).
 set macro_buffers 0
 foreach sink $macro_sinks {
     lassign $sink iterm clock
@@ -154,10 +156,17 @@ foreach sink $macro_sinks {
     set leaves [lmap net [dict get $tree $clock] { expr {[lindex $net 3] ? $net : [continue]} }]
     set leaf [nearest $leaves $x $y]
     set leaf_driver [lindex $leaf 4]
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] macro_clock_buffer_$macro_buffers]
+    set master [[ord::get_db] findMaster $macro_clock_buffer]
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$macro_buffers]
     set net [odb::dbNet_create $block macro_clock_$macro_buffers]
     $net setSigType CLOCK
-    $buffer setLocation [expr {[$box xMin] - [[$leaf_driver getMaster] getWidth] / 2}] [expr {$y - $y % 270}]
+    set macro_box [[$iterm getInst] getBBox]
+    if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set buffer_x [$macro_box xMax]
+    } else {
+        set buffer_x [expr {[$macro_box xMin] - [$master getWidth]}]
+    }
+    $buffer setLocation $buffer_x [expr {$y - $y % 270}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
     [$buffer findITerm Y] connect $net

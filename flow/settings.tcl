@@ -78,6 +78,7 @@ set trunk_stages 4
 set trunk_layers M6-M7
 set clock_wire_layer M5               ;# estimates of the tree's own wires
 set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set lane_clock_cell {u_link.g_lane\[%d\].u_lane.u_clock_invert.u_cell}
 # Delay cells after each lane clock's inverter stand for the launch flops' clock-to-output, which
 # the clock alone lacks. Without them the clock edge came 21 to 36 ps (SS) and 15 to 24 ps (FF)

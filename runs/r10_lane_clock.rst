@@ -77,3 +77,27 @@ The file is renewed with ``--record`` from the final run, not from this one.
 The spread of offsets within a lane grew from about 12 to about 22 ps at SS,
 since the launch flops sit on up to three leaf nets of ``lnk_clk`` and the
 clock follows the one that clocks most of them. It was not traced further.
+
+r10b: macro clock buffers
+-------------------------
+
+The latest sinks of the ``core_clk`` tree in r10a were two payload macros of
+the west end, at 342.1 ps, 8 ps after the latest register. Each macro's own
+clock buffer had the size of its nearest leaf's (``BUFx6f``) and took 67 to
+73 ps with the macro's 25 fF clock pin and a 48 ps input slew, against 27 ps
+for the leaf buffer beside it. r10b gives every macro a ``BUFx12f``. The clock
+figures after the layout (``make clock-report``, no sign-off run):
+
+======================================= ============ ============ ============
+Item                                    r10a         r10b         limit
+======================================= ============ ============ ============
+``core_clk`` skew                       44.2 ps      41.3 ps      60 ps
+``core_clk`` insertion                  342.1 ps     338.8 ps     380 ps
+``core_clk`` trunk, tree below it       143.5, 198.6 142.9, 195.9 150, 200 ps
+setup, flow final stage (SS)            +43.3 ps     +44.4 ps     0
+hold, flow final stage (FF)             +11.7 ps     +11.7 ps     0
+======================================= ============ ============ ============
+
+The latest sinks are now ingress registers. The lane table moved by less than
+2 ps.
+

@@ -20,3 +20,4 @@ r08,r08_grid_and_crossings.rst,RTL fb26060,64,GDS,61302,,19.4,19.4,0,9.6,0,0,,,w
 r09,r09_signoff.rst,RTL 2526b24,64,GDS,61016,,19.5,19.5,0,12.4,0,0,37525,64,tree below trunk 205.4 ps (gated branch late)
 r09b,r09_signoff.rst,RTL 2526b24,64,GDS,61016,,22.2,22.2,0,11.9,0,0,37525,64,SIGNOFF PASS; RTL freeze
 r10a,r10_lane_clock.rst,RTL 2526b24,64,GDS,61016,,46.0,87.8,0,11.7,0,0,,64,lane clock delay cells; all sign-off checks pass but record
+r10b,r10_lane_clock.rst,RTL 2526b24,64,GDS,61016,,44.4,,0,11.7,0,0,,64,BUFx12f macro clock buffers; flow figures only
