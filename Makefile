@@ -229,11 +229,13 @@ formal:
 # SIGN-OFF
 # The whole sign-off of the routed design, then the project's own checks on it. Both run even
 # when the first fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_DIR := $(BUILD)/signoff/full
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: route
-	status=0; signoff run signoff/nosing_cmb.toml --out $(SIGNOFF_DIR) || status=1; \
+	status=0; signoff run signoff/nosing_cmb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	    $(MAKE) -k --no-print-directory checks || status=1; exit $$status
 
 # CI
