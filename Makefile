@@ -213,18 +213,29 @@ model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODELS)))
 	@grep -h -A3 'State Space Explored' $^
 
 # FORMAL PROOFS
-# Each job in formal/ runs in its own folder and passes only when the solver ends in PASS.
-FORMAL_DIR := $(BUILD)/formal
+# Each job in formal/ runs in its own folder and passes only when the solver ends in PASS. A job
+# names its files relative to formal/, so the solver starts there.
+FORMAL_DIR := $(abspath $(BUILD))/formal
 FORMAL_JOBS := $(basename $(notdir $(wildcard formal/*.sby)))
 
-.PHONY: formal
+.PHONY: formal formal-bad
 formal:
 	@test -n "$(FORMAL_JOBS)" || { echo "no proofs in formal/"; exit 1; }
 	@mkdir -p $(FORMAL_DIR); pass=0; fail=0; for job in $(FORMAL_JOBS); do \
-	    if timeout 900 sby -f -d $(FORMAL_DIR)/$$job formal/$$job.sby > $(FORMAL_DIR)/$$job.log 2>&1 \
+	    if (cd formal && timeout 900 sby -f -d $(FORMAL_DIR)/$$job $$job.sby) > $(FORMAL_DIR)/$$job.log 2>&1 \
 	        && grep -q "DONE (PASS" $(FORMAL_DIR)/$$job.log; \
 	    then pass=$$((pass+1)); echo "pass $$job"; else fail=$$((fail+1)); echo "FAIL $$job"; tail -n 5 $(FORMAL_DIR)/$$job.log; fi; \
 	done; echo "formal: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# The write queue proof must fail with the payload limit of the mirror loosened by one, and at the
+# assertion on the queues.
+formal-bad:
+	mkdir -p $(FORMAL_DIR)/loose
+	patch -s -o $(FORMAL_DIR)/loose/cmb_queue_mirror.v rtl/cmb_queue_mirror.v tests/cases/formal_loose_limit.patch
+	(cd formal && timeout 900 sby -f -d $(FORMAL_DIR)/write_queues_loose write_queues.sby loose) \
+	    > $(FORMAL_DIR)/write_queues_loose.log 2>&1; test $$? -eq 2
+	grep -q "DONE (FAIL" $(FORMAL_DIR)/write_queues_loose.log
+	grep "failed assertion" $(FORMAL_DIR)/write_queues_loose.log | grep -q "at cmb_bank_end.v:115"
 
 # SIGN-OFF
 # The whole sign-off of the routed design, then the project's own checks on it. Both run even

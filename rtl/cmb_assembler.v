@@ -495,6 +495,15 @@ module cmb_assembler #(
     end
   end
 
+  // WRITE LIMIT
+  // A write command leaves only for a bank whose queue has room for it.
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(message_accept && payload_full[d_first ? slot_bank : cur_bank]));
+      assert (!(take_first && descriptor_full[word[2:0]]));
+    end
+  end
+
   // WRITE COMMANDS
   always @(posedge clk) begin
     if (reset) begin
