@@ -228,14 +228,15 @@ formal:
 	done; echo "formal: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 # The write queue proof must fail with the payload limit of the mirror loosened by one, and at the
-# assertion on the queues.
+# high-water assertion of a payload queue in a bank end.
 formal-bad:
 	mkdir -p $(FORMAL_DIR)/loose
 	patch -s -o $(FORMAL_DIR)/loose/cmb_queue_mirror.v rtl/cmb_queue_mirror.v tests/cases/formal_loose_limit.patch
 	(cd formal && timeout 900 sby -f -d $(FORMAL_DIR)/write_queues_loose write_queues.sby loose) \
 	    > $(FORMAL_DIR)/write_queues_loose.log 2>&1; test $$? -eq 2
 	grep -q "DONE (FAIL" $(FORMAL_DIR)/write_queues_loose.log
-	grep "failed assertion" $(FORMAL_DIR)/write_queues_loose.log | grep -q "at cmb_bank_end.v:115"
+	grep "failed assertion" $(FORMAL_DIR)/write_queues_loose.log \
+	    | grep -q "u_\(west\|east\)__g_bank_[0-7]__u_queue__assert_cmb_write_queue_v"
 
 # SIGN-OFF
 # The whole sign-off of the routed design, then the project's own checks on it. Both run even

@@ -3,7 +3,8 @@ Design review
 
 R1 to R20 are the findings of the Design review of the architecture plan, each
 shown by a concrete failing case. R21 to R24 were found later by reading
-the plan against the requirements. Each fault is fixed in the specification and
+the plan against the requirements. R26 was found after RTL freeze, from a mutant
+that survived. Each fault is fixed in the specification and
 covered by the test or run named in the last column. Bench runs are named by
 their plusargs, as in ``design.json``.
 
@@ -140,7 +141,7 @@ their plusargs, as in ``design.json``.
      - minor
      - The first bank is offset by buffer number. Queue depths are 2 (payload)
        and 4 (descriptor), with the full rule at the centre and an RTL
-       assertion on overflow.
+       assertion on overflow. R26 cut the payload queues to one entry.
      - ``test=order`` (round-robin one-beat traffic)
    * - R19
      - A map write moves a destination while its older batch fills, and a
@@ -182,3 +183,15 @@ their plusargs, as in ``design.json``.
      - A flush ends the current drain and releases its buffer; the next beat
        is the first header beat of a batch.
      - ``test=reset``, ``test=reset_sweep``
+   * - R26
+     - The second entry of each payload write queue never holds a write, since
+       a payload bank is never read in two cycles in a row and the ingress
+       limit counts the writes in flight. It costs 2,248 registers and 9,375
+       cells of 61,016.
+     - minor
+     - One entry per payload queue, with the ingress limit unchanged. Letting
+       the limit use the second entry gained nothing in the testbench figures
+       (all rates stayed at 100.0% and the latency at 10.242 ns).
+     - ``make formal`` (no write arrives at a full queue), ``make
+       formal-bad`` (fails with the limit loosened by one), the queue
+       assertion in every bench run, synthesis 51,641 cells

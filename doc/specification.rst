@@ -21,7 +21,7 @@ Payload macros                       32 ``fakeram_256x64``, 4 per bank, 16 per e
 Descriptor store                     2,048 words of 32 bits, 8 banks of 256 rows
 Descriptor macros                    8 ``fakeram7_256x32``, 4 per end
 Lane FIFOs                           8 ``fakeregfile_32x46``, 2 per lane, 32 deep
-Write queues                         2 entries per payload bank, 4 per descriptor bank
+Write queues                         1 entry per payload bank, 4 per descriptor bank
 ==================================== ================================================
 
 The depth keeps every buffer on whole descriptor rows at every count, so a
@@ -194,7 +194,19 @@ issued. The testbench asserts that every read returns the written beat.
 
 The ingress holds its next beat while the write queue that the beat needs is
 full, counting writes already in flight. The occupancy is kept at the centre
-beside ``in_ready``.
+beside ``in_ready``. A payload beat is taken only while its bank's queue, the
+end input register and the centre command register hold at most one write
+between them. Consecutive payload reads step to the next bank and every batch
+starts with a header read, so a payload bank is never read in two cycles in a
+row. A queued payload write therefore leaves in the next cycle, and one entry
+per payload bank takes every write. The payload queues had two entries at RTL
+freeze, and the second was never used (design review, R26).
+
+The write queue proof (``make formal``) covers both bank ends, the queue
+mirror and the drain. It assumes only the rule above, which the assembler
+asserts, and shows that no write arrives at a full queue. With the payload
+limit loosened by one it fails (``make formal-bad``). The queue's own assertion
+checks the same in every testbench run.
 
 The drain issues a read only while the lane FIFO has room for it and for every
 read in flight.
@@ -332,6 +344,10 @@ at 32 (run r02). 64 is the count nearest to the estimate of 80,000 within 32 to
 64, so the planned size is corrected to about 61,000 cells rather than padded.
 Standard cells take about 9,700 um2 with scan flops, against the 11,000 to
 13,000 um2 first assumed.
+
+With one entry per payload write queue (design review, R26) synthesis at 64
+buffers gives 51,641 cells, 12,542 of them registers, and 32,837 um2. At RTL
+freeze it gave 61,016 cells, 14,790 registers and 34,038 um2.
 
 At 32 buffers each destination that is active at once holds one buffer, so
 round-robin traffic over all 32 destinations cannot double buffer. The full

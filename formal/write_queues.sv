@@ -54,8 +54,8 @@ module write_queues_formal (
   wire [5:0]  read_buffer;
   wire [7:0]  payload_full;
   wire [7:0]  descriptor_full;
-  wire [15:0] payload_valid;
-  wire [95:0] payload_buffer;
+  wire [7:0]  payload_valid;
+  wire [47:0] payload_buffer;
   wire [31:0] descriptor_valid;
   wire [191:0] descriptor_buffer;
 

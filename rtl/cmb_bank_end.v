@@ -92,10 +92,11 @@ module cmb_bank_end #(
       wire         push = w_pay_valid & (w_pay_bank == k[2:0]);
       wire         write;
       wire [135:0] write_entry;
-      wire [1:0]   queue_valid;
 
+      // A bank is never read in two cycles in a row, so one entry takes every write that the
+      // centre lets through.
       cmb_write_queue #(
-        .ENTRIES (2),
+        .ENTRIES (1),
         .WIDTH   (136)
       ) u_queue (
         .clk         (clk),
@@ -105,16 +106,9 @@ module cmb_bank_end #(
         .push_data   ({w_pay_row, w_pay_data}),
         .write       (write),
         .write_data  (write_entry),
-        .entry_valid (queue_valid),
+        .entry_valid (),
         .entry_data  ()
       );
-
-      // SECOND ENTRY
-      always @(posedge clk) begin
-        if (!reset) begin
-          assert (!queue_valid[1]);
-        end
-      end
 
       wire [7:0] addr = busy ? r_row : write_entry[135:128];
 

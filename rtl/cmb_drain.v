@@ -15,8 +15,8 @@ module cmb_drain #(
   output                take,
 
   // QUEUE MIRROR
-  input      [15:0]     payload_valid,
-  input      [16*BW-1:0] payload_buffer,
+  input      [7:0]      payload_valid,
+  input      [8*BW-1:0] payload_buffer,
   input      [31:0]     descriptor_valid,
   input      [32*BW-1:0] descriptor_buffer,
 
@@ -98,8 +98,8 @@ module cmb_drain #(
   always @(*) begin : p_payload_hit
     integer n;
     payload_hit = 1'b0;
-    for (n = 0; n < 16; n = n + 1) begin
-      payload_hit = payload_hit | (payload_valid[n] & (n[3:1] == payload_bank) & (payload_buffer[n*BW +: BW] == cur_buffer));
+    for (n = 0; n < 8; n = n + 1) begin
+      payload_hit = payload_hit | (payload_valid[n] & (n[2:0] == payload_bank) & (payload_buffer[n*BW +: BW] == cur_buffer));
     end
   end
 

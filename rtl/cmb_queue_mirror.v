@@ -22,8 +22,8 @@ module cmb_queue_mirror #(
   // OCCUPANCY
   output [7:0]     payload_full,
   output [7:0]     descriptor_full,
-  output [15:0]    payload_valid,      // bank k entries at 2k+1:2k
-  output [16*BW-1:0] payload_buffer,
+  output [7:0]     payload_valid,      // bank k entry at k
+  output [8*BW-1:0] payload_buffer,
   output [31:0]    descriptor_valid,   // bank k entries at 4k+3:4k
   output [32*BW-1:0] descriptor_buffer
 );
@@ -82,7 +82,7 @@ module cmb_queue_mirror #(
       wire [2:0] desc_count;
 
       cmb_write_queue #(
-        .ENTRIES (2),
+        .ENTRIES (1),
         .WIDTH   (BW)
       ) u_payload (
         .clk         (clk),
@@ -92,8 +92,8 @@ module cmb_queue_mirror #(
         .push_data   (w_pay_buffer),
         .write       (),
         .write_data  (),
-        .entry_valid (payload_valid[2*k +: 2]),
-        .entry_data  (payload_buffer[2*k*BW +: 2*BW])
+        .entry_valid (payload_valid[k]),
+        .entry_data  (payload_buffer[k*BW +: BW])
       );
 
       cmb_write_queue #(
@@ -112,8 +112,8 @@ module cmb_queue_mirror #(
       );
 
       // Writes in the centre register and the end input register count as already queued.
-      assign pay_count  = {2'b00, payload_valid[2*k]} + {2'b00, payload_valid[2*k+1]}
-                        + {2'b00, pay_push} + {2'b00, c_pay_valid & (c_pay_bank == k[2:0])};
+      assign pay_count  = {2'b00, payload_valid[k]} + {2'b00, pay_push}
+                        + {2'b00, c_pay_valid & (c_pay_bank == k[2:0])};
       assign desc_count = {2'b00, descriptor_valid[4*k]} + {2'b00, descriptor_valid[4*k+1]}
                         + {2'b00, descriptor_valid[4*k+2]} + {2'b00, descriptor_valid[4*k+3]}
                         + {2'b00, desc_push} + {2'b00, c_desc_valid & (c_desc_bank == k[2:0])};

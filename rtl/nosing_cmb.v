@@ -275,8 +275,8 @@ module nosing_cmb #(
   wire [3:0]       read_words;
   wire             read_last;
   wire [BW-1:0]    read_buffer;
-  wire [15:0]      payload_valid;
-  wire [16*BW-1:0] payload_buffer;
+  wire [7:0]       payload_valid;
+  wire [8*BW-1:0]  payload_buffer;
   wire [31:0]      descriptor_valid;
   wire [32*BW-1:0] descriptor_buffer;
 
