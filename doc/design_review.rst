@@ -3,10 +3,10 @@ Design review
 
 R1 to R20 are the findings of the Design review of the architecture plan, each
 shown by a concrete failing case. R21 to R24 were found later by reading
-the plan against the requirements. R26 was found after RTL freeze, from a mutant
-that survived. Each fault is fixed in the specification and
-covered by the test or run named in the last column. Bench runs are named by
-their plusargs, as in ``design.json``.
+the plan against the requirements. R25 and R26 were found after RTL freeze, by
+the testbench at 32 buffers and from a mutant that survived. Each fault is
+fixed in the specification and covered by the test or run named in the last
+column. Bench runs are named by their plusargs, as in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +38,9 @@ their plusargs, as in ``design.json``.
      - At 80 buffers a depth of 25 beats needs 320 descriptor rows of 256.
      - serious
      - Depth is 8 x floor(256 / count), so every buffer owns whole rows.
-     - ``make bench32`` (all runs at 32 buffers). There ``test=credit``,
-       ``test=batching`` and ``test=order`` fail, and are listed as misses in
-       the README.
+     - ``make bench32`` (all runs at 32 buffers). There ``test=batching`` and
+       ``test=order`` fail, and are listed as misses in the README.
+       ``test=credit`` failed too, see R25.
    * - R4
      - A count above 64 adds buffers that no destination can use.
      - serious
@@ -183,6 +183,20 @@ their plusargs, as in ``design.json``.
      - A flush ends the current drain and releases its buffer; the next beat
        is the first header beat of a batch.
      - ``test=reset``, ``test=reset_sweep``
+   * - R25
+     - At 32 buffers the credit run fills every buffer with one per
+       destination, and the first beat of a message that needs a second buffer
+       finds none free. The ingress holds it for about 60 cycles, until a
+       dry-link close has drained a batch, with ``in_ready`` at 0 at beat 4.
+       The testbench took this message as one that nothing may hold, which is
+       true only at 64 buffers.
+     - minor
+     - The RTL follows the specification. The interface and the reference
+       model now state that a message that needs a new buffer may also wait
+       while every buffer is held, which can happen alone only below 64
+       buffers. The phase scales its load with the buffer count and takes its
+       expectation from the model.
+     - ``test=credit`` at 64 and 32 buffers (``make bench``, ``make bench32``)
    * - R26
      - The second entry of each payload write queue never holds a write, since
        a payload bank is never read in two cycles in a row and the ingress

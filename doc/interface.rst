@@ -97,6 +97,11 @@ A batch is one buffer's content: the header beats, then the payload beats.
 
 - A buffer holds messages of one physical destination. A destination holds at
   most two buffers from the first message until the batch is drained.
+- A message that needs a new buffer waits at the ingress while its destination
+  holds two buffers, or while every buffer is held. ``in_ready`` can then fall
+  inside the message. At 64 buffers the second case implies the first. Below
+  64 buffers it can come alone, for example at 32 buffers when every
+  destination holds one buffer.
 - A buffer is closed when its fill reaches the ``FILL`` threshold, when the
   next message for its destination does not fit, when it is ``TIMEOUT`` cycles
   old, at a fence, and when the link is about to run dry while the ingress is
@@ -213,6 +218,7 @@ Fill close and the message that fills           the message is in the batch
 Next message does not fit                       the buffer closes, the message opens the
                                                 destination's second buffer
 Destination already holds two buffers           the ingress waits until one is drained
+Message needs a new buffer, every buffer held   the ingress waits until one is drained
 Two closed batches eligible in one cycle        the older by first beat leaves first
 Credit count and sent count equal               nothing is sent
 =============================================== ===========================================

@@ -91,9 +91,15 @@ credit capture credit     pin capture, acknowledge count, held-value crossings
 The ingress accepts one beat per core cycle. A message's first beat reserves
 room for the whole message in its destination's filling buffer. If the
 message does not fit, that buffer closes and the message opens the
-destination's second buffer. A message that finds its destination holding two
-buffers, or no free buffer, waits in the ingress. Payload and descriptor writes
-go to the bank ends, one beat per cycle.
+destination's second buffer. A message that needs a new buffer waits in the
+ingress while its destination holds two buffers or while no buffer is free.
+Its later beats wait behind it in the port registers and the skid buffer, so
+``in_ready`` can fall inside a message. At 64 buffers a message finds no free
+buffer only when its destination holds two, since 32 destinations hold at most
+64. Below 64 buffers it can also wait while its destination holds one, for
+example at 32 buffers when every destination holds one. This second case was
+settled after the testbench failed at 32 buffers (design review, R25). Payload
+and descriptor writes go to the bank ends, one beat per cycle.
 
 Beat slot o of buffer b lives in payload bank (o + b) mod 8, row
 (b x ``DEPTH`` + o) div 8. The offset by buffer spreads the first beats of

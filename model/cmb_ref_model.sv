@@ -200,6 +200,13 @@ package cmb_ref_model_pkg;
       return fill;
     endfunction
 
+    // A message that needs a new buffer may wait at the ingress while its
+    // destination holds two buffers or while every buffer is held. Below 64
+    // buffers the second case can come alone.
+    function bit open_may_wait(int dest_buffers, int held_buffers);
+      return dest_buffers >= 2 || held_buffers >= buffers;
+    endfunction
+
     // ACCEPTED BEATS
 
     function bit [63:0] register_value(bit [15:0] addr, output bit known);

@@ -1019,6 +1019,7 @@ module nosing_cmb_tb;
     profile_t pr = profile(1, 8);
     cmb_packet packet;
     bit [63:0] value;
+    int drained;
 
     phase("smallest window for the full rate");
     new_window(48, 0.0);
@@ -1064,29 +1065,32 @@ module nosing_cmb_tb;
     if (ack_run_max < 8)
       fail($sformatf("longest run of acknowledge strobes is %0d", ack_run_max));
 
-    // Every destination gets a full batch and one message in its next
-    // buffer. A window of 48 beats and the 32-beat lane FIFO let the drain
-    // read the first two batches and then stop, so the last open of the
-    // top-up below takes the 64th buffer. The drain reads nothing then, and
-    // the opening messages follow two idle cycles, so they may not wait.
+    // One destination for every two buffers gets a full batch and one
+    // message in its next buffer, so every buffer is held. A window of 48
+    // beats and the 32-beat lane FIFO take at least 76 beats, so the drain
+    // reads that many whole batches (two at 64 buffers, one at 32) and stops
+    // in the next. The top-up below opens one buffer for each of them, and
+    // the last open takes the last buffer. The drain reads nothing then, and
+    // the opening messages follow two idle cycles, so no rule lets them wait.
     phase("every buffer held while the credits are stopped");
     new_window(48, 0.0);
     phy_hold = 1;
     write_register(ADDR_FILL, 0);
     write_register(ADDR_TIMEOUT, 0);
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      repeat (4)
+    drained = (48 + 28) / (model.depth + 1);
+    for (int d = 0; d < model.buffers / 2; d++) begin
+      repeat (model.depth / 8)
         send(make_message(d, 8, 0));
       send(make_message(d, 1, 0));
     end
     wait_tx_idle();
     #(400.0);
-    for (int d = 0; d < 2; d++) begin
-      repeat (3)
+    for (int d = 0; d < drained; d++) begin
+      repeat (model.depth / 8 - 1)
         send(make_message(d, 8, 0));
       packet = make_message(d, 8, 0);
       packet.gap_before[0] = 2;
-      packet.never_held = 1;
+      packet.never_held = !model.open_may_wait(1, model.buffers - drained + d);
       send(packet);
     end
     #(1000.0);
