@@ -93,8 +93,10 @@ module cmb_bank_end #(
       wire         write;
       wire [135:0] write_entry;
 
+      // A bank is never read in two cycles in a row, so one entry takes every write that the
+      // centre lets through.
       cmb_write_queue #(
-        .ENTRIES (2),
+        .ENTRIES (1),
         .WIDTH   (136)
       ) u_queue (
         .clk         (clk),
