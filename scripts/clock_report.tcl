@@ -86,21 +86,15 @@ foreach clock {core_clk lnk_clk} {
 }
 
 # CORE_CLK TRUNK
-# The trunk runs from the west pin through single buffers, and the tree starts at the first net
-# that branches.
-set block [ord::get_db_block]
-set net [[$block findBTerm core_clk] getNet]
-set top core_clk
-while {1} {
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] != 1} break
-    set output [[[lindex $loads 0] getInst] findITerm Y]
-    if {$output eq "NULL"} break
-    set net [$output getNet]
-    set top "[[$output getInst] getName]/Y"
+# The trunk is the line of buffers that the clock tree stage builds from the west pin, and the
+# tree below it starts at the output of its last buffer.
+set last [get_pins -quiet "core_clk_trunk_$trunk_stages/Y"]
+if {[llength $last] != 1} {
+    puts "FAIL core_clk trunk buffer core_clk_trunk_$trunk_stages is missing"
+    exit 1
 }
-set trunk [expr {$top eq "core_clk" ? 0.0 : [latency [get_pins [string map {[ \\[ ] \\]} $top]]]}]
-puts "core_clk tree starts at $top"
+set trunk [latency $last]
+puts "core_clk tree starts at core_clk_trunk_$trunk_stages/Y"
 check "core_clk trunk" $trunk $trunk_limit
 check "core_clk tree below the trunk" [expr {[dict get $insertion core_clk] - $trunk}] $tree_limit
 
