@@ -103,6 +103,51 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def
 .PHONY: route
 route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
+# HAND-OFF VIEWS
+# Every view is written from the routed database of this checkout into build/views. The LEF
+# abstract and the Liberty models are committed under views/ as well, and the sign-off's rebuilt
+# check compares the two. The models are written from copies of the mode SDCs without driving
+# cells, which a model would count into every arc from a clock pin.
+VIEWS_DIR := $(BUILD)/views
+VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/nosing_cmb_$(mode)_$(corner).lib))
+VIEW_FROM := $(FLOW_COMMON) $(FLOW_DIR)/final.def
+VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN)
+
+.PHONY: views
+views: $(addprefix $(VIEWS_DIR)/nosing_cmb,.gds .lef .v .pg.v .spef _func.sdc _shift.sdc) $(VIEW_MODELS)
+
+$(VIEWS_DIR)/nosing_cmb.gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/nosing_cmb.lef $(VIEWS_DIR)/nosing_cmb.v $(VIEWS_DIR)/nosing_cmb.pg.v $(VIEWS_DIR)/nosing_cmb.spef &: \
+        flow/views.tcl $(VIEW_FROM)
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_RUN) -log $(VIEWS_DIR)/views.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
+
+# The router's SDC names the slow library for the driving cells, which stops a session at the
+# fast corner, so these are written through DEF.
+$(VIEWS_DIR)/nosing_cmb_%.sdc: flow/view_sdc.tcl $(SDC_FILES) $(VIEW_FROM)
+	mkdir -p $(@D)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* $(VIEWER_RUN) flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	! grep -q '^source' $@
+
+$(VIEWS_DIR)/sdc/electrical.sdc: constraints/electrical.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc $(VIEWS_DIR)/sdc/electrical.sdc
+	sed 's@^source constraints/electrical.sdc$$@source $(VIEWS_DIR)/sdc/electrical.sdc@' $< > $@
+	grep -q '^source $(VIEWS_DIR)/sdc/electrical.sdc$$' $@
+
+# The stem is the mode and the corner, as in func_ss.
+$(VIEWS_DIR)/nosing_cmb_%.lib: flow/view_model.tcl $$(VIEWS_DIR)/sdc/$$(firstword $$(subst _, ,$$*)).sdc \
+        $(SDC_FILES) $(VIEW_FROM)
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	    $(VIEW_RUN) -log $(VIEWS_DIR)/model_$*.log flow/view_model.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
+
 # FLOW GATE
 # The routed design must have every endpoint constrained, every constraint matched, legal macros,
 # connected supplies, every net routed, and no router violation or negative slack that
