@@ -17,6 +17,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# HAND-OFF VIEWS
+
+[[rebuilt]]
+committed = "views/nosing_cmb.lef"
+built = "build/views/nosing_cmb.lef"
+
+[[rebuilt]]
+committed = "views/nosing_cmb_*.lib"
+built = "build/views/nosing_cmb_*.lib"
+
 # MACROS
 
 [[macro]]
