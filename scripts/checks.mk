@@ -14,10 +14,10 @@ SIM_ENV = SIM_RUN='$(SIM_RUN)' SIM_NETLIST='$(SIM_NETLIST)' CELL_MODELS=$(CELL_M
 show = grep -v -E '$(CHECK_TOOL_LINES)|^(  |$$)' $(1)
 
 .PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
-        lane-table lane-table-bad cell-mix cell-mix-bad
+        lane-table lane-table-bad cell-mix cell-mix-bad liberty-check liberty-check-bad
 
-checks: xcheck scan-shift clock-report lane-table cell-mix
-checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad
+checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check
+checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells have the same function, so renamed
@@ -102,3 +102,36 @@ cell-mix-bad: $(CHECK_DEF)
 	CELL_DEF=$(CHECK_DEF) CELL_CASE=tests/cases/cell_mix_tight_slvt.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) \
 	    scripts/cell_mix.tcl > $(CHECK_DIR)/cell_mix_bad.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL SLVT share" $(CHECK_DIR)/cell_mix_bad.log
+
+# LIBERTY MODELS
+# Each model stands in a wrapper and is timed against the block's own port timing in its mode
+# and at its corner, from the same SDC copy that the model was written with.
+VIEWS_DIR ?= $(BUILD)/views
+LIBERTY_DIR := $(CHECK_DIR)/liberty
+LIBERTY_MODELS := func_ss func_ff shift_ss shift_ff
+LIBERTY_ENV = LIBERTY_LEF=$(VIEWS_DIR)/nosing_cmb.lef LIBERTY_ELECTRICAL=$(VIEWS_DIR)/sdc/electrical.sdc \
+              LIBERTY_WORK=$(LIBERTY_DIR)
+
+# The stem is the mode and the corner, as in func_ss.
+$(LIBERTY_DIR)/ports_%.csv: scripts/port_timing.tcl $$(VIEWS_DIR)/sdc/$$(firstword $$(subst _, ,$$*)).sdc $(CHECK_DEF)
+	mkdir -p $(@D)
+	PORT_DEF=$(CHECK_DEF) PORT_SPEF=$(CHECK_SPEF) PORT_SDC=$(VIEWS_DIR)/sdc/$(firstword $(subst _, ,$*)).sdc \
+	    PORT_CORNER=$(lastword $(subst _, ,$*)) PORT_OUT=$@.new $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/port_timing.tcl \
+	    > $(LIBERTY_DIR)/ports_$*.log 2>&1 || { $(call show,$(LIBERTY_DIR)/ports_$*.log) | tail -20; exit 1; }
+	mv $@.new $@
+
+liberty-check: $(foreach model,$(LIBERTY_MODELS),$(VIEWS_DIR)/nosing_cmb_$(model).lib $(LIBERTY_DIR)/ports_$(model).csv) \
+               $(VIEWS_DIR)/nosing_cmb.lef
+	status=0; for model in $(LIBERTY_MODELS); do \
+	    $(LIBERTY_ENV) LIBERTY_MODEL=$(VIEWS_DIR)/nosing_cmb_$$model.lib LIBERTY_PORTS=$(LIBERTY_DIR)/ports_$$model.csv \
+	        $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/liberty_check.tcl > $(LIBERTY_DIR)/liberty_$$model.log 2>&1 || status=1; \
+	    $(call show,$(LIBERTY_DIR)/liberty_$$model.log); \
+	done; exit $$status
+
+# The rise arc to ftx_data2[17] is 20 ps early in a copy of the SS model, which the block does
+# not show.
+liberty-check-bad: $(VIEWS_DIR)/nosing_cmb_func_ss.lib $(LIBERTY_DIR)/ports_func_ss.csv $(VIEWS_DIR)/nosing_cmb.lef
+	$(LIBERTY_ENV) LIBERTY_MODEL=$(VIEWS_DIR)/nosing_cmb_func_ss.lib LIBERTY_PORTS=$(LIBERTY_DIR)/ports_func_ss.csv \
+	    LIBERTY_CASE=tests/cases/liberty_early_arc.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/liberty_check.tcl \
+	    > $(LIBERTY_DIR)/liberty_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL func_ss ftx_data2\[17\] late_rise: model" $(LIBERTY_DIR)/liberty_bad.log
