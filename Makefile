@@ -113,7 +113,7 @@ VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/nos
 VIEW_FROM := $(FLOW_COMMON) $(FLOW_DIR)/final.def
 VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN)
 
-.PHONY: views
+.PHONY: views lane-doc
 views: $(addprefix $(VIEWS_DIR)/nosing_cmb,.gds .lef .v .pg.v .spef _func.sdc _shift.sdc) $(VIEW_MODELS)
 
 $(VIEWS_DIR)/nosing_cmb.gds: $(FLOW_DIR)/final.gds
@@ -147,6 +147,17 @@ $(VIEWS_DIR)/nosing_cmb_%.lib: flow/view_model.tcl $$(VIEWS_DIR)/sdc/$$(firstwor
 	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	    $(VIEW_RUN) -log $(VIEWS_DIR)/model_$*.log flow/view_model.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
+
+# LANE DOCUMENT
+# The per-lane table of the documents comes from both corners of make lane-table, which runs
+# even when a lane misses, so that the table shows the miss. RUN names the run in runs/.
+RUN ?=
+
+lane-doc:
+	@test -n "$(RUN)" || { echo "FAIL name the run of the layout, as in make lane-doc RUN=r10"; exit 1; }
+	-$(MAKE) --no-print-directory lane-table
+	tclsh scripts/lane_doc.tcl $(BUILD)/scripts/lane_table $(RUN) $$(git rev-parse --short HEAD) > doc/lane_table.rst.new
+	mv doc/lane_table.rst.new doc/lane_table.rst
 
 # FLOW GATE
 # The routed design must have every endpoint constrained, every constraint matched, legal macros,

@@ -17,6 +17,7 @@ file mkdir $out
 
 # LIMITS (ps)
 set relation_limit 40.0
+set spread_limit 150.0
 if {[info exists ::env(LANE_CASE)]} {
     source $::env(LANE_CASE)
 }
@@ -83,12 +84,16 @@ set csv [open $out/lane_table_$corner.csv w]
 puts $csv "corner,lane,port,data_rise_ps,data_fall_ps,clock_ps,offset_ps,setup_slack_ps,hold_slack_ps,result"
 set failures 0
 set summary {}
+set arrivals_at_pins {}
+set summary_csv [open $out/lane_summary_$corner.csv w]
+puts $summary_csv "corner,lane,bits,offset_min_ps,offset_max_ps,offset_mean_ps,setup_slack_ps,hold_slack_ps,clock_ps,result"
 foreach lane {0 1 2 3} {
     set bits 0
     set misses {}
     set offsets {}
     set setups {}
     set holds {}
+    set lane_clock ""
     foreach port [lane_bits $lane] {
         set name [get_name $port]
         incr bits
@@ -115,6 +120,7 @@ foreach lane {0 1 2 3} {
         lappend offsets $offset
         lappend setups $setup
         lappend holds $hold
+        set lane_clock $clock
         set reasons {}
         if {abs($offset) > $relation_limit} { lappend reasons "offset [format %.1f $offset] ps" }
         if {$setup < 0} { lappend reasons "setup [format %.1f $setup] ps" }
@@ -129,28 +135,56 @@ foreach lane {0 1 2 3} {
     }
     incr failures [llength $misses]
     set row [list $lane $bits]
+    set fields {{} {} {} {} {} {}}
     if {[llength $offsets]} {
-        lappend row [format "%+.1f to %+.1f" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]] \
-                    [format %.1f [tcl::mathfunc::min {*}$setups]] [format %.1f [tcl::mathfunc::min {*}$holds]]
+        set low [tcl::mathfunc::min {*}$offsets]
+        set high [tcl::mathfunc::max {*}$offsets]
+        set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        set setup [tcl::mathfunc::min {*}$setups]
+        set hold [tcl::mathfunc::min {*}$holds]
+        lappend row [format "%+.1f to %+.1f" $low $high] [format %+.1f $mean] [format %.1f $setup] [format %.1f $hold] \
+                    [format %.1f $lane_clock]
+        set fields [lmap value [list $low $high $mean $setup $hold $lane_clock] { format %.1f $value }]
+        dict set arrivals_at_pins $lane $lane_clock
     } else {
-        lappend row - - -
+        lappend row - - - - -
     }
     lappend row [expr {[llength $misses] ? "[llength $misses] bits miss" : "met"}]
     lappend summary $row
+    puts $summary_csv [join [list $corner $lane $bits {*}$fields [lindex $row end]] ,]
 }
 close $csv
 
+# LANE CLOCK SPREAD
+# The latest less the earliest forwarded clock at its pin, nominal at this corner.
+if {[dict size $arrivals_at_pins] == 4} {
+    set times [dict values $arrivals_at_pins]
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    set spread_result [expr {$spread > $spread_limit ? "over the limit" : "met"}]
+    if {$spread > $spread_limit} {
+        puts [format "FAIL %s lane clock spread %.1f ps at the pins, over %.0f ps" $corner $spread $spread_limit]
+        incr failures
+    }
+} else {
+    set spread ""
+    set spread_result "not measured, a lane has no timed bit"
+    puts "FAIL $corner lane clock spread not measured"
+    incr failures
+}
+puts $summary_csv [join [list $corner spread {} {} {} {} {} {} [expr {$spread eq "" ? "" : [format %.1f $spread]}] $spread_result] ,]
+close $summary_csv
+
 # TABLE
-set columns {Lane Bits {Offset (ps)} {Setup slack (ps)} {Hold slack (ps)} Result}
+set columns {Lane Bits {Offset (ps)} {Mean offset (ps)} {Setup slack (ps)} {Hold slack (ps)} {Clock at pin (ps)} Result}
 set widths {}
-foreach column $columns index {0 1 2 3 4 5} {
+foreach column $columns index {0 1 2 3 4 5 6 7} {
     lappend widths [tcl::mathfunc::max [string length $column] {*}[lmap row $summary { string length [lindex $row $index] }]]
 }
 set rule [join [lmap width $widths { string repeat = $width }] " "]
 set rst [open $out/lane_table_$corner.rst w]
 set title "Lane timing at the pins, $tag corner"
 puts $rst "$title\n[string repeat - [string length $title]]\n"
-puts $rst "[file tail $def], [expr {$spef eq "" ? "parasitics estimated from placement" : "parasitics from [file tail $spef]"}]. Offset is the forwarded clock's rising edge less the middle of the bit, limit $relation_limit ps.\n"
+puts $rst "[file tail $def], [expr {$spef eq "" ? "parasitics estimated from placement" : "parasitics from [file tail $spef]"}]. Offset is the forwarded clock's rising edge less the middle of the bit, limit $relation_limit ps. Slacks are against the PHY window at the pins.\n"
 puts $rst $rule
 puts $rst [string trimright [join [lmap column $columns width $widths { format %-${width}s $column }] " "]]
 puts $rst $rule
@@ -158,6 +192,9 @@ foreach row $summary {
     puts $rst [string trimright [join [lmap value $row width $widths { format %-${width}s $value }] " "]]
 }
 puts $rst $rule
+if {$spread ne ""} {
+    puts $rst [format "\nThe forwarded clocks reach their pins within %.1f ps of each other (limit %.0f ps)." $spread $spread_limit]
+}
 close $rst
 
 set file [open $out/lane_table_$corner.rst]
