@@ -12,3 +12,4 @@ write_summary final
 # VIEWS
 write_def $results/final.def
 write_verilog -remove_cells [list $tap_master {*}$fill_masters] $results/final.v
+write_db $results/final.odb
