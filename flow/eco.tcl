@@ -11,6 +11,11 @@ read_extraction $results/eco_before.spef
 read_constraints
 set eco_hold_margin 10.0
 global_route -start_incremental
+
+# SLEW ON EXTRACTED WIRES
+# A long net can end over the slew limit once extracted, as a lane FIFO write address did at
+# 330 ps against 320 (r11a). Such nets are buffered again before the hold repair.
+repair_design
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
