@@ -317,8 +317,26 @@ asserted and for about three ``crx_clk`` cycles after its release are not
 counted. The core's copy of the count clears on a core reset and takes the
 next transfer.
 
-Lane storage
-------------
+Memory macros
+-------------
+
+The payload and descriptor macros are single-port SRAMs with a registered
+read. A read with ``ce_in`` high gives the word at that edge on ``rd_out``
+until the next edge, and a write cycle gives the old word. An edge with
+``ce_in`` low leaves ``rd_out`` invalid, so the bank select uses a read's data
+only in the cycle after the read. An unknown ``we_in`` or ``addr_in`` while
+``ce_in`` is high corrupts the whole array.
+
+The lane FIFO register file reads on ``rclk`` into a registered output, and an
+edge with ``ren_in`` low leaves ``rdata_out`` invalid (the kit's Liberty view
+gives ``ren_in`` a setup to ``rclk`` and ``rdata_out`` an arc from it). The
+link side therefore takes a beat only in the link cycle after its read enable.
+An unknown ``wen_in`` or ``waddr_in`` at a ``wclk`` edge corrupts the array.
+
+The testbench models follow the kit's Verilog models in all of this. An
+invalid output is X in the four-state simulator and a new random word at each
+edge in Verilator. Writes are plain, where the kit's models OR the new word
+into the old one.
 
 The low macro of a lane holds data bits 45 to 0. The high macro holds last,
 header and data bits 63 to 46 in its bits 19 to 0, and its bits 45 to 20 are
