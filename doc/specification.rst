@@ -132,6 +132,11 @@ Closed there, it would leave with one message, and the link would idle between
 such batches. In any other state a buffer closes only on fill, age or fence, so
 batching keeps its effect at light load.
 
+After a dry-link close the next one waits seven core cycles, which lets the
+closed batch become eligible before the rule looks again. Dry-link closes
+therefore come at most once every eight core cycles, and once every eight for
+as long as the conditions above last.
+
 Room is reserved for the whole message at its first beat, and a batch becomes
 eligible only when every reserved beat has been accepted. A close on age, fence
 or a dry link therefore takes effect at a message boundary even when the

@@ -1147,6 +1147,39 @@ module nosing_cmb_tb;
     model.note($sformatf("latency: %0d samples, worst %0.3f ns, limit %0.3f ns", latency_samples, latency_worst, latency_limit));
   endtask
 
+  // One-message batches that dry-link closes send in a row leave oldest
+  // first, and a close registers at most once every eight core cycles. Only
+  // batches that found the link idle show when they closed, and a header
+  // reaches the pins on a link edge, so two of them may stand one link cycle
+  // closer than their closes.
+  function automatic void check_dry_closes(int first);
+    int count = 0;
+    int last = -1;
+    real spacing;
+    real closest = 1.0e9;
+    for (int b = first; b < batch_log.size(); b++) begin
+      bit idle = b > 0 && batch_log[b].launch - batch_log[b - 1].done > link_period;
+      if (batch_log[b].messages != 1 || batch_log[b].payload != 1) begin
+        last = -1;
+        continue;
+      end
+      if (last >= 0 && batch_log[b].first_id < batch_log[last].first_id)
+        fail($sformatf("dry-link close took message %0d before the older %0d", batch_log[b].first_id, batch_log[last].first_id));
+      if (last > 0 && last == b - 1 && idle && batch_log[last].launch - batch_log[last - 1].done > link_period) begin
+        spacing = batch_log[b].launch - batch_log[last].launch;
+        if (spacing < closest)
+          closest = spacing;
+      end
+      last = b;
+      count++;
+    end
+    model.note($sformatf("dry-link closes: %0d one-message batches, closest headers %0.3f ns apart", count, closest));
+    if (count < 12)
+      fail($sformatf("only %0d one-message batches left by dry-link closes", count));
+    else if (closest < 8 * core_period - link_period)
+      fail($sformatf("dry-link closes %0.3f ns apart, less than eight core cycles", closest));
+  endfunction
+
   task automatic test_batching();
     profile_t pr;
     cmb_packet packet;
@@ -1272,6 +1305,28 @@ module nosing_cmb_tb;
     traffic_start(pr);
     rate_measure("dry_close_beats_pct", 600.0, 5000.0, 99.9);
     traffic_stop();
+    settle();
+
+    // Thirty-one destinations hold one message each. Destination 0 then
+    // fills one buffer and most of a second, and its next message waits for a
+    // buffer. From there the dry-link close feeds the link, oldest buffer
+    // first and once every eight core cycles at most, until fewer than 16
+    // buffers are held.
+    phase("dry-link closes of one-message buffers in a row");
+    write_register(ADDR_FILL, 0);
+    write_register(ADDR_TIMEOUT, 0);
+    wait_tx_idle();
+    #(1000.0);
+    first = batch_log.size();
+    for (int d = 1; d < DESTINATIONS; d++)
+      send(make_message(d, 1, 0));
+    repeat (7)
+      send(make_message(0, 8, 0));
+    send(make_message(0, 1, 0));
+    send(make_message(0, 8, 0));
+    wait_tx_idle();
+    #(1500.0);
+    check_dry_closes(first);
     settle();
 
     // Two one-message batches close on age just ahead of a fill close. Their
