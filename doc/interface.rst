@@ -106,8 +106,13 @@ A batch is one buffer's content: the header beats, then the payload beats.
 - Closed batches are sent oldest first, by the time their first beat was
   accepted, subject to the order rules above.
 
-The full link rate is promised at 64 buffers for ``FILL`` of 16 beats or more. Below that the
-header beats take a larger share and the ingress may not keep up.
+The full link rate is promised for ``FILL`` of 16 beats or more while every busy
+destination can hold two buffers, which at 64 buffers means all 32 destinations
+and at 32 buffers 16 of them at a time. Below ``FILL`` = 16 the header beats
+take a larger share and the ingress may not keep up. At 32 buffers with more
+than 16 busy destinations, a message that needs a second buffer may wait for a
+drained batch, and at least 28.0% of the link cycles with credit carry a beat
+(two beats every eight core cycles).
 
 Link beats
 ----------

@@ -356,9 +356,19 @@ at 32 (run r02). 64 is the count nearest to the estimate of 80,000 within 32 to
 Standard cells take about 9,700 um2 with scan flops, against the 11,000 to
 13,000 um2 first assumed.
 
-At 32 buffers each destination that is active at once holds one buffer, so
-round-robin traffic over all 32 destinations cannot double buffer. The full
-rate is promised at 64 buffers only.
+At 32 buffers the depth is 64 beats, so the payload store holds the same
+2,048 beats, but only 16 destinations can hold two buffers at once. The rate
+promised at 32 buffers follows from that:
+
+- While at most 16 destinations hold buffers, each fills one buffer while its
+  other one drains, as at 64 buffers, and the full link rate is promised for
+  ``FILL`` of 16 beats or more.
+- While more destinations are busy, some hold one buffer each, and a message
+  that needs a second one waits in the ingress for a drained batch. Once the
+  closed batches have left, nothing is eligible and the dry-link close feeds
+  the link, one buffer every eight core cycles. Each such batch carries at
+  least one header beat and one payload beat, so at least two link beats go
+  out every 8 x 0.8928 ns, which is 28.0% of the link cycles with credit.
 
 Floorplan
 ---------

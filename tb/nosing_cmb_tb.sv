@@ -303,6 +303,7 @@ module nosing_cmb_tb;
   typedef struct {
     int dest_mode;                       // 0 uniform, 1 one destination, 2 round robin, 3 all but one
     int dest;
+    int spread;                          // destinations that a round robin visits
     int len_min;
     int len_max;
     int fence_every;
@@ -325,6 +326,7 @@ module nosing_cmb_tb;
     profile_t value;
     value.dest_mode = 0;
     value.dest = 0;
+    value.spread = DESTINATIONS;
     value.len_min = len_min;
     value.len_max = len_max;
     value.fence_every = 0;
@@ -347,7 +349,7 @@ module nosing_cmb_tb;
     bit fence;
     case (pr.dest_mode)
       1: dest = pr.dest;
-      2: dest = index % DESTINATIONS;
+      2: dest = index % pr.spread;
       3: dest = (pr.dest + rng.range(1, DESTINATIONS - 1)) % DESTINATIONS;
       default: dest = rng.range(0, DESTINATIONS - 1);
     endcase
@@ -1269,7 +1271,8 @@ module nosing_cmb_tb;
 
     // No age close, so every batch closes full. The load is kept near half
     // the ingress rate because a stalled ingress may close a small buffer
-    // to keep the link busy.
+    // to keep the link busy. The message count grows with the depth, so
+    // that ten full batches can leave at every buffer count.
     phase("no age close");
     write_register(ADDR_FILL, 0);
     write_register(ADDR_TIMEOUT, 0);
@@ -1280,7 +1283,7 @@ module nosing_cmb_tb;
     pr.idle_percent = 100;
     pr.idle_max = 6;
     pr.dest_mode = 1;
-    for (int i = 0; i < 120; i++) begin
+    for (int i = 0; i < 120 * model.depth / 32; i++) begin
       pr.dest = rng.range(0, 3);
       send_messages(pr, 1);
     end
@@ -1410,6 +1413,10 @@ module nosing_cmb_tb;
     bit [63:0] value;
     int held_messages[DESTINATIONS] = '{default: 0};
     int held_batches;
+    bit link_held;
+    int held_dests = 0;
+    int dest_limit;
+    int held_sends;
     realtime start;
 
     phase("short fenced epochs at full rate");
@@ -1428,13 +1435,31 @@ module nosing_cmb_tb;
     rate_measure("hot_beats_pct", 600.0, 5000.0, 99.9);
     traffic_stop();
 
+    // Below 64 buffers some of 32 busy destinations hold one buffer each,
+    // and the dry-link close then feeds the link with one batch of two beats
+    // or more every eight core cycles.
     phase("one-beat messages round robin over every destination");
     pr = profile(1, 1);
     pr.dest_mode = 2;
     traffic_start(pr);
-    rate_measure("round_robin_beats_pct", 1500.0, 5000.0, 99.9);
+    if (model.buffers >= 2 * DESTINATIONS)
+      rate_measure("round_robin_beats_pct", 1500.0, 5000.0, 99.9);
+    else
+      rate_measure("round_robin_beats_pct", 1500.0, 5000.0, 100.0 * 2.0 * link_period / (8.0 * core_period));
     traffic_stop();
     settle();
+
+    // The full rate holds while every busy destination can keep two buffers.
+    if (model.buffers < 2 * DESTINATIONS) begin
+      phase("one-beat messages round robin over as many destinations as can double buffer");
+      pr = profile(1, 1);
+      pr.dest_mode = 2;
+      pr.spread = model.buffers / 2;
+      traffic_start(pr);
+      rate_measure("round_robin_double_beats_pct", 1500.0, 5000.0, 99.9);
+      traffic_stop();
+      settle();
+    end
 
     phase("a fence on every message");
     pr = profile(1, 4);
@@ -1450,12 +1475,14 @@ module nosing_cmb_tb;
     settle();
 
     // The last map sends logical d to physical (7d + 3) mod 32, so logical
-    // 14 lands on the destination whose batch waits for credit. That batch
-    // fits in the window and the lane FIFO, so its buffer is already free.
-    // While the PHY is held each physical destination gets at most two
-    // messages, which its two buffers always take, so every one must be
-    // accepted. Credit returns before the unrestricted messages, since those
-    // may wait for a drained buffer.
+    // 14 lands on the destination whose batch waits for credit. At 64
+    // buffers that batch fits in the window and the lane FIFO, so its buffer
+    // is already free. At 32 it does not, and that destination may take one
+    // message more. While the PHY is held each physical destination gets at
+    // most two messages, and no more destinations than the free buffers can
+    // serve two each, so every message must be accepted. Credit returns
+    // before the unrestricted messages, since those may wait for a drained
+    // buffer.
     phase("map rewritten while a batch is stuck for want of credit");
     new_window(24, 0.0);
     phy_hold = 1;
@@ -1472,12 +1499,26 @@ module nosing_cmb_tb;
         write_register(ADDR_DEST_MAP + 16'(d), (pass == 2) ? 64'((d * 7 + 3) % DESTINATIONS) : {rng.next(), rng.next()});
     write_register(ADDR_FILL, 16);
 
-    for (int i = 0; i < 60; i++) begin
+    // Physical destination 6 takes nothing, and 5 holds the batch on the link.
+    link_held = model.depth + 1 > 24 + LANE_FIFO_DEPTH;
+    if (link_held)
+      held_messages[5] = 1;
+    dest_limit = (model.buffers - 2 * link_held) / 2;
+    if (dest_limit > DESTINATIONS - 2)
+      dest_limit = DESTINATIONS - 2;
+    held_sends = 2 * dest_limit + (link_held ? 1 : 2);
+    if (held_sends > 60)
+      held_sends = 60;
+    for (int i = 0; i < held_sends; i++) begin
       int dest;
-      do
+      int pdest;
+      do begin
         dest = (5 + rng.range(1, DESTINATIONS - 1)) % DESTINATIONS;
-      while (held_messages[(dest * 7 + 3) % DESTINATIONS] == 2);
-      held_messages[(dest * 7 + 3) % DESTINATIONS]++;
+        pdest = (dest * 7 + 3) % DESTINATIONS;
+      end while (held_messages[pdest] == 2 || (pdest != 5 && held_messages[pdest] == 0 && held_dests == dest_limit));
+      if (pdest != 5 && held_messages[pdest] == 0)
+        held_dests++;
+      held_messages[pdest]++;
       send(make_message(dest, rng.range(1, 8), 0));
     end
     start = $realtime;
