@@ -37,9 +37,9 @@ their plusargs, as in ``design.json``.
      - At 80 buffers a depth of 25 beats needs 320 descriptor rows of 256.
      - serious
      - Depth is 8 x floor(256 / count), so every buffer owns whole rows.
-     - ``make bench32`` (all runs at 32 buffers). There ``test=credit``,
-       ``test=batching`` and ``test=order`` fail, and are listed as misses in
-       the README.
+     - ``make bench32`` (all runs at 32 buffers, where ``test=order`` checks
+       the rate promised at 32 buffers). There ``test=credit`` fails, and is
+       listed as a miss in the README.
    * - R4
      - A count above 64 adds buffers that no destination can use.
      - serious
@@ -126,7 +126,9 @@ their plusargs, as in ``design.json``.
        drain is about to run dry, while the ingress is stalled for a buffer or
        was stalled in the last 1,024 cycles with at least 16 buffers held. The
        rate is promised from ``FILL`` = 16.
-     - ``test=workload`` (uniform 1 to 8 beats, 32 destinations, 99.9%)
+     - ``test=workload`` (uniform 1 to 8 beats, 32 destinations, 99.9%),
+       ``test=batching`` (one-message buffers closed in a row, oldest first
+       and at most once every eight core cycles)
    * - R17
      - A destination's next batch waits until the previous one has drained,
        and a fill close slips a cycle behind its last write.

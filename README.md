@@ -27,6 +27,7 @@ Makefile's default for `FLOW_HOME`.
 | Close to header at the pins | 11.25 ns | 10.24 ns worst over the phase sweep | bench `test=latency` |
 | Smallest credit window at full rate | 48 beats | 100.0% | bench `test=credit` |
 | Fenced short epochs, hot destination, round robin | 99.9% | 100.0% each | bench `test=order` |
+| Round robin at 32 buffers, over 16 and over 32 destinations | 99.9%, 28.0% | 100.000%, 42.020% | `make bench32`, `test=order` |
 | Size | about 80,000 cells (estimate) | 61,016 at 64 buffers, the largest count of use | r02, r09 synthesis |
 | Utilization at the start | 62% at 4:1 | core 482.544 x 120.960 um (58,369 um2), die 60,670 um2 | r09 floorplan |
 | Utilization at the end | | 64.3% (76,666 cells) | r09b `make cell-mix` |
@@ -41,7 +42,7 @@ Makefile's default for `FLOW_HOME`.
 | Power in the workload | | 255.1 mW | r09b sign-off |
 | DRC and LVS | clean | passed (DRC on sampled windows) | r09b sign-off |
 | Coverage, lines and branches | 90% | 99.5%, 98.8% | sign-off coverage |
-| Mutants | 85% | 26 of 30 (86.7%), control 18 of 20 | sign-off mutants |
+| Mutants | 85% | 26 of 30 (86.7%), control 19 of 20 | sign-off mutants |
 
 ## What is closed and what is open
 
@@ -54,24 +55,35 @@ case.
 
 Open and known:
 
-- Four mutants survive, each judged not visible at the ports: the second entry
-  of a payload write queue (never used, since a bank is never read in two
-  cycles in a row), a bank-end busy compare bit (the extra stall loses no
-  write), a descriptor write enable stuck at 1 (it rewrites the row being read
-  with its old word), and bit 6 of the arbiter's held-buffer count (it matters
-  only with all 64 buffers held and the ingress not waiting).
-  In the control draw, 91 sets a bit of the dry-close hold-off that is already
-  0, and 110 acts on the same unused queue entry.
+- Sign-off's mutant check leaves four survivors in the main draw (26 of 30)
+  and one in the control draw (19 of 20):
+  - 22, descriptor bank 2's write enable stuck at 1, is proved to change no
+    lane FIFO write (`formal/mutant_desc_write.sby`, run by `make formal`),
+    since every word that a header beat keeps was written after its row's
+    last header read. Sign-off still counts it as a survivor.
+  - 9, the east end's bank 4 taking bank 6 reads as its own, is visible. A
+    proof run of the bank end within the centre's rules found a trace in
+    which one-beat batches in bank 6, read back to back, and writes to bank 4
+    on two cycles of three overflow the queue of bank 4. No bench phase lays
+    such batches yet, since that needs the free list to hand out buffers 6,
+    14, 22 and so on in a row.
+  - 24, bit 6 of the arbiter's held-buffer count, acts only while all 64
+    buffers are held, which with the ingress not waiting happens only for a
+    few cycles between the picks of a fence chain. It then delays one
+    dry-link close by a few cycles, which no port check sees.
+  - 7 and, in the control draw, 110 act on the second entry of a payload
+    write queue, which the write-queue work settles.
+  - 91, which shortened the dry-close hold-off from six cycles to three, is
+    now caught by `test=batching`.
 - The reset assertion that reaches the units through a synchronizer's clear is
   listed as a crossing of scheme `other`, which sign-off does not verify. The
   bench covers it with every reset alone and together.
-- `make bench32` fails three runs at 32 buffers, where each active
-  destination holds one buffer and round-robin traffic cannot double buffer.
-  The rate is promised at 64 buffers only (interface, Batches). First errors
-  at commit `8c5d7db`: `credit` "in_ready is 0 for beat 4 of a message that
-  nothing may hold", `batching` "only 7 full batches with age closes off",
-  `order` "round_robin_beats_pct is 42.020%, below 99.9%". The `credit` error
-  was not analysed further.
+- `make bench32` fails `test=credit` in Verilator and in the four-state
+  simulator, with 67 errors, the first "in_ready is 0 for beat 4 of a
+  message that nothing may hold". Its cause is not analysed yet. The other
+  nine runs pass, and `test=order` checks the rate promised at 32 buffers
+  (interface, Batches): round robin over 16 destinations 100.000%, over all
+  32 destinations 42.020% against the promised 28.0%.
 - The clock figures stand close to their limits: the `core_clk` trunk at
   143.7 of 150 ps and the tree below it at 196.9 of 200 ps.
 - The DRC deck of the sign-off command ran on a sample of the die's windows.
@@ -101,7 +113,8 @@ supplies, unrouted nets, router markers and slack not listed in
 `signoff/pending`), equivalence of the routed netlist with the RTL, and the
 project's own checks with their bad cases. Other targets: `make signoff` (the
 flow to GDS, the whole sign-off and the own checks), `make bench`, `make
-bench32`, `make model` (outside CI), `make route`, `make checks`.
+bench32`, `make formal`, `make model` (outside CI), `make route`, `make
+checks`.
 
 ## Tools
 
