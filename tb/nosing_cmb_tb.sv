@@ -1391,6 +1391,47 @@ module nosing_cmb_tb;
       settle();
     end
 
+    // One-beat batches in payload banks 6 and 4 are read back to back while
+    // one-beat messages arrive for bank 4 on two cycles in three, so the
+    // write queue of bank 4 drains only between reads. The free list hands
+    // out the lowest free buffer, so after the batch that stops the drain
+    // destination d opens buffer d + shift, where the shift of 0 or 1 depends
+    // on what the free list held before. Buffers 6, 12, 14, 22, 28 and 30
+    // close at once and wait, and every other destination fills up to bank
+    // 4. The credits then return, and the writes start after a delay that is
+    // swept over 8 ns.
+    phase("writes to bank 4 while one-beat batches in banks 6 and 4 are read");
+    for (int shift = 0; shift < 2; shift++)
+      for (int delay = 4; delay < 12; delay++) begin
+        new_window(0, 0.0);
+        write_register(ADDR_FILL, 0);
+        write_register(ADDR_TIMEOUT, 0);
+        repeat (4)
+          send(make_message(31, 8, 0));
+        wait_tx_idle();
+        #(200.0);
+        for (int d = 0; d < 31; d++)
+          if ((d + shift) inside {6, 12, 14, 22, 28, 30}) begin
+            write_register(ADDR_FILL, 1);
+            send(make_message(d, 1, 0));
+            write_register(ADDR_FILL, 0);
+          end
+          else
+            send(make_message(d, 1, 0));
+        for (int d = 0; d < 31; d++)
+          if (!((d + shift) inside {6, 12, 14, 22, 28, 30}) && (43 - d - shift) % 8 != 0)
+            send(make_message(d, (43 - d - shift) % 8, 0));
+        wait_tx_idle();
+        #(200.0);
+        phy_credit += 1024;
+        #(delay * 1.0);
+        for (int d = 0; d < 31; d++)
+          if (!((d + shift) inside {6, 12, 14, 22, 28, 30}))
+            send(make_message(d, 1, 0));
+        wait_tx_idle();
+      end
+    new_window(1024, 0.0);
+
     phase("thresholds that mean DEPTH, and a mid-size threshold");
     write_register(ADDR_FILL, 100);
     pr = profile(1, 8);
