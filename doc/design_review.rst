@@ -143,7 +143,8 @@ their plusargs, as in ``design.json``.
      - The first bank is offset by buffer number. Queue depths are 2 (payload)
        and 4 (descriptor), with the full rule at the centre and an RTL
        assertion on overflow.
-     - ``test=order`` (round-robin one-beat traffic)
+     - ``test=order`` (round-robin one-beat traffic), ``test=batching``
+       (writes to bank 4 while one-beat batches in banks 6 and 4 are read)
    * - R19
      - A map write moves a destination while its older batch fills, and a
        newer batch leaves first.

@@ -42,7 +42,7 @@ Makefile's default for `FLOW_HOME`.
 | Power in the workload | | 255.1 mW | r09b sign-off |
 | DRC and LVS | clean | passed (DRC on sampled windows) | r09b sign-off |
 | Coverage, lines and branches | 90% | 99.5%, 98.8% | sign-off coverage |
-| Mutants | 85% | 26 of 30 (86.7%), control 19 of 20 | sign-off mutants |
+| Mutants | 85% | 27 of 30 (90.0%), control 19 of 20 | sign-off mutants |
 
 ## What is closed and what is open
 
@@ -55,26 +55,23 @@ case.
 
 Open and known:
 
-- Sign-off's mutant check leaves four survivors in the main draw (26 of 30)
+- Sign-off's mutant check leaves three survivors in the main draw (27 of 30)
   and one in the control draw (19 of 20):
   - 22, descriptor bank 2's write enable stuck at 1, is proved to change no
     lane FIFO write (`formal/mutant_desc_write.sby`, run by `make formal`),
     since every word that a header beat keeps was written after its row's
     last header read. Sign-off still counts it as a survivor.
-  - 9, the east end's bank 4 taking bank 6 reads as its own, is visible. A
-    proof run of the bank end within the centre's rules found a trace in
-    which one-beat batches in bank 6, read back to back, and writes to bank 4
-    on two cycles of three overflow the queue of bank 4. No bench phase lays
-    such batches yet, since that needs the free list to hand out buffers 6,
-    14, 22 and so on in a row.
-  - 24, bit 6 of the arbiter's held-buffer count, acts only while all 64
-    buffers are held, which with the ingress not waiting happens only for a
-    few cycles between the picks of a fence chain. It then delays one
-    dry-link close by a few cycles, which no port check sees.
+  - 24, bit 6 of the arbiter's held-buffer count, matters only while all 64
+    buffers are held, nothing is picked ahead and the ingress does not wait.
+    It then delays one dry-link close by a few cycles, which no port check
+    sees, and it is not equivalent, so no proof stands in. In a run that held
+    all 64 buffers for about 360 ns, every such cycle had a batch picked
+    ahead or the ingress waiting.
   - 7 and, in the control draw, 110 act on the second entry of a payload
     write queue, which the write-queue work settles.
-  - 91, which shortened the dry-close hold-off from six cycles to three, is
-    now caught by `test=batching`.
+  - 9, the east end's bank 4 taking bank 6 reads as its own, and 91, which
+    shortened the dry-close hold-off from six cycles to three, are now
+    caught by `test=batching`.
 - The reset assertion that reaches the units through a synchronizer's clear is
   listed as a crossing of scheme `other`, which sign-off does not verify. The
   bench covers it with every reset alone and together.
