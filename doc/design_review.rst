@@ -38,9 +38,9 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
      - At 80 buffers a depth of 25 beats needs 320 descriptor rows of 256.
      - serious
      - Depth is 8 x floor(256 / count), so every buffer owns whole rows.
-     - ``make bench32`` (all runs at 32 buffers). There ``test=batching`` and
-       ``test=order`` fail, and are listed as misses in the README.
-       ``test=credit`` failed too, see R25.
+     - ``make bench32`` (all runs at 32 buffers, where ``test=order`` checks
+       the rate promised at 32 buffers). ``test=credit`` failed there before
+       R25 settled its rule.
    * - R4
      - A count above 64 adds buffers that no destination can use.
      - serious
@@ -127,7 +127,9 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        drain is about to run dry, while the ingress is stalled for a buffer or
        was stalled in the last 1,024 cycles with at least 16 buffers held. The
        rate is promised from ``FILL`` = 16.
-     - ``test=workload`` (uniform 1 to 8 beats, 32 destinations, 99.9%)
+     - ``test=workload`` (uniform 1 to 8 beats, 32 destinations, 99.9%),
+       ``test=batching`` (one-message buffers closed in a row, oldest first
+       and at most once every eight core cycles)
    * - R17
      - A destination's next batch waits until the previous one has drained,
        and a fill close slips a cycle behind its last write.
@@ -142,7 +144,8 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
      - The first bank is offset by buffer number. Queue depths are 2 (payload)
        and 4 (descriptor), with the full rule at the centre and an RTL
        assertion on overflow. R26 cut the payload queues to one entry.
-     - ``test=order`` (round-robin one-beat traffic)
+     - ``test=order`` (round-robin one-beat traffic), ``test=batching``
+       (writes to bank 4 while one-beat batches in banks 6 and 4 are read)
    * - R19
      - A map write moves a destination while its older batch fills, and a
        newer batch leaves first.

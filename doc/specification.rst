@@ -138,6 +138,11 @@ Closed there, it would leave with one message, and the link would idle between
 such batches. In any other state a buffer closes only on fill, age or fence, so
 batching keeps its effect at light load.
 
+After a dry-link close the next one waits seven core cycles, which lets the
+closed batch become eligible before the rule looks again. Dry-link closes
+therefore come at most once every eight core cycles, and once every eight for
+as long as the conditions above last.
+
 Room is reserved for the whole message at its first beat, and a batch becomes
 eligible only when every reserved beat has been accepted. A close on age, fence
 or a dry link therefore takes effect at a message boundary even when the
@@ -335,8 +340,26 @@ asserted and for about three ``crx_clk`` cycles after its release are not
 counted. The core's copy of the count clears on a core reset and takes the
 next transfer.
 
-Lane storage
-------------
+Memory macros
+-------------
+
+The payload and descriptor macros are single-port SRAMs with a registered
+read. A read with ``ce_in`` high gives the word at that edge on ``rd_out``
+until the next edge, and a write cycle gives the old word. An edge with
+``ce_in`` low leaves ``rd_out`` invalid, so the bank select uses a read's data
+only in the cycle after the read. An unknown ``we_in`` or ``addr_in`` while
+``ce_in`` is high corrupts the whole array.
+
+The lane FIFO register file reads on ``rclk`` into a registered output, and an
+edge with ``ren_in`` low leaves ``rdata_out`` invalid (the kit's Liberty view
+gives ``ren_in`` a setup to ``rclk`` and ``rdata_out`` an arc from it). The
+link side therefore takes a beat only in the link cycle after its read enable.
+An unknown ``wen_in`` or ``waddr_in`` at a ``wclk`` edge corrupts the array.
+
+The testbench models follow the kit's Verilog models in all of this. An
+invalid output is X in the four-state simulator and a new random word at each
+edge in Verilator. Writes are plain, where the kit's models OR the new word
+into the old one.
 
 The low macro of a lane holds data bits 45 to 0. The high macro holds last,
 header and data bits 63 to 46 in its bits 19 to 0, and its bits 45 to 20 are
@@ -355,9 +378,20 @@ With one entry per payload write queue (design review, R26) synthesis at 64
 buffers gives 51,641 cells, 12,542 of them registers, and 32,837 um2. At RTL
 freeze it gave 61,016 cells, 14,790 registers and 34,038 um2.
 
-At 32 buffers each destination that is active at once holds one buffer, so
-round-robin traffic over all 32 destinations cannot double buffer. The full
-rate is promised at 64 buffers only.
+
+At 32 buffers the depth is 64 beats, so the payload store holds the same
+2,048 beats, but only 16 destinations can hold two buffers at once. The rate
+promised at 32 buffers follows from that:
+
+- While at most 16 destinations hold buffers, each fills one buffer while its
+  other one drains, as at 64 buffers, and the full link rate is promised for
+  ``FILL`` of 16 beats or more.
+- While more destinations are busy, some hold one buffer each, and a message
+  that needs a second one waits in the ingress for a drained batch. Once the
+  closed batches have left, nothing is eligible and the dry-link close feeds
+  the link, one buffer every eight core cycles. Each such batch carries at
+  least one header beat and one payload beat, so at least two link beats go
+  out every 8 x 0.8928 ns, which is 28.0% of the link cycles with credit.
 
 Floorplan
 ---------

@@ -303,6 +303,7 @@ module nosing_cmb_tb;
   typedef struct {
     int dest_mode;                       // 0 uniform, 1 one destination, 2 round robin, 3 all but one
     int dest;
+    int spread;                          // destinations that a round robin visits
     int len_min;
     int len_max;
     int fence_every;
@@ -325,6 +326,7 @@ module nosing_cmb_tb;
     profile_t value;
     value.dest_mode = 0;
     value.dest = 0;
+    value.spread = DESTINATIONS;
     value.len_min = len_min;
     value.len_max = len_max;
     value.fence_every = 0;
@@ -347,7 +349,7 @@ module nosing_cmb_tb;
     bit fence;
     case (pr.dest_mode)
       1: dest = pr.dest;
-      2: dest = index % DESTINATIONS;
+      2: dest = index % pr.spread;
       3: dest = (pr.dest + rng.range(1, DESTINATIONS - 1)) % DESTINATIONS;
       default: dest = rng.range(0, DESTINATIONS - 1);
     endcase
@@ -1151,6 +1153,39 @@ module nosing_cmb_tb;
     model.note($sformatf("latency: %0d samples, worst %0.3f ns, limit %0.3f ns", latency_samples, latency_worst, latency_limit));
   endtask
 
+  // One-message batches that dry-link closes send in a row leave oldest
+  // first, and a close registers at most once every eight core cycles. Only
+  // batches that found the link idle show when they closed, and a header
+  // reaches the pins on a link edge, so two of them may stand one link cycle
+  // closer than their closes.
+  function automatic void check_dry_closes(int first);
+    int count = 0;
+    int last = -1;
+    real spacing;
+    real closest = 1.0e9;
+    for (int b = first; b < batch_log.size(); b++) begin
+      bit idle = b > 0 && batch_log[b].launch - batch_log[b - 1].done > link_period;
+      if (batch_log[b].messages != 1 || batch_log[b].payload != 1) begin
+        last = -1;
+        continue;
+      end
+      if (last >= 0 && batch_log[b].first_id < batch_log[last].first_id)
+        fail($sformatf("dry-link close took message %0d before the older %0d", batch_log[b].first_id, batch_log[last].first_id));
+      if (last > 0 && last == b - 1 && idle && batch_log[last].launch - batch_log[last - 1].done > link_period) begin
+        spacing = batch_log[b].launch - batch_log[last].launch;
+        if (spacing < closest)
+          closest = spacing;
+      end
+      last = b;
+      count++;
+    end
+    model.note($sformatf("dry-link closes: %0d one-message batches, closest headers %0.3f ns apart", count, closest));
+    if (count < 12)
+      fail($sformatf("only %0d one-message batches left by dry-link closes", count));
+    else if (closest < 8 * core_period - link_period)
+      fail($sformatf("dry-link closes %0.3f ns apart, less than eight core cycles", closest));
+  endfunction
+
   task automatic test_batching();
     profile_t pr;
     cmb_packet packet;
@@ -1240,7 +1275,8 @@ module nosing_cmb_tb;
 
     // No age close, so every batch closes full. The load is kept near half
     // the ingress rate because a stalled ingress may close a small buffer
-    // to keep the link busy.
+    // to keep the link busy. The message count grows with the depth, so
+    // that ten full batches can leave at every buffer count.
     phase("no age close");
     write_register(ADDR_FILL, 0);
     write_register(ADDR_TIMEOUT, 0);
@@ -1251,7 +1287,7 @@ module nosing_cmb_tb;
     pr.idle_percent = 100;
     pr.idle_max = 6;
     pr.dest_mode = 1;
-    for (int i = 0; i < 120; i++) begin
+    for (int i = 0; i < 120 * model.depth / 32; i++) begin
       pr.dest = rng.range(0, 3);
       send_messages(pr, 1);
     end
@@ -1276,6 +1312,28 @@ module nosing_cmb_tb;
     traffic_start(pr);
     rate_measure("dry_close_beats_pct", 600.0, 5000.0, 99.9);
     traffic_stop();
+    settle();
+
+    // Thirty-one destinations hold one message each. Destination 0 then
+    // fills one buffer and most of a second, and its next message waits for a
+    // buffer. From there the dry-link close feeds the link, oldest buffer
+    // first and once every eight core cycles at most, until fewer than 16
+    // buffers are held.
+    phase("dry-link closes of one-message buffers in a row");
+    write_register(ADDR_FILL, 0);
+    write_register(ADDR_TIMEOUT, 0);
+    wait_tx_idle();
+    #(1000.0);
+    first = batch_log.size();
+    for (int d = 1; d < DESTINATIONS; d++)
+      send(make_message(d, 1, 0));
+    repeat (7)
+      send(make_message(0, 8, 0));
+    send(make_message(0, 1, 0));
+    send(make_message(0, 8, 0));
+    wait_tx_idle();
+    #(1500.0);
+    check_dry_closes(first);
     settle();
 
     // Two one-message batches close on age just ahead of a fill close. Their
@@ -1337,6 +1395,47 @@ module nosing_cmb_tb;
       settle();
     end
 
+    // One-beat batches in payload banks 6 and 4 are read back to back while
+    // one-beat messages arrive for bank 4 on two cycles in three, so the
+    // write queue of bank 4 drains only between reads. The free list hands
+    // out the lowest free buffer, so after the batch that stops the drain
+    // destination d opens buffer d + shift, where the shift of 0 or 1 depends
+    // on what the free list held before. Buffers 6, 12, 14, 22, 28 and 30
+    // close at once and wait, and every other destination fills up to bank
+    // 4. The credits then return, and the writes start after a delay that is
+    // swept over 8 ns.
+    phase("writes to bank 4 while one-beat batches in banks 6 and 4 are read");
+    for (int shift = 0; shift < 2; shift++)
+      for (int delay = 4; delay < 12; delay++) begin
+        new_window(0, 0.0);
+        write_register(ADDR_FILL, 0);
+        write_register(ADDR_TIMEOUT, 0);
+        repeat (4)
+          send(make_message(31, 8, 0));
+        wait_tx_idle();
+        #(200.0);
+        for (int d = 0; d < 31; d++)
+          if ((d + shift) inside {6, 12, 14, 22, 28, 30}) begin
+            write_register(ADDR_FILL, 1);
+            send(make_message(d, 1, 0));
+            write_register(ADDR_FILL, 0);
+          end
+          else
+            send(make_message(d, 1, 0));
+        for (int d = 0; d < 31; d++)
+          if (!((d + shift) inside {6, 12, 14, 22, 28, 30}) && (43 - d - shift) % 8 != 0)
+            send(make_message(d, (43 - d - shift) % 8, 0));
+        wait_tx_idle();
+        #(200.0);
+        phy_credit += 1024;
+        #(delay * 1.0);
+        for (int d = 0; d < 31; d++)
+          if (!((d + shift) inside {6, 12, 14, 22, 28, 30}))
+            send(make_message(d, 1, 0));
+        wait_tx_idle();
+      end
+    new_window(1024, 0.0);
+
     phase("thresholds that mean DEPTH, and a mid-size threshold");
     write_register(ADDR_FILL, 100);
     pr = profile(1, 8);
@@ -1359,6 +1458,10 @@ module nosing_cmb_tb;
     bit [63:0] value;
     int held_messages[DESTINATIONS] = '{default: 0};
     int held_batches;
+    bit link_held;
+    int held_dests = 0;
+    int dest_limit;
+    int held_sends;
     realtime start;
 
     phase("short fenced epochs at full rate");
@@ -1377,13 +1480,31 @@ module nosing_cmb_tb;
     rate_measure("hot_beats_pct", 600.0, 5000.0, 99.9);
     traffic_stop();
 
+    // Below 64 buffers some of 32 busy destinations hold one buffer each,
+    // and the dry-link close then feeds the link with one batch of two beats
+    // or more every eight core cycles.
     phase("one-beat messages round robin over every destination");
     pr = profile(1, 1);
     pr.dest_mode = 2;
     traffic_start(pr);
-    rate_measure("round_robin_beats_pct", 1500.0, 5000.0, 99.9);
+    if (model.buffers >= 2 * DESTINATIONS)
+      rate_measure("round_robin_beats_pct", 1500.0, 5000.0, 99.9);
+    else
+      rate_measure("round_robin_beats_pct", 1500.0, 5000.0, 100.0 * 2.0 * link_period / (8.0 * core_period));
     traffic_stop();
     settle();
+
+    // The full rate holds while every busy destination can keep two buffers.
+    if (model.buffers < 2 * DESTINATIONS) begin
+      phase("one-beat messages round robin over as many destinations as can double buffer");
+      pr = profile(1, 1);
+      pr.dest_mode = 2;
+      pr.spread = model.buffers / 2;
+      traffic_start(pr);
+      rate_measure("round_robin_double_beats_pct", 1500.0, 5000.0, 99.9);
+      traffic_stop();
+      settle();
+    end
 
     phase("a fence on every message");
     pr = profile(1, 4);
@@ -1399,12 +1520,14 @@ module nosing_cmb_tb;
     settle();
 
     // The last map sends logical d to physical (7d + 3) mod 32, so logical
-    // 14 lands on the destination whose batch waits for credit. That batch
-    // fits in the window and the lane FIFO, so its buffer is already free.
-    // While the PHY is held each physical destination gets at most two
-    // messages, which its two buffers always take, so every one must be
-    // accepted. Credit returns before the unrestricted messages, since those
-    // may wait for a drained buffer.
+    // 14 lands on the destination whose batch waits for credit. At 64
+    // buffers that batch fits in the window and the lane FIFO, so its buffer
+    // is already free. At 32 it does not, and that destination may take one
+    // message more. While the PHY is held each physical destination gets at
+    // most two messages, and no more destinations than the free buffers can
+    // serve two each, so every message must be accepted. Credit returns
+    // before the unrestricted messages, since those may wait for a drained
+    // buffer.
     phase("map rewritten while a batch is stuck for want of credit");
     new_window(24, 0.0);
     phy_hold = 1;
@@ -1421,12 +1544,26 @@ module nosing_cmb_tb;
         write_register(ADDR_DEST_MAP + 16'(d), (pass == 2) ? 64'((d * 7 + 3) % DESTINATIONS) : {rng.next(), rng.next()});
     write_register(ADDR_FILL, 16);
 
-    for (int i = 0; i < 60; i++) begin
+    // Physical destination 6 takes nothing, and 5 holds the batch on the link.
+    link_held = model.depth + 1 > 24 + LANE_FIFO_DEPTH;
+    if (link_held)
+      held_messages[5] = 1;
+    dest_limit = (model.buffers - 2 * link_held) / 2;
+    if (dest_limit > DESTINATIONS - 2)
+      dest_limit = DESTINATIONS - 2;
+    held_sends = 2 * dest_limit + (link_held ? 1 : 2);
+    if (held_sends > 60)
+      held_sends = 60;
+    for (int i = 0; i < held_sends; i++) begin
       int dest;
-      do
+      int pdest;
+      do begin
         dest = (5 + rng.range(1, DESTINATIONS - 1)) % DESTINATIONS;
-      while (held_messages[(dest * 7 + 3) % DESTINATIONS] == 2);
-      held_messages[(dest * 7 + 3) % DESTINATIONS]++;
+        pdest = (dest * 7 + 3) % DESTINATIONS;
+      end while (held_messages[pdest] == 2 || (pdest != 5 && held_messages[pdest] == 0 && held_dests == dest_limit));
+      if (pdest != 5 && held_messages[pdest] == 0)
+        held_dests++;
+      held_messages[pdest]++;
       send(make_message(dest, rng.range(1, 8), 0));
     end
     start = $realtime;
