@@ -309,7 +309,7 @@ signoff: route
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them.
-CHECK_STEPS := function place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence \
+CHECK_STEPS := function formal formal-bad place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence \
                checks checks-bad
 CHECK_LOG := $(BUILD)/check
 
