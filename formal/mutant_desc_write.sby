@@ -3,7 +3,7 @@ mode prove
 depth 12
 
 [engines]
-smtbmc yices
+smtbmc z3
 
 [script]
 read_slang mutant_macro_formal.v cmb_write_queue.v cmb_payload_ram.v cmb_desc_ram.v cmb_bank_end.v mutant_desc_write_check.sv --top mutant_desc_write_check
@@ -13,9 +13,9 @@ chformal -assert2assume t:$check a:src=*cmb_write_queue.v* %i
 prep -top mutant_desc_write_check
 
 [files]
-tests/cases/mutant_macro_formal.v
-tests/cases/mutant_desc_write_check.sv
-rtl/cmb_write_queue.v
-rtl/cmb_payload_ram.v
-rtl/cmb_desc_ram.v
-rtl/cmb_bank_end.v
+../tests/cases/mutant_macro_formal.v
+../tests/cases/mutant_desc_write_check.sv
+../rtl/cmb_write_queue.v
+../rtl/cmb_payload_ram.v
+../rtl/cmb_desc_ram.v
+../rtl/cmb_bank_end.v
