@@ -296,14 +296,14 @@ formal-bad:
 	    | grep -q "u_\(west\|east\)__g_bank_[0-7]__u_queue__assert_cmb_write_queue_v"
 
 # SIGN-OFF
-# The whole sign-off of the routed design, then the project's own checks on it. Both run even
+# The whole sign-off of the routed design and its views, then the project's own checks on it. Both run even
 # when the first fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_DIR := $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: route
+signoff: route views
 	status=0; signoff run signoff/nosing_cmb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	    $(MAKE) -k --no-print-directory checks || status=1; exit $$status
 

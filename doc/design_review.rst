@@ -77,8 +77,10 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        uncertainty and OCV.
      - serious
      - The SDC holds the PHY window of 400 ps. The 40 ps relation is measured
-       per bit by the per-lane table at SS and FF.
-     - ``make lane-table`` on the routed design at SS and FF (run r09b)
+       per bit by the per-lane table at SS and FF. Two delay cells after each
+       lane clock's inverter stand for the launch flops' clock-to-output, which
+       centred each lane's mean offset (r10).
+     - ``make lane-table`` on the routed design at SS and FF (run r11)
    * - R10
      - Ingress registers can sit 50 ps from the mean clock arrival, past
        sign-off's 44.6 ps.
@@ -118,7 +120,7 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
      - 550 um from the west pin costs 237 ps on M5 at SS.
      - minor
      - An M6 and M7 trunk of at most 150 ps and a tree of at most 200 ps.
-     - ``make clock-report`` at SS on the routed design (run r09b)
+     - ``make clock-report`` at SS on the routed design (run r11)
    * - R16
      - The link runs dry while 31 filling buffers hold about 500 beats and the
        ingress is stalled on one destination.
