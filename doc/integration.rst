@@ -1,0 +1,164 @@
+Nosing-CMB integration notes
+============================
+
+Nosing-CMB is placed once per optical port of the node controller, between the
+coherence engine to the north and the PHY to the south. It is one flat block,
+``nosing_cmb``, with 48 SRAM macros inside and no level below it. These notes
+give what the chip needs to place, connect, time and power it. The ports and
+their behaviour are in the interface document, and the design behind them in
+the specification.
+
+Figures come from run r11, the release run named in the release notes.
+
+Outline and pins
+----------------
+
+The die is 484.272 x 125.280 um (60,670 um2), with the core 0.864 um in from
+the east and west edges and 2.16 um in from the north and south edges. Every
+signal pin sits on the die edge, and the LEF abstract gives each pin's shape.
+
+=================================== ======= ================================= ======== ==========
+Pins                                Edge    Place along the edge (um)         Layers   Pitch (um)
+=================================== ======= ================================= ======== ==========
+ingress and completion              north   x 202.5 to 281.8                  M5, M7   0.223
+lane 0                              south   x 40.7 to 114.1                   M5, M7   1.08
+lane 1                              south   x 150.5 to 223.9                  M5, M7   1.08
+lane 2                              south   x 260.3 to 333.8                  M5, M7   1.08
+lane 3                              south   x 370.2 to 443.6                  M5, M7   1.08
+``lnk_clk``, ``lnk_rst_n``          south   x 241.1 to 242.1                  M5, M7   1.08
+credit return                       south   x 464.4 to 483.8                  M5, M7   1.08
+``core_clk``, reset, scan           west    y 5.6 to 35.9                     M4, M6   0.864
+=================================== ======= ================================= ======== ==========
+
+Neighbouring pins alternate between the two layers of their edge. Each lane's pins run from ``ftx_data<n>[0]`` westmost, with ``ftx_clk<n>`` in
+the middle of the 64 data pins and ``ftx_ctl<n>`` at the east end, so that a
+lane faces its PHY receiver. The north pins run ``in_data[127:0]``,
+``in_hdr``, the four handshake pins, ``cpl_data`` and ``in_data[255:128]``
+from west to east. ``lnk_clk`` stands between lanes 1 and 2, and the credit
+pins east of lane 3. The block routes signals on M1 to M7 and leaves M8 and M9
+to the chip.
+
+Clocks
+------
+
+============== ============ ========================== =====================================
+Clock          Frequency    Source                     Relation
+============== ============ ========================== =====================================
+``core_clk``   1.12 GHz     node PLL, west pin         asynchronous to the other two inputs
+``lnk_clk``    1.0 GHz      PHY transmit PLL, south    asynchronous to the other two inputs
+``crx_clk``    500 MHz      PHY, with the credits      asynchronous to the other two inputs
+``ftx_clk<n>`` 1.0 GHz      ``lnk_clk``, one per lane  lane n's data, edge in the bit's middle
+============== ============ ========================== =====================================
+
+Every crossing between the three input clocks is inside the block, behind
+synchronizers, held-value handshakes and the lane FIFOs, so the chip needs no
+timing between them. It should declare them asynchronous, as the block's SDC
+does.
+
+``core_clk`` reaches its registers 288 to 323 ps after the pin at SS, and
+``lnk_clk`` 140 to 152 ps after its pin. Each
+forwarded clock is ``lnk_clk`` inverted at the leaf that clocks its lane's
+launch flops, so its rising edge falls in the middle of the bit at the pins.
+Two delay cells after each lane's clock inverter stand for the launch flops'
+clock-to-output. The lane clocks leave within 5.5 ps of each other at SS, well
+inside the 150 ps that the PHY allows, and the PHY deskews the rest. The per-lane table in the
+documents gives each bit's offset from its clock at SS and FF.
+
+Port budgets
+------------
+
+=============================== =============================================== ======================================
+Ports                           Budget at the pins                              What the neighbour must give
+=============================== =============================================== ======================================
+``in_*``, ``cpl_ready``         input delay 360 ps, hold 0                      launch from a ``core_clk`` register
+``in_ready``, ``cpl_*``         output delay 400 ps, hold 0                     capture in a ``core_clk`` register
+``ftx_data<n>``, ``ftx_ctl<n>`` valid 400 ps either side of ``ftx_clk<n>`` rise capture on ``ftx_clk<n>``, 10 fF a pin
+``crx_credit``, ``crx_ack``     valid 800 ps either side of ``crx_clk`` rise    launch on ``crx_clk``
+=============================== =============================================== ======================================
+
+The north budgets count from the mean ``core_clk`` arrival at the block's
+registers, so they assume that the coherence engine's port registers see
+``core_clk`` at that time. The block's own port registers stand within 35 ps
+of the mean. Inputs
+are timed with a driver of ``BUFx4`` strength and outputs with 5 fF, except
+the lane outputs with 10 fF.
+
+Resets
+------
+
+``core_rst_n``, ``lnk_rst_n`` and ``crx_rst_n`` are asserted asynchronously and
+released inside the block through a synchronizer on each domain's own clock.
+Each must stay asserted for at least 16 ns with every clock running. They may
+be asserted in any order and together, and a reset of one domain alone is
+allowed at any time; the interface document gives what each one drops and
+keeps. No port takes a transfer while the logic behind it is in reset, so
+``in_ready`` and ``cpl_valid`` stay 0 until the core domain and the lane FIFO
+flush are out of reset.
+
+The PHY's credit count must restart from its free space when ``crx_rst_n`` is
+released. The block clears its sent count while ``crx_rst_n`` is asserted and
+at no other time. Up to five beats launched just after the assertion still
+reach the PHY, and the 16 ns minimum length lets them arrive before the
+release, so the restarted count already allows for them.
+
+Scan
+----
+
+The block has 16 chains with their own ports: ``scan_in[15:0]`` and
+``scan_out[15:0]`` on the west edge. Chains 0 to 13 hold ``core_clk`` flops,
+chain 14 ``lnk_clk`` flops and chain 15 ``crx_clk`` flops, so each chain shifts
+on the clock of its domain, at 100 MHz. ``scan_mode`` at 1 lets the reset pins
+through the reset synchronizers, and ``scan_en`` at 1 shifts and turns the clock
+gates on through their test enable. The scan flops are ``SDFH`` cells with one
+inverted output, so a chain inverts some bits; the chain order and inversions
+are those of the netlist. Both test controls must be 0 in functional
+operation. The ``shift`` mode's SDC times the chains.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, and is timed at SS (0.63 V,
+100 C) and FF. Its grid has
+rails on M1 and M2 and straps on M5, M6 and M7. The M7 straps, 0.544 um wide on
+a 10.8 um pitch, are the supply pins, and the chip's grid joins them from M8.
+Static drop inside the block in the workload was 1.8% on ``VDD`` and 1.5% on
+``VSS`` (release run), of the 3% that each rail may lose, so about 1.2% is left
+for the chip's grid above M7. Power in the workload was 251.5 mW, and it
+rests on the macros' estimated power (1.0 mW for a payload macro, 0.6 mW for
+a descriptor macro and 0.3 mW for a lane FIFO macro).
+
+Views
+-----
+
+``make views`` builds the hand-off views from the routed database of the same
+checkout, into ``build/views/``.
+
+================ ================== ====================================================
+View             Corner, mode       Notes
+================ ================== ====================================================
+GDS                                 the kit's cells merged; the SRAM macros have no
+                                    layout in the kit and stay empty cells
+LEF abstract                        pins and M1 to M7 obstructions, in ``views/``
+Liberty          SS, FF; ``func``   in ``views/``
+Liberty          SS, FF; ``shift``  in ``views/``
+Netlist                             with and without supply pins
+SPEF                                one extraction, read at both corners
+SDC              ``func``,          as signed off, standing alone
+                 ``shift``
+================ ================== ====================================================
+
+Estimates
+---------
+
+- The SRAM macros have typical-only Liberty, so every path into or out of a
+  macro is timed at SS and FF with typical macro figures. The lane outputs and
+  the credit inputs do not pass through a macro, but their clocks' timing in
+  the block models rests in part on the FIFO macros' read timing.
+- The macros' power and their part of the static drop are the estimates above.
+- The DRC deck ran on a sample of the die's windows.
+
+Open items
+----------
+
+The release notes list every open item with its figure and reason.
+
