@@ -86,11 +86,11 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        sign-off's 44.6 ps.
      - serious
      - Port registers within 35 ps of the mean. The lane launch flops share
-       their lane's leaf with its forwarded clock and stand 6.5 ps from the
+       their lane's leaf with its forwarded clock and stand 7.6 ps from the
        mean ``lnk_clk`` arrival, so they need no ``[[timing.offset]]``
        entry.
-     - sign-off clocks check (port skew 9.2 ps ``core_clk``, 6.5 ps
-       ``lnk_clk``); ``make clock-report`` (run r09b)
+     - sign-off clocks check (port skew 18.3 ps ``core_clk``, 7.6 ps
+       ``lnk_clk``); ``make clock-report`` (run r11)
    * - R11
      - Channel rows under 14 um between macros get no taps.
      - serious

@@ -443,8 +443,8 @@ Clock trees
   through an output buffer. The delay cells stand for the launch flop's
   clock-to-output, about 30 ps at SS and 19 ps at FF, which the clock path
   would otherwise lack. Without them every bit's clock edge came 21 to 36 ps
-  (SS) ahead of the middle of the bit (run r09b), with them each lane's mean
-  offset is within 7 ps of the middle at SS and FF (run r10a).
+  (SS) ahead of the middle of the bit (run r09b). With them each lane's mean
+  offset is within 7 ps of the middle at SS and FF (runs r10a and r11).
 - Clock gates are ``ICGx1`` cells behind a wrapper, with the test enable tied to
   ``scan_en``.
 
