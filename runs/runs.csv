@@ -21,3 +21,5 @@ r09,r09_signoff.rst,RTL 2526b24,64,GDS,61016,,19.5,19.5,0,12.4,0,0,37525,64,tree
 r09b,r09_signoff.rst,RTL 2526b24,64,GDS,61016,,22.2,22.2,0,11.9,0,0,37525,64,SIGNOFF PASS; RTL freeze
 r10a,r10_lane_clock.rst,RTL 2526b24,64,GDS,61016,,46.0,87.8,0,11.7,0,0,,64,lane clock delay cells; all sign-off checks pass but record
 r10b,r10_lane_clock.rst,RTL 2526b24,64,GDS,61016,,44.4,,0,11.7,0,0,,64,BUFx12f macro clock buffers; flow figures only
+r11a,r11_release.rst,RTL aa44989 (one-entry payload queues),64,GDS,51641,,46.0,87.2,0,11.6,0,0,,62,whole sign-off: one slew miss on an extracted net (fixed by the ECO); record moved
+r11,r11_release.rst,commit c0be44d clean checkout,64,GDS,51641,64499,46.0,87.2,0,11.6,0,0,,62,SIGNOFF PASS; own checks pass; release run
