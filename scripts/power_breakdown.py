@@ -417,6 +417,8 @@ def macro_label(master, pins):
     return f"{master} ({kind}), {clocks}" if kind else f"{master}, {clocks}"
 
 
+# A cell that the trace finds on a clock net counts as clock tree whatever its name, as the
+# output buffers of the forwarded lane clocks do.
 def classify(cell, master, clocks):
     if not STANDARD_CELL.match(master):
         pins = clocks.macro_pins.get(cell)
@@ -475,6 +477,9 @@ def breakdown(rows, netlist, clocks, estimates, fails):
             if any(values):
                 fails.add("physical", f"{cell} ({master}) draws {values[3]:.6f} mW, fill and taps must draw none")
             continue
+        if cell in seen:
+            fails.add("netlist", f"instance {cell} is listed twice in the power table")
+            continue
         seen.add(cell)
         if cell not in netlist.cells:
             fails.add("netlist", f"instance {cell} of the power table is not in {netlist.path}")
@@ -497,7 +502,7 @@ def breakdown(rows, netlist, clocks, estimates, fails):
         estimate.add([0.0, 0.0, 0.0, count * estimates[master]])
         estimate.count = count
 
-    # fixed rows, so a run without gates or a whole domain still lists them
+    # rows listed even when empty
     for domain in ROOT_CLOCKS:
         sums[("clock gates", domain)]
     for domain in clocks.domains():
