@@ -296,8 +296,8 @@ formal-bad:
 	    | grep -q "u_\(west\|east\)__g_bank_[0-7]__u_queue__assert_cmb_write_queue_v"
 
 # SIGN-OFF
-# The whole sign-off of the routed design and its views, then the project's own checks on it. Both run even
-# when the first fails.
+# The whole sign-off of the routed design and its views, then the project's own checks and the power
+# breakdown on it. All run even when the first fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_DIR := $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
@@ -305,7 +305,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: route views
 	status=0; signoff run signoff/nosing_cmb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	    $(MAKE) -k --no-print-directory checks || status=1; exit $$status
+	    $(MAKE) -k --no-print-directory checks power-breakdown power-breakdown-bad || status=1; exit $$status
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them.

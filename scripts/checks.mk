@@ -135,3 +135,33 @@ liberty-check-bad: $(VIEWS_DIR)/nosing_cmb_func_ss.lib $(LIBERTY_DIR)/ports_func
 	    LIBERTY_CASE=tests/cases/liberty_early_arc.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/liberty_check.tcl \
 	    > $(LIBERTY_DIR)/liberty_bad.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL func_ss ftx_data2\[17\] late_rise: model" $(LIBERTY_DIR)/liberty_bad.log
+
+# POWER BREAKDOWN
+# The sign-off's power table of a whole run, by group. It needs that run's folder, so it runs
+# after the sign-off and not in CI. POWER_RUN names the run in the table's caption.
+POWER_SIGNOFF ?= $(BUILD)/signoff/full
+POWER_NETLIST ?= $(FLOW_DIR)/final.v
+POWER_RUN ?= $(shell git rev-parse --short HEAD)
+POWER_DIR := $(CHECK_DIR)/power
+POWER_BAD := $(POWER_DIR)/bad
+POWER_ARGS = --netlist $(POWER_NETLIST) --limits signoff/nosing_cmb.limits.toml
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) $(POWER_ARGS) --run $(POWER_RUN) \
+	    --tsv $(POWER_DIR)/power_breakdown.tsv --rst $(POWER_DIR)/power_breakdown.rst \
+	    > $(POWER_DIR)/power_breakdown.log 2>&1; status=$$?; cat $(POWER_DIR)/power_breakdown.log; exit $$status
+
+# One copy of the table has a total of nan, and another lacks its largest row, a lane FIFO macro.
+power-breakdown-bad:
+	mkdir -p $(POWER_BAD)
+	python3 tests/cases/power_bad_table.py $(POWER_SIGNOFF) $(POWER_BAD)
+	for case in nan_row short_table; do \
+	    python3 scripts/power_breakdown.py --signoff $(POWER_BAD)/$$case $(POWER_ARGS) --run $$case \
+	        --tsv $(POWER_BAD)/$$case.tsv --rst $(POWER_BAD)/$$case.rst > $(POWER_BAD)/$$case.log 2>&1; \
+	    test $$? -eq 1 || exit 1; \
+	done
+	grep -q "^FAIL .* line [0-9]*: total_w 'nan' is not a finite number" $(POWER_BAD)/nan_row.log
+	grep -q "^FAIL groups 1 to 8 sum to .* mW, report.json's power_mw is" $(POWER_BAD)/short_table.log
