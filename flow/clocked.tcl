@@ -30,6 +30,59 @@ proc read_extraction {spef} {
     }
 }
 
+# HOLD ENDPOINTS
+# Every endpoint under the hold margin at either corner, as the hold repair sees it, with its
+# worst path. The repair also pads ends that meet the margin narrowly, up to 26 ps over it in r11,
+# so the ends up to the reach over the margin are listed too. Pins take the database's names, as
+# the repair's own messages do. The skew is the capture minus the launch clock arrival, both early
+# and at the faster corner.
+proc db_pin_name {pin} {
+    if {[get_property $pin is_port]} {
+        return [get_full_name $pin]
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc report_hold_endpoints {stage margin {reach 30.0}} {
+    global results
+    set worst {}
+    set limit [expr {$margin + $reach}]
+    foreach corner {ss ff} {
+        foreach path [find_timing_paths -path_delay min -slack_max $limit -group_path_count 1000000 \
+                          -endpoint_path_count 1 -corner $corner] {
+            set endpoint [db_pin_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {[dict exists $worst $endpoint] && [lindex [dict get $worst $endpoint] 0] <= $slack} continue
+            set start [get_property $path startpoint]
+            set skew -
+            if {![get_property $start is_port] && ![get_property [get_property $path endpoint] is_port]} {
+                set launch [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"]
+                set capture [get_property $path endpoint_clock_pin]
+                if {[llength $launch] == 1} {
+                    set skew [format %.3f [expr {[get_property $capture arrival_min_rise] - [get_property $launch arrival_min_rise]}]]
+                }
+            }
+            dict set worst $endpoint [list $slack $corner [db_pin_name $start] \
+                                          [get_property [get_property $path startpoint_clock] full_name] \
+                                          [get_property [get_property $path endpoint_clock] full_name] $skew]
+        }
+    }
+
+    file mkdir $results/reports
+    set report [open $results/reports/${stage}_hold_endpoints.txt w]
+    puts $report [format "# %s hold endpoints under %.1f ps, repair margin %.1f ps" $stage $limit $margin]
+    puts $report [join {endpoint slack corner startpoint start_clock end_clock skew} \t]
+    foreach {endpoint line} [lsort -stride 2 -real -index {1 0} $worst] {
+        lassign $line slack corner start start_clock end_clock skew
+        puts $report [join [list $endpoint $slack $corner $start $start_clock $end_clock $skew] \t]
+    }
+    close $report
+    set under [llength [lmap {endpoint line} $worst { expr {[lindex $line 0] < $margin ? 1 : [continue]} }]]
+    puts [format "%s: %d endpoints under the hold margin of %.1f ps, %d under %.1f ps" $stage $under $margin \
+              [dict size $worst] $limit]
+}
+
 # SUMMARY
 proc write_summary {stage} {
     global results

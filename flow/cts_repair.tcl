@@ -10,6 +10,7 @@ read_constraints
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
+report_hold_endpoints cts_repair $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION

@@ -16,6 +16,7 @@ global_route -start_incremental
 # A long net can end over the slew limit once extracted, as a lane FIFO write address did at
 # 330 ps against 320 (r11a). Such nets are buffered again before the hold repair.
 repair_design
+report_hold_endpoints eco $eco_hold_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
