@@ -10,7 +10,7 @@ abc pdr
 
 [script]
 read -formal fakeram_256x64.v fakeram7_256x32.v
-read -formal cmb_write_queue.v cmb_payload_ram.v cmb_desc_ram.v cmb_bank_end.v
+read -formal cmb_clock_gate.v cmb_write_queue.v cmb_payload_ram.v cmb_desc_ram.v cmb_bank_end.v
 read -formal cmb_queue_mirror.v cmb_drain.v
 read -formal -sv write_queues.sv
 prep -top write_queues_formal
@@ -24,6 +24,7 @@ setattr -set init 1'1 w:u_mirror.reset w:u_drain.reset w:u_west.reset w:u_east.r
 opt_clean
 
 [files]
+cmb_clock_gate.v
 fakeram_256x64.v
 fakeram7_256x32.v
 write_queues.sv

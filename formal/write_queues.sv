@@ -148,6 +148,7 @@ module write_queues_formal (
   ) u_west (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .c_pay_valid  (c_pay_valid),
     .c_pay_bank   (c_pay_bank),
     .c_pay_row    (c_pay_row),
@@ -172,6 +173,7 @@ module write_queues_formal (
   ) u_east (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .c_pay_valid  (c_pay_valid),
     .c_pay_bank   (c_pay_bank),
     .c_pay_row    (c_pay_row),

@@ -5,6 +5,7 @@ module cmb_arbiter #(
 ) (
   input                      clk,
   input                      rst_n,
+  input                      scan_en,
 
   // BUFFER STATE
   input      [BUFFERS-1:0]   held,
@@ -80,6 +81,17 @@ module cmb_arbiter #(
   wire [BUFFERS*BUFFERS-1:0] newer;
   wire [BUFFERS*BUFFERS-1:0] older;   // bit i*BUFFERS+j: buffer j opened before buffer i
 
+  // The matrix changes only when a buffer opens, so it is clocked through a gate opened by
+  // open_valid, which every load condition below contains.
+  wire age_clk;
+
+  cmb_clock_gate u_age_gate (
+    .clk     (clk),
+    .enable  (open_valid),
+    .scan_en (scan_en),
+    .gclk    (age_clk)
+  );
+
   genvar i;
   genvar j;
   generate
@@ -88,7 +100,7 @@ module cmb_arbiter #(
         if (i < j) begin : g_stored
           reg bit_q;
 
-          always @(posedge clk) begin
+          always @(posedge age_clk) begin
             if (open_valid & (open_buffer == i[BW-1:0])) begin
               bit_q <= 1'b1;
             end else if (open_valid & (open_buffer == j[BW-1:0])) begin

@@ -6,6 +6,7 @@ module cmb_assembler #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    scan_en,
 
   // DECODE STAGE
   input                    d_valid,
@@ -324,10 +325,20 @@ module cmb_assembler #(
   endgenerate
 
   // BUFFER COUNTS
+  // The fill and message counts of the buffers load only with count_valid, so they are clocked
+  // through a gate that it opens.
   reg          count_valid;
   reg [BW-1:0] count_buffer;
   reg [6:0]    count_fill;
   reg [6:0]    count_msgs;
+  wire         count_clk;
+
+  cmb_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_valid),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
 
   always @(posedge clk) begin
     if (reset) begin
@@ -384,7 +395,7 @@ module cmb_assembler #(
       end
 
       // Fill and message count are first read at the pick, two cycles after the reservation.
-      always @(posedge clk) begin
+      always @(posedge count_clk) begin
         if (count_valid & (count_buffer == b[BW-1:0])) begin
           buffer_fill[b*7 +: 7] <= count_fill;
           buffer_msgs[b*7 +: 7] <= count_msgs;

@@ -4,6 +4,7 @@ module cmb_bank_end #(
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
 
   // WRITE COMMANDS
   input              c_pay_valid,
@@ -83,6 +84,8 @@ module cmb_bank_end #(
 
   // PAYLOAD BANKS
   wire [8*128-1:0] payload_read;
+  wire [7:0]       payload_access;
+  wire [7:0]       payload_busy;
 
   genvar k;
   genvar j;
@@ -112,10 +115,14 @@ module cmb_bank_end #(
 
       wire [7:0] addr = busy ? r_row : write_entry[135:128];
 
+      assign payload_access[k] = busy | write;
+      assign payload_busy[k] = busy;
+
       for (j = LANE; j < LANE + 2; j = j + 1) begin : g_lane
         cmb_payload_ram u_payload (
           .clk        (clk),
-          .enable     (busy | write),
+          .scan_en    (scan_en),
+          .enable     (payload_access[k]),
           .write      (write),
           .addr       (addr),
           .write_data (write_entry[(j-LANE)*64 +: 64]),
@@ -127,6 +134,7 @@ module cmb_bank_end #(
 
   // DESCRIPTOR BANKS
   wire [127:0] descriptor_read;
+  wire [3:0]   descriptor_access;
   wire         header_busy = r_valid & r_header;
 
   generate
@@ -150,9 +158,12 @@ module cmb_bank_end #(
         .entry_data  ()
       );
 
+      assign descriptor_access[k-WORD] = header_busy | write;
+
       cmb_desc_ram u_desc (
         .clk        (clk),
-        .enable     (header_busy | write),
+        .scan_en    (scan_en),
+        .enable     (descriptor_access[k-WORD]),
         .write      (write),
         .addr       (header_busy ? r_row : write_entry[39:32]),
         .write_data (write_entry[31:0]),
@@ -205,5 +216,32 @@ module cmb_bank_end #(
 
   assign fifo_write = s_valid & ~fifo_flush;
   assign fifo_lanes = {s_last, s_header, beat[127:64], s_last, s_header, beat[63:0]};
+
+  // READ DATA
+  // A macro's read data is taken only in the cycle after its read, since a gated macro holds
+  // the last read and the kit's model of an ungated one does not. The macro enables must be known
+  // once the reset has passed, or an unknown clock edge would reach the macros.
+`ifndef SYNTHESIS
+  reg [7:0] read_banks;
+
+  always @(posedge clk) begin
+    read_banks <= payload_busy;
+  end
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(s_valid & ~s_header) || ((s_select & read_banks) == s_select));
+    end
+  end
+
+  // The proofs leave out the check for unknown values, which only a four-state simulator has.
+`ifndef FORMAL
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert ((^{payload_access, descriptor_access}) !== 1'bx);
+    end
+  end
+`endif
+`endif
 
 endmodule

@@ -5,6 +5,7 @@ module cmb_config #(
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
 
   // DECODE STAGE
   input              d_valid,
@@ -66,9 +67,20 @@ module cmb_config #(
   wire bad_access = (write_take & ~writable) | (read_take & ~readable);
 
   // SETTINGS
+  // Timeout, fill setting and destination map load only in reset or on a write, so they are
+  // clocked through a gate opened by either. The effective fill limit follows the setting one
+  // cycle later and stays on the free clock.
   reg [6:0] fill_raw;
+  wire      settings_clk;
 
-  always @(posedge clk) begin
+  cmb_clock_gate u_settings_gate (
+    .clk     (clk),
+    .enable  (reset | write_take),
+    .scan_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always @(posedge settings_clk) begin
     if (reset) begin
       timeout <= 16'd1024;
     end else if (write_take & is_time) begin
@@ -76,7 +88,7 @@ module cmb_config #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge settings_clk) begin
     if (reset) begin
       fill_raw <= DEPTH[6:0];
     end else if (write_take & is_fill) begin
@@ -97,7 +109,7 @@ module cmb_config #(
   genvar d;
   generate
     for (d = 0; d < 32; d = d + 1) begin : g_map
-      always @(posedge clk) begin
+      always @(posedge settings_clk) begin
         if (reset) begin
           dest_map[d*5 +: 5] <= d[4:0];
         end else if (write_take & is_map & (d_address[4:0] == d[4:0])) begin

@@ -1,6 +1,7 @@
-// Descriptor RAM: one bank of 32-bit descriptor words.
+// Descriptor RAM: one bank of 32-bit descriptor words, clocked only for an access.
 module cmb_desc_ram (
   input         clk,
+  input         scan_en,
   input         enable,
   input         write,
   input  [7:0]  addr,
@@ -8,8 +9,19 @@ module cmb_desc_ram (
   output [31:0] read_data
 );
 
-  fakeram7_256x32 u_macro (
+  wire macro_clk;
+
+  cmb_clock_gate #(
+    .DRIVE (8)
+  ) u_gate (
     .clk     (clk),
+    .enable  (enable),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

@@ -1,6 +1,7 @@
 // One transmit lane with its FIFO macros, launch flops and forwarded clock.
 module cmb_lane (
   input         core_clk,
+  input         scan_en,
   input         write_enable,
   input  [4:0]  write_address,
   input  [65:0] write_beat,      // {last, header, data}
@@ -29,6 +30,7 @@ module cmb_lane (
 
   // FIFO MACROS
   cmb_fifo_ram u_ram_low (
+    .scan_en       (scan_en),
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),
@@ -40,6 +42,7 @@ module cmb_lane (
   );
 
   cmb_fifo_ram u_ram_high (
+    .scan_en       (scan_en),
     .write_clk     (core_clk),
     .write_enable  (write_enable),
     .write_address (write_address),

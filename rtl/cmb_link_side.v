@@ -114,6 +114,7 @@ module cmb_link_side (
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
       cmb_lane u_lane (
         .core_clk      (core_clk),
+        .scan_en       (scan_en),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_beat    (fifo_wr_data[66*lane+65:66*lane]),

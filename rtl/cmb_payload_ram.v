@@ -1,6 +1,7 @@
-// Payload RAM: one 64-bit lane of one payload bank.
+// Payload RAM: one 64-bit lane of one payload bank, clocked only for an access.
 module cmb_payload_ram (
   input         clk,
+  input         scan_en,
   input         enable,
   input         write,
   input  [7:0]  addr,
@@ -8,8 +9,19 @@ module cmb_payload_ram (
   output [63:0] read_data
 );
 
-  fakeram_256x64 u_macro (
+  wire macro_clk;
+
+  cmb_clock_gate #(
+    .DRIVE (8)
+  ) u_gate (
     .clk     (clk),
+    .enable  (enable),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

@@ -125,6 +125,7 @@ module nosing_cmb #(
   ) u_config (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .d_valid        (d_valid),
     .d_config_write (d_config_write),
     .d_config_read  (d_config_read),
@@ -181,6 +182,7 @@ module nosing_cmb #(
   ) u_assembler (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .d_valid         (d_valid),
     .d_first         (d_first),
     .d_message       (d_message),
@@ -242,6 +244,7 @@ module nosing_cmb #(
   ) u_arbiter (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .held           (held),
     .closed         (closed),
     .complete       (complete),
@@ -349,6 +352,7 @@ module nosing_cmb #(
   ) u_west (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .c_pay_valid  (c_pay_valid),
     .c_pay_bank   (c_pay_bank),
     .c_pay_row    (c_pay_row),
@@ -373,6 +377,7 @@ module nosing_cmb #(
   ) u_east (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .c_pay_valid  (c_pay_valid),
     .c_pay_bank   (c_pay_bank),
     .c_pay_row    (c_pay_row),

@@ -28,6 +28,7 @@ module mutant_desc_write_check (
   ) u_end (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .c_pay_valid  (c_pay_valid),
     .c_pay_bank   (c_pay_bank),
     .c_pay_row    (c_pay_row),
