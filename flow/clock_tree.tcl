@@ -30,19 +30,29 @@ proc clock_port {net} {
     return ""
 }
 
-# MACRO CLOCK PINS
-# The tree builder would put the macros on a tree of their own, clocked well apart from the
-# registers. They leave their clock nets here and join the register tree once it is built.
-set macro_sinks {}
+# MACRO CLOCK GATES
+# Each macro clock pin has a clock gate of its own. The tree builder would put the gates on a tree
+# of their own, clocked well apart from the registers, so the gates leave their clock nets here
+# and join the register tree once it is built. They take the SLVT cell, as the clock buffers do.
+set gate_master [[ord::get_db] findMaster $macro_clock_gate]
+set macro_gates {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni $macro_clock_pins || [$iterm getNet] eq "NULL"} continue
-        lappend macro_sinks [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    set macro_pins [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }]
+    if {![llength $macro_pins]} continue
+    if {[llength $loads] != 1} {
+        error "[$inst getName] drives [llength $loads] pins, not one macro clock pin"
     }
+    set clock_pin [$inst findITerm CLK]
+    lappend macro_gates [list $inst [lindex $macro_pins 0] [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
+    $inst swapMaster $gate_master
 }
-puts "Macro clock pins taken off: [llength $macro_sinks]"
+puts "Macro clock gates taken off: [llength $macro_gates]"
+set macro_gate_names [lmap gate $macro_gates { [lindex $gate 0] getName }]
 
 # CORE_CLK TRUNK
 # A line of large buffers runs from the west pin along its row to the middle of the core, where
@@ -92,9 +102,13 @@ puts "core_clk trunk: $trunk_stages stages of $trunk_buffer to ([microns $middle
 # TREES
 # The core tree starts at the end of the trunk. Nets behind clock gates are listed too, or they
 # get no tree of their own.
+# A register clock gate drives the root of its own tree, which a one-fold gate took 40 to 100 ps
+# longer to reach than the core tree its registers (r12), so these take a stronger cell too.
+set register_gate_master [[ord::get_db] findMaster $register_clock_gate]
 set tree_nets [list [$root_net getName] lnk_clk crx_clk]
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $macro_gate_names} continue
+    $inst swapMaster $register_gate_master
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
 }
@@ -143,60 +157,43 @@ proc arrival {iterm} {
 set tree [clock_nets $block]
 
 # MACROS ON THE TREE
-# A macro clock pin loads a leaf as much as 40 flops, so each macro gets a buffer of its own,
-# fed from its nearest leaf's input and placed beside the pin. A buffer of the leaf's size took
-# up to 73 ps with the 25 fF pin and made two macros the latest sinks of the tree, 10 ps after
-# the latest register (r10a).
-set macro_buffers 0
-foreach sink $macro_sinks {
-    lassign $sink iterm clock
+# A macro clock pin loads a leaf as much as 40 flops, so each macro's gate is fed from its nearest
+# leaf's input and placed beside the pin. A buffer of the leaf's size took up to 73 ps with the
+# 25 fF pin and made two macros the latest sinks of the tree, 10 ps after the latest register
+# (r10a).
+foreach gate $macro_gates {
+    lassign $gate inst iterm clock
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set leaves [lmap net [dict get $tree $clock] { expr {[lindex $net 3] ? $net : [continue]} }]
     set leaf [nearest $leaves $x $y]
     set leaf_driver [lindex $leaf 4]
-    set master [[ord::get_db] findMaster $macro_clock_buffer]
-    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$macro_buffers]
-    set net [odb::dbNet_create $block macro_clock_$macro_buffers]
-    $net setSigType CLOCK
     set macro_box [[$iterm getInst] getBBox]
     if {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-        set buffer_x [$macro_box xMax]
+        set gate_x [$macro_box xMax]
     } else {
-        set buffer_x [expr {[$macro_box xMin] - [$master getWidth]}]
+        set gate_x [expr {[$macro_box xMin] - [$gate_master getWidth]}]
     }
-    $buffer setLocation $buffer_x [expr {$y - $y % 270}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    incr macro_buffers
+    $inst setLocation $gate_x [expr {$y - $y % 270}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm CLK] connect [[$leaf_driver findITerm A] getNet]
 }
-puts "Macro clock buffers: $macro_buffers"
+puts "Macro clock gates on the tree: [llength $macro_gates]"
 
 # GATED BRANCHES
-# The builder does not balance a gated branch against the rest. Each clock gate moves up the
-# core tree to the net that brings its registers nearest the mean of the others. The four
-# nearest by driver arrival are tried with the gate connected, since the wire to the gate adds
-# up to 20 ps (r09).
+# The builder does not balance a gated branch against the rest: built in one pass, the gated
+# registers came 85 to 195 ps after the others, and built in a second pass the ungated registers
+# spread over 68 ps (r12). Each clock gate therefore moves to the net of the core tree that brings
+# its registers nearest their aim, the mean arrival of the ungated registers, and a macro gate's
+# pin to a lead before that mean. Only nets driven near the gate are taken: taps on the root and
+# trunk with long wires looked balanced on placement and came 70 ps apart once routed (r12). Each
+# try connects the gate and measures, and the next try takes the net whose driver is as much
+# earlier or later as the registers missed. A gate left early gets delay buffers at its clock pin.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-set registers [get_pins -of_objects [get_cells -of_objects [all_registers -clock_pins -clock core_clk]] -filter "name == CLK"]
-proc mean_arrival {pins} {
-    expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}
-}
-proc gated_offset {gated} {
-    global registers
-    estimate_parasitics -placement
-    set branch [expr {[tcl::mathop::+ {*}[lmap iterm $gated { arrival $iterm }]] / [llength $gated]}]
-    expr {$branch - [mean_arrival $registers]}
-}
-set mean [mean_arrival $registers]
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set nets [list [[$inst findITerm GCLK] getNet]]
+proc gated_registers {gate} {
+    set nets [list [[$gate findITerm GCLK] getNet]]
     set gated {}
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -206,35 +203,110 @@ foreach inst [$block getInsts] {
             set cell [$iterm getInst]
             if {[string match BUF* [[$cell getMaster] getName]]} {
                 lappend nets [[$cell findITerm Y] getNet]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            } elseif {[[$iterm getMTerm] getName] in {CLK clk wclk rclk}} {
                 lappend gated $iterm
             }
         }
     }
-    set times [lmap iterm $gated { arrival $iterm }]
-    set aim [expr {[arrival $clock_pin] - ([tcl::mathop::+ {*}$times] / [llength $times] - $mean)}]
-    set ranked {}
-    foreach net [concat [list [list 0 0 $root_net 0 ""]] [dict get $tree core_clk]] {
-        lassign $net x y candidate
-        set driver [lindex [lmap iterm [$candidate getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-        lappend ranked [list $candidate [expr {abs([arrival $driver] - $aim)}]]
+    return $gated
+}
+proc mean_arrival {iterms} {
+    expr {[tcl::mathop::+ {*}[lmap iterm $iterms { arrival $iterm }]] / [llength $iterms]}
+}
+proc driver_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [arrival $iterm] }
     }
-    set best ""
-    foreach entry [lrange [lsort -real -index 1 $ranked] 0 3] {
-        set candidate [lindex $entry 0]
+}
+proc driver_distance {net x y} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] dx dy
+            return [expr {abs($dx - $x) + abs($dy - $y)}]
+        }
+    }
+    return 1e12
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [gated_registers $inst]
+    set lead [expr {[$inst getName] in $macro_gate_names ? $macro_clock_lead : 0.0}]
+    dict set gates [$inst getName] [list $inst $gated $lead]
+    foreach iterm $gated { set behind_gate($iterm) 1 }
+}
+foreach clock {core_clk lnk_clk} {
+    set ungated($clock) {}
+    foreach pin [get_pins -of_objects [get_cells -of_objects [all_registers -clock_pins -clock $clock]] -filter "name == CLK"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {![info exists behind_gate($iterm)]} { lappend ungated($clock) $iterm }
+    }
+    set candidates($clock) [lmap net [dict get $tree $clock] { lindex $net 2 }]
+}
+lappend candidates(core_clk) $root_net
+proc offset {gated clock lead} {
+    global ungated
+    estimate_parasitics -placement
+    expr {[mean_arrival $gated] - [mean_arrival $ungated($clock)] + $lead}
+}
+# An early branch is preferred to a late one, since delay cells can make it up.
+proc score {value} {
+    global gate_tolerance
+    if {$value > $gate_tolerance} { return [expr {1000.0 + $value}] }
+    if {$value < -$gate_tolerance} { return [expr {$gate_tolerance - $value / 2.0}] }
+    return [expr {abs($value)}]
+}
+set delay_cells 0
+foreach name [lsort [dict keys $gates]] {
+    lassign [dict get $gates $name] inst gated lead
+    set clock_pin [$inst findITerm CLK]
+    set clock [expr {[string match *read_gate* $name] ? "lnk_clk" : "core_clk"}]
+    lassign [$inst getLocation] x y
+    set reach [expr {[$inst getName] in $macro_gate_names ? $macro_gate_reach : $register_gate_reach}]
+    set nearby [lmap net $candidates($clock) {
+        expr {[driver_distance $net $x $y] <= $reach * $dbu ? $net : [continue]}
+    }]
+    set best [$clock_pin getNet]
+    set least [offset $gated $clock $lead]
+    set tried [list $best]
+    set target [expr {[driver_arrival $best] - $least}]
+    for {set attempt 0} {$attempt < 6 && ($least > $gate_tolerance || $least < -$gate_tolerance)} {incr attempt} {
+        set candidate ""
+        foreach net $nearby {
+            if {$net in $tried} continue
+            set distance [expr {abs([driver_arrival $net] - $target)}]
+            if {$candidate eq "" || $distance < $nearest} {
+                set candidate $net
+                set nearest $distance
+            }
+        }
+        if {$candidate eq ""} break
+        lappend tried $candidate
         $clock_pin disconnect
         $clock_pin connect $candidate
-        set offset [gated_offset $gated]
-        puts [format "%s on %s: registers %.1f ps from the mean" [$inst getName] [$candidate getName] $offset]
-        if {$best eq "" || abs($offset) < abs($least)} {
+        set value [offset $gated $clock $lead]
+        if {[score $value] < [score $least]} {
             set best $candidate
-            set least $offset
+            set least $value
         }
+        set target [expr {[driver_arrival $candidate] - $value}]
     }
     $clock_pin disconnect
     $clock_pin connect $best
-    puts [format "%s: %d registers, clocked from %s, %.1f ps from the mean" [$inst getName] [llength $gated] [$best getName] $least]
+    set least [offset $gated $clock $lead]
+    set count 0
+    while {$least < -$gate_tolerance && $count < 8} {
+        insert_buffer -buffer_cell $gate_delay_cell -load_pins [sta::db_to_sta_pin $clock_pin] \
+            -location [list [microns $x] [microns $y]] -buffer_name clock_gate_delay_$delay_cells \
+            -net_name clock_gate_delay_net_$delay_cells
+        incr delay_cells
+        incr count
+        set least [offset $gated $clock $lead]
+    }
+    puts [format "%s: %d sinks, clocked from %s and %d delay cells, %.1f ps from the aim" $name [llength $gated] \
+              [$best getName] $count $least]
 }
+puts "Clock gate delay cells: $delay_cells"
 
 # LANE CLOCKS
 # Each forwarded clock leaves from the leaf net that clocks most of its lane's launch flops, so

@@ -9,7 +9,6 @@ set_thread_count $threads
 # are repaired on the routed design, and only the touched nets are routed again.
 read_extraction $results/eco_before.spef
 read_constraints
-set eco_hold_margin 10.0
 global_route -start_incremental
 
 # SLEW ON EXTRACTED WIRES
@@ -17,7 +16,7 @@ global_route -start_incremental
 # 330 ps against 320 (r11a). Such nets are buffered again before the hold repair.
 repair_design
 report_hold_endpoints eco $eco_hold_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 global_connect

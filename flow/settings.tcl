@@ -68,7 +68,11 @@ set setup_margin 0.0
 # Routing took about 40 ps of core_clk setup slack after the tree repair (r07), so that repair
 # and the one at global route aim above zero.
 set routed_setup_margin 30.0
+# Hold repair pads only the ends that miss its margin. Padding ends that already met it took 5,202
+# of the 7,262 hold buffers of r11. The routed ECO's margin covers the difference between the
+# flow's final hold and sign-off's, 0.1 ps at FF in r11.
 set hold_margin 5.0
+set eco_hold_margin 3.0
 
 # CLOCK TREES
 # SLVT clock buffers: in LVT the tree below the trunk took 209 ps (r06), over its 200 ps share.
@@ -77,8 +81,15 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_stages 4
 set trunk_layers M6-M7
 set clock_wire_layer M5               ;# estimates of the tree's own wires
-set macro_clock_pins {clk wclk rclk}
-set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_gate ICGx8DC_ASAP7_75t_SL    ;# beside each macro clock pin, as fast as a BUFx12f
+set register_clock_gate ICGx8DC_ASAP7_75t_SL ;# at the root of a gated register tree
+# Each gate's registers are brought within this of their aim (ps). A macro pin aims this much
+# before the mean of the ungated registers, for the macros' 50 ps input hold.
+set gate_tolerance 5.0
+set macro_gate_reach 60.0             ;# um from a gate to the driver of its clock net
+set register_gate_reach 150.0
+set macro_clock_lead 15.0
+set gate_delay_cell BUFx2_ASAP7_75t_SL
 set lane_clock_cell {u_link.g_lane\[%d\].u_lane.u_clock_invert.u_cell}
 # Delay cells after each lane clock's inverter stand for the launch flops' clock-to-output, which
 # the clock alone lacks. Without them the clock edge came 21 to 36 ps (SS) and 15 to 24 ps (FF)
