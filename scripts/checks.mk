@@ -14,10 +14,11 @@ SIM_ENV = SIM_RUN='$(SIM_RUN)' SIM_NETLIST='$(SIM_NETLIST)' CELL_MODELS=$(CELL_M
 show = grep -v -E '$(CHECK_TOOL_LINES)|^(  |$$)' $(1)
 
 .PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
-        lane-table lane-table-bad cell-mix cell-mix-bad liberty-check liberty-check-bad
+        lane-table lane-table-bad cell-mix cell-mix-bad liberty-check liberty-check-bad hold-classes \
+        hold-classes-bad
 
-checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check
-checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad
+checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check hold-classes
+checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad hold-classes-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells have the same function, so renamed
@@ -135,6 +136,23 @@ liberty-check-bad: $(VIEWS_DIR)/nosing_cmb_func_ss.lib $(LIBERTY_DIR)/ports_func
 	    LIBERTY_CASE=tests/cases/liberty_early_arc.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/liberty_check.tcl \
 	    > $(LIBERTY_DIR)/liberty_bad.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL func_ss ftx_data2\[17\] late_rise: model" $(LIBERTY_DIR)/liberty_bad.log
+
+# HOLD BUFFERS
+# Each hold buffer of the repair stages is traced to its endpoints and classed. RUN names the run
+# in the table's caption.
+RUN ?=
+
+hold-classes: $(FLOW_DIR)/final.def
+	mkdir -p $(CHECK_DIR)
+	FLOW_DIR=$(FLOW_DIR) HOLD_RUN='$(RUN)' CHECK_RUN='$(CHECK_RUN)' $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl \
+	    > $(CHECK_DIR)/hold_classes.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/hold_classes.log); exit $$status
+
+# Line 10 of a copy of the routed ECO report stops after the slack.
+hold-classes-bad: $(FLOW_DIR)/final.def
+	mkdir -p $(CHECK_DIR)
+	FLOW_DIR=$(FLOW_DIR) HOLD_CASE=tests/cases/hold_cut_report.tcl HOLD_OUT=$(CHECK_DIR)/hold_classes_bad CHECK_RUN='$(CHECK_RUN)' \
+	    $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl > $(CHECK_DIR)/hold_classes_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL .*eco_hold_endpoints.txt line 10 cannot be parsed" $(CHECK_DIR)/hold_classes_bad.log
 
 # POWER BREAKDOWN
 # The sign-off's power table of a whole run, by group. It needs that run's folder, so it runs
