@@ -308,24 +308,133 @@ foreach name [lsort [dict keys $gates]] {
 }
 puts "Clock gate delay cells: $delay_cells"
 
+# SCAN ORDER
+# A shift path between flops on different leaf nets of the tree needs hold buffers for the skew
+# between the leaves (1,431 of r11's 7,262 hold buffers). Each chain keeps its flops, its first
+# and its last flop, which the stitch chose to keep off synchronizer first stages, and takes its
+# flops leaf by leaf, the leaves in the order in which the chain first reached them. Buffers that
+# repair put on shift nets are passed, and those left without a load go; the tree repair buffers
+# the new shift nets again where they need it.
+proc next_shift {net depth} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { return [list [$iterm getInst] {}] }
+    }
+    if {$depth == 0} { return {} }
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$cell getMaster] getName]]} continue
+        set found [next_shift [[$cell findITerm Y] getNet] [expr {$depth - 1}]]
+        if {[llength $found]} { return [list [lindex $found 0] [concat [list $cell] [lindex $found 1]]] }
+    }
+    return {}
+}
+proc reaches_port {net port depth} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return 1 }
+    if {$depth == 0} { return 0 }
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]] && \
+            [reaches_port [[$cell findITerm Y] getNet] $port [expr {$depth - 1}]]} { return 1 }
+    }
+    return 0
+}
+set crossings_before 0
+set crossings_after 0
+set shift_buffers 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set members {}
+    set passed {}
+    while {1} {
+        set found [next_shift $net 4]
+        if {![llength $found] || [lindex $found 0] in $members} break
+        lassign $found flop buffers
+        lappend members $flop
+        if {[llength $members] > 1} { lappend passed {*}$buffers }
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {![reaches_port $net "scan_out\[$chain\]" 4]} {
+        puts "Chain $chain stays in its order: its walk stops after [llength $members] flops"
+        continue
+    }
+    set last [lindex $members end]
+    set groups {}
+    set previous ""
+    foreach flop $members {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} { incr crossings_before }
+        set previous $leaf
+        if {$flop ne $last} { dict lappend groups $leaf $flop }
+    }
+    set ordered [concat {*}[dict values $groups] [list $last]]
+    set previous ""
+    set net ""
+    foreach flop $ordered {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} { incr crossings_after }
+        set previous $leaf
+        if {$net ne ""} {
+            set shift [$flop findITerm SI]
+            $shift disconnect
+            $shift connect $net
+        }
+        set net [[$flop findITerm QN] getNet]
+    }
+    foreach cell [lreverse $passed] {
+        set output [[$cell findITerm Y] getNet]
+        if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+            incr shift_buffers
+        }
+    }
+}
+puts "Scan shift paths between leaves: $crossings_before before, $crossings_after after the new order"
+puts "Buffers taken off shift nets: $shift_buffers"
+
 # LANE CLOCKS
-# Each forwarded clock leaves from the leaf net that clocks most of its lane's launch flops, so
-# that clock and data share every buffer up to the leaf.
+# Each lane's launch flops and its forwarded clock share one leaf net of their own. The buffer
+# that drives it takes its input from the net above the leaf that clocked most of the lane's
+# launch flops, and stands at their centre. With the launch flops on up to three leaves, the bits
+# of one lane spread over 10 to 29 ps at SS (r11, r12).
+set lane_leaf_master [[ord::get_db] findMaster $lane_leaf_buffer]
 foreach lane {0 1 2 3} {
     set flops [get_fanin -to [get_ports "ftx_data${lane}[*] ftx_ctl${lane}[*]"] -startpoints_only -flat -only_cells]
     set counts {}
+    set clock_pins {}
+    set sum_x 0
+    set sum_y 0
     foreach flop $flops {
         set inst [sta::sta_to_db_inst $flop]
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL"} continue
+        lappend clock_pins $clock_pin
         dict incr counts [[$clock_pin getNet] getName]
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
     }
     set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    set leaf_driver [lindex [lmap iterm [[$block findNet $leaf] getITerms] {
+        expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+    }] 0]
+    set buffer [odb::dbInst_create $block $lane_leaf_master ftx_clk${lane}_leaf]
+    set net [odb::dbNet_create $block ftx_clk${lane}_leaf_net]
+    $net setSigType CLOCK
+    set count [llength $clock_pins]
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count - ($sum_y / $count) % 270}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach clock_pin $clock_pins {
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
     set inverter [$block findInst [format $lane_clock_cell $lane]]
     set input [$inverter findITerm A]
     $input disconnect
-    $input connect [$block findNet $leaf]
-    puts "ftx_clk$lane: from $leaf, which clocks [dict get $counts $leaf] of [llength $flops] launch flops"
+    $input connect $net
+    puts "ftx_clk$lane: $count launch flops and the forwarded clock on [$net getName], fed beside $leaf"
 
     # The delay cells go between the inverter and its loads, next to the inverter.
     set loads [lmap iterm [[[$inverter findITerm Y] getNet] getITerms] {

@@ -11,6 +11,34 @@ read_extraction $results/eco_before.spef
 read_constraints
 global_route -start_incremental
 
+# LANE PORT PATHS
+# The repairs size each lane bit's cells by its own slack, and some bits left through a
+# one-fold flop and a BUFx3, 7 to 12 ps after the others of their lane at SS (r12). The launch
+# flop, the inverter and the port buffer of every lane data and control pin take one cell each
+# here, and the later repairs keep them.
+set block [ord::get_db_block]
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+set fixed 0
+foreach bterm [$block getBTerms] {
+    if {![string match ftx_data* [$bterm getName]] && ![string match ftx_ctl* [$bterm getName]]} continue
+    set cell [driver_of [$bterm getNet]]
+    foreach master [list $lane_port_buffer $lane_port_inverter $lane_launch_flop] kind {BUF INV SDFH} {
+        if {$cell eq "" || ![string match $kind* [[$cell getMaster] getName]]} {
+            error "lane pin [$bterm getName] is not driven through a $kind cell"
+        }
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        $cell setDoNotTouch 1
+        incr fixed
+        set cell [expr {$kind eq "SDFH" ? "" : [driver_of [[$cell findITerm A] getNet]]}]
+    }
+}
+puts "Lane port path cells fixed: $fixed"
+
 # SLEW ON EXTRACTED WIRES
 # A long net can end over the slew limit once extracted, as a lane FIFO write address did at
 # 330 ps against 320 (r11a). Such nets are buffered again before the hold repair.

@@ -91,11 +91,17 @@ set register_gate_reach 150.0
 set macro_clock_lead 15.0
 set gate_delay_cell BUFx2_ASAP7_75t_SL
 set lane_clock_cell {u_link.g_lane\[%d\].u_lane.u_clock_invert.u_cell}
+set lane_leaf_buffer BUFx16f_ASAP7_75t_SL    ;# drives a lane's 68 launch flops and its clock
+set lane_launch_flop SDFHx4_ASAP7_75t_SL
+set lane_port_inverter INVx4_ASAP7_75t_SL
+set lane_port_buffer BUFx12f_ASAP7_75t_SL
 # Delay cells after each lane clock's inverter stand for the launch flops' clock-to-output, which
 # the clock alone lacks. Without them the clock edge came 21 to 36 ps (SS) and 15 to 24 ps (FF)
 # ahead of the middle of the bit (r09b). SLVT, as the launch flops, so that both track over
-# the corners.
-set lane_clock_delay {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+# the corners. The third stands for the lane leaf net, whose far flops see its edge up to 12 ps
+# after the inverter near its buffer: with two cells each lane's bits came 18 to 20 ps (SS) and
+# 12 to 14 ps (FF) ahead on average (r12).
+set lane_clock_delay {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 # FILL
 set fill_masters [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]
