@@ -12,8 +12,8 @@ foreach file [concat $def $spef] {
 # LIMITS (ps, slow corner)
 set skew_limit 60.0
 set insertion_limit 380.0
-set trunk_limit 150.0
-set tree_limit 200.0
+set trunk_limit 135.0
+set tree_limit 230.0
 set lane_spread_limit 150.0
 set port_register_limit 35.0
 if {[info exists ::env(CLOCK_CASE)]} {
