@@ -4,7 +4,9 @@ Design review
 R1 to R20 are the findings of the Design review of the architecture plan, each
 shown by a concrete failing case. R21 to R24 were found later by reading
 the plan against the requirements. R25 and R26 were found after RTL freeze, by
-the testbench at 32 buffers and from a mutant that survived. Each fault is
+the testbench at 32 buffers and from a mutant that survived. R27 to R36 are the
+findings of a review of the clock-gating change of release 1.1, made on the
+changed plan before its RTL was written, each with a failing case. Each fault is
 fixed in the specification and covered by the test or run named in the last
 column. Bench runs are named by their plusargs, as in ``design.json``.
 
@@ -214,3 +216,95 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
      - ``make formal`` (no write arrives at a full queue), ``make
        formal-bad`` (fails with the limit loosened by one), the queue
        assertion in every bench run, synthesis 51,641 cells
+   * - R27
+     - The plan gated every settings register behind a gate opened by reset or
+       a configuration write. The effective fill limit is loaded from the fill
+       setting one cycle after the write, when the gate is closed again, so a
+       write of 8 leaves batches closing at 32 until the next write of any
+       register, while a read-back shows 8.
+     - serious
+     - The effective fill limit stays on the free clock. Only registers whose
+       own load condition contains the reset or the write are gated.
+     - Every bench run that writes the fill setting before its traffic
+       (``test=workload``, ``test=credit``, ``test=batching``), whose link
+       beats are compared with the reference model's batches
+   * - R28
+     - The plan opened the payload write-queue entry gate on a write that meets
+       a read. A write that arrives while the queue's entry leaves for the bank
+       must also load the entry; with the narrow enable the old write is
+       written twice and the new one is lost.
+     - serious
+     - The write-queue entries stay on the free clock (Clock gating). The trial
+       gated them with the queue's own fill and pop condition, which passed
+       all ten bench runs, and was dropped for its clock tree.
+     - ``make formal`` (queue occupancy), every bench run, trial run r12
+   * - R29
+     - A one-fold gate cell in place of the ``BUFx12f`` at a macro clock pin
+       gives 184 ps and a 357 ps slew at SS, over the macros' 227 ps slew
+       limit, and 54 ps more hold at FF on every macro input.
+     - serious
+     - Macro gates are ``ICGx8DC`` cells, 30 ps at 30 fF at SS, against
+       27 ps for the ``BUFx12f``.
+     - Sign-off electrical and clocks checks, ``make clock-report``
+   * - R30
+     - The proofs read the macro wrappers, which now hold a gate whose cell
+       model the solver cannot read, so ``make formal`` stops.
+     - serious
+     - The proofs take a stand-in gate that is always open. The macro models
+       of the proofs take no access with ``ce_in`` low, so an open gate
+       changes no result. That each access passes its gate is the gate
+       wrapper's own check in simulation.
+     - ``make formal``, ``make formal-bad``
+   * - R31
+     - The planned assertion that no access meets a closed macro gate compares
+       a net with itself. The locked macro models show a lost edge only as
+       stale data, and an unknown enable clocks a gated register in every
+       cycle of a four-state run.
+     - minor
+     - The gate wrapper counts the free-clock edges with its enable or
+       ``scan_en`` high, an unknown enable included, against the edges of its
+       gated clock. The bank end asserts that no macro enable is unknown after
+       reset, and that the bank select takes data only from a bank read at
+       the edge before.
+     - Every bench run, ``make xcheck`` (four-state)
+   * - R32
+     - One ``write_enable`` net runs from the west bank end to the eight lane
+       FIFO write gates along the south edge, and now meets the gate's setup
+       against a clock one leaf buffer earlier than the macro pin it met in
+       release 1.0.
+     - minor
+     - Timed as a clock-gating check. The release run shows its slack.
+     - Sign-off setup at SS (gating checks)
+   * - R33
+     - The lane FIFO read gates save about 0.4 mW in the workload, since the
+       link reads in 98% of its cycles.
+     - minor
+     - Kept, since release 1.1 gates every macro clock. The saving is measured
+       per group.
+     - ``make power-breakdown`` of the release run
+   * - R34
+     - A register gate tapped high on the tree moves the common point of its
+       registers' paths to the ungated ones up to the tap, so the 5% OCV acts
+       on more of the tree, and a tap chosen at SS may miss the skew at FF.
+     - minor
+     - Taps are restricted to nets driven within 150 um of the gate, and every
+       check is timed at SS and FF with clock reconvergence pessimism removal.
+     - Sign-off setup and hold at SS and FF, ``make clock-report``
+   * - R35
+     - If the power run passed clocks through the gates at full rate, the
+       gates would show no saving.
+     - minor
+     - Sign-off's power run simulates the workload on the final netlist, clock
+       pins and gates included, so a stopped clock counts.
+     - ``make power-breakdown`` (gated clock nets by domain)
+   * - R36
+     - ``scan_en`` reaches the gates' test enables, as it reaches the scan
+       flops, under case analysis in both modes, so its own timing is checked
+       in no mode.
+     - minor
+     - As in release 1.0, left untimed. The integration notes now require
+       ``scan_en`` to settle for one shift period before the first capture or
+       shift edge.
+     - No check of the project covers it. ``make scan-shift`` shifts every
+       chain with ``scan_en`` held at 1
+

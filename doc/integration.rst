@@ -112,7 +112,11 @@ through the reset synchronizers, and ``scan_en`` at 1 shifts and turns the clock
 gates on through their test enable. The scan flops are ``SDFH`` cells with one
 inverted output, so a chain inverts some bits; the chain order and inversions
 are those of the netlist. Both test controls must be 0 in functional
-operation. The ``shift`` mode's SDC times the chains.
+operation. The ``shift`` mode's SDC times the chains. Both modes hold
+``scan_en`` constant, so the tester must let it settle for one shift period
+before the first capture or shift edge. Every macro and register clock gate
+passes the clock while ``scan_en`` is 1, so a shift also clocks the memory
+macros with whatever their enables show.
 
 Power
 -----

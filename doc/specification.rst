@@ -361,6 +361,12 @@ invalid output is X in the four-state simulator and a new random word at each
 edge in Verilator. Writes are plain, where the kit's models OR the new word
 into the old one.
 
+Every macro clock pin is gated (Clock gating), so a macro sees an edge only in
+a cycle that accesses it. The design still uses a read's data only in the
+cycle after the read. It relies neither on the real macro holding its last
+read while its clock is stopped nor on the models' invalid output after an
+idle edge, which a gated macro no longer sees.
+
 The low macro of a lane holds data bits 45 to 0. The high macro holds last,
 header and data bits 63 to 46 in its bits 19 to 0, and its bits 45 to 20 are
 written as 0.
@@ -428,13 +434,115 @@ that a later change of the RTL leaves the outline in place.
   Macros keep R0 or MY orientation, since their pins are on one vertical edge
   in M4.
 
+Clock gating
+------------
+
+Release 1.0 clocked all 48 macros and nearly all registers in every cycle. Its
+sign-off power run gave 251.5 mW in the workload, 175 mW of it in the macros,
+whose Liberty charges 1.345 pJ at each rising and falling clock edge whatever
+the enable. In that workload a payload macro is accessed in about 21% of core
+cycles, a descriptor macro in about 5%, and a lane FIFO macro is written in 87%
+and read in 98% of cycles. Release 1.1 therefore gates the clocks.
+
+Every gate is the kit's integrated clock gate behind ``cmb_clock_gate``, with
+its test enable on ``scan_en``, so that every gate passes the clock in scan
+shift. The wrapper's ``DRIVE`` parameter picks the cell: ``ICGx8DC`` for a gate
+that drives a macro clock pin alone, whose delay at 30 fF (30 ps at SS) is that
+of the ``BUFx12f`` it replaces, and ``ICGx1`` for a gate at the root of a
+register tree, which the flow sizes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Gate
+     - Count
+     - Clock
+     - Enable
+   * - payload macro
+     - 32
+     - core_clk
+     - read of the bank (``r_valid``, not a header, ``r_bank`` = bank) or
+       the bank's queued write, which is also the macro's ``ce_in``
+   * - descriptor macro
+     - 8
+     - core_clk
+     - header read or the bank's queued write, also ``ce_in``
+   * - lane FIFO write clock
+     - 8
+     - core_clk
+     - ``write_enable``, also ``wen_in``
+   * - lane FIFO read clock
+     - 8
+     - lnk_clk
+     - ``read_enable``, also ``ren_in``
+   * - age matrix (2,016 flops)
+     - 1
+     - core_clk
+     - ``open_valid``, which every bit's load condition contains
+   * - buffer fill and message counts (896 flops)
+     - 1
+     - core_clk
+     - ``count_valid``, which every count's load condition contains
+   * - timeout, fill setting, destination map (183 flops)
+     - 1
+     - core_clk
+     - the pipelined reset or a configuration write
+   * - decode stage (344 flops, since release 1.0)
+     - 1
+     - core_clk
+     - the decode stage's load
+
+The effective fill limit follows the fill setting one cycle later and stays on
+the free clock, since a gate opened only by the write would leave it at its old
+value (design review, R27). The write-queue entries were gated in a trial and
+left on the free clock: their flops spread along each bank end with their
+macros, so that their gated trees came 24 to 155 ps after the other registers
+from any nearby tap, and the trees' own spread reached 31 ps (run r12).
+
+Each gate latches its enable while its clock is low, so the enable must settle
+before the rising edge at the gate, less the gate's setup. Every enable comes
+from registers of the gate's own clock through a few gates. A gate is clocked
+from a net of the tree above its registers, so its edge comes earlier than at
+the registers that launch its enable, and its enable path is timed as a setup
+check to that edge (the clock-gating check). The figures of the release run
+are in the run record.
+
+The gate cell's Verilog model passes an edge only with its latch open, which
+the wrapper checks in every simulation: each free-clock edge with the enable or
+``scan_en`` high must reach the gated clock, and no other. An unknown enable
+counts as high, since it gives an unknown edge. After reset no macro enable may
+be unknown, and the bank select takes read data only from a bank read at the
+edge before (assertions in the bank end).
+
 Clock trees
 -----------
 
-- ``core_clk`` runs from the west pin on an M6 and M7 trunk of at most 150 ps to
-  a balanced tree of at most 200 ps. Skew is at most 60 ps and insertion at
-  most 380 ps. SRAM clock pins join the register tree after it is built. The
-  ingress and completion registers sit within 35 ps of the mean arrival.
+- ``core_clk`` runs from the west pin on an M6 and M7 trunk to a balanced tree
+  below it. Skew is at most 60 ps and insertion at most 380 ps, with macro clock
+  pins counted as sinks. SRAM clock gates join the register tree after it is
+  built. The ingress and completion registers sit within 35 ps of the mean
+  arrival.
+- The insertion is split between trunk and tree as follows. The trunk is four
+  ``BUFx16f`` stages over the 242 um from the west pin to the core's centre; it
+  measured 122.8 ps in run r11 and 124.6 ps with the gates, so it is given
+  135 ps. That leaves 245 ps of the 380, of which 15 ps are kept for the
+  difference between the flow's estimate and the extracted tree, so the tree
+  below the trunk may take 230 ps. Release 1.0 gave it 200 ps and used 199.8.
+  With the gates it took 200.6 ps (run r12), since each gated branch is
+  aimed at the mean arrival and not at the earliest sink.
+- Each register clock gate drives a tree of its own, which the tree builder
+  does not balance against the rest. After the trees are built, each gate moves
+  to the net of the core tree, driven within 150 um of the gate, that brings
+  its registers nearest the mean arrival of the ungated registers, and a branch
+  left early gets delay buffers at the gate's clock pin. A nearby net is taken
+  because taps on the root and trunk over long wires looked balanced on the
+  placement estimate and came 70 ps apart once routed (run r12).
+- Each macro clock gate stands beside its macro's clock pin and is fed from the
+  input of the nearest leaf buffer, as the macro clock buffer was in release
+  1.0, then moved to a nearby net that brings the pin 15 ps before the mean of
+  the ungated registers. The lead takes part of the macros' flat 50 ps input
+  hold, which padded the write data of every payload macro.
 - ``lnk_clk`` enters in the middle of the south edge and branches to the four
   lanes with equal delay. Skew at most 60 ps, insertion at most 380 ps, lane
   clocks within 150 ps of each other.
@@ -445,8 +553,7 @@ Clock trees
   would otherwise lack. Without them every bit's clock edge came 21 to 36 ps
   (SS) ahead of the middle of the bit (run r09b). With them each lane's mean
   offset is within 7 ps of the middle at SS and FF (runs r10a and r11).
-- Clock gates are ``ICGx1`` cells behind a wrapper, with the test enable tied to
-  ``scan_en``.
+- Clock gates are described under Clock gating.
 
 Scan
 ----
