@@ -23,3 +23,13 @@ r10a,r10_lane_clock.rst,RTL 2526b24,64,GDS,61016,,46.0,87.8,0,11.7,0,0,,64,lane 
 r10b,r10_lane_clock.rst,RTL 2526b24,64,GDS,61016,,44.4,,0,11.7,0,0,,64,BUFx12f macro clock buffers; flow figures only
 r11a,r11_release.rst,RTL aa44989 (one-entry payload queues),64,GDS,51641,,46.0,87.2,0,11.6,0,0,,62,whole sign-off: one slew miss on an extracted net (fixed by the ECO); record moved
 r11,r11_release.rst,commit c0be44d clean checkout,64,GDS,51641,64499,46.0,87.2,0,11.6,0,0,,62,SIGNOFF PASS; own checks pass; release run
+r12a,r12_clock_gating.rst,RTL clock gates (queue entries gated),64,GDS,48482,,-117.4,,,10.3,0,0,,,one tree pass; core_clk skew 132.5 ps; 13117 hold buffers
+r12b,r12_clock_gating.rst,RTL clock gates (queue entries gated),64,GDS,48482,,10.8,,0,10.4,0,0,,,gated trees built first; skew 163.6 ps; 17623 hold buffers
+r12c,r12_clock_gating.rst,RTL clock gates (queue entries gated),64,GDS,48482,,-33.6,,-281.0,11.4,0,0,,,gates tapped anywhere with delay cells; skew 112.7 ps; 17860 hold buffers
+r12d,r12_clock_gating.rst,RTL clock gates (descriptor entries gated),64,GDS,,,31.3,,0,10.3,0,0,,,nearby taps only and ICGx8DC; skew 52.6 ps; 8552 hold buffers
+r12e,r12_clock_gating.rst,RTL clock gates (descriptor entries gated),64,GDS,,,45.4,,0,3.3,0,0,,,hold repair of missed ends only and macro lead; skew 59.9 ps; 3165 hold buffers
+r12f,r12_clock_gating.rst,RTL clock gates,64,GDS,52364,,39.9,,0,3.3,0,0,,,skew 33.7 ps; 2429 hold buffers; whole sign-off 140.5 mW and all checks pass but rebuilt and record
+r12g,r12_clock_gating.rst,RTL clock gates,64,GDS,52364,,29.1,,0,3.2,0,0,,,scan chains by leaf; 2122 hold buffers; lane offsets -28.6 to +0.9 ps at SS
+r12h,r12_clock_gating.rst,RTL clock gates,64,GDS,52364,,37.1,,0,3.3,0,0,,,lane leaf nets and third clock delay cell; lane offsets -22.0 to +5.2 ps at SS
+r12i,r12_clock_gating.rst,RTL clock gates,64,GDS,52364,,-12.3,,-21.2,3.7,0,0,,,lane cells held from the first repair; dropped
+r12,r12_clock_gating.rst,commit b8b7eaf clean checkout,64,GDS,52364,61170,61.8,77.9,0,2.5,0,0,,61,SIGNOFF PASS; own checks pass; 141.0 mW; 2118 hold buffers; release 1.1
