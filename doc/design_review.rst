@@ -273,8 +273,10 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        against a clock one leaf buffer earlier than the macro pin it met in
        release 1.0.
      - minor
-     - Timed as a clock-gating check. The release run shows its slack.
-     - Sign-off setup at SS (gating checks)
+     - Timed against the gate's own edge. The write gates' enables have
+       190.9 ps of setup at SS and 85.8 ps of hold at FF (run r12), so the
+       shared net stays.
+     - ``make gate-timing``, sign-off setup at SS
    * - R33
      - The lane FIFO read gates save about 0.4 mW in the workload, since the
        link reads in 98% of its cycles.

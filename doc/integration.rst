@@ -8,7 +8,8 @@ give what the chip needs to place, connect, time and power it. The ports and
 their behaviour are in the interface document, and the design behind them in
 the specification.
 
-Figures come from run r11, the release run named in the release notes.
+Figures come from run r12, the release run of release 1.1 named in the release
+notes.
 
 Outline and pins
 ----------------
@@ -125,11 +126,14 @@ The block has one supply, ``VDD`` and ``VSS``, and is timed at SS (0.63 V,
 100 C) and FF. Its grid has
 rails on M1 and M2 and straps on M5, M6 and M7. The M7 straps, 0.544 um wide on
 a 10.8 um pitch, are the supply pins, and the chip's grid joins them from M8.
-Static drop inside the block in the workload was 1.8% on ``VDD`` and 1.5% on
-``VSS`` (release run), of the 3% that each rail may lose, so about 1.2% is left
-for the chip's grid above M7. Power in the workload was 251.5 mW, and it
+Static drop inside the block in the workload was 1.7% on ``VDD`` and 1.4% on
+``VSS`` (release run), of the 3% that each rail may lose, so about 1.3% is left
+for the chip's grid above M7. Power in the workload was 141.0 mW, and it
 rests on the macros' estimated power (1.0 mW for a payload macro, 0.6 mW for
-a descriptor macro and 0.3 mW for a lane FIFO macro).
+a descriptor macro and 0.3 mW for a lane FIFO macro) and on their Liberty,
+which charges each clock edge whatever the enable. Every macro clock is gated
+(specification, Clock gating), so a macro draws its clock power only in a cycle
+that accesses it.
 
 Views
 -----

@@ -1,5 +1,113 @@
-Nosing-CMB release 1.0
-======================
+Nosing-CMB release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 cuts the power of ``nosing_cmb`` by clock gating, with the block's
+function, ports, outline and views unchanged. The release commit is
+``b8b7eaf``. Every figure below comes from run r12 on a clean checkout of that
+commit with an empty build folder: ``make signoff SIGNOFF_FLAGS=--record``,
+``make views`` and ``signoff run signoff/nosing_cmb.toml --release``. The run
+record is ``runs/r12_clock_gating.rst``.
+
+The block is signed off. ``make signoff`` on the clean checkout ended with
+SIGNOFF PASS (29 checks passed, 5 not applicable), every own check passed, and
+the power breakdown matched the sign-off's total. The release run then ended
+with::
+
+   SIGNOFF PASS nosing_cmb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing stands in ``signoff/pending``. As for release 1.0, the release run read
+the ``runs/signoff.csv`` that the first run had just written, which a commit
+after the release commit holds.
+
+What changed
+~~~~~~~~~~~~
+
+- Every memory macro's clock passes a gate of its own, enabled only in a cycle
+  that accesses the macro: 32 payload, 8 descriptor, and the write and read
+  clocks of the 8 lane FIFO macros. The age matrix, the buffers' fill and
+  message counts and the settings registers are gated too. Each gate is the
+  kit's integrated clock gate behind ``cmb_clock_gate``, and ``scan_en`` opens
+  every gate in scan shift (specification, Clock gating).
+- The clock-gating plan was reviewed before the RTL. Its ten findings are R27
+  to R36 in the review table, each with its fix and the check that covers it.
+- The clock trees are rebuilt with the gates in them, each gate tapped from a
+  nearby net that balances its registers against the rest. The split of the
+  ``core_clk`` insertion delay is derived again: trunk at most 135 ps, tree
+  below it at most 230 ps.
+- Hold repair pads only the endpoints that miss its margin, the macros are
+  clocked 15 ps ahead of the registers, the scan chains are ordered leaf by
+  leaf after the tree, and the routed ECO's hold margin follows the measured
+  difference between the flow and sign-off.
+- Each lane's launch flops and forwarded clock share a leaf net of their own,
+  with a third delay cell on the clock, and every lane pin leaves through the
+  same flop, inverter and port buffer cells.
+- New own checks: ``make power-breakdown`` (after each sign-off),
+  ``make hold-classes`` and ``make gate-timing``, each with its bad case.
+
+=========================================== ====================== ======================== ===================
+Target                                      Limit                  Release run r12          Release 1.0 (r11)
+=========================================== ====================== ======================== ===================
+Power in the workload                       at most 188 mW         141.0 mW                 251.5 mW
+Hold buffers                                at most 3,631          2,118                    7,262
+Setup, both modes, SS and FF with OCV       met at 1.12 GHz        +61.8 ps                 +46.0 ps
+Hold, both modes, SS and FF with OCV        met                    +2.5 ps (FF)             +11.6 ps
+Lane bits against their forwarded clock     20 ps                  -7.7 to +11.5 ps         -10.4 to +2.6 ps
+``core_clk`` skew, insertion                60 ps, 380 ps          34.2 ps, 326.4 ps        34.5 ps, 322.7 ps
+``lnk_clk`` skew, insertion                 60 ps, 380 ps          33.4 ps, 159.0 ps        12.2 ps, 151.7 ps
+SLVT share                                  at most 25% of cells   8.9%                     5.4%
+Static drop                                 3% a rail              VDD 1.67%, VSS 1.36%     VDD 1.80%, VSS 1.47%
+=========================================== ====================== ======================== ===================
+
+The macro saving rests on the kit's Liberty for the SRAM macros, which charges
+an idle clock edge as much as an access (1.345 pJ at each edge of
+``fakeram_256x64``'s clock). A real macro with a cheaper idle edge would save
+less by the gates. The per-active-macro estimates of the limits (39.2 mW) are
+counted in full in both releases.
+
+Power by group, from ``make power-breakdown`` of each release run:
+
+================================ =========== =========== ==========
+Group                            r11 (mW)    r12 (mW)    Change
+================================ =========== =========== ==========
+payload macros                   102.8       24.7        -78.0
+lane FIFO macros                 46.9        43.4        -3.5
+descriptor macros                25.7        2.8         -22.9
+per-active-macro estimates       39.2        39.2        0
+registers                        19.0        15.2        -3.8
+clock gates                      0.0         0.5         +0.5
+clock tree                       9.5         6.9         -2.6
+logic                            4.9         4.9         0
+repair and port buffers          2.8         3.2         +0.4
+hold buffers                     0.9         0.2         -0.7
+total                            251.5       141.0       -110.5
+================================ =========== =========== ==========
+
+Integration
+~~~~~~~~~~~
+
+The ports, pins, outline, timing budgets and supplies are those of release
+1.0. The LEF abstract is unchanged; the Liberty models are renewed. ``scan_en``
+must settle for one shift period before the first capture or shift edge, and
+in shift every macro is clocked with whatever its enable shows. The lane
+timing at the pins is renewed in the documents.
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+- Those of release 1.0 below stand, but for the ``core_clk`` tree below the
+  trunk, whose share is derived again (201.6 of 230 ps).
+- The write-queue entries are not gated: their gated trees could not be
+  balanced from any nearby tap.
+- The proofs take each clock gate as open; the gate wrapper's assertion checks
+  in simulation that each access passes its gate.
+- Hold at FF has 2.5 ps left at sign-off.
+- ``scan_en``'s timing to the gates' test enables is checked in no mode (R36).
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``nosing_cmb`` to chip integration: the coherence message
 batcher of one optical port, a flat block in ASAP7 at 1.12 GHz with 64 batch
@@ -11,7 +119,7 @@ project's own checks), ``make views`` and ``signoff run
 signoff/nosing_cmb.toml --release``. The run record is ``runs/r11_release.rst``.
 
 Sign-off
---------
+~~~~~~~~
 
 The block is signed off. ``make signoff`` on the clean checkout ended with
 SIGNOFF PASS (29 checks passed, 5 not applicable) and every own check passed.
@@ -43,7 +151,7 @@ DRC and LVS                                 clean                  passed
 =========================================== ====================== ==========================
 
 Views
------
+~~~~~
 
 ``make views`` writes every view into ``build/views/`` from the routed database
 of the checkout. The LEF abstract and the four Liberty models are also
@@ -62,7 +170,7 @@ notes say how to use them.
 - The per-lane table at SS and FF, in the documents (lane timing at the pins).
 
 Changes since the first full pass
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The payload write queues hold one entry. The second entry was proved never
   to be used, by an assertion in every bench run and a formal proof (``make
@@ -78,7 +186,7 @@ Changes since the first full pass
   case in which a message waits for a buffer, and ``make bench32`` passes.
 
 Open and listed items
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 - Mutants 22 and 24 survive in sign-off's main draw (28 of 30 caught, bar
   85%). 22, descriptor bank 2's write enable stuck at 1, is proved by

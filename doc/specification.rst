@@ -382,7 +382,9 @@ Standard cells take about 9,700 um2 with scan flops, against the 11,000 to
 
 With one entry per payload write queue (design review, R26) synthesis at 64
 buffers gives 51,641 cells, 12,542 of them registers, and 32,837 um2. At RTL
-freeze it gave 61,016 cells, 14,790 registers and 34,038 um2.
+freeze it gave 61,016 cells, 14,790 registers and 34,038 um2. With the clock
+gates of release 1.1 it gives 52,364 cells and 32,956 um2, with the same
+registers and 60 gates.
 
 
 At 32 buffers the depth is 64 beats, so the payload store holds the same
@@ -498,15 +500,22 @@ the free clock, since a gate opened only by the write would leave it at its old
 value (design review, R27). The write-queue entries were gated in a trial and
 left on the free clock: their flops spread along each bank end with their
 macros, so that their gated trees came 24 to 155 ps after the other registers
-from any nearby tap, and the trees' own spread reached 31 ps (run r12).
+from any nearby tap, and the trees' own spread reached 31 ps (runs r12c to r12e).
 
 Each gate latches its enable while its clock is low, so the enable must settle
-before the rising edge at the gate, less the gate's setup. Every enable comes
-from registers of the gate's own clock through a few gates. A gate is clocked
-from a net of the tree above its registers, so its edge comes earlier than at
-the registers that launch its enable, and its enable path is timed as a setup
-check to that edge (the clock-gating check). The figures of the release run
-are in the run record.
+before the next rising edge at the gate, less the gate's setup. Every enable
+comes from registers of the gate's own clock through a few gates. At SS the
+launching registers are clocked near the mean arrival, about 305 ps, and a gate
+is clocked from a net of the tree above its registers, which for a macro gate
+stands some 15 to 45 ps before that mean. The enable therefore has the 892.8 ps
+period less the 26.8 ps uncertainty, the gate's earlier edge and its setup, and
+its own launch delay, which leaves it well over half the period for a few gates
+and the wire to the gate. ``make gate-timing`` times each enable against its
+gated edge on the routed design (run r12): the tightest setup at SS is 137.3 ps
+(descriptor gates), then 152.4 ps (decode) and 162.0 ps (payload), and the
+tightest hold at FF is 85.8 ps (lane FIFO write gates). Hold is met by
+construction, since every gate's edge comes no later than that of the registers
+that launch its enable.
 
 The gate cell's Verilog model passes an edge only with its latch open, which
 the wrapper checks in every simulation: each free-clock edge with the enable or
@@ -529,7 +538,7 @@ Clock trees
   135 ps. That leaves 245 ps of the 380, of which 15 ps are kept for the
   difference between the flow's estimate and the extracted tree, so the tree
   below the trunk may take 230 ps. Release 1.0 gave it 200 ps and used 199.8.
-  With the gates it took 200.6 ps (run r12), since each gated branch is
+  With the gates it took 201.6 ps (run r12), since each gated branch is
   aimed at the mean arrival and not at the earliest sink.
 - Each register clock gate drives a tree of its own, which the tree builder
   does not balance against the rest. After the trees are built, each gate moves
@@ -537,7 +546,7 @@ Clock trees
   its registers nearest the mean arrival of the ungated registers, and a branch
   left early gets delay buffers at the gate's clock pin. A nearby net is taken
   because taps on the root and trunk over long wires looked balanced on the
-  placement estimate and came 70 ps apart once routed (run r12).
+  placement estimate and came 70 ps apart once routed (run r12c).
 - Each macro clock gate stands beside its macro's clock pin and is fed from the
   input of the nearest leaf buffer, as the macro clock buffer was in release
   1.0, then moved to a nearby net that brings the pin 15 ps before the mean of
