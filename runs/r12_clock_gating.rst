@@ -217,6 +217,13 @@ A count of the instances of r11 whose names begin with ``hold`` gives 7,297, but
 35 of them are registers (``u_arbiter.holdoff`` and the crossings' ``hold``
 registers). r11 had 7,262 hold buffers, so the target of half is 3,631.
 
+Release 1.0
+-----------
+
+A clone of release 1.0's commit ``c0be44d`` built its layout and views again on
+this machine after r12 (``make route views`` with ``PNR_THREADS=4``, 7 min
+56 s), so that release stays buildable from its commit.
+
 Not checked
 -----------
 
