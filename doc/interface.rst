@@ -190,7 +190,9 @@ A configuration read returns one completion with the register's 64 bits on
 ``cpl_data``. Completions return in the order of the reads. While a completion
 waits for ``cpl_ready``, a further read holds the ingress. Reads of an address
 that is not listed return 0, and writes to it or to a read-only register are
-ignored. Both count as address errors.
+ignored. Both count as address errors. A write to ``ERROR`` is the exception:
+it sets both of its counts to 0, whatever its write data, and is not an address
+error.
 
 ======== ============= ====== ============ =========================================
 Address  Name          Access Reset        Bits
@@ -201,11 +203,18 @@ Address  Name          Access Reset        Bits
 0x003    ``ACK_COUNT`` RO     0            15:0 acknowledge count as last crossed
 0x004    ``MSG_COUNT`` RO     0            31:0 messages accepted, wraps
 0x005    ``BATCH_COUNT`` RO   0            31:0 batches whose last read was issued, wraps
-0x006    ``ERROR``     RO     0            15:0 length errors, 31:16 address errors, both wrap
+0x006    ``ERROR``     RC     0            15:0 length errors, 31:16 address errors, both wrap
 0x100+d  ``DEST_MAP``  RW     d            4:0 physical destination of logical destination d
 ======== ============= ====== ============ =========================================
 
-Unused bits read as 0. A write changes only the listed bits.
+Unused bits read as 0. A write changes only the listed bits. RC is read and
+clear: a read returns the counts, and any write sets them to 0.
+
+An error is counted in the order of acceptance, as every configuration packet
+takes effect. A write to ``ERROR`` clears the errors of every beat accepted
+before it, including an error still on its way to the count, and the errors of
+beats accepted after it count from 0. A write to ``ERROR`` that is the first
+packet after a core reset is taken and clears, like any other.
 
 Where requests meet
 -------------------
@@ -218,6 +227,12 @@ Messages to different destinations, no fence    order is free
 Message and a fence ahead of it                 leaves after everything ahead of the fence
 ``DEST_MAP`` write and messages around it       acts as a fence
 Configuration write then read of one register   the read returns the written value
+Error of a beat just ahead of an ``ERROR``      the write clears it, also when it has not
+write                                           yet reached the count
+Error of a beat just after an ``ERROR`` write   counts from 0
+``ERROR`` write then ``ERROR`` read             the read returns only the errors of beats
+                                                accepted after the write
+Two ``ERROR`` writes back to back               the counts are 0 after the second
 Age close and a message in progress             the message completes in the batch
 Fill close and the message that fills           the message is in the batch
 Next message does not fit                       the buffer closes, the message opens the
@@ -256,3 +271,7 @@ reset alone, a batch that was on the link is cut short and the next beat is
 also a header beat. After a link or credit reset the link sends nothing until a
 credit sample taken after the reset has crossed. After a credit reset the sent
 count restarts at 0.
+
+A core reset sets the ``ERROR`` counts to 0 as before, with every other count
+and setting of the configuration. A write to ``ERROR`` clears only its two
+counts and leaves traffic, buffers and settings as they are.
