@@ -44,3 +44,7 @@ tools-check:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(VIEWER) klayout verilator signoff; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done; echo "tools: all found"
+
+# ECO PLAN
+# The script lists the ends whose next state differs between two netlists, by an equivalence run.
+ECO_POINTS_RUN := tools/eco_points.sh
