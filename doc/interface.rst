@@ -23,32 +23,32 @@ parameters is given for 64 buffers unless stated.
 Ports
 -----
 
-========================= ===== ======== ==========================================
-Port                      Dir   Clock    Description
-========================= ===== ======== ==========================================
-``core_clk``              in             core clock, 1.12 GHz, west edge
-``core_rst_n``            in    async    core domain reset, active low
-``lnk_clk``               in             link clock from the PHY, 1.0 GHz
-``lnk_rst_n``             in    async    link domain reset, active low
-``crx_clk``               in             credit clock from the PHY, 500 MHz
-``crx_rst_n``             in    async    credit domain reset, active low
-``in_valid``              in    core     ingress beat valid
-``in_ready``              out   core     ingress beat accepted when both are 1
-``in_data[255:0]``        in    core     ingress beat
-``in_hdr[31:0]``          in    core     header sideband, read on a message's first beat
-``cpl_valid``             out   core     completion valid
-``cpl_ready``             in    core     completion taken when both are 1
-``cpl_data[63:0]``        out   core     configuration read data
+========================= ===== ========== ==========================================
+Port                      Dir   Clock      Description
+========================= ===== ========== ==========================================
+``core_clk``              in               core clock, 1.12 GHz, west edge
+``core_rst_n``            in    async      core domain reset, active low
+``lnk_clk``               in               link clock from the PHY, 1.0 GHz
+``lnk_rst_n``             in    async      link domain reset, active low
+``crx_clk``               in               credit clock from the PHY, 500 MHz
+``crx_rst_n``             in    async      credit domain reset, active low
+``in_valid``              in    core       ingress beat valid
+``in_ready``              out   core       ingress beat accepted when both are 1
+``in_data[255:0]``        in    core       ingress beat
+``in_hdr[31:0]``          in    core       header sideband, read on a message's first beat
+``cpl_valid``             out   core       completion valid
+``cpl_ready``             in    core       completion taken when both are 1
+``cpl_data[63:0]``        out   core       configuration read data
 ``ftx_data<n>[63:0]``     out   ftx_clk<n> lane n data, n = 0 to 3
 ``ftx_ctl<n>[3:0]``       out   ftx_clk<n> lane n control bits
-``ftx_clk<n>``            out            lane n forwarded clock, lnk_clk inverted
-``crx_credit[15:0]``      in    crx      running credit count from the PHY
-``crx_ack``               in    crx      one-cycle strobe per batch taken by the PHY
-``scan_mode``             in    static   1 in scan test, 0 in functional operation
-``scan_en``               in    static   scan shift enable
-``scan_in[15:0]``         in             scan chain inputs
-``scan_out[15:0]``        out            scan chain outputs
-========================= ===== ======== ==========================================
+``ftx_clk<n>``            out              lane n forwarded clock, lnk_clk inverted
+``crx_credit[15:0]``      in    crx        running credit count from the PHY
+``crx_ack``               in    crx        one-cycle strobe per batch taken by the PHY
+``scan_mode``             in    static     1 in scan test, 0 in functional operation
+``scan_en``               in    static     scan shift enable
+``scan_in[15:0]``         in               scan chain inputs
+``scan_out[15:0]``        out              scan chain outputs
+========================= ===== ========== ==========================================
 
 Every ingress and completion port is registered at the block boundary.
 ``scan_mode`` and ``scan_en`` must be 0 in functional operation.
@@ -194,27 +194,31 @@ ignored. Both count as address errors. A write to ``ERROR`` is the exception:
 it sets both of its counts to 0, whatever its write data, and is not an address
 error.
 
-======== ============= ====== ============ =========================================
-Address  Name          Access Reset        Bits
-======== ============= ====== ============ =========================================
-0x000    ``ID``        RO     see bits     7:0 ``BUFFERS``, 15:8 ``DEPTH``, 63:16 zero
-0x001    ``TIMEOUT``   RW     1024         15:0 age limit in core cycles, 0 disables age closes
-0x002    ``FILL``      RW     ``DEPTH``    6:0 fill threshold in beats, 0 or above ``DEPTH`` means ``DEPTH``
-0x003    ``ACK_COUNT`` RO     0            15:0 acknowledge count as last crossed
-0x004    ``MSG_COUNT`` RO     0            31:0 messages accepted, wraps
-0x005    ``BATCH_COUNT`` RO   0            31:0 batches whose last read was issued, wraps
-0x006    ``ERROR``     RC     0            15:0 length errors, 31:16 address errors, both wrap
-0x100+d  ``DEST_MAP``  RW     d            4:0 physical destination of logical destination d
-======== ============= ====== ============ =========================================
+======== =============== ====== ============ ==============================================
+Address  Name            Access Reset        Bits
+======== =============== ====== ============ ==============================================
+0x000    ``ID``          RO     see bits     7:0 ``BUFFERS``, 15:8 ``DEPTH``, 63:16 zero
+0x001    ``TIMEOUT``     RW     1024         15:0 age limit in core cycles, 0 disables age closes
+0x002    ``FILL``        RW     ``DEPTH``    6:0 fill threshold in beats, 0 or above ``DEPTH`` means ``DEPTH``
+0x003    ``ACK_COUNT``   RO     0            15:0 acknowledge count as last crossed
+0x004    ``MSG_COUNT``   RO     0            31:0 messages accepted, wraps
+0x005    ``BATCH_COUNT`` RO     0            31:0 batches whose last read was issued, wraps
+0x006    ``ERROR``       RO/WC  0            15:0 length errors, 31:16 address errors, both wrap
+0x100+d  ``DEST_MAP``    RW     d            4:0 physical destination of logical destination d
+======== =============== ====== ============ ==============================================
 
-Unused bits read as 0. A write changes only the listed bits. RC is read and
-clear: a read returns the counts, and any write sets them to 0.
+Unused bits read as 0. A write changes only the listed bits. RO/WC is read
+only, cleared by a write: a read leaves the counts as they are, and any write
+sets them to 0.
 
 An error is counted in the order of acceptance, as every configuration packet
 takes effect. A write to ``ERROR`` clears the errors of every beat accepted
 before it, including an error still on its way to the count, and the errors of
-beats accepted after it count from 0. A write to ``ERROR`` that is the first
-packet after a core reset is taken and clears, like any other.
+beats accepted after it count from 0. A read returns the counts as they are
+when the read is accepted, so a completion that waits for ``cpl_ready`` is not
+changed by a later write. A write to ``ERROR`` that is the first packet after a
+core reset, in the first cycle with ``in_ready`` at 1, is taken and clears like
+any other.
 
 Where requests meet
 -------------------
@@ -226,12 +230,14 @@ Two messages to one physical destination        leave in acceptance order
 Messages to different destinations, no fence    order is free
 Message and a fence ahead of it                 leaves after everything ahead of the fence
 ``DEST_MAP`` write and messages around it       acts as a fence
-Configuration write then read of one register   the read returns the written value
+Write then read of a RW register                the read returns the written value
 Error of a beat just ahead of an ``ERROR``      the write clears it, also when it has not
 write                                           yet reached the count
 Error of a beat just after an ``ERROR`` write   counts from 0
 ``ERROR`` write then ``ERROR`` read             the read returns only the errors of beats
                                                 accepted after the write
+Read held for ``cpl_ready``, then a write       the write waits behind the read, and the
+                                                completion keeps the value at acceptance
 Two ``ERROR`` writes back to back               the counts are 0 after the second
 Age close and a message in progress             the message completes in the batch
 Fill close and the message that fills           the message is in the batch
