@@ -5,11 +5,38 @@ export FLOW_HOME
 include tools/tools.mk
 
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
 EARLY_DIR := $(BUILD)/signoff/nosing_cmb.early
 BUFFERS ?= 64
+
+# RELEASES
+# Release 1.1 is built in build/flow from the sources as they stand. Release 1.2 is the ECO of
+# eco/ on its routed database: make ECO=1 builds and checks that one, in build/eco, from a copy of
+# the sources with eco/'s patches applied (make eco-src).
+ECO ?=
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCES := $(ECO_DIR)/src
+ifeq ($(ECO),1)
+SYNTH_DIR := $(ECO_DIR)/synth
+FLOW_DIR := $(ECO_DIR)/flow
+FILE_LIST := $(ECO_SOURCES)/rtl/files.f
+VIEWS_DIR := $(ECO_DIR)/views
+CHECK_DIR := $(ECO_DIR)/scripts
+HOLD_BASE := $(BUILD)/flow
+SIGNOFF_CONFIG := signoff/nosing_cmb_eco.toml
+SIGNOFF_DIR := $(BUILD)/signoff/eco
+FUNCTION_DIR := $(BUILD)/signoff/eco-function
+POWER_SIGNOFF := $(SIGNOFF_DIR)
+BENCH_SOURCES := $(ECO_SOURCES)/
+else
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
 FILE_LIST ?= rtl/files.f
+SIGNOFF_CONFIG := signoff/nosing_cmb.toml
+SIGNOFF_DIR := $(BUILD)/signoff/full
+FUNCTION_DIR := $(BUILD)/signoff/function
+BENCH_SOURCES :=
+endif
+export FLOW_DIR
 
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILE_LIST) | grep -v '^ *[-+]')
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -43,10 +70,58 @@ $(SYNTH_DIR)/nosing_cmb.v: $(SYNTH_DIR)/inputs.sum
 
 synth: $(SYNTH_DIR)/nosing_cmb.v
 
+# ECO SOURCES
+# The copy holds the sources of release 1.1 with eco/'s patches applied, and its design.json and
+# file list name the copy's files.
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+BASE_SOURCES = design.json rtl/files.f $(shell sed -e 's@//.*@@' -e 's@#.*@@' rtl/files.f | grep -v '^ *[-+]') \
+               tb/nosing_cmb_tb.sv model/cmb_ref_model.sv
+
+$(ECO_DIR)/sources.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) eco/sources.py $(BASE_SOURCES),)
+
+$(ECO_SOURCES)/design.json: $(ECO_DIR)/sources.sum
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r design.json rtl tb model $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	python3 eco/sources.py $(ECO_SOURCES)
+
+.PHONY: eco-src
+eco-src: $(ECO_SOURCES)/design.json
+
+# ECO PLAN
+# The ends whose next state differs come from an equivalence run of the two netlists, and the
+# cells to add and remove from their cones.
+ECO_LEFS = $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_32x46,$(KIT)/lef/$(macro).lef)
+
+$(ECO_DIR)/plan.txt: $(BUILD)/synth/nosing_cmb.v $(ECO_DIR)/synth/nosing_cmb.v $(BUILD)/flow/final.v eco/cones.py
+	$(ECO_POINTS_RUN) $(BUILD)/synth/nosing_cmb.v $(ECO_DIR)/synth/nosing_cmb.v $(ECO_DIR)/points $(ECO_DIR)/points.txt \
+	    > $(ECO_DIR)/points.log 2>&1 || { cat $(ECO_DIR)/points.log; exit 1; }
+	python3 eco/cones.py --old $(BUILD)/synth/nosing_cmb.v --new $(ECO_DIR)/synth/nosing_cmb.v \
+	    --points $(ECO_DIR)/points.txt --layout $(BUILD)/flow/final.v --lef $(ECO_LEFS) --plan $@.new > $(ECO_DIR)/cones.log 2>&1 \
+	    || { cat $(ECO_DIR)/cones.log; exit 1; }
+	grep -E '^(changed|cells|nets)' $(ECO_DIR)/cones.log
+	mv $@.new $@
+
+.PHONY: plan
+plan: $(ECO_DIR)/plan.txt
+
+# Every target also runs on release 1.2 as eco-TARGET, once the copy and release 1.1's routed
+# database stand.
+eco-%: eco-src
+	$(if $(filter $*,synth plan function bench),,@$(MAKE) --no-print-directory route)
+	$(MAKE) --no-print-directory ECO=1 $*
+
 # PHYSICAL FLOW
 # Each stage reads the database of the stage before it and writes its own.
+ifeq ($(ECO),1)
+FLOW_STAGES := eco fill final
+else
 FLOW_STAGES := floorplan pdn scan_swap global_place scan_stitch repair detail_place \
                clock_tree cts_repair global_route detail_route eco fill final
+endif
 floorplan_FROM := $(SYNTH_DIR)/nosing_cmb.v
 pdn_FROM := $(FLOW_DIR)/floorplan.odb
 scan_swap_FROM := $(FLOW_DIR)/pdn.odb
@@ -61,13 +136,24 @@ detail_route_FROM := $(FLOW_DIR)/global_route.odb
 eco_FROM := $(FLOW_DIR)/detail_route.odb
 fill_FROM := $(FLOW_DIR)/eco.odb
 final_FROM := $(FLOW_DIR)/fill.odb
+STAGE_SCRIPT = $(or $($(1)_SCRIPT),flow/$(1).tcl)
+
+# The ECO stage starts from release 1.1's final database and takes the change as a plan of cells
+# derived from the two netlists.
+ifeq ($(ECO),1)
+eco_FROM := $(BUILD)/flow/final.odb $(ECO_DIR)/plan.txt
+eco_SCRIPT := eco/change.tcl
+fill_SCRIPT := eco/fill.tcl
+$(FLOW_DIR)/eco.odb: export ECO_START := $(BUILD)/flow/final.odb
+$(FLOW_DIR)/eco.odb: export ECO_PLAN := $(ECO_DIR)/plan.txt
+endif
 
 $(FLOW_DIR)/%.sum: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl flow/$*.tcl $(SDC_FILES),)
+	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $(SDC_FILES),)
 
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum $$($$*_FROM)
-	$(PNR_RUN) -log $(FLOW_DIR)/$*.log flow/$*.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
+	$(PNR_RUN) -log $(FLOW_DIR)/$*.log $(call STAGE_SCRIPT,$*) > /dev/null 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
 
 $(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
 
@@ -108,7 +194,7 @@ route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 # abstract and the Liberty models are committed under views/ as well, and the sign-off's rebuilt
 # check compares the two. The models are written from copies of the mode SDCs without driving
 # cells, which a model would count into every arc from a clock pin.
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR ?= $(BUILD)/views
 VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/nosing_cmb_$(mode)_$(corner).lib))
 VIEW_FROM := $(FLOW_COMMON) $(FLOW_DIR)/final.def
 VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN)
@@ -168,7 +254,8 @@ GATE_SHOW = grep -E '^(FAIL|PASS|pending|macros|router|ss:|ff:)'
 
 .PHONY: ci-flow ci-flow-bad
 ci-flow: route
-	$(PNR_RUN) -log $(FLOW_DIR)/flow_gate.log scripts/flow_gate.tcl > /dev/null 2>&1; \
+	$(if $(ECO),GATE_DRC=$(FLOW_DIR)/reports/change_drc.rpt) $(PNR_RUN) -log $(FLOW_DIR)/flow_gate.log \
+	    scripts/flow_gate.tcl > /dev/null 2>&1; \
 	    status=$$?; $(GATE_SHOW) $(FLOW_DIR)/flow_gate.log; exit $$status
 
 # The bad case takes the wires off one trunk net and adds a constraint on a missing register.
@@ -182,10 +269,10 @@ ci-flow-bad: route
 # The last netlist of the flow is proved equal to the RTL, with scan held off. The check must run
 # in the resolved build folder, not through the build link.
 EQUIV_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/placed.v)
-EQUIV_DIR = $(realpath $(BUILD))/equivalence
+EQUIV_DIR = $(realpath $(BUILD))/$(if $(ECO),eco/)equivalence
 
 .PHONY: equivalence
-equivalence: $(FLOW_DIR)/placed.def
+equivalence: $(if $(ECO),$(FLOW_DIR)/final.def,$(FLOW_DIR)/placed.def)
 	@test -f $(EQUIV_NETLIST) || { echo "no netlist at $(EQUIV_NETLIST)"; exit 1; }
 	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) > $(BUILD)/equivalence.log 2>&1; \
 	    status=$$?; tail -n 15 $(BUILD)/equivalence.log; exit $$status
@@ -217,19 +304,22 @@ clean-flow:
 # FUNCTION
 # The bench runs in Verilator as sign-off builds it; bench32 runs it again at 32 buffers (64-beat
 # buffers) from a copy whose only change is the parameter on the dut.
-BENCH_DIR := $(BUILD)/bench
+BENCH_DIR := $(if $(BENCH_SOURCES),$(ECO_DIR),$(BUILD))/bench
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS := -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-BENCH_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' design.json | tr ' ' ',')
+BENCH_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' $(BENCH_SOURCES)design.json | tr ' ' ',')
 
 .PHONY: bench bench32 function signoff-early signoff-function model check
 
-$(BENCH_DIR)/%/sim: $(RTL_FILES) tb/nosing_cmb_tb.sv model/cmb_ref_model.sv tb/macros/*.v
+BENCH_TB := $(BENCH_SOURCES)tb/nosing_cmb_tb.sv
+BENCH_MODEL := $(BENCH_SOURCES)model/cmb_ref_model.sv
+
+$(BENCH_DIR)/%/sim: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL) tb/macros/*.v
 	mkdir -p $(@D)
-	if [ $* = b32 ]; then sed 's/^  nosing_cmb dut (/  nosing_cmb #(.BUFFERS(32)) dut (/' tb/nosing_cmb_tb.sv > $(@D)/tb.sv; \
-	    grep -q 'BUFFERS(32)' $(@D)/tb.sv; else cp tb/nosing_cmb_tb.sv $(@D)/tb.sv; fi
+	if [ $* = b32 ]; then sed 's/^  nosing_cmb dut (/  nosing_cmb #(.BUFFERS(32)) dut (/' $(BENCH_TB) > $(@D)/tb.sv; \
+	    grep -q 'BUFFERS(32)' $(@D)/tb.sv; else cp $(BENCH_TB) $(@D)/tb.sv; fi
 	verilator --binary --timing -Wno-fatal -j 4 --top-module nosing_cmb_tb -f $(FILE_LIST) \
-	    model/cmb_ref_model.sv $(@D)/tb.sv tb/macros/*.v $(BENCH_CELLS) --Mdir $(@D)/obj -o ../sim > $(@D)/build.log 2>&1 \
+	    $(BENCH_MODEL) $(@D)/tb.sv tb/macros/*.v $(BENCH_CELLS) --Mdir $(@D)/obj -o ../sim > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 
 # A run passes when its last line before the simulator's report is BENCH PASS.
@@ -250,7 +340,7 @@ bench32: $(BENCH_DIR)/b32/sim
 
 # Sign-off's own checks of the sources; each call gets its own out folder.
 function:
-	signoff run signoff/nosing_cmb.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 include scripts/checks.mk
 
 # PROTOCOL MODELS
@@ -297,26 +387,43 @@ formal-bad:
 
 # SIGN-OFF
 # The whole sign-off of the routed design and its views, then the project's own checks and the power
-# breakdown on it. All run even when the first fails.
+# breakdown on it, for release 1.1 and then for release 1.2. All run even when one fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
-SIGNOFF_DIR := $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: route views
-	status=0; signoff run signoff/nosing_cmb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+.PHONY: signoff signoff-one
+signoff-one: route views
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	    $(MAKE) -k --no-print-directory checks power-breakdown power-breakdown-bad || status=1; exit $$status
 
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff-one || status=1; exit $$status
+
 # CI
-# Each step runs even when an earlier one fails, and the last line counts them.
-CHECK_STEPS := function formal formal-bad place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence \
-               checks checks-bad
+# Each step runs even when an earlier one fails, and the last line counts them. The checks of the
+# sources and those of the layouts run side by side, after the patched copy is made.
+SOURCE_STEPS := function formal formal-bad eco-function
+LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
+                eco-route eco-ci-flow eco-equivalence
 CHECK_LOG := $(BUILD)/check
 
+.PHONY: check check-steps
 check:
-	@mkdir -p $(CHECK_LOG); pass=0; fail=0; for step in $(CHECK_STEPS); do \
+	@mkdir -p $(CHECK_LOG)
+	@$(MAKE) --no-print-directory eco-src > $(CHECK_LOG)/eco-src.log 2>&1 || { cat $(CHECK_LOG)/eco-src.log; exit 1; }
+	@$(MAKE) --no-print-directory check-steps STEPS="$(SOURCE_STEPS)" > $(CHECK_LOG)/sources.txt 2>&1 & sources=$$!; \
+	    $(MAKE) --no-print-directory check-steps STEPS="$(LAYOUT_STEPS)" > $(CHECK_LOG)/layouts.txt 2>&1; layouts=$$?; \
+	    wait $$sources; sources=$$?; cat $(CHECK_LOG)/sources.txt $(CHECK_LOG)/layouts.txt; \
+	    test $$sources -eq 0 -a $$layouts -eq 0
+
+# eco-TARGET steps run here without remaking the copy, which the other group may be reading.
+check-steps:
+	@pass=0; fail=0; for step in $(STEPS); do \
 	    echo "== $$step"; \
-	    if $(MAKE) -k --no-print-directory $$step > $(CHECK_LOG)/$$step.log 2>&1; \
+	    case $$step in eco-*) command="$(MAKE) -k --no-print-directory ECO=1 $${step#eco-}";; \
+	        *) command="$(MAKE) -k --no-print-directory $$step";; esac; \
+	    if $$command > $(CHECK_LOG)/$$step.log 2>&1; \
 	    then pass=$$((pass+1)); echo "pass $$step"; tail -n 3 $(CHECK_LOG)/$$step.log; \
 	    else fail=$$((fail+1)); echo "FAIL $$step"; tail -n 30 $(CHECK_LOG)/$$step.log; fi; \
 	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0
