@@ -270,12 +270,13 @@ ci-flow-bad: route
 # in the resolved build folder, not through the build link.
 EQUIV_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/placed.v)
 EQUIV_DIR = $(realpath $(BUILD))/$(if $(ECO),eco/)equivalence
+EQUIV_LOG = $(BUILD)/$(if $(ECO),eco/)equivalence.log
 
 .PHONY: equivalence
 equivalence: $(if $(ECO),$(FLOW_DIR)/final.def,$(FLOW_DIR)/placed.def)
 	@test -f $(EQUIV_NETLIST) || { echo "no netlist at $(EQUIV_NETLIST)"; exit 1; }
-	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) > $(BUILD)/equivalence.log 2>&1; \
-	    status=$$?; tail -n 15 $(BUILD)/equivalence.log; exit $$status
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) > $(EQUIV_LOG) 2>&1; \
+	    status=$$?; tail -n 15 $(EQUIV_LOG); exit $$status
 
 # CHECKS
 early: $(FLOW_DIR)/placed.def

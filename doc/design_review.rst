@@ -6,7 +6,10 @@ shown by a concrete failing case. R21 to R24 were found later by reading
 the plan against the requirements. R25 and R26 were found after RTL freeze, by
 the testbench at 32 buffers and from a mutant that survived. R27 to R36 are the
 findings of a review of the clock-gating change of release 1.1, made on the
-changed plan before its RTL was written, each with a failing case. Each fault is
+changed plan before its RTL was written, each with a failing case. R37 to R47
+are the findings of a review of release 1.2 (``ERROR`` cleared by a write, made
+as an ECO on release 1.1's routed database), made on the changed interface and
+the ECO plan before the RTL patch was written. Each fault is
 fixed in the specification and covered by the test or run named in the last
 column. Bench runs are named by their plusargs, as in ``design.json``.
 
@@ -309,4 +312,99 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        shift edge.
      - No check of the project covers it. ``make scan-shift`` shifts every
        chain with ``scan_en`` held at 1
-
+   * - R37
+     - The plan changed only the RTL. The locked bench and reference model
+       still count a write to ``ERROR`` as an address error, so
+       ``test=config`` fails 46 checks on the patched RTL (``cpl_data``
+       0x0000_0000 where the model expects 0x0005_0000 at 293.688 ns), and
+       sign-off's function checks would still read release 1.1's files.
+     - serious
+     - ``eco/`` holds a bench patch and a reference model patch with the RTL
+       patch. make applies all three to a copy, and the ECO configuration's
+       design description names the copy's files.
+     - ``make eco-bench``, ``make eco-function`` (bench, coverage, mutants on
+       the copy)
+   * - R38
+     - With the model mended, a mutant in which the pending length event wins
+       over the clear passes all ten runs: no run has an error in flight when
+       ``ERROR`` is written. A zero-length message taken one cycle ahead of the
+       write leaves ``cpl_data`` at 0x1 where 0 is due.
+     - serious
+     - Directed cases with the error beat just before and just after the
+       write, an address error just before, two writes back to back, and a
+       read on the beat after the write.
+     - ``test=config`` clear cases, mutants of the ECO configuration
+   * - R39
+     - Comparing the two netlists by the structure of each register's cone
+       marks 9,852 of 12,602 registers as changed, because synthesis of the
+       patched copy restructures logic far from the change.
+     - serious
+     - The changed registers are found by an equivalence run of the two
+       netlists with registers paired by name (33: the two counts and
+       ``address_event``). Only the cones of those registers are taken from
+       the new netlist.
+     - ``make eco-plan`` (fails unless the run lists every difference and
+       none is undecided), sign-off ``equiv`` and ``rtl`` on release 1.2
+   * - R40
+     - The old next-state logic of the 33 registers (92 cells in release
+       1.1's netlist) drives nothing once they take their new logic. Removing
+       it fails the frozen check's placement, which counts a removed cell.
+     - serious
+     - The ECO stage lists what it removes, and the ECO configuration's
+       ``except`` is generated from that list with its reason. Fill is not
+       counted by the check (first frozen run), so it is placed again under
+       its own prefix.
+     - Sign-off ``frozen`` and ``goals`` (``cells_removed``, ``cells_moved``)
+   * - R41
+     - The bound of 250 added cells was not derived, and the shared decode
+       logic of the new cones has no match by name in the routed database.
+     - minor
+     - Derived from the two netlists before the run (run r13): the nets of
+       the new cones whose structure the routed database already has are
+       reused, the rest is added.
+     - ``make eco-plan`` (cells added and removed), sign-off ``goals``
+   * - R42
+     - The worst setup and hold of release 1.1 lie far from the
+       configuration unit (the ``ftx_ctl3[2]`` output at FF, a scan input at
+       FF with 2.5 ps), and the router moves neighbouring wires, so the margin
+       can shrink where the ECO may not repair.
+     - minor
+     - The targets are compared with run r12 corner by corner in the run
+       record, and clock latencies are compared before and after.
+     - Sign-off ``slack`` and ``clocks`` on release 1.2, ``make eco-checks``
+       (clock report, lane table, hold classes)
+   * - R43
+     - "RC" reads as clear on read in common register models, but here a
+       read leaves the counts and a write clears them.
+     - minor
+     - The access is RO/WC, read only and cleared by a write.
+     - Two reads of ``ERROR`` in a row return the same value in the clear
+       cases of ``test=config``
+   * - R44
+     - The row "configuration write then read of one register returns the
+       written value" does not hold for ``ERROR``, whose read after a write of
+       0xFFFF returns 0.
+     - minor
+     - The row is limited to RW registers.
+     - ``test=config`` clear cases (write data all ones)
+   * - R45
+     - "The first cycle after core reset" was not defined, and a clear there
+       shows nothing, since the counts are already 0.
+     - minor
+     - Defined as the first cycle with ``in_ready`` at 1. The case makes an
+       address error first and then clears.
+     - ``test=config`` clear cases after a core reset
+   * - R46
+     - A read whose completion waits for ``cpl_ready`` and a later write
+       meet: the interface did not say which value the completion holds.
+     - minor
+     - A read returns the counts at its acceptance, and a write behind a
+       waiting read waits too.
+     - ``test=config`` clear cases with ``cpl_ready`` held low
+   * - R47
+     - The plan ran none of the project's own checks or hand-off views on
+       the ECO'd layout.
+     - minor
+     - Every own check, its bad case and the views run on release 1.2 through
+       make ``ECO=1``, and ``make signoff`` runs both configurations.
+     - ``make signoff`` (both configurations), ``make eco-checks``

@@ -340,6 +340,28 @@ asserted and for about three ``crx_clk`` cycles after its release are not
 counted. The core's copy of the count clears on a core reset and takes the
 next transfer.
 
+Error counts
+------------
+
+The length and address errors are registered in the configuration unit as
+events one cycle after the decode stage takes their beat, and the counts
+increment one cycle later. This keeps the 16-bit carry chains off the accept
+path. A read of ``ERROR`` adds the event still pending, so it returns every
+error of a beat taken before it.
+
+From release 1.2 a write to ``ERROR`` sets both counts to 0 in the cycle the
+decode stage takes it, and is no longer an address error. The decode stage
+takes one beat a cycle, so in that cycle each event register holds at most the
+event of the beat taken just before the write. The clear has priority over
+that event and drops it, while the event of the beat after the write is
+registered after the clear and counts from 0. The ingress holds the beat behind
+a configuration write for one cycle, so a read of ``ERROR`` is taken at least
+two cycles after the write. A core reset clears the counts as before.
+
+The change was made as an ECO on release 1.1's routed database (release notes,
+1.2). It changes the next state of 33 registers (both counts and
+``address_event``) and adds no register.
+
 Memory macros
 -------------
 
