@@ -186,8 +186,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/layout.lyt
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.27 $(VIEWER_RUN) flow/picture.tcl
 
-.PHONY: route
+.PHONY: route change-picture
 route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+
+# The cells that the ECO added, alone on the rows around them (make eco-change-picture)
+$(FLOW_DIR)/change.png: $(FLOW_DIR)/final.def eco/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.05 $(VIEWER_RUN) eco/picture.tcl
+
+change-picture: $(FLOW_DIR)/change.png
 
 # HAND-OFF VIEWS
 # Every view is written from the routed database of this checkout into build/views. The LEF
