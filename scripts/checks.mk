@@ -1,9 +1,13 @@
 # PROJECT CHECKS
+# Each folder can be given on the command line, so that the checks run on a second layout beside
+# the base one. HOLD_BASE names the flow folder of the layout that an ECO started from.
 BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
 SYNTH_DIR ?= $(BUILD)/synth
 FILE_LIST ?= rtl/files.f
-CHECK_DIR := $(BUILD)/scripts
+VIEWS_DIR ?= $(BUILD)/views
+CHECK_DIR ?= $(BUILD)/scripts
+HOLD_BASE ?=
 CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/placed.def)
 CHECK_SPEF ?= $(wildcard $(FLOW_DIR)/final.spef)
 CHECK_TIMEOUT := timeout 1800
@@ -43,7 +47,7 @@ $(CELL_MODELS): $(KIT_MODELS)
 # RESET
 # Each -bad target passes only when its check fails on the broken input, and for that reason.
 xcheck: $(CELL_MODELS) $(SYNTH_DIR)/nosing_cmb.v
-	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck
+	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck -o $(CHECK_DIR)/reset_xcheck
 	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck -o $(CHECK_DIR)/reset_xcheck_synth $(SYNTH_DIR)/nosing_cmb.v
 
 # The ingress port valid flop loses its reset, so in_ready is unknown after reset.
@@ -54,7 +58,7 @@ xcheck-bad: $(CELL_MODELS)
 
 # SCAN
 scan-shift: $(CELL_MODELS) $(CHECK_DEF)
-	$(SIM_ENV) SCAN_DEF=$(CHECK_DEF) $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/scan_shift.tcl \
+	$(SIM_ENV) SCAN_DEF=$(CHECK_DEF) SCAN_WORK=$(CHECK_DIR)/scan_shift $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/scan_shift.tcl \
 	    > $(CHECK_DIR)/scan_shift.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/scan_shift.log); exit $$status
 
 # Chain 5 is cut halfway, so nothing of the pattern reaches scan_out[5].
@@ -81,8 +85,8 @@ clock-report-bad: $(CHECK_DEF)
 lane-table: $(CHECK_DEF)
 	mkdir -p $(CHECK_DIR)
 	status=0; for corner in ss ff; do \
-	    LANE_DEF=$(CHECK_DEF) LANE_SPEF=$(CHECK_SPEF) LANE_CORNER=$$corner $(CHECK_TIMEOUT) $(CHECK_RUN) \
-	        scripts/lane_table.tcl > $(CHECK_DIR)/lane_table_$$corner.log 2>&1 || status=1; \
+	    LANE_DEF=$(CHECK_DEF) LANE_SPEF=$(CHECK_SPEF) LANE_CORNER=$$corner LANE_OUT=$(CHECK_DIR)/lane_table \
+	        $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/lane_table.tcl > $(CHECK_DIR)/lane_table_$$corner.log 2>&1 || status=1; \
 	    $(call show,$(CHECK_DIR)/lane_table_$$corner.log); \
 	done; exit $$status
 
@@ -108,7 +112,6 @@ cell-mix-bad: $(CHECK_DEF)
 # LIBERTY MODELS
 # Each model stands in a wrapper and is timed against the block's own port timing in its mode
 # and at its corner, from the same SDC copy that the model was written with.
-VIEWS_DIR ?= $(BUILD)/views
 LIBERTY_DIR := $(CHECK_DIR)/liberty
 LIBERTY_MODELS := func_ss func_ff shift_ss shift_ff
 LIBERTY_ENV = LIBERTY_LEF=$(VIEWS_DIR)/nosing_cmb.lef LIBERTY_ELECTRICAL=$(VIEWS_DIR)/sdc/electrical.sdc \
