@@ -143,20 +143,23 @@ liberty-check-bad: $(VIEWS_DIR)/nosing_cmb_func_ss.lib $(LIBERTY_DIR)/ports_func
 
 # HOLD BUFFERS
 # Each hold buffer of the repair stages is traced to its endpoints and classed. RUN names the run
-# in the table's caption.
+# in the table's caption. On a layout changed by an ECO, the stages up to the routed ECO come from
+# HOLD_BASE, and the change is the last repair stage.
 RUN ?=
+HOLD_ENV = FLOW_DIR=$(FLOW_DIR) HOLD_BASE=$(HOLD_BASE) CHECK_RUN='$(CHECK_RUN)'
+HOLD_LAST := $(if $(HOLD_BASE),change,eco)
 
 hold-classes: $(FLOW_DIR)/final.def
 	mkdir -p $(CHECK_DIR)
-	FLOW_DIR=$(FLOW_DIR) HOLD_RUN='$(RUN)' CHECK_RUN='$(CHECK_RUN)' $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl \
+	$(HOLD_ENV) HOLD_RUN='$(RUN)' HOLD_OUT=$(CHECK_DIR)/hold_classes $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl \
 	    > $(CHECK_DIR)/hold_classes.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/hold_classes.log); exit $$status
 
-# Line 10 of a copy of the routed ECO report stops after the slack.
+# Line 10 of a copy of the last repair stage's report stops after the slack.
 hold-classes-bad: $(FLOW_DIR)/final.def
 	mkdir -p $(CHECK_DIR)
-	FLOW_DIR=$(FLOW_DIR) HOLD_CASE=tests/cases/hold_cut_report.tcl HOLD_OUT=$(CHECK_DIR)/hold_classes_bad CHECK_RUN='$(CHECK_RUN)' \
+	$(HOLD_ENV) HOLD_CASE=tests/cases/hold_cut_report.tcl HOLD_OUT=$(CHECK_DIR)/hold_classes_bad \
 	    $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl > $(CHECK_DIR)/hold_classes_bad.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL .*eco_hold_endpoints.txt line 10 cannot be parsed" $(CHECK_DIR)/hold_classes_bad.log
+	grep -q "^FAIL .*/$(HOLD_LAST)_hold_endpoints.txt line 10 cannot be parsed" $(CHECK_DIR)/hold_classes_bad.log
 
 # CLOCK GATE ENABLES
 # Every clock gate's enable against its gated edge on the routed design, setup at SS and hold at

@@ -183,19 +183,29 @@ if {[info exists ::env(HOLD_DATABASE)]} {
 
 # STAGES
 # Each repair stage is compared with the database before it. The routed ECO follows detailed
-# routing, which adds no cells.
+# routing, which adds no cells. A layout changed by an ECO takes the stages up to the routed ECO
+# from the layout it started from, and its change stage follows that layout's final database.
+set base [expr {[info exists ::env(HOLD_BASE)] ? $::env(HOLD_BASE) : ""}]
+set origin [expr {$base eq "" ? $results : $base}]
 set stages {
     cts_repair clock_tree
     global_route cts_repair
     eco detail_route
 }
-set databases {clock_tree cts_repair global_route detail_route eco final}
 dict for {stage before} $stages {
-    dict set reports $stage $results/reports/${stage}_hold_endpoints.txt
+    dict set reports $stage $origin/reports/${stage}_hold_endpoints.txt
 }
-foreach database $databases {
-    dict set files $database $results/$database.odb
+foreach database {clock_tree cts_repair global_route detail_route eco} {
+    dict set files $database $origin/$database.odb
 }
+if {$base ne ""} {
+    dict set stages change base
+    dict set reports change $results/reports/change_hold_endpoints.txt
+    dict set files base $base/final.odb
+    dict set files change $results/eco.odb
+}
+dict set files final $results/final.odb
+set databases [dict keys $files]
 file delete -force $work
 file mkdir $work
 if {[info exists ::env(HOLD_CASE)]} {
@@ -307,6 +317,7 @@ set all_slacks {}
 set all_skews {}
 set below {}
 set total 0
+set taken 0
 set notes {}
 dict for {stage before} $stages {
     set facts [dict get $session $stage]
@@ -314,6 +325,11 @@ dict for {stage before} $stages {
     set known [dict create {*}[concat {*}[lmap name [dict get $session $before hold] { list $name 1 }]]]
     set added [lmap name [dict get $facts hold] { expr {[dict exists $known $name] ? [continue] : $name} }]
     set new [dict get $facts new]
+
+    # An ECO can take hold buffers out with the logic they served.
+    set present [dict create {*}[concat {*}[lmap name [dict get $facts hold] { list $name 1 }]]]
+    set removed [llength [lmap name [dict get $session $before hold] { expr {[dict exists $present $name] ? [continue] : 1} }]]
+    incr taken $removed
 
     # Report pins missing from the database
     dict for {pin entry} $entries {
@@ -403,6 +419,9 @@ dict for {stage before} $stages {
                       [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "-"}] -]
     lappend notes [format "%s: %d hold buffers for %d endpoints, %d of the buffers before endpoints of several classes, %d only before endpoints that met the margin of %.1f ps, %d before none that the report lists" \
                        $stage [llength $added] [dict size $class_of] $shared $padding $margin $outside]
+    if {$removed} {
+        lappend notes "$stage: $removed hold buffers of [dict get $files $before] taken out"
+    }
 }
 
 # ALL STAGES
@@ -450,7 +469,7 @@ foreach note $notes {
     puts $note
 }
 puts "tables in $work/hold_classes.tsv and $work/hold_classes.rst"
-if {$total != $final} {
-    fail "$total hold buffers are new in the repair stages, but [dict get $files final] holds $final"
+if {$total - $taken != $final} {
+    fail "$total hold buffers are new in the repair stages and $taken were taken out, but [dict get $files final] holds $final"
 }
-puts "PASS $total hold buffers of [dict get $files final] traced to their endpoints and classed"
+puts "PASS $final hold buffers of [dict get $files final] traced to their endpoints and classed"
