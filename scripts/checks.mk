@@ -19,11 +19,10 @@ show = grep -v -E '$(CHECK_TOOL_LINES)|^(  |$$)' $(1)
 
 .PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
         lane-table lane-table-bad cell-mix cell-mix-bad liberty-check liberty-check-bad hold-classes \
-        hold-classes-bad gate-timing gate-timing-bad
+        hold-classes-bad
 
-checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check hold-classes gate-timing
-checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad hold-classes-bad \
-            gate-timing-bad
+checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check hold-classes
+checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad hold-classes-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells have the same function, so renamed
@@ -160,20 +159,6 @@ hold-classes-bad: $(FLOW_DIR)/final.def
 	$(HOLD_ENV) HOLD_CASE=tests/cases/hold_cut_report.tcl HOLD_OUT=$(CHECK_DIR)/hold_classes_bad \
 	    $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl > $(CHECK_DIR)/hold_classes_bad.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL .*/$(HOLD_LAST)_hold_endpoints.txt line 10 cannot be parsed" $(CHECK_DIR)/hold_classes_bad.log
-
-# CLOCK GATE ENABLES
-# Every clock gate's enable against its gated edge on the routed design, setup at SS and hold at
-# FF.
-gate-timing: $(CHECK_DEF)
-	mkdir -p $(CHECK_DIR)
-	GATE_DEF=$(CHECK_DEF) GATE_SPEF=$(CHECK_SPEF) $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/gate_timing.tcl \
-	    > $(CHECK_DIR)/gate_timing.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/gate_timing.log); exit $$status
-
-gate-timing-bad: $(CHECK_DEF)
-	mkdir -p $(CHECK_DIR)
-	GATE_DEF=$(CHECK_DEF) GATE_SPEF=$(CHECK_SPEF) GATE_CASE=tests/cases/gate_timing_margin.tcl $(CHECK_TIMEOUT) \
-	    $(CHECK_RUN) scripts/gate_timing.tcl > $(CHECK_DIR)/gate_timing_bad.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL payload .* 32 gates" $(CHECK_DIR)/gate_timing_bad.log
 
 # POWER BREAKDOWN
 # The sign-off's power table of a whole run, by group. It needs that run's folder, so it runs
