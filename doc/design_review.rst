@@ -274,9 +274,9 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        release 1.0.
      - minor
      - Timed against the gate's own edge. The write gates' enables have
-       190.9 ps of setup at SS and 85.8 ps of hold at FF (run r12), so the
-       shared net stays.
-     - ``make gate-timing``, sign-off setup at SS
+       201.4 ps of setup at SS and 84.6 ps of hold at FF in the sign-off of
+       run r12, so the shared net stays.
+     - Sign-off setup at SS and hold at FF
    * - R33
      - The lane FIFO read gates save about 0.4 mW in the workload, since the
        link reads in 98% of its cycles.

@@ -510,12 +510,13 @@ is clocked from a net of the tree above its registers, which for a macro gate
 stands some 15 to 45 ps before that mean. The enable therefore has the 892.8 ps
 period less the 26.8 ps uncertainty, the gate's earlier edge and its setup, and
 its own launch delay, which leaves it well over half the period for a few gates
-and the wire to the gate. ``make gate-timing`` times each enable against its
-gated edge on the routed design (run r12): the tightest setup at SS is 137.3 ps
-(descriptor gates), then 152.4 ps (decode) and 162.0 ps (payload), and the
-tightest hold at FF is 85.8 ps (lane FIFO write gates). Hold is met by
-construction, since every gate's edge comes no later than that of the registers
-that launch its enable.
+and the wire to the gate. Sign-off's setup and hold checks time each enable
+against its gated edge through the gate cell's own setup and hold arcs, in both
+modes and at every corner. In the sign-off of run r12 the tightest setup at SS
+was 155.7 ps (a descriptor gate), then 157.1 ps (decode) and 165.9 ps
+(payload), and the tightest hold at FF was 84.6 ps (a lane FIFO write gate).
+Hold is met by construction, since every gate's edge comes no later than that
+of the registers that launch its enable.
 
 The gate cell's Verilog model passes an edge only with its latch open, which
 the wrapper checks in every simulation: each free-clock edge with the enable or

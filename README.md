@@ -31,8 +31,7 @@ commands.
 
 Figures come from run r12, the clean-checkout build of commit `b8b7eaf`. Later
 commits change only documents, run records, `runs/signoff.csv`, which that run
-wrote, and the project's own checks (`make gate-timing`, added after the run
-and run on the same layout). Release 1.0's figures are from run r11.
+wrote, and the project's own checks. Release 1.0's figures are from run r11.
 
 | Target | Limit | Measured (run r12) | Release 1.0 (r11) | Source |
 |---|---|---|---|---|
@@ -48,7 +47,7 @@ and run on the same layout). Release 1.0's figures are from run r11.
 | `core_clk` trunk, tree below it | 135 ps, 230 ps (split derived again) | 124.9 ps, 201.6 ps | 122.8 ps, 199.8 ps | `make clock-report` |
 | `lnk_clk` skew, insertion | 60 ps, 380 ps | 33.4 ps, 159.0 ps | 12.2 ps, 151.7 ps | `make clock-report` |
 | Port registers from the mean arrival | 35 ps | 12.4 ps | 14.6 ps | `make clock-report` |
-| Clock gate enables | met | setup +137.3 ps at SS, hold +85.8 ps at FF | | `make gate-timing` |
+| Clock gate enables | met | setup +155.7 ps at SS, hold +84.6 ps at FF | | sign-off |
 | SLVT share | at most 25% of cells | 8.9% | 5.4% | `make cell-mix` |
 | Static drop | 3% a rail | VDD 1.67%, VSS 1.36% (estimate: macro power) | 1.80%, 1.47% | sign-off |
 | Die area | at most 60,670 um2 (outline of RTL freeze) | 60,670 um2, core 58,369 um2 | same | sign-off |
@@ -141,9 +140,9 @@ project's own checks with their bad cases. It also runs the formal proofs
 and their bad case. Other targets: `make signoff` (the flow to GDS, the views,
 the whole sign-off, the own checks and the power breakdown;
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), `make views`, `make
-lane-doc`, `make power-breakdown`, `make hold-classes`, `make gate-timing`,
-`make bench`, `make bench32`, `make formal`, `make model` (outside CI), `make
-route`, `make checks`.
+lane-doc`, `make power-breakdown`, `make hold-classes`, `make bench`, `make
+bench32`, `make formal`, `make model` (outside CI), `make route`, `make
+checks`.
 
 ## Tools
 
