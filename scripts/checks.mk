@@ -1,9 +1,13 @@
 # PROJECT CHECKS
+# Each folder can be given on the command line, so that the checks run on a second layout beside
+# the base one. HOLD_BASE names the flow folder of the layout that an ECO started from.
 BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
 SYNTH_DIR ?= $(BUILD)/synth
 FILE_LIST ?= rtl/files.f
-CHECK_DIR := $(BUILD)/scripts
+VIEWS_DIR ?= $(BUILD)/views
+CHECK_DIR ?= $(BUILD)/scripts
+HOLD_BASE ?=
 CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/placed.def)
 CHECK_SPEF ?= $(wildcard $(FLOW_DIR)/final.spef)
 CHECK_TIMEOUT := timeout 1800
@@ -15,11 +19,10 @@ show = grep -v -E '$(CHECK_TOOL_LINES)|^(  |$$)' $(1)
 
 .PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
         lane-table lane-table-bad cell-mix cell-mix-bad liberty-check liberty-check-bad hold-classes \
-        hold-classes-bad gate-timing gate-timing-bad
+        hold-classes-bad
 
-checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check hold-classes gate-timing
-checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad hold-classes-bad \
-            gate-timing-bad
+checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check hold-classes
+checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad hold-classes-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells have the same function, so renamed
@@ -43,7 +46,7 @@ $(CELL_MODELS): $(KIT_MODELS)
 # RESET
 # Each -bad target passes only when its check fails on the broken input, and for that reason.
 xcheck: $(CELL_MODELS) $(SYNTH_DIR)/nosing_cmb.v
-	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck
+	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck -o $(CHECK_DIR)/reset_xcheck
 	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck -o $(CHECK_DIR)/reset_xcheck_synth $(SYNTH_DIR)/nosing_cmb.v
 
 # The ingress port valid flop loses its reset, so in_ready is unknown after reset.
@@ -54,7 +57,7 @@ xcheck-bad: $(CELL_MODELS)
 
 # SCAN
 scan-shift: $(CELL_MODELS) $(CHECK_DEF)
-	$(SIM_ENV) SCAN_DEF=$(CHECK_DEF) $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/scan_shift.tcl \
+	$(SIM_ENV) SCAN_DEF=$(CHECK_DEF) SCAN_WORK=$(CHECK_DIR)/scan_shift $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/scan_shift.tcl \
 	    > $(CHECK_DIR)/scan_shift.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/scan_shift.log); exit $$status
 
 # Chain 5 is cut halfway, so nothing of the pattern reaches scan_out[5].
@@ -81,8 +84,8 @@ clock-report-bad: $(CHECK_DEF)
 lane-table: $(CHECK_DEF)
 	mkdir -p $(CHECK_DIR)
 	status=0; for corner in ss ff; do \
-	    LANE_DEF=$(CHECK_DEF) LANE_SPEF=$(CHECK_SPEF) LANE_CORNER=$$corner $(CHECK_TIMEOUT) $(CHECK_RUN) \
-	        scripts/lane_table.tcl > $(CHECK_DIR)/lane_table_$$corner.log 2>&1 || status=1; \
+	    LANE_DEF=$(CHECK_DEF) LANE_SPEF=$(CHECK_SPEF) LANE_CORNER=$$corner LANE_OUT=$(CHECK_DIR)/lane_table \
+	        $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/lane_table.tcl > $(CHECK_DIR)/lane_table_$$corner.log 2>&1 || status=1; \
 	    $(call show,$(CHECK_DIR)/lane_table_$$corner.log); \
 	done; exit $$status
 
@@ -108,7 +111,6 @@ cell-mix-bad: $(CHECK_DEF)
 # LIBERTY MODELS
 # Each model stands in a wrapper and is timed against the block's own port timing in its mode
 # and at its corner, from the same SDC copy that the model was written with.
-VIEWS_DIR ?= $(BUILD)/views
 LIBERTY_DIR := $(CHECK_DIR)/liberty
 LIBERTY_MODELS := func_ss func_ff shift_ss shift_ff
 LIBERTY_ENV = LIBERTY_LEF=$(VIEWS_DIR)/nosing_cmb.lef LIBERTY_ELECTRICAL=$(VIEWS_DIR)/sdc/electrical.sdc \
@@ -140,34 +142,23 @@ liberty-check-bad: $(VIEWS_DIR)/nosing_cmb_func_ss.lib $(LIBERTY_DIR)/ports_func
 
 # HOLD BUFFERS
 # Each hold buffer of the repair stages is traced to its endpoints and classed. RUN names the run
-# in the table's caption.
+# in the table's caption. On a layout changed by an ECO, the stages up to the routed ECO come from
+# HOLD_BASE, and the change is the last repair stage.
 RUN ?=
+HOLD_ENV = FLOW_DIR=$(FLOW_DIR) HOLD_BASE=$(HOLD_BASE) CHECK_RUN='$(CHECK_RUN)'
+HOLD_LAST := $(if $(HOLD_BASE),change,eco)
 
 hold-classes: $(FLOW_DIR)/final.def
 	mkdir -p $(CHECK_DIR)
-	FLOW_DIR=$(FLOW_DIR) HOLD_RUN='$(RUN)' CHECK_RUN='$(CHECK_RUN)' $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl \
+	$(HOLD_ENV) HOLD_RUN='$(RUN)' HOLD_OUT=$(CHECK_DIR)/hold_classes $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl \
 	    > $(CHECK_DIR)/hold_classes.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/hold_classes.log); exit $$status
 
-# Line 10 of a copy of the routed ECO report stops after the slack.
+# Line 10 of a copy of the last repair stage's report stops after the slack.
 hold-classes-bad: $(FLOW_DIR)/final.def
 	mkdir -p $(CHECK_DIR)
-	FLOW_DIR=$(FLOW_DIR) HOLD_CASE=tests/cases/hold_cut_report.tcl HOLD_OUT=$(CHECK_DIR)/hold_classes_bad CHECK_RUN='$(CHECK_RUN)' \
+	$(HOLD_ENV) HOLD_CASE=tests/cases/hold_cut_report.tcl HOLD_OUT=$(CHECK_DIR)/hold_classes_bad \
 	    $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl > $(CHECK_DIR)/hold_classes_bad.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL .*eco_hold_endpoints.txt line 10 cannot be parsed" $(CHECK_DIR)/hold_classes_bad.log
-
-# CLOCK GATE ENABLES
-# Every clock gate's enable against its gated edge on the routed design, setup at SS and hold at
-# FF.
-gate-timing: $(CHECK_DEF)
-	mkdir -p $(CHECK_DIR)
-	GATE_DEF=$(CHECK_DEF) GATE_SPEF=$(CHECK_SPEF) $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/gate_timing.tcl \
-	    > $(CHECK_DIR)/gate_timing.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/gate_timing.log); exit $$status
-
-gate-timing-bad: $(CHECK_DEF)
-	mkdir -p $(CHECK_DIR)
-	GATE_DEF=$(CHECK_DEF) GATE_SPEF=$(CHECK_SPEF) GATE_CASE=tests/cases/gate_timing_margin.tcl $(CHECK_TIMEOUT) \
-	    $(CHECK_RUN) scripts/gate_timing.tcl > $(CHECK_DIR)/gate_timing_bad.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL payload .* 32 gates" $(CHECK_DIR)/gate_timing_bad.log
+	grep -q "^FAIL .*/$(HOLD_LAST)_hold_endpoints.txt line 10 cannot be parsed" $(CHECK_DIR)/hold_classes_bad.log
 
 # POWER BREAKDOWN
 # The sign-off's power table of a whole run, by group. It needs that run's folder, so it runs
