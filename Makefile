@@ -412,7 +412,7 @@ signoff:
 # sources and those of the layouts run side by side, after the patched copy is made.
 SOURCE_STEPS := function formal formal-bad eco-function
 LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
-                eco-route eco-ci-flow eco-equivalence
+                eco-route eco-ci-flow eco-equivalence eco-checks eco-checks-bad
 CHECK_LOG := $(BUILD)/check
 
 .PHONY: check check-steps
