@@ -247,9 +247,9 @@ RUN ?=
 
 lane-doc:
 	@test -n "$(RUN)" || { echo "FAIL name the run of the layout, as in make lane-doc RUN=r10"; exit 1; }
-	rm -f $(BUILD)/scripts/lane_table/lane_summary_*.csv
+	rm -f $(CHECK_DIR)/lane_table/lane_summary_*.csv
 	-$(MAKE) --no-print-directory lane-table
-	tclsh scripts/lane_doc.tcl $(BUILD)/scripts/lane_table $(RUN) $$(git rev-parse --short HEAD) > doc/lane_table.rst.new
+	tclsh scripts/lane_doc.tcl $(CHECK_DIR)/lane_table $(RUN) $$(git rev-parse --short HEAD) > doc/lane_table.rst.new
 	mv doc/lane_table.rst.new doc/lane_table.rst
 
 # FLOW GATE
