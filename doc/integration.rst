@@ -155,6 +155,20 @@ SDC              ``func``,          as signed off, standing alone
                  ``shift``
 ================ ================== ====================================================
 
+Software
+--------
+
+From release 1.2 a configuration write to ``ERROR`` (0x006) sets its length
+and address error counts to 0, whatever the write data, and no longer counts
+as an address error (interface, Configuration). Software that samples the
+counts in service can restart them with that write instead of a core reset,
+which would also drop every buffer, batch and setting. Errors of beats
+accepted after the write count from 0, and a read accepted after it returns
+only those. Writes to ``ID``, ``ACK_COUNT``, ``MSG_COUNT``, ``BATCH_COUNT``
+and unlisted addresses still count as address errors. Nothing else changed at
+the ports, pins, outline or views' interface, so a chip built around release
+1.1 takes release 1.2 as it stands.
+
 Estimates
 ---------
 
