@@ -29,6 +29,7 @@ CLOCK_NAME = re.compile(r"clkbuf_|core_clk_trunk_|macro_clock_buffer_|ftx_clk\d+
 HOLD_NAME = re.compile(r"hold_?\d+$")
 REPAIR_NAME = re.compile(r"(rebuffer|remap|split|wire|load_slew|max_cap|max_length|input|output)_?\d+$")
 SYNTHESIS_NAME = re.compile(r"_\d+_$")
+ECO_NAME = re.compile(r"^eco\d+$")   # gates that an ECO stage added (eco/change.tcl)
 LANE_NAME = re.compile(r"u_link\.(g_lane\[(\d+)\])\.")
 
 GROUPS = ("macros", "macro estimates", "registers", "clock gates", "clock tree", "logic",
@@ -449,6 +450,8 @@ def classify(cell, master, clocks):
         return ("repair and port buffers", f"{'port' if prefix in ('input', 'output') else 'repair'}, {prefix}"), None
     if SYNTHESIS_NAME.match(cell) or unit_of(cell) is not None:
         return ("logic", "tie cells" if TIE.match(master) else "gates"), None
+    if ECO_NAME.match(cell):
+        return ("logic", "gates of the ECO"), None
     return None, f"{cell} ({master}) lands in no group"
 
 
