@@ -33,3 +33,8 @@ r12g,r12_clock_gating.rst,RTL clock gates,64,GDS,52364,,29.1,,0,3.2,0,0,,,scan c
 r12h,r12_clock_gating.rst,RTL clock gates,64,GDS,52364,,37.1,,0,3.3,0,0,,,lane leaf nets and third clock delay cell; lane offsets -22.0 to +5.2 ps at SS
 r12i,r12_clock_gating.rst,RTL clock gates,64,GDS,52364,,-12.3,,-21.2,3.7,0,0,,,lane cells held from the first repair; dropped
 r12,r12_clock_gating.rst,commit b8b7eaf clean checkout,64,GDS,52364,61170,61.8,77.9,0,2.5,0,0,,61,SIGNOFF PASS; own checks pass; 141.0 mW; 2118 hold buffers; release 1.1
+r13a,r13_eco.rst,ECO of the ERROR clear on r12,64,ECO,51884,61216,29.4,29.4,0,3.3,0,0,,,nets reused by their synthesized names; sign-off equiv fails at u_config.address_event (an inverter pair of repair complemented a synthesized net); new counter logic 29.4 ps at SS
+r13b,r13_eco.rst,ECO of the ERROR clear on r12,64,ECO,51884,61216,54.9,106.3,0,3.3,0,0,,,repair of the new cells aims at 90 ps; core_clk back to 106.3 ps in the flow
+r13c,r13_eco.rst,ECO of the ERROR clear on r12,64,ECO,51884,61219,54.9,106.2,0,3.4,0,0,,,nets reused from the routed netlist; equiv passes; the repair's legalization shifted 3631 start cells by a site
+r13d,r13_eco.rst,ECO of the ERROR clear on r12,64,ECO,51884,61220,54.9,104.0,0,2.5,0,0,,,start cells locked through the repair; 142 added 92 removed 0 moved; sign-off frozen equiv slack electrical clocks pass; setup +61.8 hold +2.3 ps
+r13,r13_eco.rst,commit c73deb6 clean checkout,64,GDS,51884,61220,61.8,77.9,0,2.3,0,0,,61,SIGNOFF PASS both configurations and release run (31 passed); own checks pass; 141.1 mW; 142 added 92 removed 0 moved 360 nets rerouted; release 1.2
