@@ -1,6 +1,90 @@
 Nosing-CMB release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 lets software restart the ``ERROR`` counts: a configuration write
+to ``ERROR`` (0x006) sets both of its counts to 0 and is no longer an address
+error (interface, Configuration). The change was made as an ECO on release
+1.1's signed-off routed database, so the ports, pins, outline, placement and
+clock trees of release 1.1 stand. The release commit is ``c73deb6``. Every
+figure below comes from run r13 on a clean checkout of that commit with an
+empty build folder: ``make signoff SIGNOFF_FLAGS=--record``, which signs off
+both configurations, ``make views eco-views`` and ``signoff run
+signoff/nosing_cmb_eco.toml --release``. The run record is
+``runs/r13_eco.rst``.
+
+Release 1.2 is signed off. ``make signoff`` on the clean checkout ended with
+SIGNOFF PASS for release 1.1 (``signoff/nosing_cmb.toml``) and for release 1.2
+(``signoff/nosing_cmb_eco.toml``, its frozen check included), and every own
+check passed on both layouts. The release run then ended with::
+
+   SIGNOFF PASS nosing_cmb_eco: 31 passed; not applicable: antenna, levels, faults
+
+Nothing stands in ``signoff/pending``. The release run read the
+``runs/signoff.csv`` that the first run had just written, which a commit after
+the release commit holds.
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL, bench and reference model changes stand as patches in ``eco/``.
+  Release 1.1's RTL, bench, model, constraints, design description,
+  synthesis script and flow are frozen, so make still builds release 1.1's
+  routed database from the checkout, and applies the patches to a copy for
+  release 1.2.
+- The changed registers are found by an equivalence run of release 1.1's and
+  the patched copy's netlists (33: both 16-bit counts and ``address_event``).
+  Their new cones are brought into release 1.1's final database by a stage of
+  their own (``eco/change.tcl``): 142 cells added and 92 removed, as derived
+  from the netlists before the run, no start cell moved or resized, 360 nets
+  rerouted, and repair limited to the new cells and touched nets.
+- The ECO has a sign-off configuration of its own with a ``[frozen]`` table:
+  ports, pins, pin order, outline, placement and clock tree kept against
+  release 1.1's final database, with the removed cells listed under
+  ``except``. Its goals bound the added cells at 250 and moved cells at 0.
+- The change was reviewed before its RTL patch. Its eleven findings are R37 to
+  R47 in the review table.
+- ``make gate-timing`` is removed. Sign-off's setup and hold checks time every
+  clock gate's enable pin.
+- The committed views are release 1.2's. Release 1.1's stand in
+  ``views/release_1.1/``.
+
+=========================================== ====================== ======================== ===================
+Target                                      Limit                  Release run r13          Release 1.1 (r12)
+=========================================== ====================== ======================== ===================
+Start cells moved                           none                   0                        
+Cells added                                 at most 250            142                      
+Setup, both modes, SS and FF with OCV       within 2 ps of r12     +61.8 ps                 +61.8 ps
+Hold, both modes, SS and FF with OCV        within 2 ps of r12     +2.3 ps (FF)             +2.5 ps (FF)
+Lane bits against their forwarded clock     as r12 within 1 ps     -7.7 to +11.5 ps         -7.7 to +11.5 ps
+``core_clk`` skew, insertion                as r12 within 1 ps     34.2 ps, 326.4 ps        34.2 ps, 326.4 ps
+``lnk_clk`` skew, insertion                 as r12 within 1 ps     33.4 ps, 159.0 ps        33.4 ps, 159.0 ps
+Lane clock spread                           as r12 within 1 ps     7.3 ps                   7.3 ps
+Power in the workload                       within 1 mW of r12     141.1 mW                 141.0 mW
+SLVT share                                  at most 25% of cells   9.0%                     8.9%
+Static drop                                 3% a rail              VDD 1.67%, VSS 1.36%     VDD 1.67%, VSS 1.36%
+=========================================== ====================== ======================== ===================
+
+Integration
+~~~~~~~~~~~
+
+Nothing changes for the chip but the register: the ports, pins, outline,
+timing budgets, supplies and the LEF abstract are release 1.1's, and the
+Liberty models are written again from the ECO'd layout. Software may clear
+the error counts with a write to ``ERROR`` in service, in place of a core
+reset (integration notes, Software).
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+- Those of release 1.1 below stand. Hold at FF has 2.3 ps left at sign-off,
+  on a scan input far from the change.
+- A count that wraps before a clear is not run.
+- CI runs no frozen check. A start cell moved by the ECO stage would show only
+  in the whole sign-off.
+
 Release 1.1
 -----------
 
