@@ -8,8 +8,9 @@ give what the chip needs to place, connect, time and power it. The ports and
 their behaviour are in the interface document, and the design behind them in
 the specification.
 
-Figures come from run r12, the release run of release 1.1 named in the release
-notes.
+Figures come from run r13, the release run of release 1.2 named in the release
+notes. The ECO of release 1.2 kept release 1.1's ports, pins, outline and clock
+trees, so every figure here is also release 1.1's (run r12).
 
 Outline and pins
 ----------------
