@@ -29,8 +29,8 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 Release 1.1 is commit `b8b7eaf` (run r12, [runs/r12_clock_gating.rst](runs/r12_clock_gating.rst)),
 and is also what make builds from this checkout without the ECO. Release 1.0 is
 commit `c0be44d` (run r11, [runs/r11_release.rst](runs/r11_release.rst)). A
-checkout of either commit still builds its layout and views with the same
-commands.
+clean clone of each commit built its layout and views again with `make route
+views` after run r13 (9 and 7 minutes on four threads).
 
 ## Targets and results
 
@@ -160,8 +160,8 @@ their bad case. For release 1.2 it then applies the patches, synthesizes the
 copy, runs the ECO on the routed database, the flow gate, equivalence of the
 ECO'd netlist with the patched RTL, the own checks and their bad cases, and
 the sign-off command's source checks on `signoff/nosing_cmb_eco.toml`. The
-source checks and the layout steps run side by side (10 minutes on this
-machine for commit `4f006f0`).
+source checks and the layout steps run side by side (12 minutes on this
+machine for commit `8470472`, with an empty home folder).
 
 Other targets: `make signoff` (both releases: the flow to GDS, the ECO, the
 views, the whole sign-off of each configuration, the own checks and the power
