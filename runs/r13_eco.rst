@@ -204,6 +204,15 @@ run by hand: the clear keeping a pending length error (5 errors), the same for
 address errors (9 errors), and a decode of the low address byte only (25
 errors). Each failed the config run.
 
+CI and earlier releases
+-----------------------
+
+``make check`` on a clean clone of commit ``8470472`` with an empty home folder
+passed all 18 steps in 12 min 21 s, the source checks and the layout steps side
+by side. Clean clones of release 1.1 (``b8b7eaf``) and release 1.0
+(``c0be44d``) built their layouts and views again with ``make route views`` on
+four threads, in 552 s and 406 s.
+
 Not checked
 -----------
 
