@@ -594,3 +594,148 @@ Sixteen chains, each within one clock domain. Flops are swapped for scan flops
 after the floorplan and stitched by location after the first global placement.
 No chain ends on a synchronizer's first stage, and ``scan_en`` gets a buffer
 tree.
+
+``scan_en`` is timed in the shift mode. The tester drives it in the same
+window as the other inputs, 0 to 3.0 ns after the shift clock edge at the pins,
+and the shift clock reaches all three clock pins at 100 MHz. Each flop's scan
+enable and each clock gate's test enable is checked against its own clock at
+SS and FF, setup and hold, as a copy of the input at that clock. The copies
+that other clocks launch are false paths, since the tester's one clock stands
+behind all three. In the functional mode ``scan_en`` stays at 0, and
+``scan_mode`` stays static in both modes. The input is buffered by the
+electrical repair to the slew limit. Hold is the closer check, since the
+input may change right after the edge: the tree's own delay must exceed the
+latest clock arrival at a flop, less the mean, plus the hold time, which is
+about 20 ps at FF.
+
+Spare cells
+-----------
+
+After tape-out a change can only cut and join metal, so the base carries
+groups of spare cells. The mix follows the changes a block like this gets:
+
+========================  ==============================================
+Change                    Cells
+========================  ==============================================
+Polarity inverted         one inverter
+Decode term added         a 2- or 3-input NAND or NOR and an inverter
+Enable gated              a NAND2 or NOR2, or an AOI21 or OAI21 in the D path
+Register held one cycle   a flop and an AOI22 or OAI22 as the hold mux
+Counter bit               a flop, an XOR2 and a NAND2 for the carry
+Net driven again          a buffer
+========================  ==============================================
+
+Each group therefore holds two ``INVx1``, one each of ``BUFx2``,
+``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``, ``OAI21x1``,
+``AOI22x1``, ``OAI22x1`` and ``XOR2x1``, two flops (``DFFHQNx1``) of the clock
+that most registers within reach use and one of each other clock there, and
+one clock gate (``ICGx1``) where gated registers lie within reach. The cells
+are LVT, for the drive that the reach below assumes. Groups near the
+configuration unit hold the logic twice, since software-visible registers
+are the likeliest to change.
+
+Inputs are tied low through ``TIELOx1`` cells of their own group (at most 20
+pins a tie cell), and outputs are left open. Every spare flop and clock gate
+is a sink of its region's clock tree from the start: the tree builder takes it
+in, and later stages leave it as built. A change then joins a spare flop's D
+and QN by metal, and its clock is already balanced. The flops of the group
+beside each lane's launch flops sit on that lane's leaf net, so that a change
+can add a launch stage. This costs clock power at every edge, about 1.1 uW a
+flop as for the other registers and 0.1 mW of added tree. Tying a flop's
+clock low and joining it later would save that, but the metal change would
+then have to branch the tree and balance it by hand.
+
+**Reach.** A change routes a cut net to a spare and back, two legs of length
+*d*, each driven by an x1 gate. Half the register paths' setup margin at SS
+(run r13: 77.9 ps), 39 ps, is given to that wire. An x1 LVT gate drives
+5.0 kohm at SS (the slope of ``NAND2x1`` and ``INVx1`` in the kit's Liberty),
+and the mean signal wire is 32.3 ohm and 0.173 fF a micron, so each leg takes
+0.865 *d* + 0.0028 *d*\ :sup:`2` ps. Two legs stay within 39 ps up to
+*d* = 21.1 um, so every register must lie within 20 um (Manhattan) of a spare
+of each type, of a flop of its own clock and, behind a gate, of a clock gate.
+Groups are planned to cover every register within 18 um, which leaves 2 um for
+a group's own spread and for legalization.
+
+**Plan.** The groups are placed after global placement, once the registers
+are legalized. Each region of the data flow gets a group at the median of its
+registers, and the westmost register left out of every group's 18 um takes
+the next one, at the free place within reach that covers the most registers
+left out. The plan below comes from that procedure on release 1.2's
+placement, before any run of this release:
+
+==================================  ======  =====  =====  ====
+Region                              Groups  Cells  Flops  Gates
+==================================  ======  =====  =====  ====
+Configuration unit and decode       1       28     3      1
+Arbiter and age matrix              8       125    21     8
+Assembler                           19      284    41     15
+Drain                               1       14     2      0
+Ingress                             5       76     11     5
+Payload bank ends (16)              28      400    56     8
+Write queues and bank select        12      175    24     7
+Queue mirror                        2       31     5      2
+Lanes, launch logic and FIFO (4)    10      143    22     1
+FIFO control                        1       16     3      1
+Credit capture                      3       44     8      0
+Total                               90      1,336  196    48
+==================================  ======  =====  =====  ====
+
+A group is named after the region that holds most of the registers it
+covers. The 1,336 cells (and about 180 tie cells) are 2.2% of release 1.2's
+61,220 standard cells. The count follows from the reach, not from a share:
+with 20 um of reach, groups stand about 30 um apart over the 35,000 um2 of
+rows.
+
+**Release 1.2 as a case.** Its 142 added cells were synthesized freely
+(AND, AO and OA cells among them). As a metal change the clear gates the next
+value of 32 count bits and the error flag with a 2-input gate each, an
+inverter where only one polarity exists, and 2 to 4 cells decode the write to
+``ERROR``: about 36 two-input gates and up to 36 inverters. The configuration
+unit's groups and their neighbours within reach are counted in run r14.
+
+**Names.** Spare instances start with ``spare_`` and the group's region
+(``spare_config_1_nor2_5``), tie cells and nets with ``spare_*_tie``. Repair,
+resizing and fill leave them as made: logic and tie cells are marked
+dont_touch when made, flops and gates once the tree is built.
+``scripts/spare_reach.tcl`` checks the final layout: every spare as made, tied
+and open, clocked spares on a clock, and every register within reach of each
+type.
+
+Decoupling capacitance
+----------------------
+
+Decap cells (``DECAPx1`` to ``DECAPx10``, RVT) take the free sites beside the
+cells that switch the most current at a clock edge, before detailed routing,
+and filler cells take the rest. The order comes from the power breakdown of
+release 1.2 (run r13), in power per cell:
+
+=========================  ========  =======  ============
+Cells                      Cells     Power    Per cell
+=========================  ========  =======  ============
+Clock tree buffers         772       6.87 mW  8.9 uW
+Clock gates                60        0.54 mW  9.0 uW
+Lane launch flops          276       1.24 mW  4.5 uW
+Macro pin drivers          3,330     (in logic and repair)
+Arbiter registers          2,212     0.42 mW  0.19 uW
+=========================  ========  =======  ============
+
+The macro pin drivers switch the macros' input pins and the long wires to
+them, which the breakdown counts within logic and repair. The arbiter's
+registers are mostly gated, so they come last. Each cell of these classes, in
+this order, takes the decap cells that fit in the gaps of its own row and the
+rows above and below, within 1.5 um of its edges. The reach is kept short so
+that decap stands where the current is drawn, and not where a wider reach
+would spread it thinly.
+
+On release 1.2's global routing this gives about 550 um2 beside the clock
+tree, 90 um2 beside the lane launch flops, 710 um2 beside the macro pin
+drivers and 640 um2 beside the arbiter, about 2,000 um2 in all. The kit's
+Liberty has no decap cells, so the sign-off's power leaves them out. Their
+capacitance and leakage come from the kit's transistor models
+(``scripts/decap_cells.py``), and the power breakdown adds the leakage by
+region.
+
+**Power.** Spares and decap may add 3 mW to the 141.1 mW of run r13. The spare
+flops and gates add about 0.3 mW of clock pin power and the tree behind them
+about 0.1 mW, and the spare logic leaks a few microwatts. Decap leakage is
+given by region once the cells are characterized.
