@@ -12,8 +12,9 @@ set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROLS
-# Shift holds scan mode and scan enable high for the whole test.
-set_case_analysis 1 [get_ports {scan_mode scan_en}]
+# Scan mode stays high for the whole test. Scan enable is timed (below), since it falls for each
+# capture cycle.
+set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/electrical.sdc
 
@@ -40,5 +41,13 @@ foreach {clock names} $ports_by_clock {
     set_output_delay {*}$budget -max 3000 $outputs
     set_output_delay {*}$budget -min 0 $outputs
 }
+
+# SCAN ENABLE
+# The tester drives scan_en in the same window as the other inputs, from the one shift clock that
+# reaches all three clock pins. It counts from core_clk, whose mean arrival is the latest of the
+# three, so each scan enable and test enable of the link and credit domains is timed against its own
+# clock's edge from the same shift edge.
+set_input_delay {*}[at_mean_arrival core_clk] -max 3000 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 
 source constraints/crossings.sdc

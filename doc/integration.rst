@@ -114,9 +114,13 @@ through the reset synchronizers, and ``scan_en`` at 1 shifts and turns the clock
 gates on through their test enable. The scan flops are ``SDFH`` cells with one
 inverted output, so a chain inverts some bits; the chain order and inversions
 are those of the netlist. Both test controls must be 0 in functional
-operation. The ``shift`` mode's SDC times the chains. Both modes hold
-``scan_en`` constant, so the tester must let it settle for one shift period
-before the first capture or shift edge. Every macro and register clock gate
+operation. The ``shift`` mode's SDC times the chains and, from release 1.3,
+``scan_en`` too. The tester drives the three clock pins from its one shift
+clock, and ``scan_en`` may change from 0.40 ns to 3.0 ns after that clock's
+rising edge at the clock pins, in both directions, so that it can fall for a
+capture cycle and rise again between two shift edges. Earlier than 0.40 ns a
+change can pass the enables that lie near the ``scan_en`` pin before their
+clock has arrived. ``scan_mode`` stays static for the whole test. Every macro and register clock gate
 passes the clock while ``scan_en`` is 1, so a shift also clocks the memory
 macros with whatever their enables show.
 

@@ -17,6 +17,10 @@ proc read_constraints {} {
     # mean crx_clk arrival with no minimum delay, and the capture flops sit at the pins, so that
     # hold is added here for repair to see.
     set_input_delay {*}[at_mean_arrival crx_clk] -min 0 -add_delay [get_ports {crx_credit[*] crx_ack}]
+
+    # The shift mode times scan_en from the mean core_clk arrival with no minimum delay, into
+    # every scan enable and test enable, and its hold is added for repair to see too.
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 }
 
 # EXTRACTION
