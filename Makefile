@@ -24,7 +24,7 @@ FORCE:
 
 .PRECIOUS: $(FLOW_DIR)/%.sum $(FLOW_DIR)/%.odb
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch repair detail_place place \
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch spares repair detail_place place decap \
         early check-floorplan check-floorplan-bad picture clean-flow FORCE
 all: place
 
@@ -50,19 +50,21 @@ synth: $(SYNTH_DIR)/nosing_cmb.v
 
 # PHYSICAL FLOW
 # Each stage reads the database of the stage before it and writes its own.
-FLOW_STAGES := floorplan pdn scan_swap global_place scan_stitch repair detail_place \
-               clock_tree cts_repair global_route detail_route eco fill final
+FLOW_STAGES := floorplan pdn scan_swap global_place scan_stitch spares repair detail_place \
+               clock_tree cts_repair global_route decap detail_route eco fill final
 floorplan_FROM := $(SYNTH_DIR)/nosing_cmb.v
 pdn_FROM := $(FLOW_DIR)/floorplan.odb
 scan_swap_FROM := $(FLOW_DIR)/pdn.odb
 global_place_FROM := $(FLOW_DIR)/scan_swap.odb
 scan_stitch_FROM := $(FLOW_DIR)/global_place.odb
-repair_FROM := $(FLOW_DIR)/scan_stitch.odb
+spares_FROM := $(FLOW_DIR)/scan_stitch.odb
+repair_FROM := $(FLOW_DIR)/spares.odb
 detail_place_FROM := $(FLOW_DIR)/repair.odb
 clock_tree_FROM := $(FLOW_DIR)/detail_place.odb
 cts_repair_FROM := $(FLOW_DIR)/clock_tree.odb
 global_route_FROM := $(FLOW_DIR)/cts_repair.odb
-detail_route_FROM := $(FLOW_DIR)/global_route.odb
+decap_FROM := $(FLOW_DIR)/global_route.odb
+detail_route_FROM := $(FLOW_DIR)/decap.odb
 eco_FROM := $(FLOW_DIR)/detail_route.odb
 fill_FROM := $(FLOW_DIR)/eco.odb
 final_FROM := $(FLOW_DIR)/fill.odb
@@ -264,6 +266,23 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 include scripts/checks.mk
 
+# DECAP CELLS
+# The committed table of the decap cells' capacitance and leakage is simulated again from the kit's
+# netlists and models, and must come out the same. The bad case asks for a cell the kit lacks.
+DECAP_DIR := $(BUILD)/decap
+DECAP_CELLS := DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+
+.PHONY: decap-cells decap-cells-bad
+decap-cells:
+	mkdir -p $(DECAP_DIR)
+	python3 scripts/decap_cells.py $(DECAP_CELLS) --vt R L --build $(DECAP_DIR) --tsv $(DECAP_DIR)/decap_cells.tsv \
+	    --rst $(DECAP_DIR)/decap_cells.rst > $(DECAP_DIR)/decap_cells.log 2>&1 || { tail -20 $(DECAP_DIR)/decap_cells.log; exit 1; }
+	diff doc/generated/decap_cells.tsv $(DECAP_DIR)/decap_cells.tsv
+	@echo "PASS decap cells as in doc/generated/decap_cells.tsv"
+
+decap-cells-bad:
+	tests/cases/decap_cells_bad.sh
+
 # PROTOCOL MODELS
 # Outside CI: each model is compiled from the model checker's C output and must end with no error.
 MODEL_DIR := $(BUILD)/model
@@ -320,7 +339,7 @@ signoff: route views
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the
 # sources and those of the layout run side by side.
-SOURCE_STEPS := function formal formal-bad
+SOURCE_STEPS := function formal formal-bad decap-cells decap-cells-bad
 LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad
 CHECK_LOG := $(BUILD)/check
 

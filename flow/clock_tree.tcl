@@ -8,6 +8,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The clocked spares are sinks of the trees, and the tree builder stops on a sink that is
+# dont_touch, so they are free until the trees are built.
+set clocked_spares [lmap inst [$block getInsts] {
+    expr {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
+}]
+foreach inst $clocked_spares { $inst setDoNotTouch 0 }
+
 proc microns {value} {
     global dbu
     expr {double($value) / $dbu}
@@ -37,7 +44,7 @@ proc clock_port {net} {
 set gate_master [[ord::get_db] findMaster $macro_clock_gate]
 set macro_gates {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }]
@@ -107,7 +114,8 @@ puts "core_clk trunk: $trunk_stages stages of $trunk_buffer to ([microns $middle
 set register_gate_master [[ord::get_db] findMaster $register_clock_gate]
 set tree_nets [list [$root_net getName] lnk_clk crx_clk]
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $macro_gate_names} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $macro_gate_names ||
+        [string match spare_* [$inst getName]]} continue
     $inst swapMaster $register_gate_master
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
@@ -229,7 +237,7 @@ proc driver_distance {net x y} {
 }
 set gates {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set gated [gated_registers $inst]
     set lead [expr {[$inst getName] in $macro_gate_names ? $macro_clock_lead : 0.0}]
     dict set gates [$inst getName] [list $inst $gated $lead]
@@ -415,6 +423,7 @@ foreach lane {0 1 2 3} {
         incr sum_y $y
     }
     set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+
     set leaf_driver [lindex [lmap iterm [[$block findNet $leaf] getITerms] {
         expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
     }] 0]
@@ -427,6 +436,15 @@ foreach lane {0 1 2 3} {
     [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     foreach clock_pin $clock_pins {
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+
+    # The spare flops of the lane's own group join the leaf, so that a change can add a launch
+    # stage.
+    foreach inst [$block getInsts] {
+        if {![string match "spare_lane${lane}_1_dff_lnk_clk_*" [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
         $clock_pin disconnect
         $clock_pin connect $net
     }
@@ -454,6 +472,9 @@ foreach lane {0 1 2 3} {
 # LEGALIZATION
 detailed_placement
 check_placement
+
+# Later stages leave the clocked spares as made.
+foreach inst $clocked_spares { $inst setDoNotTouch 1 }
 
 # REPORTS
 set_routing_layers -signal $signal_layers -clock $trunk_layers

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/platform.tcl
-read_db $results/global_route.odb
+read_db $results/decap.odb
 source flow/clocked.tcl
 set_thread_count $threads
 

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/platform.tcl
-read_db $results/scan_stitch.odb
+read_db $results/spares.odb
 source flow/timing.tcl
 set_thread_count $threads
 

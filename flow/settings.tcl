@@ -63,6 +63,24 @@ set placement_seed 1
 # leave out, so the stages before the clock tree see the lane clock edges this much later.
 set lane_clock_chain 80
 
+# SPARE CELLS
+# Every register lies within spare_reach of each spare type (specification, Spare cells). Groups
+# are planned closer, for the spread of a group and its legalization.
+set spare_reach 20.0
+set spare_cover 18.0
+set spare_vt L
+set spare_logic {INVx1 2 BUFx2 1 NAND2x1 1 NOR2x1 1 NAND3x1 1 NOR3x1 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1}
+set spare_flop DFFHQNx1
+set spare_flops 2                      ;# for each clock with registers within reach
+set spare_gate ICGx1
+set spare_tie TIELOx1
+set spare_tie_loads 20
+# The configuration unit's registers are covered first, by groups of their own that hold the logic
+# twice: the clear of release 1.2 as a metal change needs about 36 two-input gates and 36
+# inverters (specification, Spare cells).
+set spare_seed_regions {config}
+set spare_seed_copies 2
+
 # REPAIR
 set setup_margin 0.0
 # Routing took about 40 ps of core_clk setup slack after the tree repair (r07), so that repair
@@ -70,9 +88,9 @@ set setup_margin 0.0
 set routed_setup_margin 30.0
 # Hold repair pads only the ends that miss its margin. Padding ends that already met it took 5,202
 # of the 7,262 hold buffers of r11. The routed ECO's margin covers the difference between the
-# flow's final hold and sign-off's, 0.1 ps at FF in r11.
+# flow's final hold and sign-off's at FF: 0.1 ps in r11, 4.2 ps in r14c.
 set hold_margin 5.0
-set eco_hold_margin 3.0
+set eco_hold_margin 8.0
 
 # CLOCK TREES
 # SLVT clock buffers: in LVT the tree below the trunk took 209 ps (r06), over its 200 ps share.
@@ -102,6 +120,15 @@ set lane_port_buffer BUFx12f_ASAP7_75t_SL
 # after the inverter near its buffer: with two cells each lane's bits came 18 to 20 ps (SS) and
 # 12 to 14 ps (FF) ahead on average (r12).
 set lane_clock_delay {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+
+# DECAP
+# Beside the cells of the highest switching current, in proportion to their power in the workload
+# of run r13 (mW), and within the first reach (um) of their edges in their own row and the rows
+# above and below that gives the area (specification, Decoupling capacitance)
+set decap_masters [lmap size {1 2 4 6 10} { format DECAPx%d_ASAP7_75t_R $size }]
+set decap_classes {clock 7.41 lane 1.24 macro 3.2 arbiter 0.42}
+set decap_density 72.0                 ;# um2 for each mW
+set decap_reaches {1.5 3.0 4.5 6.0}
 
 # FILL
 set fill_masters [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]

@@ -19,10 +19,11 @@ show = grep -v -E '$(CHECK_TOOL_LINES)|^(  |$$)' $(1)
 
 .PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
         lane-table lane-table-bad cell-mix cell-mix-bad liberty-check liberty-check-bad hold-classes \
-        hold-classes-bad
+        hold-classes-bad spare-reach spare-reach-bad scan-enable-window scan-enable-window-bad
 
-checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check hold-classes
-checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad hold-classes-bad
+checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check hold-classes spare-reach scan-enable-window
+checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad hold-classes-bad \
+            spare-reach-bad scan-enable-window-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells have the same function, so renamed
@@ -108,6 +109,42 @@ cell-mix-bad: $(CHECK_DEF)
 	    scripts/cell_mix.tcl > $(CHECK_DIR)/cell_mix_bad.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL SLVT share" $(CHECK_DIR)/cell_mix_bad.log
 
+# SPARE CELLS
+SPARE_ENV = SPARE_DEF=$(CHECK_DEF) SPARE_LIST=$(FLOW_DIR)/reports/spares.txt
+
+spare-reach: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(SPARE_ENV) $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/spare_reach.tcl \
+	    > $(CHECK_DIR)/spare_reach.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/spare_reach.log); exit $$status
+
+# Every XOR2 spare is taken out and one NAND2 spare resized.
+spare-reach-bad: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(SPARE_ENV) SPARE_CASE=tests/cases/spare_reach_removed.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/spare_reach.tcl \
+	    > $(CHECK_DIR)/spare_reach_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL .* registers lie farther than 20.0 um from a XOR2 spare" $(CHECK_DIR)/spare_reach_bad.log
+	grep -q "^FAIL spare .*_nand2_.* is NAND2x2_ASAP7_75t_L, not NAND2x1_ASAP7_75t_L as made" $(CHECK_DIR)/spare_reach_bad.log
+	grep -q "^FAIL .* spares were made and .* stand in the layout" $(CHECK_DIR)/spare_reach_bad.log
+
+# SCAN ENABLE AT THE PINS
+# The tester's window for scan_en, timed from the clock pins at both corners.
+WINDOW_ENV = WINDOW_DEF=$(CHECK_DEF) WINDOW_SPEF=$(CHECK_SPEF)
+
+scan-enable-window: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	status=0; for corner in ss ff; do \
+	    $(WINDOW_ENV) WINDOW_CORNER=$$corner $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/scan_enable_window.tcl \
+	        > $(CHECK_DIR)/scan_enable_window_$$corner.log 2>&1 || status=1; \
+	    $(call show,$(CHECK_DIR)/scan_enable_window_$$corner.log); \
+	done; exit $$status
+
+# The window opens at the clock edge, before the clock reaches the registers.
+scan-enable-window-bad: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(WINDOW_ENV) WINDOW_CORNER=ff WINDOW_CASE=tests/cases/scan_enable_early.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) \
+	    scripts/scan_enable_window.tcl > $(CHECK_DIR)/scan_enable_window_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL ff hold from scan_en misses by .* window 0.00 to 3.00 ns" $(CHECK_DIR)/scan_enable_window_bad.log
+
 # LIBERTY MODELS
 # Each model stands in a wrapper and is timed against the block's own port timing in its mode
 # and at its corner, from the same SDC copy that the model was written with.
@@ -188,4 +225,4 @@ power-breakdown-bad:
 	    test $$? -eq 1 || exit 1; \
 	done
 	grep -q "^FAIL .* line [0-9]*: total_w 'nan' is not a finite number" $(POWER_BAD)/nan_row.log
-	grep -q "^FAIL groups 1 to 8 sum to .* mW, report.json's power_mw is" $(POWER_BAD)/short_table.log
+	grep -q "^FAIL groups 1 to 9 sum to .* mW, report.json's power_mw is" $(POWER_BAD)/short_table.log

@@ -29,11 +29,12 @@ CLOCK_NAME = re.compile(r"clkbuf_|core_clk_trunk_|macro_clock_buffer_|ftx_clk\d+
 HOLD_NAME = re.compile(r"hold_?\d+$")
 REPAIR_NAME = re.compile(r"(rebuffer|remap|split|wire|load_slew|max_cap|max_length|input|output)_?\d+$")
 SYNTHESIS_NAME = re.compile(r"_\d+_$")
-ECO_NAME = re.compile(r"^eco\d+$")   # gates that an ECO stage added (eco/change.tcl)
+ECO_NAME = re.compile(r"^eco\d+$")   # gates that a functional ECO stage adds
+SPARE_NAME = re.compile(r"^spare_")
 LANE_NAME = re.compile(r"u_link\.(g_lane\[(\d+)\])\.")
 
 GROUPS = ("macros", "macro estimates", "registers", "clock gates", "clock tree", "logic",
-          "repair and port buffers", "hold buffers")
+          "repair and port buffers", "hold buffers", "spares")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bodhBODH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 COMMENT = re.compile(r"(\\\S+)|//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", re.S)
@@ -392,6 +393,54 @@ def read_estimates(path):
     return estimates
 
 
+# DECAP
+# The kit's Liberty has no decap cells, so the sign-off's power leaves them out. Their leakage comes
+# from the table that scripts/decap_cells.py simulates, at the power corner.
+DECAP_NAME = re.compile(r"^decap_([a-z]+)_\d+$")
+DECAP_CORNER = "TT"
+
+
+def read_decap_table(path):
+    table = {}
+    try:
+        lines = open(path, encoding="utf-8").read().splitlines()
+    except OSError as error:
+        fatal(f"cannot read {path}: {error}")
+    header = lines[0].split("\t") if lines else []
+    for column in ("cell", "corner", "area_um2", "leakage_nw"):
+        if column not in header:
+            fatal(f"{path}: no column {column}")
+    for number, line in enumerate(lines[1:], start=2):
+        fields = dict(zip(header, line.split("\t")))
+        if fields.get("corner") != DECAP_CORNER:
+            continue
+        try:
+            area, leakage = float(fields["area_um2"]), float(fields["leakage_nw"])
+        except (KeyError, ValueError):
+            fatal(f"{path} line {number} cannot be parsed")
+        if not (math.isfinite(area) and math.isfinite(leakage)):
+            fatal(f"{path} line {number}: area or leakage is not a finite number")
+        table[fields["cell"]] = (area, leakage)
+    return table
+
+
+def decap_rows(netlist, table, fails):
+    classes = defaultdict(lambda: [0, 0.0, 0.0])
+    for cell, master in netlist.cells.items():
+        if not master.startswith("DECAP"):
+            continue
+        if master not in table:
+            fails.add("decap", f"decap {cell} is {master}, which {DECAP_CORNER} rows of the decap table lack")
+            continue
+        match = DECAP_NAME.match(cell)
+        row = classes[match.group(1) if match else "other"]
+        area, leakage = table[master]
+        row[0] += 1
+        row[1] += area
+        row[2] += leakage * 1e-6
+    return classes
+
+
 # GROUPS
 def unit_of(cell):
     first = cell.split(".")[0]
@@ -418,6 +467,17 @@ def macro_label(master, pins):
     return f"{master} ({kind}), {clocks}" if kind else f"{master}, {clocks}"
 
 
+def spare_kind(cell, master, clocks):
+    if TIE.match(master):
+        return "tie cells"
+    if REGISTER.match(master):
+        clock = clocks.register_clock.get(cell)
+        return f"flops, {clock[0]}" if clock else "flops, no clock"
+    if CLOCK_GATE.match(master):
+        return "clock gates"
+    return "logic"
+
+
 # A cell that the trace finds on a clock net counts as clock tree whatever its name, as the
 # output buffers of the forwarded lane clocks do.
 def classify(cell, master, clocks):
@@ -426,6 +486,8 @@ def classify(cell, master, clocks):
         if not pins:
             return None, f"macro {cell} ({master}) has no pin on a traced clock net"
         return ("macros", macro_label(master, pins)), None
+    if SPARE_NAME.match(cell):
+        return ("spares", spare_kind(cell, master, clocks)), None
     if CLOCK_GATE.match(master):
         if cell not in clocks.domain:
             return None, f"clock gate {cell} ({master}) is on no traced clock net"
@@ -497,6 +559,8 @@ def breakdown(rows, netlist, clocks, estimates, fails):
         sums[key].add(values)
         masters[master] += 1
     for cell in sorted(set(netlist.cells) - seen):
+        if PHYSICAL.match(netlist.cells[cell]):
+            continue
         fails.add("missing", f"instance {cell} of the netlist is not in the power table")
 
     for master in sorted(estimates):
@@ -549,6 +613,8 @@ def table_rows(sums):
 def formatted(values, group):
     if group == "macro estimates":
         return ["-", "-", "-", f"{values[3]:.3f}"]
+    if group == "decap estimates":
+        return ["-", "-", f"{values[2]:.6f}", f"{values[3]:.6f}"]
     return [f"{value:.3f}" for value in values]
 
 
@@ -569,7 +635,8 @@ def write_tsv(path, rows):
     with open(path, "w", encoding="utf-8") as file:
         file.write("group\tsubgroup\tinstances\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw\n")
         for group, subgroup, count, values in rows:
-            file.write("\t".join([group, subgroup, str(count)] + [f"{value:.3f}" for value in values]) + "\n")
+            digits = 6 if group == "decap estimates" else 3
+            file.write("\t".join([group, subgroup, str(count)] + [f"{value:.{digits}f}" for value in values]) + "\n")
 
 
 def write_rst(path, rows, run):
@@ -593,6 +660,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="routed netlist of the same build")
     parser.add_argument("--limits", default="signoff/nosing_cmb.limits.toml")
     parser.add_argument("--run", required=True, help="run name for the caption, as r11")
+    parser.add_argument("--decap-table", default="doc/generated/decap_cells.tsv")
     parser.add_argument("--tsv", required=True)
     parser.add_argument("--rst", required=True)
     arguments = parser.parse_args()
@@ -612,9 +680,13 @@ def main():
     clocks = Clocks(netlist, fails)
     sums, physical = breakdown(rows, netlist, clocks, estimates, fails)
     table, total = table_rows(sums)
+    decaps = decap_rows(netlist, read_decap_table(arguments.decap_table), fails)
 
     print_table(table)
     print(f"left out: {physical} fill, tap and decap cells at 0 W")
+    for name, (count, area, leakage) in sorted(decaps.items()):
+        print(f"decap beside {name}: {count} cells, {area:.1f} um2, leakage {leakage * 1e3:.4f} uW at {DECAP_CORNER} "
+              f"(kit's models, not in the sign-off's power)")
     registers = len(clocks.register_clock)
     gated = sum(1 for clock in clocks.register_clock.values() if clock[1])
     macro_pins = sum(len(pins) for pins in clocks.macro_pins.values())
@@ -625,14 +697,16 @@ def main():
     for figure, value in zip(("internal_power_mw", "switching_power_mw", "leakage_power_mw", "power_mw"), total):
         print(f"{figure}: groups {value:.3f}, report {report[figure]:.3f}")
         if abs(value - report[figure]) > TOLERANCE_MW:
-            fails.add("sum", f"groups 1 to 8 sum to {value:.3f} mW, report.json's {figure} is {report[figure]:.3f} mW "
+            fails.add("sum", f"groups 1 to {len(GROUPS)} sum to {value:.3f} mW, report.json's {figure} is {report[figure]:.3f} mW "
                       f"({value - report[figure]:+.3f} mW, tolerance {TOLERANCE_MW} mW)")
     if fails.report():
         sys.exit(1)
 
+    for name, (count, area, leakage) in sorted(decaps.items()):
+        table.append(("decap estimates", f"{name}, {area:.1f} um2, not in the total", count, [0.0, 0.0, leakage, leakage]))
     write_tsv(arguments.tsv, table)
     write_rst(arguments.rst, table, arguments.run)
-    print(f"PASS power of run {arguments.run}: {total[3]:.3f} mW in groups 1 to 8, "
+    print(f"PASS power of run {arguments.run}: {total[3]:.3f} mW in groups 1 to {len(GROUPS)}, "
           f"report.json {report['power_mw']:.3f} mW")
 
 

@@ -20,11 +20,11 @@ sdc = ["constraints/shift.sdc"]
 # HAND-OFF VIEWS
 
 [[rebuilt]]
-committed = "views/release_1.1/nosing_cmb.lef"
+committed = "views/nosing_cmb.lef"
 built = "build/views/nosing_cmb.lef"
 
 [[rebuilt]]
-committed = "views/release_1.1/nosing_cmb_*.lib"
+committed = "views/nosing_cmb_*.lib"
 built = "build/views/nosing_cmb_*.lib"
 
 # MACROS
