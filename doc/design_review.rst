@@ -9,7 +9,10 @@ findings of a review of the clock-gating change of release 1.1, made on the
 changed plan before its RTL was written, each with a failing case. R37 to R47
 are the findings of a review of release 1.2 (``ERROR`` cleared by a write, made
 as an ECO on release 1.1's routed database), made on the changed interface and
-the ECO plan before the RTL patch was written. Each fault is
+the ECO plan before the RTL patch was written. R48 to R53 are the findings of
+a review of release 1.3's plans (spare cells, decap and ``scan_en`` timed in
+the shift mode), made on the changed specification before the flow was
+changed. Each fault is
 fixed in the specification and covered by the test or run named in the last
 column. Bench runs are named by their plusargs, as in ``design.json``.
 
@@ -408,3 +411,61 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
      - Every own check, its bad case and the views run on release 1.2 through
        make ``ECO=1``, and ``make signoff`` runs both configurations.
      - ``make signoff`` (both configurations), ``make eco-checks``
+   * - R48
+     - The shift mode counts ``scan_en`` from each clock's mean arrival at
+       its registers, but the tester sees the pins. A change right at the
+       shift clock's edge reaches the lane 0 FIFO's write gate 22 ps later,
+       while that gate's clock arrives about 0.2 ns after the pin at FF,
+       which breaks hold that sign-off shows met.
+     - serious
+     - The window at the pins is stated: ``scan_en`` may change from 0.40 ns
+       to 3.0 ns after the shift clock's edge at the clock pins, and the
+       integration notes give it. A check times that window from the pins.
+     - ``make scan-enable-window`` at SS and FF (bad case: a window that
+       opens at the edge fails hold at FF)
+   * - R49
+     - The spares near the configuration unit could not have made release
+       1.2's clear as a metal change: one plain group holds 24 logic cells,
+       the change about 36 two-input gates and up to 36 inverters, so it
+       would have used up the spares of four regions.
+     - serious
+     - The configuration unit is covered first, by groups of its own that
+       hold the logic twice (four groups, 96 logic cells). The spares within
+       reach of every error count register are counted on the final layout.
+     - ``make spare-reach`` (error counts line), run r14
+   * - R50
+     - No flow step saw ``scan_en``'s hold: the flow read the functional
+       constraints with the case analysis lifted and no input delay on
+       ``scan_en``, so about 12,600 scan and test enables went unrepaired,
+       with a budget of about 35 ps at FF.
+     - serious
+     - The flow adds the shift mode's minimum delay on ``scan_en`` at each
+       clock's mean arrival to its own constraints, so hold repair sees
+       every enable.
+     - Sign-off ``slack`` in the shift mode at FF, run r14
+   * - R51
+     - Every gap within 1.5 um of a class's cells took decap, so area
+       followed cell count and free space: the arbiter's registers (0.42 mW)
+       got 640 um2 and the clock tree (7.41 mW) 550 um2.
+     - minor
+     - Each class gets 72 um2 of decap for each mW of its power, and the
+       reach grows until it has its area. Capacitance and leakage come from
+       the kit's transistor models and are given by class.
+     - ``make decap-cells``, the decap report of the flow by class, run r14
+   * - R52
+     - Seeding a group at every region's median padded the count (90 groups,
+       2.2% of the cells), and the plan's area of the rows and spacing of the
+       groups were wrong.
+     - minor
+     - Only the configuration unit is seeded. The rest comes from the cover,
+       and the figures are corrected (32,300 um2 of rows, groups about
+       20 um apart).
+     - The plan against the placed spares in run r14, ``make spare-reach``
+   * - R53
+     - The plan gave the clock power of spares on the tree but not the skew:
+       a register moved behind a spare ``ICGx1`` arrives one gate delay
+       late, 21 to 29 ps at SS and 11 to 15 ps at FF.
+     - minor
+     - The specification states the cost that falls on a change, and the
+       added sinks' effect on the base is measured.
+     - ``make clock-report`` and ``make lane-table`` in run r14

@@ -595,18 +595,29 @@ after the floorplan and stitched by location after the first global placement.
 No chain ends on a synchronizer's first stage, and ``scan_en`` gets a buffer
 tree.
 
-``scan_en`` is timed in the shift mode. The tester drives it in the same
-window as the other inputs, 0 to 3.0 ns after the shift clock edge at the pins,
-and the shift clock reaches all three clock pins at 100 MHz. Each flop's scan
-enable and each clock gate's test enable is checked against its own clock at
-SS and FF, setup and hold, as a copy of the input at that clock. The copies
-that other clocks launch are false paths, since the tester's one clock stands
-behind all three. In the functional mode ``scan_en`` stays at 0, and
-``scan_mode`` stays static in both modes. The input is buffered by the
-electrical repair to the slew limit. Hold is the closer check, since the
-input may change right after the edge: the tree's own delay must exceed the
-latest clock arrival at a flop, less the mean, plus the hold time, which is
-about 20 ps at FF.
+``scan_en`` is timed in the shift mode. The shift clock reaches all three
+clock pins at 100 MHz. Like every other input in the shift mode, ``scan_en``
+is constrained from 0 to 3.0 ns after each clock's mean arrival at its
+registers, as a copy of the input at each clock, and each flop's scan enable
+and each clock gate's test enable is checked against its own clock at SS and
+FF, setup and hold. The copies that other clocks launch are false paths,
+since the tester's one clock stands behind all three. In the functional mode
+``scan_en`` stays at 0, and ``scan_mode`` stays static in both modes.
+
+The tester sees the pins, not the mean arrival, so the window is also given at
+the pins: ``scan_en`` may change from 0.40 ns to 3.0 ns after the shift
+clock's rising edge at the clock pins. The latest mean arrival is about
+0.2 ns at FF (``core_clk``), and a few enables lie next to the ``scan_en`` pin
+(the lane 0 FIFO's write gate is 22 ps from it), so a change right at the edge
+would break their hold by up to 0.2 ns. ``scripts/scan_enable_window.tcl``
+times that window at both corners on the final layout.
+
+The electrical repair buffers ``scan_en`` to the slew limit. Hold is the
+closer check, since the input may change right after the edge, so the flow
+adds the shift mode's hold on ``scan_en`` to its own constraints and repairs
+it with the rest. The budget is about 35 ps at FF: 12 ps from the mean to the
+latest flop, up to 15 ps of scan enable hold time in the kit's Liberty, and
+8 ps of uncertainty.
 
 Spare cells
 -----------
@@ -614,36 +625,43 @@ Spare cells
 After tape-out a change can only cut and join metal, so the base carries
 groups of spare cells. The mix follows the changes a block like this gets:
 
-========================  ==============================================
+========================  ==================================================
 Change                    Cells
-========================  ==============================================
+========================  ==================================================
 Polarity inverted         one inverter
 Decode term added         a 2- or 3-input NAND or NOR and an inverter
 Enable gated              a NAND2 or NOR2, or an AOI21 or OAI21 in the D path
 Register held one cycle   a flop and an AOI22 or OAI22 as the hold mux
 Counter bit               a flop, an XOR2 and a NAND2 for the carry
 Net driven again          a buffer
-========================  ==============================================
+========================  ==================================================
 
 Each group therefore holds two ``INVx1``, one each of ``BUFx2``,
 ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``, ``AOI21x1``, ``OAI21x1``,
 ``AOI22x1``, ``OAI22x1`` and ``XOR2x1``, two flops (``DFFHQNx1``) of the clock
 that most registers within reach use and one of each other clock there, and
 one clock gate (``ICGx1``) where gated registers lie within reach. The cells
-are LVT, for the drive that the reach below assumes. Groups near the
-configuration unit hold the logic twice, since software-visible registers
-are the likeliest to change.
+are LVT, for the drive that the reach below assumes.
 
 Inputs are tied low through ``TIELOx1`` cells of their own group (at most 20
-pins a tie cell), and outputs are left open. Every spare flop and clock gate
-is a sink of its region's clock tree from the start: the tree builder takes it
-in, and later stages leave it as built. A change then joins a spare flop's D
-and QN by metal, and its clock is already balanced. The flops of the group
-beside each lane's launch flops sit on that lane's leaf net, so that a change
-can add a launch stage. This costs clock power at every edge, about 1.1 uW a
-flop as for the other registers and 0.1 mW of added tree. Tying a flop's
-clock low and joining it later would save that, but the metal change would
-then have to branch the tree and balance it by hand.
+pins a tie cell), and outputs are left open. A NOR or an AOI with all but one
+input tied low serves as an inverter. Every spare flop and clock gate is a sink
+of its region's clock tree from the start: the tree builder takes it in and
+balances it, and later stages leave it as built. A change then joins a spare
+flop's D and QN by metal, and its clock is already there. The flops of the
+group beside each lane's launch flops sit on that lane's leaf net, so that a
+change can add a launch stage. The cost is clock power at every edge, about
+1.1 uW a flop as for the other registers, 0.2 mW for the 174 planned flops and
+45 gates, and about 0.1 mW of tree behind them. Tying the clocks low and
+joining them later would save that, but the metal change would then have to
+branch the tree and balance it by hand.
+
+The skew cost falls on a change, not on the base. A register moved behind a
+spare clock gate arrives one gate delay late, 21 to 29 ps at SS and 11 to 15 ps
+at FF for 1 to 2 fF of load (``ICGx1`` in the kit's Liberty), which the change
+must take from its hold and setup margins, as release 1.1's gates aimed each
+gated branch at the mean by their place on the tree. The added sinks move a
+leaf net's load by one flop pin, well under 1 ps.
 
 **Reach.** A change routes a cut net to a spare and back, two legs of length
 *d*, each driven by an x1 gate. Half the register paths' setup margin at SS
@@ -653,50 +671,65 @@ and the mean signal wire is 32.3 ohm and 0.173 fF a micron, so each leg takes
 0.865 *d* + 0.0028 *d*\ :sup:`2` ps. Two legs stay within 39 ps up to
 *d* = 21.1 um, so every register must lie within 20 um (Manhattan) of a spare
 of each type, of a flop of its own clock and, behind a gate, of a clock gate.
-Groups are planned to cover every register within 18 um, which leaves 2 um for
-a group's own spread and for legalization.
+A register's distance is counted to the centre of a group, whose cells stand
+in a square of rows around it and must lie within 3 um of it after
+legalization. Groups are planned to cover every register within 18 um, which
+leaves 2 um for legalization. ``scripts/spare_reach.tcl`` measures the final
+layout against the 20 um.
 
-**Plan.** The groups are placed after global placement, once the registers
-are legalized. Each region of the data flow gets a group at the median of its
-registers, and the westmost register left out of every group's 18 um takes
-the next one, at the free place within reach that covers the most registers
-left out. The plan below comes from that procedure on release 1.2's
-placement, before any run of this release:
+**Plan.** The groups are placed after global placement, from the registers'
+legalized places, before repair. The configuration unit is covered first, by
+groups of its own that hold the logic twice. Then the westmost register left
+out of every group's 18 um takes the next group, at the free place within
+reach that covers the most registers left out. Diamonds of 18 um (648 um2)
+over the 32,300 um2 that the macros leave would need about 50 groups if the
+registers filled the rows evenly; they lie in bands and channels between the
+macros, so the cover takes about 80, some 20 um apart. A group is named after
+the region that holds most of the registers it covers, and serves every
+register within reach, whatever its region. The plan below comes from that
+procedure on the first global placement of this release's netlist, before
+the flow was changed further:
 
-==================================  ======  =====  =====  ====
-Region                              Groups  Cells  Flops  Gates
-==================================  ======  =====  =====  ====
-Configuration unit and decode       1       28     3      1
-Arbiter and age matrix              8       125    21     8
-Assembler                           19      284    41     15
-Drain                               1       14     2      0
-Ingress                             5       76     11     5
-Payload bank ends (16)              28      400    56     8
-Write queues and bank select        12      175    24     7
-Queue mirror                        2       31     5      2
-Lanes, launch logic and FIFO (4)    10      143    22     1
-FIFO control                        1       16     3      1
-Credit capture                      3       44     8      0
-Total                               90      1,336  196    48
-==================================  ======  =====  =====  ====
+=====================================  ======  =====  =====  =====
+Region (groups named after it)         Groups  Cells  Flops  Gates
+=====================================  ======  =====  =====  =====
+Configuration unit and decode          4       110    10     4
+Arbiter and age matrix                 12      185    29     12
+Assembler                              12      180    26     10
+Drain (served by its neighbours)       0       0      0      0
+Ingress                                10      150    20     10
+Payload bank ends (16)                 17      242    34     4
+Write queues and bank select           12      172    24     4
+Queue mirror                           1       16     3      1
+Lanes, launch logic and FIFO (4)       8       115    19     0
+FIFO control                           1       15     3      0
+Credit capture                         2       30     6      0
+Total                                  79      1,215  174    45
+=====================================  ======  =====  =====  =====
 
-A group is named after the region that holds most of the registers it
-covers. The 1,336 cells (and about 180 tie cells) are 2.2% of release 1.2's
-61,220 standard cells. The count follows from the reach, not from a share:
-with 20 um of reach, groups stand about 30 um apart over the 35,000 um2 of
-rows.
+The 1,215 cells (and about 160 tie cells) are 2.0% of release 1.2's 61,220
+standard cells. The count follows from the reach, not from a share.
 
-**Release 1.2 as a case.** Its 142 added cells were synthesized freely
-(AND, AO and OA cells among them). As a metal change the clear gates the next
-value of 32 count bits and the error flag with a 2-input gate each, an
-inverter where only one polarity exists, and 2 to 4 cells decode the write to
-``ERROR``: about 36 two-input gates and up to 36 inverters. The configuration
-unit's groups and their neighbours within reach are counted in run r14.
+**Release 1.2 as a case.** Its 142 added cells were synthesized freely (AND,
+AO and OA cells among them). As a metal change the clear gates the next value
+of 32 count bits and the error flag with a 2-input gate each, an inverter
+where only one polarity exists, and 2 to 4 cells decode the write to
+``ERROR``: about 36 two-input gates and up to 36 inverters, 72 cells. With
+one plain group the configuration unit held 24 logic cells, and the change
+would have taken the spares of four regions. Its own four groups now hold 96
+logic cells: 16 inverters, 8 buffers and 72 gates, of which 36 serve as
+two-input gates and the rest as inverters with inputs tied, so spares near
+the configuration unit cover the whole change. Timing is the harder part: the
+change's own logic came 29.4 ps from the clock in RVT (run r13a), and spares
+at the edge of reach take up to 39 ps of wire, so a change of the error
+counts' next state must draw on the groups nearest the counts. Run r14 counts
+the spares within reach of the counts.
 
 **Names.** Spare instances start with ``spare_`` and the group's region
 (``spare_config_1_nor2_5``), tie cells and nets with ``spare_*_tie``. Repair,
-resizing and fill leave them as made: logic and tie cells are marked
-dont_touch when made, flops and gates once the tree is built.
+resizing and fill leave them as made: every spare is marked dont_touch when
+made, and the clocked ones are freed only while the trees are built, since the
+tree builder stops on a sink that is dont_touch.
 ``scripts/spare_reach.tcl`` checks the final layout: every spare as made, tied
 and open, clocked spares on a clock, and every register within reach of each
 type.
@@ -704,38 +737,36 @@ type.
 Decoupling capacitance
 ----------------------
 
-Decap cells (``DECAPx1`` to ``DECAPx10``, RVT) take the free sites beside the
+Decap cells (``DECAPx1`` to ``DECAPx10``, RVT) take free sites beside the
 cells that switch the most current at a clock edge, before detailed routing,
-and filler cells take the rest. The order comes from the power breakdown of
-release 1.2 (run r13), in power per cell:
+and filler cells take the rest. Each class of cells gets decap in proportion
+to its power in the workload of release 1.2 (run r13):
 
-=========================  ========  =======  ============
-Cells                      Cells     Power    Per cell
-=========================  ========  =======  ============
-Clock tree buffers         772       6.87 mW  8.9 uW
-Clock gates                60        0.54 mW  9.0 uW
-Lane launch flops          276       1.24 mW  4.5 uW
-Macro pin drivers          3,330     (in logic and repair)
-Arbiter registers          2,212     0.42 mW  0.19 uW
-=========================  ========  =======  ============
+==========================  ======  =======  ========  =========
+Cells                       Cells   Power    Per cell  Decap
+==========================  ======  =======  ========  =========
+Clock tree buffers, gates   832     7.41 mW  8.9 uW    534 um2
+Lane launch flops           276     1.24 mW  4.5 uW    89 um2
+Macro pin drivers           3,387   3.2 mW   0.94 uW   230 um2
+Arbiter registers           2,212   0.42 mW  0.19 uW   30 um2
+==========================  ======  =======  ========  =========
 
-The macro pin drivers switch the macros' input pins and the long wires to
-them, which the breakdown counts within logic and repair. The arbiter's
-registers are mostly gated, so they come last. Each cell of these classes, in
-this order, takes the decap cells that fit in the gaps of its own row and the
-rows above and below, within 1.5 um of its edges. The reach is kept short so
-that decap stands where the current is drawn, and not where a wider reach
-would spread it thinly.
+The density, 72 um2 for each mW, is what the gaps beside the clock tree hold
+within 3 um, and the other classes take the same density. Each cell of a class
+takes the widest decap cells that fit in the gaps of its own row and the rows
+above and below, within 1.5 um of its edges, and the reach grows in steps of
+1.5 um until the class has its area. The macros' own power, about 110 mW,
+is drawn inside the macros and gets no decap here.
 
-On release 1.2's global routing this gives about 550 um2 beside the clock
-tree, 90 um2 beside the lane launch flops, 710 um2 beside the macro pin
-drivers and 640 um2 beside the arbiter, about 2,000 um2 in all. The kit's
-Liberty has no decap cells, so the sign-off's power leaves them out. Their
-capacitance and leakage come from the kit's transistor models
-(``scripts/decap_cells.py``), and the power breakdown adds the leakage by
-region.
+The kit's Liberty has no decap cells, so the sign-off's power leaves them out.
+Their capacitance and leakage come from the kit's transistor models
+(``scripts/decap_cells.py``, table in ``doc/generated/decap_cells.rst``).
+``DECAPx10`` gives 5.36 fF at TT in 0.32 um2 (16.7 fF/um2) and leaks
+0.016 nW, through its gates alone, since both transistors are on with no
+drain to source voltage. The 883 um2 of the plan give about 14 pF and leak
+about 0.05 uW, which the power breakdown adds by class.
 
-**Power.** Spares and decap may add 3 mW to the 141.1 mW of run r13. The spare
-flops and gates add about 0.3 mW of clock pin power and the tree behind them
-about 0.1 mW, and the spare logic leaks a few microwatts. Decap leakage is
-given by region once the cells are characterized.
+**Power.** Spares and decap may add 3 mW to the 141.1 mW of run r13. The
+spare flops and gates add about 0.2 mW of clock pin power and the tree behind
+them about 0.1 mW, the spare logic leaks a few microwatts and the decap
+0.05 uW, about 0.3 mW in all.
