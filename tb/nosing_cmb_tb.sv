@@ -1158,17 +1158,40 @@ module nosing_cmb_tb;
   // batches that found the link idle show when they closed, and a header
   // reaches the pins on a link edge, so two of them may stand one link cycle
   // closer than their closes.
+  //
+  // While the close stays due, the closes come exactly eight core cycles
+  // apart, so batch b of a run closes 8(b - a) core cycles after batch a.
+  // A header reaches the pins at most 11.25 ns after the edge that registers
+  // its close, and at least 5 core and 3 link cycles after it: the lane FIFO
+  // is written on the fifth core edge, and the write pointer then takes two
+  // synchronizer stages, the FIFO read and the launch flop. A batch that
+  // found the link idle met no contention, so its header stands at most
+  // 8(b - a) core cycles plus that spread (3.79 ns) after the header of any
+  // earlier batch of the run, whose own header can only have been late.
+  //
+  // Both cases hold at most 33 buffers once the closes start (31 one-message
+  // buffers and the hot destination's two), and after the wait a close needs
+  // 16 held. That allows 18 closes, one more under the wait itself, and one
+  // more because the rule reads a held count that lags a release by a few
+  // cycles, so 20 at most.
   function automatic void check_dry_closes(int first);
     int count = 0;
     int last = -1;
+    int run_start = -1;
     real spacing;
     real closest = 1.0e9;
+    real late;
+    real latest = -1.0e9;
+    real spread = 11.25 - (5 * core_period + 3 * link_period);
     for (int b = first; b < batch_log.size(); b++) begin
       bit idle = b > 0 && batch_log[b].launch - batch_log[b - 1].done > link_period;
       if (batch_log[b].messages != 1 || batch_log[b].payload != 1) begin
         last = -1;
+        run_start = -1;
         continue;
       end
+      if (run_start < 0)
+        run_start = b;
       if (last >= 0 && batch_log[b].first_id < batch_log[last].first_id)
         fail($sformatf("dry-link close took message %0d before the older %0d", batch_log[b].first_id, batch_log[last].first_id));
       if (last > 0 && last == b - 1 && idle && batch_log[last].launch - batch_log[last - 1].done > link_period) begin
@@ -1176,12 +1199,26 @@ module nosing_cmb_tb;
         if (spacing < closest)
           closest = spacing;
       end
+      if (idle)
+        for (int a = run_start; a < b; a++) begin
+          late = batch_log[b].launch - batch_log[a].launch - 8 * (b - a) * core_period;
+          if (late > latest)
+            latest = late;
+          if (late > spread) begin
+            fail($sformatf("dry-link close of message %0d came %0.3f ns late, %0d closes after message %0d (%0.3f ns allowed)",
+                           batch_log[b].first_id, late, b - a, batch_log[a].first_id, spread));
+            break;
+          end
+        end
       last = b;
       count++;
     end
-    model.note($sformatf("dry-link closes: %0d one-message batches, closest headers %0.3f ns apart", count, closest));
+    model.note($sformatf("dry-link closes: %0d one-message batches, closest headers %0.3f ns apart, latest %0.3f ns behind the rate of one every eight core cycles",
+                         count, closest, latest));
     if (count < 12)
       fail($sformatf("only %0d one-message batches left by dry-link closes", count));
+    else if (count > 20)
+      fail($sformatf("%0d one-message batches left by dry-link closes, more than 20 with 16 buffers held", count));
     else if (closest < 8 * core_period - link_period)
       fail($sformatf("dry-link closes %0.3f ns apart, less than eight core cycles", closest));
   endfunction
@@ -1335,6 +1372,41 @@ module nosing_cmb_tb;
     #(1500.0);
     check_dry_closes(first);
     settle();
+
+    // With no credit, every destination fills one buffer and opens a second,
+    // so all 64 buffers are held, and the last destination's next message
+    // waits for a third. The full batches then leave oldest first, and the
+    // wait ends when the last of them is drained. From there the close is
+    // due while 16 buffers are held, with the ingress idle. Note that at 64
+    // buffers no more than 33 are held then, since every closed buffer that
+    // is not being drained is eligible.
+    if (model.buffers >= 2 * DESTINATIONS) begin
+      phase("dry-link closes after every buffer was held");
+      new_window(0, 0.0);
+      write_register(ADDR_FILL, 0);
+      write_register(ADDR_TIMEOUT, 0);
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        repeat (model.depth / 8)
+          send(make_message(d, 8, 0));
+        if (d < DESTINATIONS - 1)
+          send(make_message(d, 1, 0));
+      end
+      repeat (model.depth / 8 - 1)
+        send(make_message(DESTINATIONS - 1, 8, 0));
+      send(make_message(DESTINATIONS - 1, 1, 0));
+      packet = make_message(DESTINATIONS - 1, 8, 0);
+      send(packet);
+      wait_tx_queue_below(1);
+      #(500.0);
+      if (tx_packet != packet)
+        fail("a message that needs a third buffer was taken while its destination held two");
+      first = batch_log.size();
+      phy_credit += 1024;
+      #(4000.0);
+      check_dry_closes(first);
+      settle();
+      new_window(1024, 0.0);
+    end
 
     // Two one-message batches close on age just ahead of a fill close. Their
     // header reads hold second descriptor words of other buffers in bank 1,
