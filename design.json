@@ -81,7 +81,8 @@
       "+test=reset",
       "+test=reset_sweep",
       "+test=stress",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=error_wrap"
     ]
   },
   "spec": "doc/specification.rst",

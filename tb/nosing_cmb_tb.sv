@@ -2062,6 +2062,48 @@ module nosing_cmb_tb;
     check_ack_count();
   endtask
 
+  // ERROR COUNT WRAP
+
+  // Each length error is a one-beat message with a length field of 0, and
+  // each address error a read of an unlisted address. A read waits while the
+  // previous completion is out, so the two kinds alternate to keep the
+  // ingress busy in every cycle. Every 64th address error is a write to ID.
+  task automatic test_error_wrap();
+    int wrap = 65536;
+
+    phase("both ERROR counts up to 0xFFFF");
+    clear_errors({rng.next(), rng.next()});
+    expect_errors(0, 0);
+    for (int i = 1; i < wrap; i++) begin
+      wait_tx_queue_below(16);
+      length_error();
+      address_error(i % 64 != 0);
+      if (i == wrap / 2)
+        expect_errors(i, i);
+    end
+    expect_errors(wrap - 1, wrap - 1);
+    check_errors("up to 0xFFFF");
+
+    phase("both counts wrap");
+    length_error();
+    expect_errors(0, wrap - 1);
+    address_error(1);
+    expect_errors(0, 0);
+    repeat (5)
+      length_error();
+    repeat (3)
+      address_error(1);
+    address_error(0);
+    send(make_message(rng.range(0, DESTINATIONS - 1), 12, 0));
+    expect_errors(6, 4);
+    check_errors("wrap");
+
+    phase("ERROR write after the wrap");
+    clear_errors({rng.next(), rng.next()});
+    expect_errors(0, 0);
+    check_errors("write after the wrap");
+  endtask
+
   // One reset kind in mid-traffic. The first packet after the reset is a
   // register read, presented all through the reset.
   int restore_fill = 16;
@@ -2374,6 +2416,7 @@ module nosing_cmb_tb;
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
       "stress": test_stress();
+      "error_wrap": test_error_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle();
