@@ -1377,9 +1377,9 @@ module nosing_cmb_tb;
     // so all 64 buffers are held, and the last destination's next message
     // waits for a third. The full batches then leave oldest first, and the
     // wait ends when the last of them is drained. From there the close is
-    // due while 16 buffers are held, with the ingress idle. Note that at 64
-    // buffers no more than 33 are held then, since every closed buffer that
-    // is not being drained is eligible.
+    // due while 16 buffers are held, with the ingress idle. By then only 33
+    // are held (31 one-message buffers and the last destination's two),
+    // because every full batch has left.
     if (model.buffers >= 2 * DESTINATIONS) begin
       phase("dry-link closes after every buffer was held");
       new_window(0, 0.0);
