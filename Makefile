@@ -108,8 +108,17 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/layout.lyt
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.27 $(VIEWER_RUN) flow/picture.tcl
 
-.PHONY: route
+.PHONY: route spare-picture
 route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+
+# The spare groups alone, and the decap cells alone, with the macros
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/final.def flow/spare_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_KEEP='spare_*' PICTURE_RESOLUTION=0.27 $(VIEWER_RUN) flow/spare_picture.tcl
+
+$(FLOW_DIR)/decap.png: $(FLOW_DIR)/final.def flow/spare_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_KEEP='decap_*' PICTURE_RESOLUTION=0.27 $(VIEWER_RUN) flow/spare_picture.tcl
+
+spare-picture: $(FLOW_DIR)/spares.png $(FLOW_DIR)/decap.png
 
 # HAND-OFF VIEWS
 # Every view is written from the routed database of this checkout into build/views. The LEF
