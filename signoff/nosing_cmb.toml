@@ -79,6 +79,12 @@ reason = "one reset synchronizer a domain, asserted at once and released on the 
 
 [[crossing]]
 scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "lnk_rst_n", "crx_rst_n"]
+reason = "in the shift mode scan_mode routes each reset pin around its synchronizer, and with scan_en timed rather than held the pins reach the registers' data inputs through the capture path too. The tester holds every reset static through shift and capture, so no reset edge falls while the registers are clocked."
+
+[[crossing]]
+scheme = "other"
 modes = ["func"]
 from = ["core_rst_n", "lnk_rst_n", "crx_rst_n"]
 reason = "the units' reset pipeline flops, and the in_ready and cpl_valid flops, see a reset's assertion through the synchronizer's asynchronous clear. A reset lasts at least 16 ns, so a flop that catches the edge settles many cycles before the release, and the release comes only from the synchronizer's last stage on its own clock, which is timed. The bench checks every reset alone and together, at its minimum length and in each cycle of a transfer between clocks (test=reset, test=reset_sweep)."
