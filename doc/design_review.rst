@@ -310,11 +310,13 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        flops, under case analysis in both modes, so its own timing is checked
        in no mode.
      - minor
-     - As in release 1.0, left untimed. The integration notes now require
-       ``scan_en`` to settle for one shift period before the first capture or
-       shift edge.
-     - No check of the project covers it. ``make scan-shift`` shifts every
-       chain with ``scan_en`` held at 1
+     - Releases 1.0 to 1.2 left it untimed and asked the tester to let
+       ``scan_en`` settle for one shift period. From release 1.3 the shift
+       mode times it from the mean ``core_clk`` arrival into every scan and
+       test enable, setup and hold at SS and FF, and the flow repairs its
+       hold (R48, R50).
+     - Sign-off ``slack`` in the shift mode (run r14), ``make
+       scan-enable-window``
    * - R37
      - The plan changed only the RTL. The locked bench and reference model
        still count a write to ``ERROR`` as an address error, so
