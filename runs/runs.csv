@@ -38,3 +38,8 @@ r13b,r13_eco.rst,ECO of the ERROR clear on r12,64,ECO,51884,61216,54.9,106.3,0,3
 r13c,r13_eco.rst,ECO of the ERROR clear on r12,64,ECO,51884,61219,54.9,106.2,0,3.4,0,0,,,nets reused from the routed netlist; equiv passes; the repair's legalization shifted 3631 start cells by a site
 r13d,r13_eco.rst,ECO of the ERROR clear on r12,64,ECO,51884,61220,54.9,104.0,0,2.5,0,0,,,start cells locked through the repair; 142 added 92 removed 0 moved; sign-off frozen equiv slack electrical clocks pass; setup +61.8 hold +2.3 ps
 r13,r13_eco.rst,commit c73deb6 clean checkout,64,GDS,51884,61220,61.8,77.9,0,2.3,0,0,,61,SIGNOFF PASS both configurations and release run (31 passed); own checks pass; 141.1 mW; 142 added 92 removed 0 moved 360 nets rerouted; release 1.2
+r14a,r14_spares.rst,folded RTL of release 1.2,64,GDS,51699,,56.4,,0,1.9,0,0,,,spares planned and kept on a legalized placement (88 groups 1311 cells); core_clk at placement 31.7 ps against 55.7 without spares; scan_en copies with false paths fail constrained; one port buffer lost
+r14b,r14_spares.rst,folded RTL of release 1.2,64,GDS,51699,,,,0,,0,0,,,cells back to their global places after planning (core_clk at placement 52.2 ps); repair swapped spare flop Vt; one register 20.1 um from an AOI22 cell by cell
+r14c,r14_spares.rst,folded RTL of release 1.2,64,GDS,51699,,60.9,,0,-0.9,0,0,,,every spare dont_touch; cover 17 um (91 groups 1397 cells); decap by power; hold at FF -0.9 ps at sign-off against +3.3 ps in the flow
+r14d,r14_spares.rst,folded RTL of release 1.2,64,GDS,51699,61266,59.5,130.1,0,6.5,0,0,,61,cover 18 um square groups (78 groups 1195 cells); scan_en from core_clk; crossing bounds from registers; routed hold margin 8 ps; sign-off passes but views record and shift reset crossings
+r14,r14_spares.rst,commit 9a9b0ff clean checkout,64,GDS,51699,61266,59.5,130.1,0,6.5,0,0,,61,SIGNOFF PASS and release run (30 passed); own checks pass; 141.5 mW; 1195 spares in 78 groups; 885 um2 decap; scan_en timed; release 1.3
