@@ -132,9 +132,13 @@ The block has one supply, ``VDD`` and ``VSS``, and is timed at SS (0.63 V,
 rails on M1 and M2 and straps on M5, M6 and M7. The M7 straps, 0.544 um wide on
 a 10.8 um pitch, are the supply pins, and the chip's grid joins them from M8.
 Static drop inside the block in the workload was 1.7% on ``VDD`` and 1.4% on
-``VSS`` (release run), of the 3% that each rail may lose, so about 1.3% is left
-for the chip's grid above M7. Power in the workload was 141.0 mW, and it
-rests on the macros' estimated power (1.0 mW for a payload macro, 0.6 mW for
+``VSS`` (release run r14), of the 3% that each rail may lose, so about 1.3% is
+left for the chip's grid above M7. Power in the workload was 141.5 mW, of which
+the spare flops and clock gates, which are clocked at every edge, take
+0.24 mW. The 885 um2 of decap cells beside the clock tree, the lane launch
+flops, the macro pin drivers and the arbiter give about 13 pF between the
+rails, and leak about 0.04 uW by the kit's transistor models. The power rests
+on the macros' estimated power (1.0 mW for a payload macro, 0.6 mW for
 a descriptor macro and 0.3 mW for a lane FIFO macro) and on their Liberty,
 which charges each clock edge whatever the enable. Every macro clock is gated
 (specification, Clock gating), so a macro draws its clock power only in a cycle
@@ -153,7 +157,7 @@ GDS                                 the kit's cells merged; the SRAM macros have
                                     layout in the kit and stay empty cells
 LEF abstract                        pins and M1 to M7 obstructions, in ``views/``
 Liberty          SS, FF; ``func``   in ``views/``
-Liberty          SS, FF; ``shift``  in ``views/``
+Liberty          SS, FF; ``shift``  in ``views/``; ``scan_en`` timed from release 1.3
 Netlist                             with and without supply pins
 SPEF                                one extraction, read at both corners
 SDC              ``func``,          as signed off, standing alone
@@ -172,7 +176,8 @@ accepted after the write count from 0, and a read accepted after it returns
 only those. Writes to ``ID``, ``ACK_COUNT``, ``MSG_COUNT``, ``BATCH_COUNT``
 and unlisted addresses still count as address errors. Nothing else changed at
 the ports, pins, outline or views' interface, so a chip built around release
-1.1 takes release 1.2 as it stands.
+1.1 takes release 1.2 as it stands. Release 1.3 changes nothing that software
+sees.
 
 Estimates
 ---------

@@ -1,6 +1,98 @@
 Nosing-CMB release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is a new base layout of ``nosing_cmb`` at the same outline, made
+ready for a change after tape-out that can only cut and join metal. It adds
+spare cells and decap, times ``scan_en`` in the shift mode, and folds release
+1.2's clear of the ``ERROR`` counts into the RTL, bench and reference model.
+The function, ports, pins and outline are release 1.2's. Every figure below
+comes from run r14 on a clean checkout of commit ``9a9b0ff`` with an empty
+build folder: ``make signoff SIGNOFF_FLAGS=--record``, ``make views`` and
+``signoff run signoff/nosing_cmb.toml --release``. The run record is
+``runs/r14_spares.rst``.
+
+Release 1.3 is signed off. ``make signoff`` on the clean checkout ended with
+SIGNOFF PASS (29 checks passed, 5 not applicable), every own check passed with
+its bad case, and the power breakdown matched the sign-off's total. The
+release run then ended with::
+
+   SIGNOFF PASS nosing_cmb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing stands in ``signoff/pending``. The release run read the
+``runs/signoff.csv`` that the first run had just written, which a commit after
+the release commit holds. A clean clone of release 1.2's commit ``c73deb6``
+built its layouts and views again beside this run.
+
+What changed
+~~~~~~~~~~~~
+
+- ``rtl/``, ``tb/`` and ``model/`` take release 1.2's patches, and the RTL is
+  the locked RTL. The ECO configuration, its patches and its stage retire; the
+  scripts that planned it stay for the next change.
+- 1,195 spare cells in 78 groups, placed after global placement so that every
+  register lies within 20 um of each type, with the configuration unit's four
+  groups holding the logic twice. Inputs are tied low and outputs open, every
+  spare is dont_touch, and the spare flops and clock gates are sinks of their
+  region's tree (specification, Spare cells). ``make spare-reach`` checks the
+  final layout.
+- 885 um2 of decap before detailed routing, beside the clock tree, the lane
+  launch flops, the macro pin drivers and the arbiter's registers, in
+  proportion to their power (specification, Decoupling capacitance). The
+  decap cells' capacitance and leakage come from the kit's transistor models
+  (``make decap-cells``).
+- ``scan_en`` is timed in the shift mode from the mean ``core_clk`` arrival,
+  0 to 3.0 ns, into every scan and test enable, and the flow repairs its hold.
+  The crossings' bounds now start at registers, and the reset pins' crossings
+  in the shift mode are listed. ``make scan-enable-window`` times the tester's
+  window at the pins.
+- The bench has a run of its own in which both ``ERROR`` counts wrap and are
+  cleared (``test=error_wrap``), and bounds the rate and count of dry-link
+  closes in a case that holds every buffer.
+- The plans were reviewed before the flow changed. The six findings are R48
+  to R53 in the review table.
+
+=========================================== ========================== ======================== ===================
+Target                                      Limit                      Release run r14          Release 1.2 (r13)
+=========================================== ========================== ======================== ===================
+Setup, both modes, SS                       no worse than r13 by 5 ps  +63.3 ps                 +64.9 ps
+Setup, both modes, FF                       no worse than r13 by 5 ps  +59.5 ps                 +61.8 ps
+Hold, both modes, SS and FF                 at least +2.3 ps           +6.5 ps (FF)             +2.3 ps (FF)
+``scan_en``, shift mode, setup and hold     met at SS and FF           +4.29 ns, +10.9 ps       untimed
+Lane bits against their forwarded clock     within 20 ps               -9.4 to +6.9 ps          -7.7 to +11.5 ps
+``core_clk`` skew, insertion                60 ps, 380 ps              56.4 ps, 338.8 ps        34.2 ps, 326.4 ps
+``lnk_clk`` skew, insertion                 60 ps, 380 ps              35.2 ps, 167.0 ps        33.4 ps, 159.0 ps
+Lane clock spread                           150 ps                     8.1 ps                   7.3 ps
+Power in the workload                       at most 144 mW             141.5 mW                 141.1 mW
+SLVT share                                  at most 25% of cells       8.0%                     9.0%
+Static drop                                 3% a rail                  VDD 1.67%, VSS 1.36%     VDD 1.67%, VSS 1.36%
+Spares, reach                               1 to 2%, 20 um             1.95%, 19.2 um           none
+Mutants, main draw                          24 caught                  28 of 30, 24 survives    28 of 30
+=========================================== ========================== ======================== ===================
+
+Integration
+~~~~~~~~~~~
+
+The ports, pins, outline, supplies and LEF abstract are release 1.2's. The
+tester may now move ``scan_en`` between shift edges: from 0.40 ns to 3.0 ns
+after the shift clock's edge at the clock pins (integration notes, Scan), and
+the shift models time it. A metal-only change draws on the spare groups
+(specification, Spare cells).
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant 24 survives. No bench case reaches 64 held buffers in a cycle with a
+  dry-link close due, and probes of eleven bench runs and eight random runs
+  found none (run record r14). No proof stands.
+- ``core_clk`` skew is 56.4 ps of its 60 ps, up from 34.2 ps in release 1.2.
+- Spare flops are on no scan chain. Decap leakage is an estimate from the
+  kit's models.
+- Those of release 1.1 below stand but the ones that release 1.3 closes:
+  ``scan_en`` is timed, and a count that wraps before a clear is run.
+
 Release 1.2
 -----------
 

@@ -714,9 +714,9 @@ standard cells. The count follows from the reach, not from a share.
 AO and OA cells among them). As a metal change the clear gates the next value
 of 32 count bits and the error flag with a 2-input gate each, an inverter
 where only one polarity exists, and 2 to 4 cells decode the write to
-``ERROR``: about 36 two-input gates and up to 36 inverters, 72 cells. With
-one plain group the configuration unit held 24 logic cells, and the change
-would have taken the spares of four regions. Its own four groups now hold 96
+``ERROR``: about 36 two-input gates and up to 36 inverters, 72 cells. The
+first plan gave the configuration unit one group with the logic twice, 24
+logic cells, and the change would have taken the spares of four regions. Its own four groups now hold 96
 logic cells: 16 inverters, 8 buffers and 72 gates, of which 36 serve as
 two-input gates and the rest as inverters with inputs tied, so spares near
 the configuration unit cover the whole change. Timing is the harder part: the
