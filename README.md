@@ -33,8 +33,8 @@ theirs after run r13 (`make route views`).
 ## Targets and results
 
 Figures come from run r14, the clean-checkout build of commit `9a9b0ff`. Later
-commits change only documents, run records and `runs/signoff.csv`, which that
-run wrote. Release 1.2's figures are from run r13.
+commits change only documents, run records, `runs/signoff.csv`, which that
+run wrote, and the package list of the CI script. Release 1.2's figures are from run r13.
 
 | Target | Limit | Measured (run r14, release 1.3) | Release 1.2 (r13) | Source |
 |---|---|---|---|---|
