@@ -8,12 +8,35 @@ BUILD := build
 EARLY_DIR := $(BUILD)/signoff/nosing_cmb.early
 BUFFERS ?= 64
 
+# RELEASES
+# Release 1.3 is built in build/flow from the sources as they stand. Release 1.4 is the metal-only
+# ECO of eco/ on its routed database, made with its spare cells: make ECO=1 builds and checks that
+# one, in build/eco, from a copy of the sources with eco/'s patches applied (make eco-src).
+ECO ?=
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCES := $(ECO_DIR)/src
+ifeq ($(ECO),1)
+SYNTH_DIR := $(ECO_DIR)/synth
+FLOW_DIR := $(ECO_DIR)/flow
+FILE_LIST := $(ECO_SOURCES)/rtl/files.f
+VIEWS_DIR := $(ECO_DIR)/views
+CHECK_DIR := $(ECO_DIR)/scripts
+HOLD_BASE := $(BUILD)/flow
+SPARE_BASE := $(BUILD)/flow
+SIGNOFF_CONFIG := signoff/nosing_cmb_eco.toml
+SIGNOFF_DIR := $(BUILD)/signoff/eco
+FUNCTION_DIR := $(BUILD)/signoff/eco-function
+POWER_SIGNOFF := $(SIGNOFF_DIR)
+BENCH_SOURCES := $(ECO_SOURCES)/
+else
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 FILE_LIST ?= rtl/files.f
 SIGNOFF_CONFIG := signoff/nosing_cmb.toml
 SIGNOFF_DIR := $(BUILD)/signoff/full
 FUNCTION_DIR := $(BUILD)/signoff/function
+BENCH_SOURCES :=
+endif
 export FLOW_DIR
 
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILE_LIST) | grep -v '^ *[-+]')
@@ -48,10 +71,55 @@ $(SYNTH_DIR)/nosing_cmb.v: $(SYNTH_DIR)/inputs.sum
 
 synth: $(SYNTH_DIR)/nosing_cmb.v
 
+# ECO SOURCES
+# The copy holds the sources of release 1.3 with eco/'s patches applied, and its design.json and
+# file list name the copy's files.
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+BASE_SOURCES = design.json rtl/files.f $(shell sed -e 's@//.*@@' -e 's@#.*@@' rtl/files.f | grep -v '^ *[-+]') \
+               tb/nosing_cmb_tb.sv model/cmb_ref_model.sv
+
+$(ECO_DIR)/sources.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) eco/sources.py $(BASE_SOURCES),)
+
+$(ECO_SOURCES)/design.json: $(ECO_DIR)/sources.sum
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r design.json rtl tb model $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	python3 eco/sources.py $(ECO_SOURCES)
+
+.PHONY: eco-src
+eco-src: $(ECO_SOURCES)/design.json
+
+# ECO PLAN
+# The ends whose next state differs come from an equivalence run of the two netlists. The plan
+# maps the change onto named spare cells of release 1.3's layout.
+$(ECO_DIR)/plan.txt: $(BUILD)/synth/nosing_cmb.v $(ECO_DIR)/synth/nosing_cmb.v $(BUILD)/flow/final.def eco/plan.py
+	$(ECO_POINTS_RUN) $(BUILD)/synth/nosing_cmb.v $(ECO_DIR)/synth/nosing_cmb.v $(ECO_DIR)/points $(ECO_DIR)/points.txt \
+	    > $(ECO_DIR)/points.log 2>&1 || { cat $(ECO_DIR)/points.log; exit 1; }
+	python3 eco/plan.py --points $(ECO_DIR)/points.txt --layout $(BUILD)/flow/final.v --def $(BUILD)/flow/final.def \
+	    --spares $(BUILD)/flow/reports/spares.txt --plan $@.new --report $(ECO_DIR)/plan.rst > $(ECO_DIR)/plan.log 2>&1 \
+	    || { cat $(ECO_DIR)/plan.log; exit 1; }
+	grep -E '^(changed|spares|nets)' $(ECO_DIR)/plan.log
+	mv $@.new $@
+
+.PHONY: plan
+plan: $(ECO_DIR)/plan.txt
+
+# Every target also runs on release 1.4 as eco-TARGET, once the copy and release 1.3's routed
+# database stand.
+eco-%: eco-src
+	$(if $(filter $*,synth function bench),,@$(MAKE) --no-print-directory route)
+	$(MAKE) --no-print-directory ECO=1 $*
+
 # PHYSICAL FLOW
 # Each stage reads the database of the stage before it and writes its own.
+ifeq ($(ECO),1)
+FLOW_STAGES := eco fill final
+else
 FLOW_STAGES := floorplan pdn scan_swap global_place scan_stitch spares repair detail_place \
                clock_tree cts_repair global_route decap detail_route eco fill final
+endif
 floorplan_FROM := $(SYNTH_DIR)/nosing_cmb.v
 pdn_FROM := $(FLOW_DIR)/floorplan.odb
 scan_swap_FROM := $(FLOW_DIR)/pdn.odb
@@ -69,6 +137,16 @@ eco_FROM := $(FLOW_DIR)/detail_route.odb
 fill_FROM := $(FLOW_DIR)/eco.odb
 final_FROM := $(FLOW_DIR)/fill.odb
 STAGE_SCRIPT = $(or $($(1)_SCRIPT),flow/$(1).tcl)
+
+# The ECO stage starts from release 1.3's final database and takes the change as a plan of spare
+# cells. The fill stage keeps the start's fill as it stands.
+ifeq ($(ECO),1)
+eco_FROM := $(BUILD)/flow/final.odb $(ECO_DIR)/plan.txt
+eco_SCRIPT := eco/change.tcl
+fill_SCRIPT := eco/fill.tcl
+$(FLOW_DIR)/eco.odb: export ECO_START := $(BUILD)/flow/final.odb
+$(FLOW_DIR)/eco.odb: export ECO_PLAN := $(ECO_DIR)/plan.txt
+endif
 
 $(FLOW_DIR)/%.sum: FORCE
 	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $(SDC_FILES),)
@@ -108,7 +186,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/layout.lyt
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.27 $(VIEWER_RUN) flow/picture.tcl
 
-.PHONY: route spare-picture
+.PHONY: route spare-picture change-picture
 route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # The spare groups alone, and the decap cells alone, with the macros
@@ -119,6 +197,13 @@ $(FLOW_DIR)/decap.png: $(FLOW_DIR)/final.def flow/spare_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_KEEP='decap_*' PICTURE_RESOLUTION=0.27 $(VIEWER_RUN) flow/spare_picture.tcl
 
 spare-picture: $(FLOW_DIR)/spares.png $(FLOW_DIR)/decap.png
+
+# The spare cells that the ECO took and the nets it rerouted, on the spares around them
+# (make eco-change-picture)
+$(FLOW_DIR)/change.png: $(FLOW_DIR)/final.def eco/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PLAN=$(ECO_DIR)/plan.txt PICTURE_RESOLUTION=0.04 $(VIEWER_RUN) eco/picture.tcl
+
+change-picture: $(FLOW_DIR)/change.png
 
 # HAND-OFF VIEWS
 # Every view is written from the routed database of this checkout into build/views. The LEF
@@ -185,7 +270,7 @@ GATE_SHOW = grep -E '^(FAIL|PASS|pending|macros|router|ss:|ff:)'
 
 .PHONY: ci-flow ci-flow-bad
 ci-flow: route
-	$(PNR_RUN) -log $(FLOW_DIR)/flow_gate.log \
+	$(if $(ECO),GATE_DRC=$(FLOW_DIR)/reports/change_drc.rpt) $(PNR_RUN) -log $(FLOW_DIR)/flow_gate.log \
 	    scripts/flow_gate.tcl > /dev/null 2>&1; \
 	    status=$$?; $(GATE_SHOW) $(FLOW_DIR)/flow_gate.log; exit $$status
 
@@ -200,11 +285,11 @@ ci-flow-bad: route
 # The last netlist of the flow is proved equal to the RTL, with scan held off. The check must run
 # in the resolved build folder, not through the build link.
 EQUIV_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/placed.v)
-EQUIV_DIR = $(realpath $(BUILD))/equivalence
-EQUIV_LOG = $(BUILD)/equivalence.log
+EQUIV_DIR = $(realpath $(BUILD))/$(if $(ECO),eco/)equivalence
+EQUIV_LOG = $(BUILD)/$(if $(ECO),eco/)equivalence.log
 
 .PHONY: equivalence
-equivalence: $(FLOW_DIR)/placed.def
+equivalence: $(if $(ECO),$(FLOW_DIR)/final.def,$(FLOW_DIR)/placed.def)
 	@test -f $(EQUIV_NETLIST) || { echo "no netlist at $(EQUIV_NETLIST)"; exit 1; }
 	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) > $(EQUIV_LOG) 2>&1; \
 	    status=$$?; tail -n 15 $(EQUIV_LOG); exit $$status
@@ -236,15 +321,15 @@ clean-flow:
 # FUNCTION
 # The bench runs in Verilator as sign-off builds it; bench32 runs it again at 32 buffers (64-beat
 # buffers) from a copy whose only change is the parameter on the dut.
-BENCH_DIR := $(BUILD)/bench
+BENCH_DIR := $(if $(BENCH_SOURCES),$(ECO_DIR),$(BUILD))/bench
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS := -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-BENCH_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' design.json | tr ' ' ',')
+BENCH_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' $(BENCH_SOURCES)design.json | tr ' ' ',')
 
 .PHONY: bench bench32 function signoff-early signoff-function model check
 
-BENCH_TB := tb/nosing_cmb_tb.sv
-BENCH_MODEL := model/cmb_ref_model.sv
+BENCH_TB := $(BENCH_SOURCES)tb/nosing_cmb_tb.sv
+BENCH_MODEL := $(BENCH_SOURCES)model/cmb_ref_model.sv
 
 $(BENCH_DIR)/%/sim: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL) tb/macros/*.v
 	mkdir -p $(@D)
@@ -336,34 +421,47 @@ formal-bad:
 
 # SIGN-OFF
 # The whole sign-off of the routed design and its views, then the project's own checks and the power
-# breakdown on it. All run even when one fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv from
-# the run.
+# breakdown on it, for release 1.3 and then for release 1.4. All run even when one fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: route views
+.PHONY: signoff signoff-one frozen
+signoff-one: route views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	    $(MAKE) -k --no-print-directory checks power-breakdown power-breakdown-bad || status=1; exit $$status
+
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff-one || status=1; exit $$status
+
+# Sign-off's frozen check of the ECO configuration alone, in its own folder (make eco-frozen)
+frozen: route
+	signoff run $(SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff/$(if $(ECO),eco-)frozen
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the
 # sources and those of the layout run side by side.
-SOURCE_STEPS := function formal formal-bad decap-cells decap-cells-bad
-LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad
+SOURCE_STEPS := function formal formal-bad decap-cells decap-cells-bad eco-function
+LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
+                eco-route eco-frozen eco-ci-flow eco-equivalence eco-checks eco-checks-bad
 CHECK_LOG := $(BUILD)/check
 
 .PHONY: check check-steps
 check:
 	@mkdir -p $(CHECK_LOG)
+	@$(MAKE) --no-print-directory eco-src > $(CHECK_LOG)/eco-src.log 2>&1 || { cat $(CHECK_LOG)/eco-src.log; exit 1; }
 	@$(MAKE) --no-print-directory check-steps STEPS="$(SOURCE_STEPS)" > $(CHECK_LOG)/sources.txt 2>&1 & sources=$$!; \
 	    $(MAKE) --no-print-directory check-steps STEPS="$(LAYOUT_STEPS)" > $(CHECK_LOG)/layouts.txt 2>&1; layouts=$$?; \
 	    wait $$sources; sources=$$?; cat $(CHECK_LOG)/sources.txt $(CHECK_LOG)/layouts.txt; \
 	    test $$sources -eq 0 -a $$layouts -eq 0
 
+# eco-TARGET steps run here without remaking the copy, which the other group may be reading.
 check-steps:
 	@pass=0; fail=0; for step in $(STEPS); do \
 	    echo "== $$step"; \
-	    if $(MAKE) -k --no-print-directory $$step > $(CHECK_LOG)/$$step.log 2>&1; \
+	    case $$step in eco-*) command="$(MAKE) -k --no-print-directory ECO=1 $${step#eco-}";; \
+	        *) command="$(MAKE) -k --no-print-directory $$step";; esac; \
+	    if $$command > $(CHECK_LOG)/$$step.log 2>&1; \
 	    then pass=$$((pass+1)); echo "pass $$step"; tail -n 3 $(CHECK_LOG)/$$step.log; \
 	    else fail=$$((fail+1)); echo "FAIL $$step"; tail -n 30 $(CHECK_LOG)/$$step.log; fi; \
 	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0
