@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: tools/eco_points.sh OLD_NETLIST NEW_NETLIST WORK POINTS
 # Writes the ends whose next state differs between two netlists, one "INSTANCE PIN" a line, with
-# the instance named as in the old netlist.
+# the instance named as in the old netlist, and "REGISTER added" for each register that only the
+# new netlist has.
 set -euo pipefail
 old=$(readlink -f "$1")
 new=$(readlink -f "$2")
@@ -11,10 +12,48 @@ points=$(readlink -f "$4")
 # resolved folder with its inputs one level below.
 mkdir -p "$3"
 work=$(readlink -f "$3")
-rm -rf "$work/inputs" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
+rm -rf "$work/inputs" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" "$work/added.txt"
 mkdir -p "$work/inputs"
 cp "$old" "$work/inputs/old.v"
 cp "$new" "$work/inputs/new.v"
+
+# NEW REGISTERS
+# A register that only the new netlist has would leave every end that it feeds undecided, so it
+# is cut out and its outputs become inputs of the new netlist. Those ends then differ.
+python3 - "$work/inputs/old.v" "$work/inputs/new.v" "$work/added.txt" <<'PY'
+import re, sys
+old_text = open(sys.argv[1]).read()
+new_text = open(sys.argv[2]).read()
+cell = re.compile(r"^  (\w+) (\\\S+|\S+)\s*\((.*?)\);\n", re.M | re.S)
+
+def base(name):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name.lstrip("\\"))
+
+old_registers = {base(name) for master, name, pins in cell.findall(old_text) if re.match(r"(DFF|SDF)", master)}
+ports = []
+added = []
+for match in list(cell.finditer(new_text)):
+    master, name, pins = match.groups()
+    if not re.match(r"(DFF|SDF)", master) or base(name) in old_registers:
+        continue
+    new_text = new_text.replace(match.group(0), "")
+    for pin, net in re.findall(r"\.(Q|QN)\((\S+?)\)", pins):
+        port = f"cut_{base(name).replace('.', '_')}_{pin}"
+        new_text = re.sub(rf"\(\s*{re.escape(net)}\s*\)", f"({port})", new_text)
+        ports.append(port)
+    print(f"register {base(name)} is only in the new netlist: its outputs are inputs there")
+    added.append(base(name))
+# Both netlists take the new inputs, which the old one leaves unread.
+def with_ports(text):
+    header_end = text.index(");\n")
+    return text[:header_end] + ", " + ", ".join(ports) + ");\n" + \
+        "".join(f"  input {port};\n" for port in ports) + text[header_end + 3:]
+
+if ports:
+    open(sys.argv[1], "w").write(with_ports(old_text))
+    open(sys.argv[2], "w").write(with_ports(new_text))
+open(sys.argv[3], "w").write("".join(f"{name} added\n" for name in added))
+PY
 
 # LIBRARIES
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -81,6 +120,7 @@ for point in failing:
         lines.add(f"{instance} D")
     else:
         lines.add(f"port {name}")
+lines.update(line.strip() for line in open("added.txt") if line.strip())
 open(sys.argv[2], "w").write("".join(f"{line}\n" for line in sorted(lines)))
 print(f"{len(lines)} ends differ")
 EOF
