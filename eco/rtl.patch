@@ -9,17 +9,27 @@
    reg [31:0] message_count;
    reg [31:0] batch_count;
    reg [15:0] length_errors;
-@@ -132,6 +134,9 @@
+@@ -131,6 +133,19 @@
+   reg        message_event;
    reg        length_event;
    reg        address_event;
- 
-+  wire length_counted  = length_event & ~&length_errors;
-+  wire address_counted = address_event & ~&address_errors;
++  reg        length_high;
++  reg        address_high;
 +
++  // A count steps by one or clears, so it reads 0xFFFF only if it was 0xFFFE or 0xFFFF in the
++  // cycle before. The upper fifteen bits are therefore taken a cycle ahead, which keeps a
++  // sixteen-input AND off the path from the event through the adders.
++  always @(posedge clk) begin
++    length_high  <= &length_errors[15:1];
++    address_high <= &address_errors[15:1];
++  end
++
++  wire length_counted  = length_event & ~(length_high & length_errors[0]);
++  wire address_counted = address_event & ~(address_high & address_errors[0]);
+ 
    always @(posedge clk) begin
      if (reset) begin
-       message_event <= 1'b0;
-@@ -165,7 +170,7 @@
+@@ -165,7 +180,7 @@
        length_errors <= 16'd0;
      end else if (error_clear) begin
        length_errors <= 16'd0;
@@ -28,7 +38,7 @@
        length_errors <= length_errors + 16'd1;
      end
    end
-@@ -175,14 +180,14 @@
+@@ -175,14 +190,14 @@
        address_errors <= 16'd0;
      end else if (error_clear) begin
        address_errors <= 16'd0;
