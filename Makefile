@@ -94,14 +94,18 @@ eco-src: $(ECO_SOURCES)/design.json
 # ECO PLAN
 # The ends whose next state differs come from an equivalence run of the two netlists. The plan
 # maps the change onto named spare cells of release 1.3's layout.
-$(ECO_DIR)/plan.txt: $(BUILD)/synth/nosing_cmb.v $(ECO_DIR)/synth/nosing_cmb.v $(BUILD)/flow/final.def eco/plan.py
+# The plan is rewritten only when its content changes, so that a new checkout reroutes nothing.
+ECO_LEFS = $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_32x46,$(KIT)/lef/$(macro).lef)
+
+$(ECO_DIR)/plan.txt: $(BUILD)/synth/nosing_cmb.v $(ECO_DIR)/synth/nosing_cmb.v $(BUILD)/flow/final.def eco/plan.py eco/cones.py
 	$(ECO_POINTS_RUN) $(BUILD)/synth/nosing_cmb.v $(ECO_DIR)/synth/nosing_cmb.v $(ECO_DIR)/points $(ECO_DIR)/points.txt \
 	    > $(ECO_DIR)/points.log 2>&1 || { cat $(ECO_DIR)/points.log; exit 1; }
 	python3 eco/plan.py --points $(ECO_DIR)/points.txt --layout $(BUILD)/flow/final.v --def $(BUILD)/flow/final.def \
-	    --spares $(BUILD)/flow/reports/spares.txt --plan $@.new --report $(ECO_DIR)/plan.rst > $(ECO_DIR)/plan.log 2>&1 \
-	    || { cat $(ECO_DIR)/plan.log; exit 1; }
+	    --spares $(BUILD)/flow/reports/spares.txt --lef $(ECO_LEFS) --liberty $(KIT)/lib/NLDM \
+	    --plan $@.new --report $(ECO_DIR)/plan.rst > $(ECO_DIR)/plan.log 2>&1 || { cat $(ECO_DIR)/plan.log; exit 1; }
 	grep -E '^(changed|spares|nets)' $(ECO_DIR)/plan.log
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: plan
 plan: $(ECO_DIR)/plan.txt
@@ -143,13 +147,14 @@ STAGE_SCRIPT = $(or $($(1)_SCRIPT),flow/$(1).tcl)
 ifeq ($(ECO),1)
 eco_FROM := $(BUILD)/flow/final.odb $(ECO_DIR)/plan.txt
 eco_SCRIPT := eco/change.tcl
+eco_INPUTS := eco/connect.tcl
 fill_SCRIPT := eco/fill.tcl
 $(FLOW_DIR)/eco.odb: export ECO_START := $(BUILD)/flow/final.odb
 $(FLOW_DIR)/eco.odb: export ECO_PLAN := $(ECO_DIR)/plan.txt
 endif
 
 $(FLOW_DIR)/%.sum: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $(SDC_FILES),)
+	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),)
 
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum $$($$*_FROM)
