@@ -23,6 +23,7 @@ VIEWS_DIR := $(ECO_DIR)/views
 CHECK_DIR := $(ECO_DIR)/scripts
 HOLD_BASE := $(BUILD)/flow
 SPARE_BASE := $(BUILD)/flow
+SPARE_PLAN := $(ECO_DIR)/plan.txt
 SIGNOFF_CONFIG := signoff/nosing_cmb_eco.toml
 SIGNOFF_DIR := $(BUILD)/signoff/eco
 FUNCTION_DIR := $(BUILD)/signoff/eco-function
@@ -209,6 +210,19 @@ $(FLOW_DIR)/change.png: $(FLOW_DIR)/final.def eco/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PLAN=$(ECO_DIR)/plan.txt PICTURE_RESOLUTION=0.04 $(VIEWER_RUN) eco/picture.tcl
 
 change-picture: $(FLOW_DIR)/change.png
+
+# The ECO stage must stop when a start cell moved or a cell was added (make eco-change-bad).
+CHANGE_BAD := $(ECO_DIR)/change_bad
+.PHONY: change-bad
+change-bad: $(BUILD)/flow/final.odb $(ECO_DIR)/plan.txt
+	rm -rf $(CHANGE_BAD)
+	mkdir -p $(CHANGE_BAD)
+	FLOW_DIR=$(CHANGE_BAD) ECO_START=$(BUILD)/flow/final.odb ECO_PLAN=$(ECO_DIR)/plan.txt \
+	    ECO_CASE=tests/cases/eco_moved_cell.tcl $(PNR_RUN) -log $(CHANGE_BAD)/eco.log eco/change.tcl > /dev/null 2>&1; \
+	    test $$? -ne 0
+	grep -q "^FAIL cell case_extra_buffer was added" $(CHANGE_BAD)/eco.log
+	grep -q "^FAIL cell FILLER.* moved from" $(CHANGE_BAD)/eco.log
+	@echo "PASS the ECO stage stops on a moved and an added cell"
 
 # HAND-OFF VIEWS
 # Every view is written from the routed database of this checkout into build/views. The LEF
@@ -448,7 +462,7 @@ frozen: route
 # sources and those of the layout run side by side.
 SOURCE_STEPS := function formal formal-bad decap-cells decap-cells-bad eco-function
 LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
-                eco-route eco-frozen eco-ci-flow eco-equivalence eco-checks eco-checks-bad
+                eco-route eco-frozen eco-change-bad eco-ci-flow eco-equivalence eco-checks eco-checks-bad
 CHECK_LOG := $(BUILD)/check
 
 .PHONY: check check-steps

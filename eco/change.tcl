@@ -42,6 +42,8 @@ global_route -end_incremental
 detailed_route -output_drc $results/reports/change_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 check_wiring
 
+if {[info exists ::env(ECO_CASE)]} { source $::env(ECO_CASE) }
+
 # FROZEN BASE
 # The stage stops when a start cell moved, turned, changed its master or went, or a cell was
 # added, since the change must leave the base layers as they were.
@@ -89,6 +91,8 @@ read_constraints
 set channel [open $::env(ECO_PLAN)]
 set spares [lmap line [split [read $channel] \n] { expr {[lindex $line 0] eq "spare" ? [lrange $line 1 end] : [continue]} }]
 close $channel
+set report [open $results/reports/change_paths.txt w]
+puts $report "term\tspare\tsetup_ss_ps\tsetup_end\thold_ff_ps\thold_end"
 foreach spare $spares {
     lassign $spare instance master role
     foreach iterm [[$block findInst $instance] getITerms] {
@@ -104,5 +108,7 @@ foreach spare $spares {
     lassign $slacks setup setup_end hold hold_end
     puts [format "changed path %-16s %-24s setup ss %7.1f ps (%s), hold ff %7.1f ps (%s)" \
               $role $instance $setup $setup_end $hold $hold_end]
+    puts $report [format "%s\t%s\t%.1f\t%s\t%.1f\t%s" $role $instance $setup $setup_end $hold $hold_end]
 }
+close $report
 write_summary change

@@ -19,11 +19,11 @@ show = grep -v -E '$(CHECK_TOOL_LINES)|^(  |$$)' $(1)
 
 .PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
         lane-table lane-table-bad cell-mix cell-mix-bad liberty-check liberty-check-bad hold-classes \
-        hold-classes-bad spare-reach spare-reach-bad scan-enable-window scan-enable-window-bad
+        hold-classes-bad spare-reach spare-reach-bad spare-used-bad scan-enable-window scan-enable-window-bad
 
 checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check hold-classes spare-reach scan-enable-window
 checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad hold-classes-bad \
-            spare-reach-bad scan-enable-window-bad
+            spare-reach-bad scan-enable-window-bad $(if $(SPARE_PLAN),spare-used-bad)
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells have the same function, so renamed
@@ -110,7 +110,11 @@ cell-mix-bad: $(CHECK_DEF)
 	grep -q "^FAIL SLVT share" $(CHECK_DIR)/cell_mix_bad.log
 
 # SPARE CELLS
-SPARE_ENV = SPARE_DEF=$(CHECK_DEF) SPARE_LIST=$(FLOW_DIR)/reports/spares.txt
+# On a layout changed by an ECO, the list comes from the base's flow and the plan names the
+# spares taken.
+SPARE_BASE ?= $(FLOW_DIR)
+SPARE_PLAN ?=
+SPARE_ENV = SPARE_DEF=$(CHECK_DEF) SPARE_LIST=$(SPARE_BASE)/reports/spares.txt $(if $(SPARE_PLAN),SPARE_USED=$(SPARE_PLAN))
 
 spare-reach: $(CHECK_DEF)
 	mkdir -p $(CHECK_DIR)
@@ -125,6 +129,13 @@ spare-reach-bad: $(CHECK_DEF)
 	grep -q "^FAIL .* registers lie farther than 20.0 um from a XOR2 spare" $(CHECK_DIR)/spare_reach_bad.log
 	grep -q "^FAIL spare .*_nand2_.* is NAND2x2_ASAP7_75t_L, not NAND2x1_ASAP7_75t_L as made" $(CHECK_DIR)/spare_reach_bad.log
 	grep -q "^FAIL .* spares were made and .* stand in the layout" $(CHECK_DIR)/spare_reach_bad.log
+
+# One input of the first spare that the plan takes goes back to its tie net.
+spare-used-bad: $(CHECK_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(SPARE_ENV) SPARE_CASE=tests/cases/spare_used_cut.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/spare_reach.tcl \
+	    > $(CHECK_DIR)/spare_used_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL used spare .* is on spare_.*_tie_net_.*, not .* as planned" $(CHECK_DIR)/spare_used_bad.log
 
 # SCAN ENABLE AT THE PINS
 # The tester's window for scan_en, timed from the clock pins at both corners.
