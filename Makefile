@@ -108,13 +108,17 @@ $(ECO_DIR)/plan.txt: $(BUILD)/synth/nosing_cmb.v $(ECO_DIR)/synth/nosing_cmb.v $
 	grep -E '^(changed|spares|nets)' $(ECO_DIR)/plan.log
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: plan
+.PHONY: plan plan-doc
 plan: $(ECO_DIR)/plan.txt
+
+# The plan's tables in the documents (make eco-plan-doc)
+plan-doc: $(ECO_DIR)/plan.txt
+	cp $(ECO_DIR)/plan.rst doc/generated/eco_plan.rst
 
 # Every target also runs on release 1.4 as eco-TARGET, once the copy and release 1.3's routed
 # database stand.
 eco-%: eco-src
-	$(if $(filter $*,synth function bench),,@$(MAKE) --no-print-directory route)
+	$(if $(filter $*,synth function bench bench-wrap-bad),,@$(MAKE) --no-print-directory route)
 	$(MAKE) --no-print-directory ECO=1 $*
 
 # PHYSICAL FLOW

@@ -362,6 +362,29 @@ The change was made as an ECO on release 1.1's routed database (release notes,
 1.2). It changes the next state of 33 registers (both counts and
 ``address_event``) and adds no register.
 
+From release 1.4 both counts saturate. At 0xFFFF an event is dropped, so the
+count stays at 0xFFFF until a write to ``ERROR`` clears it, and a read with an
+event still pending returns 0xFFFF, never 0. A count that wraps reads as few
+errors to software, which is worse than one that stops. The clear of release
+1.2 is unchanged and still has priority over the event.
+
+The event that reaches the counter and the read adder is gated with the count
+not being full. A 16-input AND of the count would sit in front of the adder's
+carry chain. In the trials of run r15 the read data missed setup at SS by
+359 ps with the adder's own AND of bits 0 to 13, and kept only 9 ps (112 ps
+before) with a three-level tree of x1 spares. A count steps by one or clears, so it
+reads 0xFFFF only if it read 0xFFFE or 0xFFFF in the cycle before. Each count
+therefore has a flag register (``length_high``, ``address_high``) that holds
+the AND of bits 15 to 1 from the cycle before, and the count is full when the
+flag and bit 0 are both set. The flag has no reset. It settles in the second
+cycle of a core reset, which lasts at least 16 ns, and the counts are 0 until
+the reset ends. The event path then takes one gate, from registers only.
+
+The change was made as a metal-only ECO on release 1.3's routed database with
+its spare cells (Spare cells, release 1.4). It changes the next state of 64
+registers (both counts and bits 0 to 31 of the completion data) and adds the
+two flags, which are spare flops of the core clock.
+
 Memory macros
 -------------
 
@@ -724,6 +747,40 @@ change's own logic came 29.4 ps from the clock in RVT (run r13a), and spares
 at the edge of reach take up to 39 ps of wire, so a change of the error
 counts' next state must draw on the groups nearest the counts. Run r14 counts
 the spares within reach of the counts.
+
+**Release 1.4 as made.** The saturating counts take 28 spares of the three
+groups within reach of both counts (``spare_config_1``, ``spare_config_2``,
+``spare_ingress_4``). ``eco/plan.py`` derives the plan from release 1.3's
+routed netlist, its DEF and the spare list, and writes the ECO plan of release
+1.4 among the generated documents. For each count:
+
+============================  =========================================  ==============
+Term                          Cells                                      Timing
+============================  =========================================  ==============
+Gated event                   one ``OAI21x1`` and one ``INVx1``           event path
+Flag                          one ``DFFHQNx1`` of the core clock          whole cycle
+Flag input, AND of bits 15-1  one ``NOR3x1`` over three NAND terms        whole cycle
+                              (``NAND3x1``, two ``NAND2x1``) over seven
+                              NOR terms of the bits' QN outputs
+                              (one ``NOR3x1``, six NOR2)
+============================  =========================================  ==============
+
+The NOR2 terms take the ``NOR2x1`` spares first and then ``AOI21x1`` or
+``AOI22x1`` with their A inputs joined. Each spare lies within 20 um of every
+pin it joins (the largest distance is given in the plan), so each leg stays
+inside the reach above. Every input that the plan leaves is still tied low.
+The plan checks the new logic through the cells' own Liberty functions over
+all values of the count, its event and its flag. The ECO stage cuts the tie
+connections, joins the planned nets, moves the event's loads to the gated
+event (the scan input of the next flop stays on the event register), and
+routes only the planned nets: 28 new, 34 joined, 8 tie nets cut, 70 in all.
+It stops when a start cell moved, changed, turned or went, or a cell was added.
+
+The change leaves no ``NOR2x1`` or ``NOR3x1`` within reach of both counts, and
+420 registers of the configuration, ingress and assembler regions lose their
+last free ``NOR2``, ``NOR3`` and ``AOI21`` within 20 um (``make eco-spare-reach``
+lists them). A further change there would use the NAND, OAI and AOI22 spares,
+with tied or joined inputs, or groups farther out.
 
 **Names.** Spare instances start with ``spare_`` and the group's region
 (``spare_config_1_nor2_5``), tie cells and nets with ``spare_*_tie``. Repair,
