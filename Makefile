@@ -215,7 +215,8 @@ $(FLOW_DIR)/change.png: $(FLOW_DIR)/final.def eco/picture.tcl
 
 change-picture: $(FLOW_DIR)/change.png
 
-# The ECO stage must stop when a start cell moved or a cell was added (make eco-change-bad).
+# The ECO stage must stop when a start cell moved or a cell was added, and when a changed path has
+# less than its margin, here 500 ps of setup (make eco-change-bad).
 CHANGE_BAD := $(ECO_DIR)/change_bad
 .PHONY: change-bad
 change-bad: $(BUILD)/flow/final.odb $(ECO_DIR)/plan.txt
@@ -226,7 +227,11 @@ change-bad: $(BUILD)/flow/final.odb $(ECO_DIR)/plan.txt
 	    test $$? -ne 0
 	grep -q "^FAIL cell case_extra_buffer was added" $(CHANGE_BAD)/eco.log
 	grep -q "^FAIL cell FILLER.* moved from" $(CHANGE_BAD)/eco.log
-	@echo "PASS the ECO stage stops on a moved and an added cell"
+	FLOW_DIR=$(CHANGE_BAD) ECO_START=$(BUILD)/flow/final.odb ECO_PLAN=$(ECO_DIR)/plan.txt \
+	    ECO_SETUP_MARGIN=500 $(PNR_RUN) -log $(CHANGE_BAD)/eco_margin.log eco/change.tcl > /dev/null 2>&1; \
+	    test $$? -ne 0
+	grep -q "^FAIL changed path .* setup .* margins 500 ps setup" $(CHANGE_BAD)/eco_margin.log
+	@echo "PASS the ECO stage stops on a moved and an added cell, and on a changed path under its margin"
 
 # HAND-OFF VIEWS
 # Every view is written from the routed database of this checkout into build/views. The LEF

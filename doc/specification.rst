@@ -376,9 +376,17 @@ before) with a three-level tree of x1 spares. A count steps by one or clears, so
 reads 0xFFFF only if it read 0xFFFE or 0xFFFF in the cycle before. Each count
 therefore has a flag register (``length_high``, ``address_high``) that holds
 the AND of bits 15 to 1 from the cycle before, and the count is full when the
-flag and bit 0 are both set. The flag has no reset. It settles in the second
-cycle of a core reset, which lasts at least 16 ns, and the counts are 0 until
-the reset ends. The event path then takes one gate, from registers only.
+flag and bit 0 are both set. The flag has no reset. While a core reset holds the counts at 0,
+bit 0 is 0 and the flag does not matter, and the edge after that loads it from
+the cleared count, so an unknown flag never reaches the event. The same holds
+after a clear: the flag may still be set for one cycle while the count is 0.
+The event path then takes one gate, from registers only.
+
+The flags are spare flops without scan, so their faults and those of their
+input logic are caught only by sequential patterns, and test patterns of
+release 1.3 that capture an error event with bits 15 to 1 of the count set in
+the cycle before do not hold for release 1.4. Patterns are generated again for
+release 1.4 (integration notes).
 
 The change was made as a metal-only ECO on release 1.3's routed database with
 its spare cells (Spare cells, release 1.4). It changes the next state of 64
@@ -765,8 +773,10 @@ Flag input, AND of bits 15-1  one ``NOR3x1`` over three NAND terms        whole 
                               (one ``NOR3x1``, six NOR2)
 ============================  =========================================  ==============
 
-The NOR2 terms take the ``NOR2x1`` spares first and then ``AOI21x1`` or
-``AOI22x1`` with their A inputs joined. Each spare lies within 20 um of every
+The NOR2 terms take the ``NOR2x1`` spares first, then ``AOI22x1`` and
+``AOI21x1`` with their A inputs joined, and a ``NOR3x1`` with an input tied
+only when none of these is left, since a later change has no other three-input
+NOR. Each spare lies within 20 um of every
 pin it joins (the largest distance is given in the plan), so each leg stays
 inside the reach above. Every input that the plan leaves is still tied low.
 The plan checks the new logic through the cells' own Liberty functions over
@@ -776,11 +786,15 @@ event (the scan input of the next flop stays on the event register), and
 routes only the planned nets: 28 new, 34 joined, 8 tie nets cut, 70 in all.
 It stops when a start cell moved, changed, turned or went, or a cell was added.
 
-The change leaves no ``NOR2x1`` or ``NOR3x1`` within reach of both counts, and
-420 registers of the configuration, ingress and assembler regions lose their
-last free ``NOR2``, ``NOR3`` and ``AOI21`` within 20 um (``make eco-spare-reach``
-lists them). A further change there would use the NAND, OAI and AOI22 spares,
-with tied or joined inputs, or groups farther out.
+The change leaves one ``NOR3x1``, one ``NAND2x1`` and no ``NOR2x1`` or
+``AOI22x1`` within reach of both counts. Counted from group centres, 420
+registers of the configuration, ingress and assembler regions lose their last
+free ``NOR2`` and ``AOI22`` within 20 um, and 64 their last free ``NAND2`` and
+``NOR3`` (``make eco-spare-reach`` lists them). A change of release 1.2's size
+there (about 36 two-input gates) no longer fits the groups within reach, and
+would use the NAND3, OAI and AOI21 spares with tied or joined inputs, or groups
+farther out. The plan counts distance to each cell, the reach check to each
+group's centre, so their counts within reach differ by up to one cell a type.
 
 **Names.** Spare instances start with ``spare_`` and the group's region
 (``spare_config_1_nor2_5``), tie cells and nets with ``spare_*_tie``. Repair,

@@ -81,16 +81,24 @@ close $channel
 set unplanned [lmap name $rerouted { expr {$name in $touched ? [continue] : $name} }]
 puts "cells added 0, removed 0, moved 0, resized 0; nets rerouted [llength $rerouted], planned [llength $touched],\
       others [llength $unplanned]"
-if {[llength $unplanned]} { puts "nets rerouted beyond the plan: [lrange $unplanned 0 19]" }
+if {[llength $unplanned]} {
+    puts "FAIL nets rerouted beyond the plan: [lrange $unplanned 0 19]"
+    error "[llength $unplanned] nets rerouted beyond the plan"
+}
 write_db $results/eco.odb
 
 # TIMING OF THE CHANGED PATHS
-# The worst setup path at SS and hold path at FF through the output of each spare taken.
+# The worst setup path at SS and hold path at FF through the output of each spare taken. The
+# stage stops when one has less setup than the release's margin at SS, or less hold than the
+# routed repair's margin at FF. The flow reads register paths about 18 ps below sign-off (r14).
+set path_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 58.3}]
 read_extraction $results/eco.spef
 read_constraints
+report_hold_endpoints change $eco_hold_margin
 set channel [open $::env(ECO_PLAN)]
 set spares [lmap line [split [read $channel] \n] { expr {[lindex $line 0] eq "spare" ? [lrange $line 1 end] : [continue]} }]
 close $channel
+set slow {}
 set report [open $results/reports/change_paths.txt w]
 puts $report "term\tspare\tsetup_ss_ps\tsetup_end\thold_ff_ps\thold_end"
 foreach spare $spares {
@@ -109,6 +117,10 @@ foreach spare $spares {
     puts [format "changed path %-16s %-24s setup ss %7.1f ps (%s), hold ff %7.1f ps (%s)" \
               $role $instance $setup $setup_end $hold $hold_end]
     puts $report [format "%s\t%s\t%.1f\t%s\t%.1f\t%s" $role $instance $setup $setup_end $hold $hold_end]
+    if {$setup < $path_setup_margin} { lappend slow "$role setup $setup ps" }
+    if {$hold < $eco_hold_margin} { lappend slow "$role hold $hold ps" }
 }
 close $report
+foreach path $slow { puts "FAIL changed path $path, margins $path_setup_margin ps setup, $eco_hold_margin ps hold" }
+if {[llength $slow]} { error "[llength $slow] changed paths under their margins" }
 write_summary change

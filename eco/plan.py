@@ -198,10 +198,12 @@ def main():
     nand2_options = [("NAND2x1", "AB"), ("AOI21x1", ("A1", "A2")), ("AOI22x1", ("A1", "A2")),
                      ("OAI22x1", ("A1", "B1"))]
 
+    # The NOR3 come last among the NOR2 options, since a later change has no other three-input NOR.
     def nor2_options(first, second):
-        return [("NOR2x1", {"A": first, "B": second}), ("NOR3x1", {"A": first, "B": second}),
+        return [("NOR2x1", {"A": first, "B": second}),
+                ("AOI22x1", {"A1": first, "A2": first, "B1": second, "B2": second}),
                 ("AOI21x1", {"A1": first, "A2": first, "B": second}),
-                ("AOI22x1", {"A1": first, "A2": first, "B1": second, "B2": second})]
+                ("NOR3x1", {"A": first, "B": second})]
 
     terms = []                         # (kind, role, options of cell and pins, output), in choice order
     moves = []
@@ -316,7 +318,10 @@ def main():
     for kind, (tables, gated, flag_d) in checks.items():
         values = dict(tables)
         pending = [item for item in chosen if item[0] == kind]
+        stalled = 0
         while pending:
+            if stalled > len(pending):
+                fail(f"{kind}: the inputs of {', '.join(item[2] for item in pending)} come from no known net")
             item = pending.pop(0)
             term_kind, role, instance, connections, output, worst = item
             master = layout.cells[instance][0]
@@ -325,7 +330,9 @@ def main():
                 continue
             if not all(net in values for net in connections.values()):
                 pending.append(item)
+                stalled += 1
                 continue
+            stalled = 0
             outputs = functions[base_cell(master)]
             inputs = {pin: 0 for pin in layout.cells[instance][1] if pin not in outputs}
             inputs.update({pin: values[net] for pin, net in connections.items()})

@@ -284,4 +284,4 @@ if {[dict size $used]} {
 }
 if {$registers == 0} { fail "$def holds no registers" }
 if {$failed} { exit 1 }
-puts "PASS every register within $reach_limit um of each spare type"
+puts "PASS every register within $reach_limit um of each spare type[expr {[dict size $used] ? { as made, and every taken spare joined as planned} : {}}]"

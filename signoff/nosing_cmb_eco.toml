@@ -38,6 +38,24 @@ max = 0
 figure = "nets_rerouted"
 max = 70                           # the nets of the plan: 28 new, 34 joined, 8 tie nets cut
 
+# Release 1.4 gives away no more than 5 ps of release 1.3's setup (run r14: +63.3 ps SS,
+# +59.5 ps FF), keeps release 1.2's hold at FF and the power budget of release 1.3.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0583
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.0545
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0023
+
+[[goal]]
+figure = "power_mw"
+max = 144
+
 # MODES
 
 [[mode]]
