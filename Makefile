@@ -355,6 +355,29 @@ bench: $(BENCH_DIR)/b64/sim
 bench32: $(BENCH_DIR)/b32/sim
 	$(call run_bench,b32)
 
+# Release 1.4's bench and model on release 1.3's RTL, whose ERROR counts wrap: test=error_wrap
+# must fail, and first at the read of ERROR that comes after one more length error at 0xFFFF.
+# The C++ is compiled without optimization, since the build and not the single run takes the time.
+WRAP_BAD_DIR := $(ECO_DIR)/bench-wrap-bad
+WRAP_BAD_RTL := $(shell sed -e 's@//.*@@' -e 's@#.*@@' rtl/files.f | grep -v '^ *[-+]')
+WRAP_BAD_FIRST := first: read of 0x006 returned 0x00000000ffff0000, expected 0x00000000ffffffff
+
+$(WRAP_BAD_DIR)/sim: $(ECO_SOURCES)/design.json rtl/files.f $(WRAP_BAD_RTL) tb/macros/*.v
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j 4 --top-module nosing_cmb_tb -f rtl/files.f \
+	    $(ECO_SOURCES)/model/cmb_ref_model.sv $(ECO_SOURCES)/tb/nosing_cmb_tb.sv tb/macros/*.v $(BENCH_CELLS) \
+	    -MAKEFLAGS OPT_FAST=-O0 --Mdir $(@D)/obj -o ../sim > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+.PHONY: bench-wrap-bad
+bench-wrap-bad: $(WRAP_BAD_DIR)/sim
+	timeout 600 $(WRAP_BAD_DIR)/sim +test=error_wrap +period_ns=0.8928 > $(WRAP_BAD_DIR)/error_wrap.log 2>&1; \
+	    test "$$(grep -v '^- ' $(WRAP_BAD_DIR)/error_wrap.log | tail -n 1)" != "BENCH PASS"
+	grep -m 1 '^\[[0-9.]* ns\] ERROR ' $(WRAP_BAD_DIR)/error_wrap.log
+	grep '^BENCH FAIL' $(WRAP_BAD_DIR)/error_wrap.log
+	grep -q '^BENCH FAIL [0-9]* errors, $(WRAP_BAD_FIRST)$$' $(WRAP_BAD_DIR)/error_wrap.log
+	@echo "PASS release 1.3's RTL fails test=error_wrap at the first ERROR read past 0xFFFF"
+
 # Sign-off's own checks of the sources; each call gets its own out folder.
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
