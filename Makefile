@@ -118,7 +118,7 @@ plan-doc: $(ECO_DIR)/plan.txt
 # Every target also runs on release 1.4 as eco-TARGET, once the copy and release 1.3's routed
 # database stand.
 eco-%: eco-src
-	$(if $(filter $*,synth function bench bench-wrap-bad),,@$(MAKE) --no-print-directory route)
+	$(if $(filter $*,synth function bench),,@$(MAKE) --no-print-directory route)
 	$(MAKE) --no-print-directory ECO=1 $*
 
 # PHYSICAL FLOW
@@ -450,8 +450,9 @@ model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODELS)))
 FORMAL_DIR := $(abspath $(BUILD))/formal
 FORMAL_JOBS := $(basename $(notdir $(wildcard formal/*.sby)))
 
+# error_flags proves release 1.4's flags on the patched copy of the sources.
 .PHONY: formal formal-bad
-formal:
+formal: $(ECO_SOURCES)/design.json
 	@test -n "$(FORMAL_JOBS)" || { echo "no proofs in formal/"; exit 1; }
 	@mkdir -p $(FORMAL_DIR); pass=0; fail=0; for job in $(FORMAL_JOBS); do \
 	    if (cd formal && timeout 900 sby -f -d $(FORMAL_DIR)/$$job $$job.sby) > $(FORMAL_DIR)/$$job.log 2>&1 \
@@ -460,8 +461,15 @@ formal:
 	done; echo "formal: $$pass passed, $$fail failed"; test $$fail -eq 0
 
 # The write queue proof must fail with the payload limit of the mirror loosened by one, and at the
-# high-water assertion of a payload queue in a bank end.
-formal-bad:
+# high-water assertion of a payload queue in a bank end. The flag proof must fail with the length
+# flag taken as the OR of the bits, at the length count's assertion.
+formal-bad: $(ECO_SOURCES)/design.json
+	mkdir -p $(FORMAL_DIR)/or_flag
+	patch -s -o $(FORMAL_DIR)/or_flag/cmb_config.v $(ECO_SOURCES)/rtl/cmb_config.v tests/cases/formal_flag_or.patch
+	(cd formal && timeout 900 sby -f -d $(FORMAL_DIR)/error_flags_or_flag error_flags.sby or_flag) \
+	    > $(FORMAL_DIR)/error_flags_or_flag.log 2>&1; test $$? -eq 2
+	grep -q "DONE (FAIL" $(FORMAL_DIR)/error_flags_or_flag.log
+	grep "failed assertion" $(FORMAL_DIR)/error_flags_or_flag.log | grep -q "error_flags.sv:19"
 	mkdir -p $(FORMAL_DIR)/loose
 	patch -s -o $(FORMAL_DIR)/loose/cmb_queue_mirror.v rtl/cmb_queue_mirror.v tests/cases/formal_loose_limit.patch
 	(cd formal && timeout 900 sby -f -d $(FORMAL_DIR)/write_queues_loose write_queues.sby loose) \
@@ -492,7 +500,7 @@ frozen: route
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the
 # sources and those of the layout run side by side.
-SOURCE_STEPS := function formal formal-bad decap-cells decap-cells-bad eco-function
+SOURCE_STEPS := function formal formal-bad decap-cells decap-cells-bad eco-function bench-wrap-bad
 LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
                 eco-route eco-frozen eco-change-bad eco-ci-flow eco-equivalence eco-checks eco-checks-bad
 CHECK_LOG := $(BUILD)/check
