@@ -179,6 +179,21 @@ the ports, pins, outline or views' interface, so a chip built around release
 1.1 takes release 1.2 as it stands. Release 1.3 changes nothing that software
 sees.
 
+From release 1.4 both error counts stop at 0xFFFF and hold there until a write
+to ``ERROR`` clears them. A read of 0xFFFF means 65,535 errors or more, where
+earlier releases wrapped to 0 and read as few errors. A read accepted while an
+error is still on its way to a count at 0xFFFF returns 0xFFFF, never 0.
+Software that computes the errors between two samples as a difference must
+treat 0xFFFF as a saturated value, and clears the counts with a write to
+``ERROR`` after reading them. Release 1.4 is a metal-only change of release
+1.3, so its ports, pins, outline, clock trees and views' interface are release
+1.3's.
+
+Scan patterns must be generated again for release 1.4. The two new flag
+registers are spare flops outside the scan chains, and a pattern of release 1.3
+that captures an error event while bits 15 to 1 of a count were set in the
+cycle before expects a different count.
+
 Estimates
 ---------
 

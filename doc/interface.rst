@@ -203,7 +203,7 @@ Address  Name            Access Reset        Bits
 0x003    ``ACK_COUNT``   RO     0            15:0 acknowledge count as last crossed
 0x004    ``MSG_COUNT``   RO     0            31:0 messages accepted, wraps
 0x005    ``BATCH_COUNT`` RO     0            31:0 batches whose last read was issued, wraps
-0x006    ``ERROR``       RO/WC  0            15:0 length errors, 31:16 address errors, both wrap
+0x006    ``ERROR``       RO/WC  0            15:0 length errors, 31:16 address errors, both stop at 0xFFFF
 0x100+d  ``DEST_MAP``    RW     d            4:0 physical destination of logical destination d
 ======== =============== ====== ============ ==============================================
 
@@ -219,6 +219,11 @@ when the read is accepted, so a completion that waits for ``cpl_ready`` is not
 changed by a later write. A write to ``ERROR`` that is the first packet after a
 core reset, in the first cycle with ``in_ready`` at 1, is taken and clears like
 any other.
+
+From release 1.4 each count stops at 0xFFFF and holds there until a write to
+``ERROR`` or a core reset clears it. Errors past 0xFFFF are not counted, so a
+count of 0xFFFF means 65,535 errors or more. Earlier releases wrap to 0, which
+reads as few errors.
 
 Where requests meet
 -------------------
@@ -239,6 +244,10 @@ Error of a beat just after an ``ERROR`` write   counts from 0
 Read held for ``cpl_ready``, then a write       the write waits behind the read, and the
                                                 completion keeps the value at acceptance
 Two ``ERROR`` writes back to back               the counts are 0 after the second
+Error with a count at 0xFFFF                    the count stays at 0xFFFF
+``ERROR`` read with an error on its way and     the read returns 0xFFFF for that count,
+the count at 0xFFFF                             never 0
+``ERROR`` write with a count at 0xFFFF          the count is 0, and the next error counts 1
 Age close and a message in progress             the message completes in the batch
 Fill close and the message that fills           the message is in the batch
 Next message does not fit                       the buffer closes, the message opens the
