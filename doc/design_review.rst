@@ -12,7 +12,10 @@ as an ECO on release 1.1's routed database), made on the changed interface and
 the ECO plan before the RTL patch was written. R48 to R53 are the findings of
 a review of release 1.3's plans (spare cells, decap and ``scan_en`` timed in
 the shift mode), made on the changed specification before the flow was
-changed. Each fault is
+changed. R54 to R58 are the findings of a review of release 1.4 (saturating
+error counts as a metal-only ECO with release 1.3's spare cells), made on the
+change plan, the RTL patch and the specification once the plan and its trial
+stage runs stood, before the bench patch was merged. Each fault is
 fixed in the specification and covered by the test or run named in the last
 column. Bench runs are named by their plusargs, as in ``design.json``.
 
@@ -471,3 +474,61 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
      - The specification states the cost that falls on a change, and the
        added sinks' effect on the base is measured.
      - ``make clock-report`` and ``make lane-table`` in run r14
+   * - R54
+     - The bench and model still expected both counts to wrap, so
+       ``test=error_wrap`` would fail on release 1.4, and nothing but the
+       equivalence to the patched RTL stood behind the flag: a flag that
+       misses one way a count can change (clear at 0xFFFE, clear and event
+       together, reset at 0xFFFF) would pass it.
+     - serious
+     - The bench and model patches turn ``test=error_wrap`` into a
+       saturation test (more than 65,536 events a count, reads with an error
+       pending at 0xFFFF, held at 0xFFFF through mixed traffic, clear and
+       restart from 0). A proof shows that each flag with bit 0 equals the
+       AND of its count from the first cycle after a core reset, with free
+       inputs, so every way a count changes is covered.
+     - ``make eco-function`` (``test=error_wrap``), ``make bench-wrap-bad``
+       (release 1.3's RTL fails at the first read past 0xFFFF),
+       ``formal/error_flags.sby`` and its bad case in ``make formal-bad``
+   * - R55
+     - The ECO configuration held only the frozen figures: sign-off would
+       pass the change with setup at +1 ps or power at 150 mW, and a worst
+       slack of the whole design hides the changed paths, since the lane
+       outputs are the worst at 63.3 ps.
+     - serious
+     - The configuration holds the release's targets as goals (setup at SS
+       and FF, hold at FF, power), and the ECO stage stops when a changed
+       path has less than 58.3 ps of setup at SS or 8 ps of hold at FF.
+     - Sign-off of the ECO configuration in run r15, ``make eco-change-bad``
+   * - R56
+     - The reach check passed on the ECO layout while counting the spares
+       that the change took, and the plan took NOR3 cells for two-input terms
+       with AOI22 cells left.
+     - minor
+     - The check says what it passes, and lists the registers that lost
+       their last free spare of a type. NOR3 cells are taken for two-input
+       terms only when nothing else is left. The specification gives what is
+       left and how the plan and the check count reach.
+     - ``make eco-spare-reach`` in run r15
+   * - R57
+     - The flags are spare flops outside the scan chains, and a release 1.3
+       pattern that captures an error event with bits 15 to 1 set in the
+       cycle before expects count plus one where release 1.4 keeps the count.
+     - minor
+     - The specification and the integration notes state that the flags are
+       tested only sequentially and that patterns are generated again for
+       release 1.4. No pattern generation was run.
+     - ``make eco-scan-shift`` (chains unchanged) in run r15; the pattern
+       itself is not run
+   * - R58
+     - The plan's own checks prove less than its report suggests: the event
+       loads it moves are not checked by it, it has no timing before the
+       stage, the function check could loop forever on an unknown net, and
+       the stage only printed nets rerouted beyond the plan.
+     - minor
+     - The function check stops on an input that no known net drives, and
+       the stage stops on any net rerouted beyond the plan. The moved loads
+       are covered by sign-off's equivalence to the patched RTL. The timing
+       of each changed path comes from the stage (trials r15a to r15c gave
+       the figures that chose the flag) and is bounded there (R55).
+     - Sign-off ``equiv`` and ``frozen`` in run r15, ``make eco-change-bad``
