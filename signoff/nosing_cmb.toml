@@ -20,11 +20,11 @@ sdc = ["constraints/shift.sdc"]
 # HAND-OFF VIEWS
 
 [[rebuilt]]
-committed = "views/nosing_cmb.lef"
+committed = "views/release_1.3/nosing_cmb.lef"
 built = "build/views/nosing_cmb.lef"
 
 [[rebuilt]]
-committed = "views/nosing_cmb_*.lib"
+committed = "views/release_1.3/nosing_cmb_*.lib"
 built = "build/views/nosing_cmb_*.lib"
 
 # MACROS
