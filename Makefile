@@ -215,6 +215,17 @@ $(FLOW_DIR)/change.png: $(FLOW_DIR)/final.def eco/picture.tcl
 
 change-picture: $(FLOW_DIR)/change.png
 
+# The worst setup and hold through each spare taken, at SS and at FF (make eco-change-paths)
+.PHONY: change-paths
+change-paths: $(FLOW_DIR)/final.def
+	mkdir -p $(CHECK_DIR)
+	for corner in ss ff; do \
+	    CHANGE_DEF=$(FLOW_DIR)/final.def CHANGE_SPEF=$(FLOW_DIR)/final.spef CHANGE_PLAN=$(ECO_DIR)/plan.txt \
+	        CHANGE_CORNER=$$corner $(CHECK_RUN) scripts/change_paths.tcl > $(CHECK_DIR)/change_paths_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECK_DIR)/change_paths_$$corner.log; exit 1; }; \
+	    echo "$$corner:"; grep -v -E '$(CHECK_TOOL_LINES)' $(CHECK_DIR)/change_paths_$$corner.log; \
+	done
+
 # The ECO stage must stop when a start cell moved or a cell was added, and when a changed path has
 # less than its margin, here 500 ps of setup (make eco-change-bad).
 CHANGE_BAD := $(ECO_DIR)/change_bad
