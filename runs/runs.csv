@@ -43,3 +43,7 @@ r14b,r14_spares.rst,folded RTL of release 1.2,64,GDS,51699,,,,0,,0,0,,,cells bac
 r14c,r14_spares.rst,folded RTL of release 1.2,64,GDS,51699,,60.9,,0,-0.9,0,0,,,every spare dont_touch; cover 17 um (91 groups 1397 cells); decap by power; hold at FF -0.9 ps at sign-off against +3.3 ps in the flow
 r14d,r14_spares.rst,folded RTL of release 1.2,64,GDS,51699,61266,59.5,130.1,0,6.5,0,0,,61,cover 18 um square groups (78 groups 1195 cells); scan_en from core_clk; crossing bounds from registers; routed hold margin 8 ps; sign-off passes but views record and shift reset crossings
 r14,r14_spares.rst,commit 9a9b0ff clean checkout,64,GDS,51699,61266,59.5,130.1,0,6.5,0,0,,61,SIGNOFF PASS and release run (30 passed); own checks pass; 141.5 mW; 1195 spares in 78 groups; 885 um2 decap; scan_en timed; release 1.3
+r15a,r15_saturate.rst,patched RTL of release 1.4 (16-input AND),64,ECO on r14 layout,,61266,-359.0,-359.0,-4374.2,8.1,0,0,,61,adder's own AND of bits 0-13 with a NOR3 NOR2 INV a count (6 spares); flow timing; read data misses by 359 ps
+r15b,r15_saturate.rst,patched RTL of release 1.4 (16-input AND),64,ECO on r14 layout,,61266,9.0,9.0,0,8.1,0,0,,61,three-level tree of spares a count (18 then 21 spares); address +7.4 then +25.8 ps and length +9.0 ps against 202 and 228 ps before; flow timing
+r15c,r15_saturate.rst,patched RTL of release 1.4 (flag a cycle ahead),64,ECO on r14 layout,51900,61266,52.9,111.9,0,8.1,0,0,,61,flag registers on spare flops; 28 spares 70 nets; changed paths +120.1 ps setup SS +40.6 ps hold FF; frozen equiv rtl pass; flow timing
+r15,r15_saturate.rst,commit 1312150 clean checkout,64,GDS and ECO,51900,61266,59.5,113.2,0,6.6,0,0,,61,SIGNOFF PASS for release 1.3 (29) and 1.4 (30); release run of 1.4 31 passed; cells added removed moved resized 0; 70 nets rerouted; 141.5 mW; mutant 24 survives (reachable); release 1.4
