@@ -1,6 +1,103 @@
 Nosing-CMB release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 makes both ``ERROR`` counts stop at 0xFFFF: an error past 0xFFFF
+is not counted, a read with an error still on its way returns 0xFFFF, never
+0, and a write to ``ERROR`` clears the counts as before (interface,
+Configuration). A wrapped count read as few errors to software. The change was
+made in metal and vias only, on release 1.3's routed database, with 28 of the
+spare cells that release 1.3 placed, so release 1.3's base layers, ports,
+pins, outline and clock trees stand. The release commit is ``1312150``. Every
+figure below comes from run r15 on a clean checkout of that commit with an
+empty build folder: ``make signoff SIGNOFF_FLAGS=--record``, which signs off
+release 1.3's configuration and release 1.4's, ``make views eco-views`` and
+``signoff run signoff/nosing_cmb_eco.toml --release``. The run record is
+``runs/r15_saturate.rst``.
+
+Release 1.4 is signed off. ``make signoff`` on the clean checkout ended with
+SIGNOFF PASS for release 1.3 (29 checks passed) and for release 1.4 (30
+passed, the frozen check among them), every own check passed on both layouts
+with its bad case, and both power breakdowns matched the sign-off's total.
+The release run then ended with::
+
+   SIGNOFF PASS nosing_cmb_eco: 31 passed; not applicable: antenna, levels, faults
+
+Nothing stands in ``signoff/pending``. Clean clones of ``9a9b0ff``
+(release 1.3), ``c73deb6`` (1.2), ``b8b7eaf`` (1.1) and ``c0be44d`` (1.0)
+built their layouts and views again beside this run.
+
+What changed
+~~~~~~~~~~~~
+
+- ``eco/rtl.patch``: each count's increment and the read adder take the event
+  gated with the count not being full. A count reads 0xFFFF only after 0xFFFE
+  or 0xFFFF, so the full term is bit 0 and a new flag register holding the AND
+  of bits 15 to 1 from the cycle before (``length_high``, ``address_high``),
+  which keeps a 16-input AND off the event path (specification, Error counts).
+  ``rtl/`` stays release 1.3's.
+- The change in metal: for each count one ``OAI21x1`` gates the event from
+  registers only, an ``INVx1`` gives the event's true polarity, a spare
+  ``DFFHQNx1`` of the core clock is the flag, and eleven NOR and NAND spares
+  build its input. The event's loads move to the gated event, the scan input
+  of the next flop stays on the event register. 28 spares in three groups, 70
+  nets routed again, no cell added, removed, moved or resized, fill kept
+  (specification, Spare cells; ECO plan of release 1.4).
+- ``make eco-plan`` derives the plan from the two netlists and checks the new
+  logic through the cells' Liberty functions over every value. The ECO stage
+  stops on a moved, changed, removed or added cell, on a net rerouted beyond
+  the plan, and on a changed path under 58.3 ps of setup at SS or 8 ps of hold
+  at FF. CI runs sign-off's frozen check on the ECO configuration.
+- The bench's ``test=error_wrap`` now tests saturation, the reference model
+  saturates, and a proof shows each flag with bit 0 equal to the AND of its
+  count after a core reset (``formal/error_flags.sby``).
+- Views: release 1.4's timing models in ``views/``, release 1.3's in
+  ``views/release_1.3/``. The abstract is unchanged.
+- The plan was reviewed before the bench patch was merged: R54 to R58 in the
+  review table.
+
+=========================================== ========================== ======================== ===================
+Target                                      Limit                      Release run r15          Release 1.3 (r15)
+=========================================== ========================== ======================== ===================
+Cells added, removed, moved, resized        0                          0, 0, 0, 0               -
+Nets rerouted                               as planned (70)            70                       -
+Setup, both modes, SS                       no worse than r14 by 5 ps  +63.3 ps                 +63.3 ps
+Setup, both modes, FF                       no worse than r14 by 5 ps  +59.5 ps                 +59.5 ps
+Changed paths, setup SS, hold FF            58.3 ps, 8 ps              +120.1 ps, +40.6 ps      -
+Hold, both modes, SS and FF                 at least +2.3 ps           +6.6 ps (FF)             +6.5 ps (FF)
+Lane bits against their forwarded clock     within 20 ps               -10.1 to +6.9 ps         same
+``core_clk`` skew, insertion                60 ps, 380 ps              56.4 ps, 338.8 ps        same
+Power in the workload                       at most 144 mW             141.5 mW                 141.5 mW
+SLVT share                                  at most 25% of cells       8.0%                     8.0%
+Static drop                                 3% a rail                  VDD 1.67%, VSS 1.36%     same
+Mutants, main draw                          24 caught                  28 of 30, 24 survives    28 of 30
+=========================================== ========================== ======================== ===================
+
+Integration
+~~~~~~~~~~~
+
+The ports, pins, outline, supplies, clock trees and LEF abstract are release
+1.3's, and the timing models move by a few ps. Software must read 0xFFFF in
+an error count as 65,535 errors or more (integration notes, Software). Scan
+patterns must be generated again for release 1.4: the two flags are spare
+flops outside the scan chains, and a release 1.3 pattern that captures an
+error event with bits 15 to 1 of a count set expects a different count.
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant 24 survives, and is not equivalent: a probe build of the bench
+  reached the case and the lane pins of the RTL and the mutant differ (run
+  record r15). Release 1.3's reason for calling it unreachable was wrong. No
+  bench case catches it yet, since the specification does not fix the cycle
+  in which a dry-link close is due exactly enough for a bench model.
+- No scan patterns were generated for release 1.4.
+- The change leaves one ``NOR3x1``, one ``NAND2x1`` and no ``NOR2x1`` or
+  ``AOI22x1`` within reach of both error counts.
+- Those of release 1.3 below stand.
+
 Release 1.3
 -----------
 
