@@ -8,9 +8,10 @@ give what the chip needs to place, connect, time and power it. The ports and
 their behaviour are in the interface document, and the design behind them in
 the specification.
 
-Figures come from run r13, the release run of release 1.2 named in the release
-notes. The ECO of release 1.2 kept release 1.1's ports, pins, outline and clock
-trees, so every figure here is also release 1.1's (run r12).
+Figures come from run r15, the release run of release 1.4 named in the release
+notes, unless a paragraph names another run. Release 1.4 is a metal-only
+change of release 1.3 and kept its ports, pins, outline and clock trees, so
+every such figure is also release 1.3's.
 
 Outline and pins
 ----------------
@@ -57,12 +58,12 @@ synchronizers, held-value handshakes and the lane FIFOs, so the chip needs no
 timing between them. It should declare them asynchronous, as the block's SDC
 does.
 
-``core_clk`` reaches its registers 288 to 323 ps after the pin at SS, and
-``lnk_clk`` 140 to 152 ps after its pin. Each
+``core_clk`` reaches its registers 282 to 339 ps after the pin at SS, and
+``lnk_clk`` 132 to 167 ps after its pin. Each
 forwarded clock is ``lnk_clk`` inverted at the leaf that clocks its lane's
 launch flops, so its rising edge falls in the middle of the bit at the pins.
 Two delay cells after each lane's clock inverter stand for the launch flops'
-clock-to-output. The lane clocks leave within 5.5 ps of each other at SS, well
+clock-to-output. The lane clocks leave within 5.8 ps of each other at SS, well
 inside the 150 ps that the PHY allows, and the PHY deskews the rest. The per-lane table in the
 documents gives each bit's offset from its clock at SS and FF.
 
@@ -132,7 +133,7 @@ The block has one supply, ``VDD`` and ``VSS``, and is timed at SS (0.63 V,
 rails on M1 and M2 and straps on M5, M6 and M7. The M7 straps, 0.544 um wide on
 a 10.8 um pitch, are the supply pins, and the chip's grid joins them from M8.
 Static drop inside the block in the workload was 1.7% on ``VDD`` and 1.4% on
-``VSS`` (release run r14), of the 3% that each rail may lose, so about 1.3% is
+``VSS`` (release run r15, as in r14), of the 3% that each rail may lose, so about 1.3% is
 left for the chip's grid above M7. Power in the workload was 141.5 mW, of which
 the spare flops and clock gates, which are clocked at every edge, take
 0.24 mW. The 885 um2 of decap cells beside the clock tree, the lane launch
