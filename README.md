@@ -75,7 +75,7 @@ are from the same run, and equal run r14's.
 | Close to header at the pins | 11.25 ns | 10.24 ns worst over the phase sweep | 10.24 ns | bench `test=latency` |
 | Coverage, lines and branches | 90% | 99.75%, 99.11% | 99.75%, 99.11% | sign-off |
 | Mutants | 85%, control 70%; 24 caught | 28 of 30 (93.3%), control 20 of 20; 24 survives and is reachable (below) | same | sign-off |
-| CI | at most 30 minutes | 23 of 23 steps in 15 min 38 s (commit `1312150`, empty home folder) | 10 min 20 s | `make check` |
+| CI | at most 30 minutes | 23 of 23 steps in 15 min 38 s (commit `1312150`) and 13 min 16 s (commit `435ca2e`), each on a clean clone with an empty home folder | 10 min 20 s | `make check` |
 
 ## Hand-off views
 
