@@ -44,8 +44,3 @@ tools-check:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(VIEWER) klayout verilator ngspice signoff; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done; echo "tools: all found"
-
-# ECO PLAN
-# The script lists the ends whose next state differs between two netlists, by an equivalence run.
-# No target calls it in this release; the next change's plan starts from it.
-ECO_POINTS_RUN := tools/eco_points.sh
