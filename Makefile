@@ -8,36 +8,12 @@ BUILD := build
 EARLY_DIR := $(BUILD)/signoff/nosing_cmb.early
 BUFFERS ?= 64
 
-# RELEASES
-# Release 1.3 is built in build/flow from the sources as they stand. Release 1.4 is the metal-only
-# ECO of eco/ on its routed database, made with its spare cells: make ECO=1 builds and checks that
-# one, in build/eco, from a copy of the sources with eco/'s patches applied (make eco-src).
-ECO ?=
-ECO_DIR := $(BUILD)/eco
-ECO_SOURCES := $(ECO_DIR)/src
-ifeq ($(ECO),1)
-SYNTH_DIR := $(ECO_DIR)/synth
-FLOW_DIR := $(ECO_DIR)/flow
-FILE_LIST := $(ECO_SOURCES)/rtl/files.f
-VIEWS_DIR := $(ECO_DIR)/views
-CHECK_DIR := $(ECO_DIR)/scripts
-HOLD_BASE := $(BUILD)/flow
-SPARE_BASE := $(BUILD)/flow
-SPARE_PLAN := $(ECO_DIR)/plan.txt
-SIGNOFF_CONFIG := signoff/nosing_cmb_eco.toml
-SIGNOFF_DIR := $(BUILD)/signoff/eco
-FUNCTION_DIR := $(BUILD)/signoff/eco-function
-POWER_SIGNOFF := $(SIGNOFF_DIR)
-BENCH_SOURCES := $(ECO_SOURCES)/
-else
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 FILE_LIST ?= rtl/files.f
 SIGNOFF_CONFIG := signoff/nosing_cmb.toml
 SIGNOFF_DIR := $(BUILD)/signoff/full
 FUNCTION_DIR := $(BUILD)/signoff/function
-BENCH_SOURCES :=
-endif
 export FLOW_DIR
 
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILE_LIST) | grep -v '^ *[-+]')
@@ -72,63 +48,10 @@ $(SYNTH_DIR)/nosing_cmb.v: $(SYNTH_DIR)/inputs.sum
 
 synth: $(SYNTH_DIR)/nosing_cmb.v
 
-# ECO SOURCES
-# The copy holds the sources of release 1.3 with eco/'s patches applied, and its design.json and
-# file list name the copy's files.
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
-BASE_SOURCES = design.json rtl/files.f $(shell sed -e 's@//.*@@' -e 's@#.*@@' rtl/files.f | grep -v '^ *[-+]') \
-               tb/nosing_cmb_tb.sv model/cmb_ref_model.sv
-
-$(ECO_DIR)/sources.sum: FORCE
-	$(call stamp,$(ECO_PATCHES) eco/sources.py $(BASE_SOURCES),)
-
-$(ECO_SOURCES)/design.json: $(ECO_DIR)/sources.sum
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r design.json rtl tb model $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-	python3 eco/sources.py $(ECO_SOURCES)
-
-.PHONY: eco-src
-eco-src: $(ECO_SOURCES)/design.json
-
-# ECO PLAN
-# The ends whose next state differs come from an equivalence run of the two netlists. The plan
-# maps the change onto named spare cells of release 1.3's layout.
-# The plan is rewritten only when its content changes, so that a new checkout reroutes nothing.
-ECO_LEFS = $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-           $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_32x46,$(KIT)/lef/$(macro).lef)
-
-$(ECO_DIR)/plan.txt: $(BUILD)/synth/nosing_cmb.v $(ECO_DIR)/synth/nosing_cmb.v $(BUILD)/flow/final.def eco/plan.py eco/cones.py
-	$(ECO_POINTS_RUN) $(BUILD)/synth/nosing_cmb.v $(ECO_DIR)/synth/nosing_cmb.v $(ECO_DIR)/points $(ECO_DIR)/points.txt \
-	    > $(ECO_DIR)/points.log 2>&1 || { cat $(ECO_DIR)/points.log; exit 1; }
-	python3 eco/plan.py --points $(ECO_DIR)/points.txt --layout $(BUILD)/flow/final.v --def $(BUILD)/flow/final.def \
-	    --spares $(BUILD)/flow/reports/spares.txt --lef $(ECO_LEFS) --liberty $(KIT)/lib/NLDM \
-	    --plan $@.new --report $(ECO_DIR)/plan.rst > $(ECO_DIR)/plan.log 2>&1 || { cat $(ECO_DIR)/plan.log; exit 1; }
-	grep -E '^(changed|spares|nets)' $(ECO_DIR)/plan.log
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-.PHONY: plan plan-doc
-plan: $(ECO_DIR)/plan.txt
-
-# The plan's tables in the documents (make eco-plan-doc)
-plan-doc: $(ECO_DIR)/plan.txt
-	cp $(ECO_DIR)/plan.rst doc/generated/eco_plan.rst
-
-# Every target also runs on release 1.4 as eco-TARGET, once the copy and release 1.3's routed
-# database stand.
-eco-%: eco-src
-	$(if $(filter $*,synth function bench),,@$(MAKE) --no-print-directory route)
-	$(MAKE) --no-print-directory ECO=1 $*
-
 # PHYSICAL FLOW
 # Each stage reads the database of the stage before it and writes its own.
-ifeq ($(ECO),1)
-FLOW_STAGES := eco fill final
-else
 FLOW_STAGES := floorplan pdn scan_swap global_place scan_stitch spares repair detail_place \
                clock_tree cts_repair global_route decap detail_route eco fill final
-endif
 floorplan_FROM := $(SYNTH_DIR)/nosing_cmb.v
 pdn_FROM := $(FLOW_DIR)/floorplan.odb
 scan_swap_FROM := $(FLOW_DIR)/pdn.odb
@@ -146,17 +69,6 @@ eco_FROM := $(FLOW_DIR)/detail_route.odb
 fill_FROM := $(FLOW_DIR)/eco.odb
 final_FROM := $(FLOW_DIR)/fill.odb
 STAGE_SCRIPT = $(or $($(1)_SCRIPT),flow/$(1).tcl)
-
-# The ECO stage starts from release 1.3's final database and takes the change as a plan of spare
-# cells. The fill stage keeps the start's fill as it stands.
-ifeq ($(ECO),1)
-eco_FROM := $(BUILD)/flow/final.odb $(ECO_DIR)/plan.txt
-eco_SCRIPT := eco/change.tcl
-eco_INPUTS := eco/connect.tcl
-fill_SCRIPT := eco/fill.tcl
-$(FLOW_DIR)/eco.odb: export ECO_START := $(BUILD)/flow/final.odb
-$(FLOW_DIR)/eco.odb: export ECO_PLAN := $(ECO_DIR)/plan.txt
-endif
 
 $(FLOW_DIR)/%.sum: FORCE
 	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),)
@@ -196,7 +108,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/layout.lyt
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.27 $(VIEWER_RUN) flow/picture.tcl
 
-.PHONY: route spare-picture change-picture
+.PHONY: route spare-picture
 route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # The spare groups alone, and the decap cells alone, with the macros
@@ -207,42 +119,6 @@ $(FLOW_DIR)/decap.png: $(FLOW_DIR)/final.def flow/spare_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_KEEP='decap_*' PICTURE_RESOLUTION=0.27 $(VIEWER_RUN) flow/spare_picture.tcl
 
 spare-picture: $(FLOW_DIR)/spares.png $(FLOW_DIR)/decap.png
-
-# The spare cells that the ECO took and the nets it rerouted, on the spares around them
-# (make eco-change-picture)
-$(FLOW_DIR)/change.png: $(FLOW_DIR)/final.def eco/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PLAN=$(ECO_DIR)/plan.txt PICTURE_RESOLUTION=0.04 $(VIEWER_RUN) eco/picture.tcl
-
-change-picture: $(FLOW_DIR)/change.png
-
-# The worst setup and hold through each spare taken, at SS and at FF (make eco-change-paths)
-.PHONY: change-paths
-change-paths: $(FLOW_DIR)/final.def
-	mkdir -p $(CHECK_DIR)
-	for corner in ss ff; do \
-	    CHANGE_DEF=$(FLOW_DIR)/final.def CHANGE_SPEF=$(FLOW_DIR)/final.spef CHANGE_PLAN=$(ECO_DIR)/plan.txt \
-	        CHANGE_CORNER=$$corner $(CHECK_RUN) scripts/change_paths.tcl > $(CHECK_DIR)/change_paths_$$corner.log 2>&1 \
-	        || { tail -5 $(CHECK_DIR)/change_paths_$$corner.log; exit 1; }; \
-	    echo "$$corner:"; grep -v -E '$(CHECK_TOOL_LINES)' $(CHECK_DIR)/change_paths_$$corner.log; \
-	done
-
-# The ECO stage must stop when a start cell moved or a cell was added, and when a changed path has
-# less than its margin, here 500 ps of setup (make eco-change-bad).
-CHANGE_BAD := $(ECO_DIR)/change_bad
-.PHONY: change-bad
-change-bad: $(BUILD)/flow/final.odb $(ECO_DIR)/plan.txt
-	rm -rf $(CHANGE_BAD)
-	mkdir -p $(CHANGE_BAD)
-	FLOW_DIR=$(CHANGE_BAD) ECO_START=$(BUILD)/flow/final.odb ECO_PLAN=$(ECO_DIR)/plan.txt \
-	    ECO_CASE=tests/cases/eco_moved_cell.tcl $(PNR_RUN) -log $(CHANGE_BAD)/eco.log eco/change.tcl > /dev/null 2>&1; \
-	    test $$? -ne 0
-	grep -q "^FAIL cell case_extra_buffer was added" $(CHANGE_BAD)/eco.log
-	grep -q "^FAIL cell FILLER.* moved from" $(CHANGE_BAD)/eco.log
-	FLOW_DIR=$(CHANGE_BAD) ECO_START=$(BUILD)/flow/final.odb ECO_PLAN=$(ECO_DIR)/plan.txt \
-	    ECO_SETUP_MARGIN=500 $(PNR_RUN) -log $(CHANGE_BAD)/eco_margin.log eco/change.tcl > /dev/null 2>&1; \
-	    test $$? -ne 0
-	grep -q "^FAIL changed path .* setup .* margins 500 ps setup" $(CHANGE_BAD)/eco_margin.log
-	@echo "PASS the ECO stage stops on a moved and an added cell, and on a changed path under its margin"
 
 # HAND-OFF VIEWS
 # Every view is written from the routed database of this checkout into build/views. The LEF
@@ -309,7 +185,7 @@ GATE_SHOW = grep -E '^(FAIL|PASS|pending|macros|router|ss:|ff:)'
 
 .PHONY: ci-flow ci-flow-bad
 ci-flow: route
-	$(if $(ECO),GATE_DRC=$(FLOW_DIR)/reports/change_drc.rpt) $(PNR_RUN) -log $(FLOW_DIR)/flow_gate.log \
+	$(PNR_RUN) -log $(FLOW_DIR)/flow_gate.log \
 	    scripts/flow_gate.tcl > /dev/null 2>&1; \
 	    status=$$?; $(GATE_SHOW) $(FLOW_DIR)/flow_gate.log; exit $$status
 
@@ -324,11 +200,11 @@ ci-flow-bad: route
 # The last netlist of the flow is proved equal to the RTL, with scan held off. The check must run
 # in the resolved build folder, not through the build link.
 EQUIV_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/placed.v)
-EQUIV_DIR = $(realpath $(BUILD))/$(if $(ECO),eco/)equivalence
-EQUIV_LOG = $(BUILD)/$(if $(ECO),eco/)equivalence.log
+EQUIV_DIR = $(realpath $(BUILD))/equivalence
+EQUIV_LOG = $(BUILD)/equivalence.log
 
 .PHONY: equivalence
-equivalence: $(if $(ECO),$(FLOW_DIR)/final.def,$(FLOW_DIR)/placed.def)
+equivalence: $(FLOW_DIR)/placed.def
 	@test -f $(EQUIV_NETLIST) || { echo "no netlist at $(EQUIV_NETLIST)"; exit 1; }
 	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) > $(EQUIV_LOG) 2>&1; \
 	    status=$$?; tail -n 15 $(EQUIV_LOG); exit $$status
@@ -360,15 +236,15 @@ clean-flow:
 # FUNCTION
 # The bench runs in Verilator as sign-off builds it; bench32 runs it again at 32 buffers (64-beat
 # buffers) from a copy whose only change is the parameter on the dut.
-BENCH_DIR := $(if $(BENCH_SOURCES),$(ECO_DIR),$(BUILD))/bench
+BENCH_DIR := $(BUILD)/bench
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS := -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-BENCH_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' $(BENCH_SOURCES)design.json | tr ' ' ',')
+BENCH_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' design.json | tr ' ' ',')
 
 .PHONY: bench bench32 function signoff-early signoff-function model check
 
-BENCH_TB := $(BENCH_SOURCES)tb/nosing_cmb_tb.sv
-BENCH_MODEL := $(BENCH_SOURCES)model/cmb_ref_model.sv
+BENCH_TB := tb/nosing_cmb_tb.sv
+BENCH_MODEL := model/cmb_ref_model.sv
 
 $(BENCH_DIR)/%/sim: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL) tb/macros/*.v
 	mkdir -p $(@D)
@@ -382,7 +258,7 @@ $(BENCH_DIR)/%/sim: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL) tb/macros/*.v
 define run_bench
 	@pass=0; fail=0; for run in $(BENCH_RUNS); do \
 	    args=$$(echo "$$run" | tr ',' ' '); \
-	    $(BENCH_DIR)/$(1)/sim $$args +period_ns=0.8928 > $(BENCH_DIR)/$(1)/$$run.log 2>&1; \
+	    $(BENCH_DIR)/$(1)/sim $$args > $(BENCH_DIR)/$(1)/$$run.log 2>&1; \
 	    if [ "$$(grep -v "^- " $(BENCH_DIR)/$(1)/$$run.log | tail -n 1)" = "BENCH PASS" ]; \
 	    then pass=$$((pass+1)); echo "pass $$run"; else fail=$$((fail+1)); echo "FAIL $$run"; fi; \
 	done; echo "$(1): $$pass passed, $$fail failed"; test $$fail -eq 0
@@ -393,29 +269,6 @@ bench: $(BENCH_DIR)/b64/sim
 
 bench32: $(BENCH_DIR)/b32/sim
 	$(call run_bench,b32)
-
-# Release 1.4's bench and model on release 1.3's RTL, whose ERROR counts wrap: test=error_wrap
-# must fail, and first at the read of ERROR that comes after one more length error at 0xFFFF.
-# The C++ is compiled without optimization, since the build and not the single run takes the time.
-WRAP_BAD_DIR := $(ECO_DIR)/bench-wrap-bad
-WRAP_BAD_RTL := $(shell sed -e 's@//.*@@' -e 's@#.*@@' rtl/files.f | grep -v '^ *[-+]')
-WRAP_BAD_FIRST := first: read of 0x006 returned 0x00000000ffff0000, expected 0x00000000ffffffff
-
-$(WRAP_BAD_DIR)/sim: $(ECO_SOURCES)/design.json rtl/files.f $(WRAP_BAD_RTL) tb/macros/*.v
-	mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -j 4 --top-module nosing_cmb_tb -f rtl/files.f \
-	    $(ECO_SOURCES)/model/cmb_ref_model.sv $(ECO_SOURCES)/tb/nosing_cmb_tb.sv tb/macros/*.v $(BENCH_CELLS) \
-	    -MAKEFLAGS OPT_FAST=-O0 --Mdir $(@D)/obj -o ../sim > $(@D)/build.log 2>&1 \
-	    || { tail -20 $(@D)/build.log; exit 1; }
-
-.PHONY: bench-wrap-bad
-bench-wrap-bad: $(WRAP_BAD_DIR)/sim
-	timeout 600 $(WRAP_BAD_DIR)/sim +test=error_wrap +period_ns=0.8928 > $(WRAP_BAD_DIR)/error_wrap.log 2>&1; \
-	    test "$$(grep -v '^- ' $(WRAP_BAD_DIR)/error_wrap.log | tail -n 1)" != "BENCH PASS"
-	grep -m 1 '^\[[0-9.]* ns\] ERROR ' $(WRAP_BAD_DIR)/error_wrap.log
-	grep '^BENCH FAIL' $(WRAP_BAD_DIR)/error_wrap.log
-	grep -q '^BENCH FAIL [0-9]* errors, $(WRAP_BAD_FIRST)$$' $(WRAP_BAD_DIR)/error_wrap.log
-	@echo "PASS release 1.3's RTL fails test=error_wrap at the first ERROR read past 0xFFFF"
 
 # Sign-off's own checks of the sources; each call gets its own out folder.
 function:
@@ -461,9 +314,8 @@ model: $(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(MODELS)))
 FORMAL_DIR := $(abspath $(BUILD))/formal
 FORMAL_JOBS := $(basename $(notdir $(wildcard formal/*.sby)))
 
-# error_flags proves release 1.4's flags on the patched copy of the sources.
 .PHONY: formal formal-bad
-formal: $(ECO_SOURCES)/design.json
+formal:
 	@test -n "$(FORMAL_JOBS)" || { echo "no proofs in formal/"; exit 1; }
 	@mkdir -p $(FORMAL_DIR); pass=0; fail=0; for job in $(FORMAL_JOBS); do \
 	    if (cd formal && timeout 900 sby -f -d $(FORMAL_DIR)/$$job $$job.sby) > $(FORMAL_DIR)/$$job.log 2>&1 \
@@ -474,9 +326,9 @@ formal: $(ECO_SOURCES)/design.json
 # The write queue proof must fail with the payload limit of the mirror loosened by one, and at the
 # high-water assertion of a payload queue in a bank end. The flag proof must fail with the length
 # flag taken as the OR of the bits, at the length count's assertion.
-formal-bad: $(ECO_SOURCES)/design.json
+formal-bad:
 	mkdir -p $(FORMAL_DIR)/or_flag
-	patch -s -o $(FORMAL_DIR)/or_flag/cmb_config.v $(ECO_SOURCES)/rtl/cmb_config.v tests/cases/formal_flag_or.patch
+	patch -s -o $(FORMAL_DIR)/or_flag/cmb_config.v rtl/cmb_config.v tests/cases/formal_flag_or.patch
 	(cd formal && timeout 900 sby -f -d $(FORMAL_DIR)/error_flags_or_flag error_flags.sby or_flag) \
 	    > $(FORMAL_DIR)/error_flags_or_flag.log 2>&1; test $$? -eq 2
 	grep -q "DONE (FAIL" $(FORMAL_DIR)/error_flags_or_flag.log
@@ -491,47 +343,34 @@ formal-bad: $(ECO_SOURCES)/design.json
 
 # SIGN-OFF
 # The whole sign-off of the routed design and its views, then the project's own checks and the power
-# breakdown on it, for release 1.3 and then for release 1.4. All run even when one fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# breakdown on it. All run even when one fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# from the run.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-one frozen
-signoff-one: route views
+.PHONY: signoff
+signoff: route views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	    $(MAKE) -k --no-print-directory checks power-breakdown power-breakdown-bad || status=1; exit $$status
-
-signoff:
-	status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
-	    $(MAKE) --no-print-directory eco-signoff-one || status=1; exit $$status
-
-# Sign-off's frozen check of the ECO configuration alone, in its own folder (make eco-frozen)
-frozen: route
-	signoff run $(SIGNOFF_CONFIG) --only frozen --out $(BUILD)/signoff/$(if $(ECO),eco-)frozen
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the
 # sources and those of the layout run side by side.
-SOURCE_STEPS := function formal formal-bad decap-cells decap-cells-bad eco-function bench-wrap-bad
-LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
-                eco-route eco-frozen eco-change-bad eco-ci-flow eco-equivalence eco-checks eco-checks-bad
+SOURCE_STEPS := function formal formal-bad decap-cells decap-cells-bad
+LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad
 CHECK_LOG := $(BUILD)/check
 
 .PHONY: check check-steps
 check:
 	@mkdir -p $(CHECK_LOG)
-	@$(MAKE) --no-print-directory eco-src > $(CHECK_LOG)/eco-src.log 2>&1 || { cat $(CHECK_LOG)/eco-src.log; exit 1; }
 	@$(MAKE) --no-print-directory check-steps STEPS="$(SOURCE_STEPS)" > $(CHECK_LOG)/sources.txt 2>&1 & sources=$$!; \
 	    $(MAKE) --no-print-directory check-steps STEPS="$(LAYOUT_STEPS)" > $(CHECK_LOG)/layouts.txt 2>&1; layouts=$$?; \
 	    wait $$sources; sources=$$?; cat $(CHECK_LOG)/sources.txt $(CHECK_LOG)/layouts.txt; \
 	    test $$sources -eq 0 -a $$layouts -eq 0
 
-# eco-TARGET steps run here without remaking the copy, which the other group may be reading.
 check-steps:
 	@pass=0; fail=0; for step in $(STEPS); do \
 	    echo "== $$step"; \
-	    case $$step in eco-*) command="$(MAKE) -k --no-print-directory ECO=1 $${step#eco-}";; \
-	        *) command="$(MAKE) -k --no-print-directory $$step";; esac; \
-	    if $$command > $(CHECK_LOG)/$$step.log 2>&1; \
+	    if $(MAKE) -k --no-print-directory $$step > $(CHECK_LOG)/$$step.log 2>&1; \
 	    then pass=$$((pass+1)); echo "pass $$step"; tail -n 3 $(CHECK_LOG)/$$step.log; \
 	    else fail=$$((fail+1)); echo "FAIL $$step"; tail -n 30 $(CHECK_LOG)/$$step.log; fi; \
 	done; echo "$$pass passed, $$fail failed"; test $$fail -eq 0

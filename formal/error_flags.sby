@@ -15,5 +15,5 @@ prep -top cmb_config
 [files]
 cmb_clock_gate.v
 error_flags.sv
-proof: ../build/eco/src/rtl/cmb_config.v
+proof: ../rtl/cmb_config.v
 or_flag: cmb_config.v ../build/formal/or_flag/cmb_config.v

@@ -1,13 +1,12 @@
 # PROJECT CHECKS
 # Each folder can be given on the command line, so that the checks run on a second layout beside
-# the base one. HOLD_BASE names the flow folder of the layout that an ECO started from.
+# the base one.
 BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
 SYNTH_DIR ?= $(BUILD)/synth
 FILE_LIST ?= rtl/files.f
 VIEWS_DIR ?= $(BUILD)/views
 CHECK_DIR ?= $(BUILD)/scripts
-HOLD_BASE ?=
 CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/placed.def)
 CHECK_SPEF ?= $(wildcard $(FLOW_DIR)/final.spef)
 CHECK_TIMEOUT := timeout 1800
@@ -19,11 +18,11 @@ show = grep -v -E '$(CHECK_TOOL_LINES)|^(  |$$)' $(1)
 
 .PHONY: checks checks-bad xcheck xcheck-bad scan-shift scan-shift-bad clock-report clock-report-bad \
         lane-table lane-table-bad cell-mix cell-mix-bad liberty-check liberty-check-bad hold-classes \
-        hold-classes-bad spare-reach spare-reach-bad spare-used-bad scan-enable-window scan-enable-window-bad
+        hold-classes-bad spare-reach spare-reach-bad scan-enable-window scan-enable-window-bad
 
 checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check hold-classes spare-reach scan-enable-window
 checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad hold-classes-bad \
-            spare-reach-bad scan-enable-window-bad $(if $(SPARE_PLAN),spare-used-bad)
+            spare-reach-bad scan-enable-window-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells have the same function, so renamed
@@ -110,11 +109,7 @@ cell-mix-bad: $(CHECK_DEF)
 	grep -q "^FAIL SLVT share" $(CHECK_DIR)/cell_mix_bad.log
 
 # SPARE CELLS
-# On a layout changed by an ECO, the list comes from the base's flow and the plan names the
-# spares taken.
-SPARE_BASE ?= $(FLOW_DIR)
-SPARE_PLAN ?=
-SPARE_ENV = SPARE_DEF=$(CHECK_DEF) SPARE_LIST=$(SPARE_BASE)/reports/spares.txt $(if $(SPARE_PLAN),SPARE_USED=$(SPARE_PLAN))
+SPARE_ENV = SPARE_DEF=$(CHECK_DEF) SPARE_LIST=$(FLOW_DIR)/reports/spares.txt
 
 spare-reach: $(CHECK_DEF)
 	mkdir -p $(CHECK_DIR)
@@ -129,13 +124,6 @@ spare-reach-bad: $(CHECK_DEF)
 	grep -q "^FAIL .* registers lie farther than 20.0 um from a XOR2 spare" $(CHECK_DIR)/spare_reach_bad.log
 	grep -q "^FAIL spare .*_nand2_.* is NAND2x2_ASAP7_75t_L, not NAND2x1_ASAP7_75t_L as made" $(CHECK_DIR)/spare_reach_bad.log
 	grep -q "^FAIL .* spares were made and .* stand in the layout" $(CHECK_DIR)/spare_reach_bad.log
-
-# One input of the first spare that the plan takes goes back to its tie net.
-spare-used-bad: $(CHECK_DEF)
-	mkdir -p $(CHECK_DIR)
-	$(SPARE_ENV) SPARE_CASE=tests/cases/spare_used_cut.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/spare_reach.tcl \
-	    > $(CHECK_DIR)/spare_used_bad.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL used spare .* is on spare_.*_tie_net_.*, not .* as planned" $(CHECK_DIR)/spare_used_bad.log
 
 # SCAN ENABLE AT THE PINS
 # The tester's window for scan_en, timed from the clock pins at both corners.
@@ -190,11 +178,9 @@ liberty-check-bad: $(VIEWS_DIR)/nosing_cmb_func_ss.lib $(LIBERTY_DIR)/ports_func
 
 # HOLD BUFFERS
 # Each hold buffer of the repair stages is traced to its endpoints and classed. RUN names the run
-# in the table's caption. On a layout changed by an ECO, the stages up to the routed ECO come from
-# HOLD_BASE, and the change is the last repair stage.
+# in the table's caption.
 RUN ?=
-HOLD_ENV = FLOW_DIR=$(FLOW_DIR) HOLD_BASE=$(HOLD_BASE) CHECK_RUN='$(CHECK_RUN)'
-HOLD_LAST := $(if $(HOLD_BASE),change,eco)
+HOLD_ENV = FLOW_DIR=$(FLOW_DIR) CHECK_RUN='$(CHECK_RUN)'
 
 hold-classes: $(FLOW_DIR)/final.def
 	mkdir -p $(CHECK_DIR)
@@ -206,7 +192,7 @@ hold-classes-bad: $(FLOW_DIR)/final.def
 	mkdir -p $(CHECK_DIR)
 	$(HOLD_ENV) HOLD_CASE=tests/cases/hold_cut_report.tcl HOLD_OUT=$(CHECK_DIR)/hold_classes_bad \
 	    $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl > $(CHECK_DIR)/hold_classes_bad.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL .*/$(HOLD_LAST)_hold_endpoints.txt line 10 cannot be parsed" $(CHECK_DIR)/hold_classes_bad.log
+	grep -q "^FAIL .*/eco_hold_endpoints.txt line 10 cannot be parsed" $(CHECK_DIR)/hold_classes_bad.log
 
 # POWER BREAKDOWN
 # The sign-off's power table of a whole run, by group. It needs that run's folder, so it runs

@@ -183,26 +183,17 @@ if {[info exists ::env(HOLD_DATABASE)]} {
 
 # STAGES
 # Each repair stage is compared with the database before it. The routed ECO follows detailed
-# routing, which adds no cells. A layout changed by an ECO takes the stages up to the routed ECO
-# from the layout it started from, and its change stage follows that layout's final database.
-set base [expr {[info exists ::env(HOLD_BASE)] ? $::env(HOLD_BASE) : ""}]
-set origin [expr {$base eq "" ? $results : $base}]
+# routing, which adds no cells.
 set stages {
     cts_repair clock_tree
     global_route cts_repair
     eco detail_route
 }
 dict for {stage before} $stages {
-    dict set reports $stage $origin/reports/${stage}_hold_endpoints.txt
+    dict set reports $stage $results/reports/${stage}_hold_endpoints.txt
 }
 foreach database {clock_tree cts_repair global_route detail_route eco} {
-    dict set files $database $origin/$database.odb
-}
-if {$base ne ""} {
-    dict set stages change base
-    dict set reports change $results/reports/change_hold_endpoints.txt
-    dict set files base $base/final.odb
-    dict set files change $results/eco.odb
+    dict set files $database $results/$database.odb
 }
 dict set files final $results/final.odb
 set databases [dict keys $files]

@@ -1,8 +1,7 @@
 source flow/settings.tcl
 set def [expr {[info exists ::env(SPARE_DEF)] ? $::env(SPARE_DEF) : "$results/final.def"}]
 set made [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "$results/reports/spares.txt"}]
-set used_plan [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
-foreach file [concat [list $def $made] [expr {$used_plan eq "" ? "" : $used_plan}]] {
+foreach file [list $def $made] {
     if {![file exists $file]} {
         puts "FAIL $file is missing"
         exit 1
@@ -74,21 +73,7 @@ proc centre {inst} {
 
 # SPARES AS MADE
 # Every spare of the flow's list stands with its cell, inputs on its group's tie cells, outputs
-# open, and clocked spares on their clock. On a layout changed by an ECO, the spares that its plan
-# takes stand joined exactly as planned instead, with the pins it leaves still tied.
-set used {}
-if {$used_plan ne ""} {
-    set file [open $used_plan]
-    foreach line [split [read $file] \n] {
-        set fields [split $line \t]
-        if {[lindex $fields 0] eq "connect"} {
-            lassign $fields - instance pin from to
-            dict set used $instance $pin $to
-        }
-    }
-    close $file
-    if {![dict size $used]} { fail "$used_plan takes no spare" }
-}
+# open, and clocked spares on their clock.
 set listed {}
 set file [open $made]
 gets $file
@@ -104,7 +89,6 @@ close $file
 
 set members {}
 set held {}
-set left {}
 set found 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -119,20 +103,10 @@ foreach inst [$block getInsts] {
         fail "spare $name is $master, not [dict get $listed $name] as made"
     }
     set type [regsub {x[0-9p]+(DC)?_ASAP7_75t_.*$} $master ""]
-    set planned [expr {[dict exists $used $name] ? [dict get $used $name] : {}}]
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
-        if {[dict exists $planned [$mterm getName]]} {
-            set wanted [dict get $planned [$mterm getName]]
-            set actual [expr {$net eq "NULL" ? "-" : [$net getName]}]
-            if {$actual ne $wanted} { fail "used spare $name pin [$mterm getName] is on $actual, not $wanted as planned" }
-            if {[$mterm getIoType] eq "OUTPUT" && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
-                fail "used spare $name drives nothing"
-            }
-            continue
-        }
         if {[$mterm getIoType] eq "OUTPUT"} {
             if {$net ne "NULL" && [llength [$net getITerms]] > 1} { fail "spare $name drives [$net getName]" }
         } elseif {[$mterm getName] eq "CLK"} {
@@ -149,12 +123,6 @@ foreach inst [$block getInsts] {
     }
     dict lappend members $group [centre $inst]
     dict set held $group $type [expr {[dict exists $held $group $type] ? [dict get $held $group $type] + 1 : 1}]
-    if {![dict exists $used $name]} {
-        dict set left $group $type [expr {[dict exists $left $group $type] ? [dict get $left $group $type] + 1 : 1}]
-    }
-}
-foreach name [dict keys $used] {
-    if {[$block findInst $name] eq "NULL"} { fail "planned spare $name is not in the layout" }
 }
 if {$found != [dict size $listed]} {
     fail "[dict size $listed] spares were made and $found stand in the layout"
@@ -162,7 +130,6 @@ if {$found != [dict size $listed]} {
 
 # GROUPS
 set spares {}
-set remaining {}
 set spread 0.0
 dict for {group places} $members {
     set gx [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
@@ -176,9 +143,6 @@ dict for {group places} $members {
         }
     }
     foreach type [dict keys [dict get $held $group]] { dict lappend spares $type [list $gx $gy] }
-    if {[dict exists $left $group]} {
-        foreach type [dict keys [dict get $left $group]] { dict lappend remaining $type [list $gx $gy] }
-    }
 }
 
 # REACH
@@ -188,7 +152,6 @@ set limit [expr {$reach_limit * $dbu}]
 set registers 0
 set worst {}
 set beyond {}
-set lost {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -214,17 +177,6 @@ foreach inst [$block getInsts] {
             dict set worst $type [list $nearest $name]
         }
         if {$nearest > $limit} { dict lappend beyond $type $name }
-        if {[dict size $used]} {
-            set nearest 1e12
-            if {[dict exists $remaining $type]} {
-                foreach place [dict get $remaining $type] {
-                    lassign $place sx sy
-                    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-                    if {$distance < $nearest} { set nearest $distance }
-                }
-            }
-            if {$nearest > $limit} { dict lappend lost $type $name }
-        }
     }
 }
 
@@ -235,7 +187,6 @@ set counts [lmap inst [$block getInsts] {
     expr {[regexp {^u_config\.(length|address)_errors} [$inst getName]] ? [centre $inst] : [continue]}
 }]
 set near {}
-set near_left {}
 set near_groups 0
 dict for {group places} $members {
     set gx [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
@@ -248,14 +199,8 @@ dict for {group places} $members {
     if {!$inside} continue
     incr near_groups
     dict for {type number} [dict get $held $group] { dict incr near [lindex $type 0] $number }
-    if {[dict exists $left $group]} {
-        dict for {type number} [dict get $left $group] { dict incr near_left [lindex $type 0] $number }
-    }
 }
 puts "error counts: [llength $counts] registers; $near_groups groups within reach of all, with [lsort -stride 2 $near]"
-if {[dict size $used]} {
-    puts "error counts, spares left after the change: [lsort -stride 2 $near_left]"
-}
 
 # REPORT
 puts [format "spares: %d cells in %d groups, widest spread %.1f um; registers: %d, limit %.1f um" \
@@ -270,18 +215,6 @@ dict for {type names} $beyond {
     fail [format "%d registers lie farther than %.1f um from a %s spare, first %s" \
               [llength $names] $reach_limit $type [lindex $names 0]]
 }
-# WHAT THE CHANGE LEAVES
-# The reach above counts every spare as made. The spares that a change took serve no other, so
-# the registers that lost every spare of a type within reach are listed for the next change.
-if {[dict size $used]} {
-    puts "spares taken by the change: [dict size $used]"
-    foreach type [lsort [dict keys $lost]] {
-        set names [dict get $lost $type]
-        puts [format "left: %d registers now farther than %.1f um from a free %s spare, first %s" \
-                  [llength $names] $reach_limit $type [lindex $names 0]]
-    }
-    if {![dict size $lost]} { puts "left: every register still within $reach_limit um of a free spare of each type" }
-}
 if {$registers == 0} { fail "$def holds no registers" }
 if {$failed} { exit 1 }
-puts "PASS every register within $reach_limit um of each spare type[expr {[dict size $used] ? { as made, and every taken spare joined as planned} : {}}]"
+puts "PASS every register within $reach_limit um of each spare type"
