@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.8928,
-      "target_ns": 0.8928
+      "period_ns": 0.798,
+      "target_ns": 0.798
     },
     {
       "port": "lnk_clk",
@@ -72,17 +72,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=credit",
-      "+test=latency",
-      "+test=batching",
-      "+test=order",
-      "+test=config",
-      "+test=reset",
-      "+test=reset_sweep",
-      "+test=stress",
-      "+test=stress +seed=2",
-      "+test=error_wrap"
+      "+test=workload +period_ns=0.798",
+      "+test=credit +period_ns=0.798",
+      "+test=latency +period_ns=0.798",
+      "+test=batching +period_ns=0.798",
+      "+test=order +period_ns=0.798",
+      "+test=config +period_ns=0.798",
+      "+test=reset +period_ns=0.798",
+      "+test=reset_sweep +period_ns=0.798",
+      "+test=stress +period_ns=0.798",
+      "+test=stress +seed=2 +period_ns=0.798",
+      "+test=error_wrap +period_ns=0.798"
     ]
   },
   "spec": "doc/specification.rst",

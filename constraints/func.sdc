@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name core_clk -period 892.8 [get_ports core_clk]
+create_clock -name core_clk -period 798 [get_ports core_clk]
 create_clock -name lnk_clk -period 1000 [get_ports lnk_clk]
 create_clock -name crx_clk -period 2000 [get_ports crx_clk]
 

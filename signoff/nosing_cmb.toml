@@ -2,6 +2,22 @@ include = "signoff/nosing_cmb.limits.toml"
 design = "design.json"
 patience = 3
 
+# GOALS
+# The 1.25 GHz grade (specification, Speed grade). The bench checks its own latency limit of
+# 11.25 ns, so the grade's 7 x 0.798 + 5 x 1.0 ns stands here.
+
+[[goal]]
+figure = "period_core_clk_ns"
+max = 0.798
+
+[[goal]]
+figure = "bench_latency_ns"
+max = 10.58
+
+[[goal]]
+figure = "power_mw"
+max = 158
+
 [files]
 synth = "build/synth/nosing_cmb.v"
 def = "build/flow/final.def"
@@ -20,11 +36,11 @@ sdc = ["constraints/shift.sdc"]
 # HAND-OFF VIEWS
 
 [[rebuilt]]
-committed = "views/release_1.3/nosing_cmb.lef"
+committed = "views/nosing_cmb.lef"
 built = "build/views/nosing_cmb.lef"
 
 [[rebuilt]]
-committed = "views/release_1.3/nosing_cmb_*.lib"
+committed = "views/nosing_cmb_*.lib"
 built = "build/views/nosing_cmb_*.lib"
 
 # MACROS

@@ -2,7 +2,7 @@
 
 module reset_xcheck_tb;
 
-  localparam real CORE_PERIOD   = 0.8928;
+  localparam real CORE_PERIOD   = 0.798;
   localparam real LINK_PERIOD   = 1.0;
   localparam real CREDIT_PERIOD = 2.0;
   localparam real RESET_LENGTH  = 16.0;   // minimum length of each reset
