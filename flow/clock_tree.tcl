@@ -264,12 +264,40 @@ proc score {value} {
     if {$value < -$gate_tolerance} { return [expr {$gate_tolerance - $value / 2.0}] }
     return [expr {abs($value)}]
 }
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+}
+
+# Each gate hangs on a tree net through a tap buffer beside that net's driver, so that the net
+# takes one small pin and no long wire. Joined directly, two register gates 65 and 90 um from a
+# first-level driver made the tree's buffers on that net 36 ps apart, and that half of the core
+# tree came 17 ps late (r16c, r16d).
 set delay_cells 0
+set tap_master [[ord::get_db] findMaster $gate_tap_cell]
+set taps 0
 foreach name [lsort [dict keys $gates]] {
     lassign [dict get $gates $name] inst gated lead
-    set clock_pin [$inst findITerm CLK]
     set clock [expr {[string match *read_gate* $name] ? "lnk_clk" : "core_clk"}]
     lassign [$inst getLocation] x y
+    set tap [odb::dbInst_create $block $tap_master clock_gate_tap_$taps]
+    set tap_net [odb::dbNet_create $block clock_gate_tap_net_$taps]
+    $tap_net setSigType CLOCK
+    incr taps
+    set gate_pin [$inst findITerm CLK]
+    set net [$gate_pin getNet]
+    $gate_pin disconnect
+    $gate_pin connect $tap_net
+    [$tap findITerm Y] connect $tap_net
+    set clock_pin [$tap findITerm A]
+    $clock_pin connect $net
+    $tap setLocation {*}[driver_location $net]
+    $tap setPlacementStatus PLACED
     set reach [expr {[$inst getName] in $macro_gate_names ? $macro_gate_reach : $register_gate_reach}]
     set nearby [lmap net $candidates($clock) {
         expr {[driver_distance $net $x $y] <= $reach * $dbu ? $net : [continue]}
@@ -292,6 +320,7 @@ foreach name [lsort [dict keys $gates]] {
         lappend tried $candidate
         $clock_pin disconnect
         $clock_pin connect $candidate
+        $tap setLocation {*}[driver_location $candidate]
         set value [offset $gated $clock $lead]
         if {[score $value] < [score $least]} {
             set best $candidate
@@ -301,12 +330,36 @@ foreach name [lsort [dict keys $gates]] {
     }
     $clock_pin disconnect
     $clock_pin connect $best
+    $tap setLocation {*}[driver_location $best]
     set least [offset $gated $clock $lead]
+    # Each delay cell takes the size of the ladder that lands nearest the aim. One fixed cell
+    # stepped over it: three gated branches went from early to 15 to 24 ps late (r16b), and the
+    # age matrix's set the skew. A cell that brings the branch no nearer is taken out again.
     set count 0
     while {$least < -$gate_tolerance && $count < 8} {
-        insert_buffer -buffer_cell $gate_delay_cell -load_pins [sta::db_to_sta_pin $clock_pin] \
-            -location [list [microns $x] [microns $y]] -buffer_name clock_gate_delay_$delay_cells \
-            -net_name clock_gate_delay_net_$delay_cells
+        set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $gate_delay_cells 0] \
+            -load_pins [sta::db_to_sta_pin $gate_pin] -location [list [microns $x] [microns $y]] \
+            -buffer_name clock_gate_delay_$delay_cells -net_name clock_gate_delay_net_$delay_cells]]
+        set chosen ""
+        foreach cell $gate_delay_cells {
+            $delay swapMaster [[ord::get_db] findMaster $cell]
+            set value [offset $gated $clock $lead]
+            if {$chosen eq "" || [score $value] < [score $chosen_value]} {
+                set chosen $cell
+                set chosen_value $value
+            }
+        }
+        if {[score $chosen_value] >= [score $least]} {
+            set input [[$delay findITerm A] getNet]
+            set output [[$delay findITerm Y] getNet]
+            $gate_pin disconnect
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $output
+            $gate_pin connect $input
+            set least [offset $gated $clock $lead]
+            break
+        }
+        $delay swapMaster [[ord::get_db] findMaster $chosen]
         incr delay_cells
         incr count
         set least [offset $gated $clock $lead]
@@ -314,7 +367,7 @@ foreach name [lsort [dict keys $gates]] {
     puts [format "%s: %d sinks, clocked from %s and %d delay cells, %.1f ps from the aim" $name [llength $gated] \
               [$best getName] $count $least]
 }
-puts "Clock gate delay cells: $delay_cells"
+puts "Clock gate taps: $taps, delay cells: $delay_cells"
 
 # SCAN ORDER
 # A shift path between flops on different leaf nets of the tree needs hold buffers for the skew
