@@ -223,3 +223,15 @@ power-breakdown-bad:
 	done
 	grep -q "^FAIL .* line [0-9]*: total_w 'nan' is not a finite number" $(POWER_BAD)/nan_row.log
 	grep -q "^FAIL groups 1 to 9 sum to .* mW, report.json's power_mw is" $(POWER_BAD)/short_table.log
+
+# PATH CLASSES
+# The worst core_clk path of each class at SS, a report for the plan: at placement by default,
+# or on the routed design with its extracted wires (make path-classes CLASS_STAGE=final).
+CLASS_STAGE ?= detail_place
+
+.PHONY: path-classes
+path-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb
+	mkdir -p $(CHECK_DIR)
+	CLASS_DB=$< $(if $(filter final,$(CLASS_STAGE)),CLASS_SPEF=$(FLOW_DIR)/final.spef) $(CHECK_TIMEOUT) $(CHECK_RUN) \
+	    scripts/path_classes.tcl > $(CHECK_DIR)/path_classes_$(CLASS_STAGE).log 2>&1; \
+	    status=$$?; $(call show,$(CHECK_DIR)/path_classes_$(CLASS_STAGE).log); exit $$status

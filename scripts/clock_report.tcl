@@ -10,7 +10,7 @@ foreach file [concat $def $spef] {
 }
 
 # LIMITS (ps, slow corner)
-set skew_limit 60.0
+set skew_limits {core_clk 45.0 lnk_clk 60.0}   ;# core_clk at the 1.25 GHz grade
 set insertion_limit 380.0
 set trunk_limit 135.0
 set tree_limit 230.0
@@ -81,7 +81,7 @@ foreach clock {core_clk lnk_clk} {
     dict set mean_arrival $clock [mean $registers]
     puts [format "%s: %d sinks, %d of them registers, latency %.1f to %.1f ps, register mean %.1f ps" \
               $clock [llength $times] [llength $registers] $earliest $latest [mean $registers]]
-    check "$clock skew" [expr {$latest - $earliest}] $skew_limit
+    check "$clock skew" [expr {$latest - $earliest}] [dict get $skew_limits $clock]
     check "$clock insertion delay" $latest $insertion_limit
 }
 
