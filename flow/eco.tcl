@@ -11,12 +11,110 @@ read_extraction $results/eco_before.spef
 read_constraints
 global_route -start_incremental
 
+# CLOCK SKEW ON EXTRACTED WIRES
+# Routed, the core tree's leaves spread over 29 to 36 ps against 15 ps as built, and the macro
+# pins over 25 to 32 ps, so the skew came 36.8 to 48.1 ps from one run to the next (r16g, r16h).
+# The buffers above the latest and the earliest sink are sized again on extracted wires, round by
+# round, while that narrows the spread, and the latest sink may not move later.
+set block [ord::get_db_block]
+proc pin_arrival {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+proc mean_of {iterms} {
+    expr {[tcl::mathop::+ {*}[lmap iterm $iterms { pin_arrival $iterm }]] / [llength $iterms]}
+}
+proc driver_cell {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set registers {}
+foreach pin [get_pins -of_objects [get_cells -of_objects [all_registers -clock_pins -clock core_clk]] -filter "name == CLK"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} { lappend registers $iterm }
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set cell [driver_cell $net]
+        if {$cell eq "" || ![string match ICG* [[$cell getMaster] getName]]} continue
+        if {"core_clk" in [get_property [get_property [sta::db_to_sta_pin $iterm] clocks] full_name]} {
+            lappend macro_pins $iterm
+        }
+    }
+}
+
+# Each round takes the latest and the earliest sink, and among the clock buffers above it (its
+# leaf, the levels above, a macro gate's tap and delay cells) the size that narrows the spread
+# most. Macro pins count as sinks, as in the skew target.
+proc sink_times {} {
+    global registers macro_pins
+    set times {}
+    foreach iterm [concat $registers $macro_pins] { lappend times [list [pin_arrival $iterm] $iterm] }
+    lsort -real -index 0 $times
+}
+proc spread {} {
+    set times [sink_times]
+    expr {[lindex $times end 0] - [lindex $times 0 0]}
+}
+proc latest {} {
+    lindex [sink_times] end 0
+}
+proc buffers_above {iterm} {
+    global clock_buffers
+    set cells {}
+    set cell [driver_cell [$iterm getNet]]
+    for {set depth 0} {$depth < 12 && $cell ne ""} {incr depth} {
+        set master [[$cell getMaster] getName]
+        if {[string match *trunk* [$cell getName]]} break
+        if {$master in $clock_buffers || [string match clock_gate_* [$cell getName]]} { lappend cells $cell }
+        set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+        if {[$cell findITerm $input] eq "NULL"} break
+        set cell [driver_cell [[$cell findITerm $input] getNet]]
+    }
+    return $cells
+}
+set before [spread]
+set ceiling [expr {[latest] + 0.5}]
+set resized {}
+for {set round 0} {$round < $skew_rounds} {incr round} {
+    set times [sink_times]
+    set now [expr {[lindex $times end 0] - [lindex $times 0 0]}]
+    set best ""
+    set least $now
+    foreach end [list [lindex $times end 1] [lindex $times 0 1]] {
+        foreach cell [buffers_above $end] {
+            set start [$cell getMaster]
+            foreach master $clock_buffers {
+                $cell swapMaster [[ord::get_db] findMaster $master]
+                set times [sink_times]
+                set value [expr {[lindex $times end 0] - [lindex $times 0 0]}]
+                if {$value < $least - 0.2 && [lindex $times end 0] <= $ceiling} {
+                    set best [list $cell $master]
+                    set least $value
+                }
+            }
+            $cell swapMaster $start
+        }
+    }
+    if {$best eq ""} break
+    lassign $best cell master
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    dict set resized [$cell getName] $master
+}
+puts [format "core_clk sinks on extracted wires: %.1f ps apart before, %.1f ps after, %d clock buffers resized" \
+          $before [spread] [dict size $resized]]
+
 # LANE PORT PATHS
 # The repairs size each lane bit's cells by its own slack, and some bits left through a
 # one-fold flop and a BUFx3, 7 to 12 ps after the others of their lane at SS (r12). The launch
 # flop, the inverter and the port buffer of every lane data and control pin take one cell each
 # here, and the later repairs keep them.
-set block [ord::get_db_block]
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }

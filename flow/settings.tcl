@@ -107,10 +107,11 @@ set gate_tolerance 5.0
 set macro_gate_reach 150.0            ;# um from a gate to the driver of its clock net (the tap takes the wire)
 set register_gate_reach 150.0
 set macro_clock_lead 15.0
+set skew_rounds 40                    ;# sizing rounds of the routed ECO on the core tree
 set gate_tap_cell BUFx6f_ASAP7_75t_SL       ;# joins a gate to a tree net, beside the net's driver
-# Delay cells at a gate's clock pin, from the shortest delay to the longest
-set gate_delay_cells {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
-                      BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# Delay cells at a gate's clock pin, from the shortest delay to the longest. SLVT, as the tree's
+# buffers, so that a branch aimed at SS keeps its place at FF.
+set gate_delay_cells {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set lane_clock_cell {u_link.g_lane\[%d\].u_lane.u_clock_invert.u_cell}
 set lane_leaf_buffer BUFx16f_ASAP7_75t_SL    ;# drives a lane's 68 launch flops and its clock
 set lane_launch_flop SDFHx4_ASAP7_75t_SL
