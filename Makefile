@@ -270,6 +270,15 @@ bench: $(BENCH_DIR)/b64/sim
 bench32: $(BENCH_DIR)/b32/sim
 	$(call run_bench,b32)
 
+# At exactly 0.800 ns five core cycles equal four link cycles, so the latency run meets five
+# clock phases only and must fail on its phase sweep (specification, Speed grade).
+.PHONY: bench-800
+bench-800: $(BENCH_DIR)/b64/sim
+	timeout 900 $(BENCH_DIR)/b64/sim +test=latency +period_ns=0.800 > $(BENCH_DIR)/b64/latency_800.log 2>&1; \
+	    test "$$(grep -v '^- ' $(BENCH_DIR)/b64/latency_800.log | tail -n 1)" != "BENCH PASS"
+	grep -m 1 'latency sweep missed the link phase bin' $(BENCH_DIR)/b64/latency_800.log
+	@echo "PASS the latency run fails at 0.800 ns on its phase sweep"
+
 # Sign-off's own checks of the sources; each call gets its own out folder.
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
@@ -355,7 +364,7 @@ signoff: route views
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the
 # sources and those of the layout run side by side.
-SOURCE_STEPS := function formal formal-bad decap-cells decap-cells-bad
+SOURCE_STEPS := function formal formal-bad decap-cells decap-cells-bad bench-800
 LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad
 CHECK_LOG := $(BUILD)/check
 

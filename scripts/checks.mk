@@ -187,12 +187,16 @@ hold-classes: $(FLOW_DIR)/final.def
 	$(HOLD_ENV) HOLD_RUN='$(RUN)' HOLD_OUT=$(CHECK_DIR)/hold_classes $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl \
 	    > $(CHECK_DIR)/hold_classes.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/hold_classes.log); exit $$status
 
-# Line 10 of a copy of the last repair stage's report stops after the slack.
+# Line 10 of a copy of the last repair stage's report stops after the slack, and budgets of 100
+# and 50 buffers must fail.
 hold-classes-bad: $(FLOW_DIR)/final.def
 	mkdir -p $(CHECK_DIR)
 	$(HOLD_ENV) HOLD_CASE=tests/cases/hold_cut_report.tcl HOLD_OUT=$(CHECK_DIR)/hold_classes_bad \
 	    $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl > $(CHECK_DIR)/hold_classes_bad.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL .*/eco_hold_endpoints.txt line 10 cannot be parsed" $(CHECK_DIR)/hold_classes_bad.log
+	$(HOLD_ENV) HOLD_CASE=tests/cases/hold_tight_budget.tcl HOLD_OUT=$(CHECK_DIR)/hold_classes_budget \
+	    $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl > $(CHECK_DIR)/hold_classes_budget.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL .* hold buffers are over the budget of 100" $(CHECK_DIR)/hold_classes_budget.log
 
 # POWER BREAKDOWN
 # The sign-off's power table of a whole run, by group. It needs that run's folder, so it runs

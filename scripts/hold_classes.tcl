@@ -199,6 +199,11 @@ dict set files final $results/final.odb
 set databases [dict keys $files]
 file delete -force $work
 file mkdir $work
+# BUDGET
+# Run r15's hold buffers and a quarter more, in all and on the payload and descriptor macro inputs,
+# which follow the macro clock lead (specification, Speed grade).
+set hold_budget 2796
+set macro_budget 2169
 if {[info exists ::env(HOLD_CASE)]} {
     source $::env(HOLD_CASE)
 }
@@ -460,6 +465,15 @@ foreach note $notes {
     puts $note
 }
 puts "tables in $work/hold_classes.tsv and $work/hold_classes.rst"
+set macro_buffers 0.0
+foreach row $rows {
+    if {[lindex $row 0] eq "all stages" && [regexp {^macro fakeram} [lindex $row 1]]} {
+        set macro_buffers [expr {$macro_buffers + [lindex $row 5]}]
+    }
+}
+puts [format "hold buffers %d (budget %d), on SRAM macro inputs %.0f (budget %d)" $final $hold_budget $macro_buffers $macro_budget]
+if {$final > $hold_budget} { fail "$final hold buffers are over the budget of $hold_budget" }
+if {$macro_buffers > $macro_budget} { fail [format "%.0f hold buffers on SRAM macro inputs are over the budget of %d" $macro_buffers $macro_budget] }
 if {$total - $taken != $final} {
     fail "$total hold buffers are new in the repair stages and $taken were taken out, but [dict get $files final] holds $final"
 }
