@@ -15,7 +15,12 @@ the shift mode), made on the changed specification before the flow was
 changed. R54 to R58 are the findings of a review of release 1.4 (saturating
 error counts as a metal-only ECO with release 1.3's spare cells), made on the
 change plan, the RTL patch and the specification once the plan and its trial
-stage runs stood, before the bench patch was merged. Each fault is
+stage runs stood, before the bench patch was merged. R59 to R64 are the
+findings of a review of release 1.5's plan for the 1.25 GHz grade (the
+specification's Speed grade section with the trial at placement and the first
+clock tree trials, runs r16a to r16e), made before the release's layout was
+chosen. The targets that rows R37 to R58 name for release 1.2 and 1.4 stand
+at those releases' commits. Each fault is
 fixed in the specification and covered by the test or run named in the last
 column. Bench runs are named by their plusargs, as in ``design.json``.
 
@@ -532,3 +537,66 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        of each changed path comes from the stage (trials r15a to r15c gave
        the figures that chose the flag) and is bounded there (R55).
      - Sign-off ``equiv`` and ``frozen`` in run r15, ``make eco-change-bad``
+   * - R59
+     - The plan put every gate on a tap, and the one trial with taps (r16e)
+       gave 58.9 ps of skew, since macro gates found no early enough net
+       within 60 um and ended 49 to 70 ps late. The skew budget left out the
+       macro pins' 15 ps lead, and a delay ladder with LVT and RVT cells
+       aimed at SS leaves a branch early at FF.
+     - serious
+     - Macro gates look for nets within 150 um, since the tap takes the wire.
+       The budget counts the lead and the gates' tolerance. The ladder holds
+       SLVT cells only, as the tree's buffers. The routed skew includes the
+       macro pins.
+     - ``make clock-report`` (45 ps, macro pins counted) and sign-off's
+       clock figures in run r16
+   * - R60
+     - The worst routed ``core_clk`` path in every trial is ``in_valid`` to
+       the ingress port registers, and the plan counted 438 ps for it without
+       the uncertainty, the 35 ps that a port register may lie off the mean,
+       setup and OCV, about 95 ps less than release 1.4 had.
+     - serious
+     - The specification gives the port budget at the grade with those terms.
+       The port registers are held within 35 ps of the mean, and the flow's
+       routed margin of 30 ps covers the port paths as well.
+     - Sign-off ``slack`` (func, SS) and ``make clock-report`` in run r16
+   * - R61
+     - The bench's 9.58 ns counts from the accepting edge in RTL, with two
+       core cycles that the limit does not count and none of the pointer
+       bound, the tree or a late synchronizer, so "one more cycle fits" was
+       not shown against the limit.
+     - serious
+     - The specification gives the budget from edge 0 at the close
+       registers' clock pins, edge by edge with both synchronizer outcomes:
+       9.66 ns worst, 10.46 ns with one more core cycle. No RTL change adds a
+       cycle on the path.
+     - Bench ``+test=latency +period_ns=0.798`` and the sign-off goal on
+       ``latency_ns`` in run r16
+   * - R62
+     - The hold-buffer budget was taken from release 1.0 and not derived for
+       the grade, whose tree changes, and most of release 1.4's hold buffers
+       sit on payload macro inputs, which follow the macro clock lead.
+     - serious
+     - The budget is derived by class from run r15's counts with the
+       macro-input class held to its count while the lead stands.
+     - ``make hold-classes`` in run r16
+   * - R63
+     - The spare reach of 20 um gives a change 39 ps of wire, half of run
+       r13's register margin, but the routed register margins at 0.798 ns are
+       23 to 47 ps, so a change at the edge of reach may miss.
+     - minor
+     - None in the layout: the grade keeps release 1.3's spare plan. The
+       specification states that a change at the grade takes the nearest
+       groups and that its stage checks the changed paths.
+     - ``make spare-reach`` (20 um) in run r16; the timing of a change at
+       the edge of reach is not run
+   * - R64
+     - The specification and the interface still gave 1.12 GHz, 892.8 ps,
+       11.25 ns and 28.0% at 32 buffers, and times counted in core cycles
+       (``TIMEOUT``, the dry-link window) were not restated. The bench's miss
+       at exactly 0.800 ns was only asserted.
+     - minor
+     - Both documents give the grade's figures. ``make bench-800`` runs the
+       latency test at 0.800 ns and must fail on its phase sweep, as the
+       specification states.
+     - ``make bench-800``

@@ -26,7 +26,7 @@ Ports
 ========================= ===== ========== ==========================================
 Port                      Dir   Clock      Description
 ========================= ===== ========== ==========================================
-``core_clk``              in               core clock, 1.12 GHz, west edge
+``core_clk``              in               core clock, 1.25 GHz (0.798 ns), west edge
 ``core_rst_n``            in    async      core domain reset, active low
 ``lnk_clk``               in               link clock from the PHY, 1.0 GHz
 ``lnk_rst_n``             in    async      link domain reset, active low
@@ -116,8 +116,8 @@ destination can hold two buffers, which at 64 buffers means all 32 destinations
 and at 32 buffers 16 of them at a time. Below ``FILL`` = 16 the header beats
 take a larger share and the ingress may not keep up. At 32 buffers with more
 than 16 busy destinations, a message that needs a second buffer may wait for a
-drained batch, and at least 28.0% of the link cycles with credit carry a beat
-(two beats every eight core cycles).
+drained batch, and at least 31.3% of the link cycles with credit carry a beat
+(two beats every eight core cycles of 0.798 ns).
 
 Link beats
 ----------

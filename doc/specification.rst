@@ -4,8 +4,9 @@ Nosing-CMB specification
 Nosing-CMB is the coherence message batcher of one optical port of the node
 controller. It collects coherence messages into batches per destination, holds
 them in on-chip SRAM and sends each batch to the PHY over four forwarded-clock
-lanes. It is one flat level, ``nosing_cmb``, in ASAP7 at 1.12 GHz (SS, 0.63 V,
-100 C). The ports, header, registers and the behaviour seen from outside are in
+lanes. It is one flat level, ``nosing_cmb``, in ASAP7 with ``core_clk`` at
+1.25 GHz (SS, 0.63 V, 100 C), the speed grade of release 1.5. Releases 1.0 to
+1.4 ran it at 1.12 GHz in the same outline. The ports, header, registers and the behaviour seen from outside are in
 the interface document; this document gives the design behind them.
 
 Sizes
@@ -36,7 +37,7 @@ Clocks and resets
 =========== ========== ============= ================================================
 Clock       Period     Source        Sinks
 =========== ========== ============= ================================================
-core_clk    0.8928 ns  west edge     ingress, config, assembler, arbiter, drain,
+core_clk    0.798 ns   west edge     ingress, config, assembler, arbiter, drain,
                                      bank ends, lane FIFO write side
 lnk_clk     1.0 ns     south, centre lane FIFO read side, link pacing, launch flops
 ftx_clk0-3  1.0 ns     lnk_clk       PHY receiver of each lane, inverted
@@ -246,8 +247,8 @@ Latency
 -------
 
 Without contention the first header beat of a batch is at the pins at most
-11.25 ns after the core edge that registers its close. That is 7 core cycles
-and 5 link cycles (7 x 0.8928 + 5 x 1.0 ns).
+7 core cycles and 5 link cycles after the core edge that registers its close,
+10.586 ns at the grade (7 x 0.798 + 5 x 1.0 ns) and 11.25 ns at 1.12 GHz.
 
 ===== ========================================================
 Edge  Core domain, no contention
@@ -262,13 +263,25 @@ a+6   4: SRAM read
 a+7   5: lane FIFO written, write pointer registered
 ===== ========================================================
 
-The write pointer leaves at 4.46 ns after edge 0. The first link edge that can
-take it comes at most 0.5 + 1.0 ns later, and the second synchronizer stage one
-cycle after that. The read enable is driven from that stage and the credit
-state with no further register. The FIFO read and the launch flop follow, so
-the header is at the pins about 9.1 ns after edge 0, or 10.1 ns when a
-synchronizer resolves a cycle late. For a close on fill by a message's first
-beat, the testbench measures from edge a and allows two core cycles more.
+Edge 0 is counted at the clock pins of the close registers. The budget at the
+grade, worst case, is:
+
+==========================================================  =========
+Step                                                        Time
+==========================================================  =========
+Lane FIFO written, write pointer registered (edge 5)        3.990 ns
+Pointer at the first synchronizer stage (0.5 ns bound,      4.535 ns
+45 ps of core skew)
+First synchronizer stage takes it (next link edge)          5.535 ns
+Second stage, FIFO read, launch flop (three link edges)     8.535 ns
+Header at the pins (lane leaf and output)                   8.66 ns
+Same, when a synchronizer resolves a cycle late             9.66 ns
+==========================================================  =========
+
+The read enable is driven from the second synchronizer stage and the credit
+state with no further register. For a close on fill by a message's first beat,
+the testbench measures from edge a, two core cycles earlier, in RTL with ideal
+clocks, and allows two core cycles more.
 
 Resets
 ------
@@ -382,16 +395,11 @@ the cleared count, so an unknown flag never reaches the event. The same holds
 after a clear: the flag may still be set for one cycle while the count is 0.
 The event path then takes one gate, from registers only.
 
-The flags are spare flops without scan, so their faults and those of their
-input logic are caught only by sequential patterns, and test patterns of
-release 1.3 that capture an error event with bits 15 to 1 of the count set in
-the cycle before do not hold for release 1.4. Patterns are generated again for
-release 1.4 (integration notes).
-
-The change was made as a metal-only ECO on release 1.3's routed database with
-its spare cells (Spare cells, release 1.4). It changes the next state of 64
-registers (both counts and bits 0 to 31 of the completion data) and adds the
-two flags, which are spare flops of the core clock.
+Release 1.4 made this change as a metal-only ECO on release 1.3's routed
+database, with spare cells (release notes, 1.4): the flags were spare flops of
+the core clock outside the scan chains. From release 1.5 the change is part of
+the RTL, and the flags are ordinary registers, swapped for scan flops and
+stitched into the chains like every other register.
 
 Memory macros
 -------------
@@ -452,7 +460,8 @@ promised at 32 buffers follows from that:
   closed batches have left, nothing is eligible and the dry-link close feeds
   the link, one buffer every eight core cycles. Each such batch carries at
   least one header beat and one payload beat, so at least two link beats go
-  out every 8 x 0.8928 ns, which is 28.0% of the link cycles with credit.
+  out every 8 x 0.798 ns, which is 31.3% of the link cycles with credit
+  (28.0% at 1.12 GHz).
 
 Floorplan
 ---------
@@ -560,8 +569,8 @@ before the next rising edge at the gate, less the gate's setup. Every enable
 comes from registers of the gate's own clock through a few gates. At SS the
 launching registers are clocked near the mean arrival, about 305 ps, and a gate
 is clocked from a net of the tree above its registers, which for a macro gate
-stands some 15 to 45 ps before that mean. The enable therefore has the 892.8 ps
-period less the 26.8 ps uncertainty, the gate's earlier edge and its setup, and
+stands some 15 to 45 ps before that mean. The enable therefore has the 798 ps
+period (892.8 ps up to release 1.4) less the 26.8 ps uncertainty, the gate's earlier edge and its setup, and
 its own launch delay, which leaves it well over half the period for a few gates
 and the wire to the gate. Sign-off's setup and hold checks time each enable
 against its gated edge through the gate cell's own setup and hold arcs, in both
@@ -756,45 +765,20 @@ at the edge of reach take up to 39 ps of wire, so a change of the error
 counts' next state must draw on the groups nearest the counts. Run r14 counts
 the spares within reach of the counts.
 
-**Release 1.4 as made.** The saturating counts take 28 spares of the three
-groups within reach of both counts (``spare_config_1``, ``spare_config_2``,
-``spare_ingress_4``). ``eco/plan.py`` derives the plan from release 1.3's
-routed netlist, its DEF and the spare list, and writes the ECO plan of release
-1.4 among the generated documents. For each count:
+**Release 1.4 as made.** The saturating counts took 28 spares of the three
+groups within reach of both counts, joined in metal on release 1.3's layout:
+per count an ``OAI21x1`` and an ``INVx1`` for the gated event, a
+``DFFHQNx1`` for the flag and a NOR and NAND tree of ten cells for the AND of
+bits 15 to 1 (release notes, 1.4). Release 1.5 makes the change in the RTL on
+a new base, so every spare of its layout is free again.
 
-============================  =========================================  ==============
-Term                          Cells                                      Timing
-============================  =========================================  ==============
-Gated event                   one ``OAI21x1`` and one ``INVx1``           event path
-Flag                          one ``DFFHQNx1`` of the core clock          whole cycle
-Flag input, AND of bits 15-1  one ``NOR3x1`` over three NAND terms        whole cycle
-                              (``NAND3x1``, two ``NAND2x1``) over seven
-                              NOR terms of the bits' QN outputs
-                              (one ``NOR3x1``, six NOR2)
-============================  =========================================  ==============
-
-The NOR2 terms take the ``NOR2x1`` spares first, then ``AOI22x1`` and
-``AOI21x1`` with their A inputs joined, and a ``NOR3x1`` with an input tied
-only when none of these is left, since a later change has no other three-input
-NOR. Each spare lies within 20 um of every
-pin it joins (the largest distance is given in the plan), so each leg stays
-inside the reach above. Every input that the plan leaves is still tied low.
-The plan checks the new logic through the cells' own Liberty functions over
-all values of the count, its event and its flag. The ECO stage cuts the tie
-connections, joins the planned nets, moves the event's loads to the gated
-event (the scan input of the next flop stays on the event register), and
-routes only the planned nets: 28 new, 34 joined, 8 tie nets cut, 70 in all.
-It stops when a start cell moved, changed, turned or went, or a cell was added.
-
-The change leaves one ``NOR3x1``, one ``NAND2x1`` and no ``NOR2x1`` or
-``AOI22x1`` within reach of both counts. Counted from group centres, 420
-registers of the configuration, ingress and assembler regions lose their last
-free ``NOR2`` and ``AOI22`` within 20 um, and 64 their last free ``NAND2`` and
-``NOR3`` (``make eco-spare-reach`` lists them). A change of release 1.2's size
-there (about 36 two-input gates) no longer fits the groups within reach, and
-would use the NAND3, OAI and AOI21 spares with tied or joined inputs, or groups
-farther out. The plan counts distance to each cell, the reach check to each
-group's centre, so their counts within reach differ by up to one cell a type.
+**At the grade.** The reach gives 39 ps, half the register paths' setup margin
+of run r13, to a change's wire. At 0.798 ns the routed register paths keep 23
+to 47 ps (runs r16a to r16f), so a change whose spare stands at the edge of
+reach may take more than its path has left. The spare plan is kept as it
+stands, since the grade keeps the spare and decap plan of release 1.3: a change
+at the grade takes the groups nearest its registers, and its own stage checks
+the changed paths.
 
 **Names.** Spare instances start with ``spare_`` and the group's region
 (``spare_config_1_nor2_5``), tie cells and nets with ``spare_*_tie``. Repair,
@@ -841,3 +825,196 @@ about 0.05 uW, which the power breakdown adds by class.
 spare flops and gates add about 0.2 mW of clock pin power and the tree behind
 them about 0.1 mW, the spare logic leaks a few microwatts and the decap
 0.05 uW, about 0.3 mW in all.
+
+Speed grade of 1.25 GHz
+-----------------------
+
+Release 1.5 closes the same block with ``core_clk`` at 1.25 GHz. The outline,
+pin order and sides, the 48 macros, the spare and decap plan, ``lnk_clk``,
+``ftx_clk0`` to ``ftx_clk3``, ``crx_clk``, the shift mode and every port budget
+stay as they are, so the block drops into the same slot.
+
+**Period.** ``core_clk`` is timed and simulated at 0.798 ns, 2 ps under
+0.800 ns. At exactly 0.800 ns five core cycles equal four link cycles, so the
+core and link edges repeat every 4 ns and the testbench's clocks meet at five
+relative phases only. Its latency run then cannot sweep the link phase, and it
+fails with "latency sweep missed the link phase bin 0". At 0.798 ns all eleven
+runs pass. A real PLL drifts, so 0.798 ns is the closer model, and it is only
+tighter. Every bench run, the run at 32 buffers and the gate-level runs take
+``+period_ns=0.798``.
+
+**Uncertainty.** Setup uncertainty stays 26.8 ps, the least that the limits
+allow, which is 3.4% of 0.798 ns and more than the 3% that the requirements
+ask (23.9 ps). Hold uncertainty stays 8 ps.
+
+**Crossing bounds.** Each crossing's spread stays under the shorter period of
+its two clocks, so that two successive codes of a Gray pointer or a held value
+never meet at one sampling edge. With ``core_clk`` on one side that is 798 ps,
+and the bound is 790 ps. Between ``lnk_clk`` and ``crx_clk`` the shorter
+period is 1 ns, and the bound stays at the limits' longest, 890 ps. The reset
+pins take 790 ps, since each reaches the core synchronizer. The write pointer
+keeps its 0.5 ns bound, which the latency budget below covers.
+
+**Latency.** The limit becomes 7 x 0.798 + 5 x 1.0 = 10.586 ns. The write
+pointer leaves five core cycles, 3.99 ns, after edge 0 instead of 4.46 ns, and
+the link side takes the same time as before (Latency), so the header is at the
+pins about 8.6 ns after edge 0, or 9.6 ns when a synchronizer resolves a cycle
+late. The testbench measured 9.58 ns at
+0.798 ns over its phase sweep (release 1.4's RTL), so one more core cycle on
+the close-to-header path would fit (10.38 ns) and two would not (11.18 ns). The
+testbench still checks its own 11.25 ns, and its dry-link spread uses 11.25 ns
+too, so the sign-off configuration holds ``latency_ns`` to 10.58 ns as a goal.
+The testbench's figure counts from edge a in RTL, so it carries two core cycles
+that the limit does not (1.596 ns) and none of the pointer bound, the tree or
+the late synchronizer outcome. The budget that the limit binds is the one from
+edge 0 in Latency, 9.66 ns worst, so one more core cycle there gives 10.46 ns
+and leaves 0.13 ns. No RTL change of release 1.5 adds a cycle on that path.
+
+**Counts in core cycles.** Everything that the RTL counts in core cycles is
+10.6% shorter in time at the grade. The reset value of ``TIMEOUT`` (1,024
+cycles) closes a batch on age after 817 ns instead of 914 ns, the dry-link
+close holds for 817 ns after the last wait, and dry-link closes come every
+6.38 ns, so at 32 buffers at least 31.3% of the link cycles with credit carry a
+beat (Sizing). The lane FIFO's room and the reads in flight are counted in core
+cycles on the write side and in link cycles on the read side, and still fit.
+The credit refresh, the reset lengths and the PHY window are in link or credit
+cycles or in ns, and do not change.
+
+Trial at placement
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4's function at 0.798 ns was taken through placement with scan
+flops, clock gates, 5% OCV and the uncertainty above, and its ``core_clk``
+paths filed by what starts and ends them at SS (run r16a,
+``make path-classes``). Clocks are ideal there.
+
+==========================  =======  ========  ==================================================
+Class                       Paths    Worst     Worst path
+==========================  =======  ========  ==================================================
+Unit to unit                23,880   +40.3 ps  arbiter ``picked`` to ``ahead_msgs``
+Macro read                  84       +122.8    payload read data to lane FIFO write data
+Macro write                 2,932    +110.8    bank select to lane FIFO write data
+Clock gate enable           52       +180.4    bank write select to a payload gate
+Input port to register      319      +102.3    ``in_valid`` to the ingress port register
+Register to output port     80       +113.6    age matrix to ``scan_out``
+==========================  =======  ========  ==================================================
+
+The unit-to-unit class is the pick and its age-matrix update (+40.3 ps), then
+ingress to assembler (+43.9 ps) and assembler to arbiter (+46.4 ps). Nine
+paths are under 50 ps, every one in these three pairs. Every class meets the
+period at placement with the repair aimed at 0.798 ns, so no path needs a
+pipeline stage.
+
+Plan
+~~~~
+
+=====================================  ==================================================
+Paths                                  Fix
+=====================================  ==================================================
+Pick and age-matrix update             none: one core cycle, as planned. The repair
+                                       aims at the period and keeps its 30 ps routed margin
+Ingress to assembler, assembler to     none: repair at the period
+arbiter
+Macro read and write, gate enables     none: over 100 ps at placement
+Ingress port registers                 none: they stay at the north edge within 35 ps
+                                       of the mean arrival (port budget below)
+``core_clk`` tree                      skew back to 45 ps: every clock gate joins the
+                                       tree through a tap buffer beside the driver of its
+                                       net, delay cells at a gate come from a ladder of
+                                       sizes, and the routed ECO sizes the buffers above
+                                       the earliest and latest sinks (below)
+North port buffers                     kept as made, since setup repair took one out
+=====================================  ==================================================
+
+No RTL changes. Each RTL change would need a path report at 0.798 ns as its
+reason, keep the locked testbench passing and the latency goal met. The known
+risk of the requirements stays: the pick and its age-matrix update are one
+core cycle, and if they missed after routing, the next step would be placement
+of the age matrix, not a pipeline stage.
+
+**Skew.** In release 1.4 the age matrix's gated branch landed 28 ps after the
+mean and the skew was 56.4 ps. At 0.798 ns the same tree gave 56.5 ps (run
+r16a). Three causes were found, one per trial:
+
+- A gate's delay cell was one fixed cell, which stepped over the aim: three
+  gated branches went from early to 15 to 24 ps late (run r16b). Each delay
+  cell now takes the size of a ladder of SLVT buffers (``BUFx6f`` to
+  ``BUFx2``) that lands nearest the aim, and a cell that brings the branch no
+  nearer is taken out again. SLVT, as the tree's buffers, so that a branch
+  aimed at SS keeps its place at FF. The gated branches then landed within
+  8 ps of the aim (run r16c).
+- Gates joined upper tree nets directly. Two register gates 65 and 90 um from
+  a first-level driver made the tree's buffers on that net arrive 36 ps apart,
+  and that half of the core tree came 17 ps late (runs r16c, r16d). Resizing
+  the drivers of the loaded nets could not make it up (run r16d). Each gate
+  now hangs on its net through a tap buffer (``BUFx6f``, SLVT) placed beside
+  the net's driver, so the net takes one small pin. The tap drives the wire to
+  the gate. Macro gates then found no early enough net within 60 um and ended
+  49 to 70 ps late (run r16e), so they look as far as register gates, 150 um
+  (run r16f, 41.2 ps).
+- Routed, the core tree's own leaves still spread over 29 to 36 ps against
+  15 ps as built, and the skew moved between 36.8 and 48.1 ps from one run to
+  the next (runs r16g, r16h). The routed ECO therefore sizes the clock buffers
+  above the latest and the earliest sink on extracted wires, round by round,
+  while that narrows the spread and the latest sink does not move later. On
+  run r16h's layout that took the spread from 51.2 to 41.0 ps with five
+  buffers (run r16i, 37.7 ps in the clock report once routed again).
+
+**Port budget.** The ingress registers capture ``in_valid`` and the data
+360 ps after the mean arrival. At the grade that leaves 798 - 360 - 26.8 =
+411 ps, less the early capture that a port register may have (up to 35 ps),
+its setup (10 to 20 ps) and the derate on both clock paths (about 15 ps), so
+about 340 to 350 ps for the input buffer, the wire and the load enable, about
+95 ps less than at 1.12 GHz. This is the class that sets the worst routed
+``core_clk`` path (+26 to +47 ps in runs r16a to r16h), so the flow's routed
+margin of 30 ps covers it, and the port registers stay within 35 ps of the
+mean. The outputs keep 798 - 400 - 26.8 - 35 = 336 ps.
+
+**Clock budgets.** ``core_clk`` skew is held to 45 ps and insertion to 380 ps,
+with the macro clock pins counted as sinks. The skew splits as follows:
+
+- The tree builder balances its own tree to about 15 ps (-max_skew of 40 ps,
+  which it left unused for lack of gain).
+- The gated branches are aimed within 5 ps of the mean of the ungated
+  registers, and the macro pins 15 ps before it, so before routing the sinks
+  span about 30 ps.
+- Routing adds 15 to 20 ps to the core tree (runs r16b to r16h), which the
+  routed ECO takes back to within the 45 ps.
+
+The trunk keeps its four ``BUFx16f`` stages and measured 122.7 to 123.8 ps
+(runs r16a to r16i), so it is given 135 ps. That leaves 245 ps of the 380 ps,
+less 15 ps for the difference between the flow's estimate and the extracted
+tree, so the tree below the trunk may take 230 ps. A tap buffer adds one stage
+to a gated branch, which the branch takes up by joining the tree one level
+nearer the root, and the routed ECO may not move the latest sink later, so the
+insertion does not grow. ``lnk_clk`` keeps 60 ps of skew and 380 ps of
+insertion, and the port registers stay within 35 ps of the mean.
+
+**Hold buffers.** Hold checks do not depend on the period. The buffers follow
+the skew between launching and capturing leaves and the macros' 50 ps input
+hold against their clock lead. Release 1.4 used 2,237 (run r15): 1,735 on the
+payload and descriptor macro inputs, 339 on input ports, 141 between leaves and
+22 on the lanes and lane FIFOs. The grade builds a new tree with the same
+15 ps macro lead, so each count may grow by a quarter: 2,796 in all, 2,169 on
+the SRAM macro inputs. ``make hold-classes`` holds both.
+
+**Power.** Release 1.4 drew 141.5 mW in the workload at 1.12 GHz (run r15).
+Its breakdown splits the dynamic power by what drives it:
+
+==============================================  ========  ===========
+Part                                            Power     At 1.25 GHz
+==============================================  ========  ===========
+Every core edge: tree, gates, register clock    20.1 mW   x 1.119
+pins, spare flops
+Core activity: macro accesses, register data,   52.4 mW   x 1 to 1.119
+logic, repair buffers, half the lane FIFOs
+Link and credit clocks                          23.5 mW   x 1
+Leakage                                         6.3 mW    x 1
+Macro estimates (flat per macro)                39.2 mW   x 1
+==============================================  ========  ===========
+
+The first part scales with the clock, 0.8928 / 0.798 = 1.119, and adds
+2.4 mW. In the workload the link carries one beat a link cycle, so the core
+moves as many beats a nanosecond as before and the second part stays. The
+expected figure is therefore 143.9 mW, and 150.1 mW if every core part scaled.
+Both are under the 158 mW goal, which scales all of 141.5 mW.
