@@ -82,6 +82,7 @@
       "+test=reset_sweep +period_ns=0.798",
       "+test=stress +period_ns=0.798",
       "+test=stress +seed=2 +period_ns=0.798",
+      "+test=stress +seed=37 +period_ns=0.798",
       "+test=error_wrap +period_ns=0.798"
     ]
   },
