@@ -98,7 +98,7 @@ foreach class [lsort [dict keys $classes]] {
 puts "unit to unit, by start unit and end unit:"
 set rows [lsort -real -index 1 [lmap {pair value} $pairs { list $pair $value }]]
 foreach row [lrange $rows 0 14] {
-    puts [format "  %-40s %9.1f" {*}$row]
+    puts [format "pair %-40s %9.1f" {*}$row]
 }
 if {![dict size $classes]} {
     puts "FAIL no core_clk path was found"
