@@ -8,10 +8,10 @@ give what the chip needs to place, connect, time and power it. The ports and
 their behaviour are in the interface document, and the design behind them in
 the specification.
 
-Figures come from run r15, the release run of release 1.4 named in the release
-notes, unless a paragraph names another run. Release 1.4 is a metal-only
-change of release 1.3 and kept its ports, pins, outline and clock trees, so
-every such figure is also release 1.3's.
+Figures come from run r16, the release run of release 1.5 named in the release
+notes, unless a paragraph names another run. Release 1.5 is the 1.25 GHz speed
+grade. Its outline, pins, port budgets, supplies and the link, lane and credit
+clocks are release 1.4's, so it drops into the same slot.
 
 Outline and pins
 ----------------
@@ -47,7 +47,7 @@ Clocks
 ============== ============ ========================== =====================================
 Clock          Frequency    Source                     Relation
 ============== ============ ========================== =====================================
-``core_clk``   1.12 GHz     node PLL, west pin         asynchronous to the other two inputs
+``core_clk``   1.25 GHz     node PLL, west pin         asynchronous to the other two inputs
 ``lnk_clk``    1.0 GHz      PHY transmit PLL, south    asynchronous to the other two inputs
 ``crx_clk``    500 MHz      PHY, with the credits      asynchronous to the other two inputs
 ``ftx_clk<n>`` 1.0 GHz      ``lnk_clk``, one per lane  lane n's data, edge in the bit's middle
@@ -58,14 +58,27 @@ synchronizers, held-value handshakes and the lane FIFOs, so the chip needs no
 timing between them. It should declare them asynchronous, as the block's SDC
 does.
 
-``core_clk`` reaches its registers 282 to 339 ps after the pin at SS, and
-``lnk_clk`` 132 to 167 ps after its pin. Each
+``core_clk`` is timed at 0.798 ns, 2 ps under 0.800 ns (specification, Speed
+grade of 1.25 GHz), with 26.8 ps of setup uncertainty. A PLL at exactly
+0.800 ns is covered, since its period is longer. The block's models are written at 0.798 ns.
+``core_clk`` reaches its registers and macro clock pins 280 to 318 ps after the
+pin at SS, and ``lnk_clk`` 118 to 148 ps after its pin. Each
 forwarded clock is ``lnk_clk`` inverted at the leaf that clocks its lane's
 launch flops, so its rising edge falls in the middle of the bit at the pins.
 Two delay cells after each lane's clock inverter stand for the launch flops'
-clock-to-output. The lane clocks leave within 5.8 ps of each other at SS, well
+clock-to-output. The lane clocks leave within 7.0 ps of each other at SS, well
 inside the 150 ps that the PHY allows, and the PHY deskews the rest. The per-lane table in the
 documents gives each bit's offset from its clock at SS and FF.
+
+Latency
+-------
+
+Without contention the first header beat of a batch reaches the lane pins at
+most 7 core cycles and 5 link cycles after the core edge that registers its
+close: 10.586 ns at 1.25 GHz (11.25 ns at 1.12 GHz). The worst case of the
+specification's budget is 9.66 ns, when a synchronizer resolves a cycle late.
+The testbench measured 9.58 ns from the edge that accepts the closing beat
+over its sweep of the link phase (run r16).
 
 Port budgets
 ------------
@@ -132,11 +145,11 @@ The block has one supply, ``VDD`` and ``VSS``, and is timed at SS (0.63 V,
 100 C) and FF. Its grid has
 rails on M1 and M2 and straps on M5, M6 and M7. The M7 straps, 0.544 um wide on
 a 10.8 um pitch, are the supply pins, and the chip's grid joins them from M8.
-Static drop inside the block in the workload was 1.7% on ``VDD`` and 1.4% on
-``VSS`` (release run r15, as in r14), of the 3% that each rail may lose, so about 1.3% is
-left for the chip's grid above M7. Power in the workload was 141.5 mW, of which
-the spare flops and clock gates, which are clocked at every edge, take
-0.24 mW. The 885 um2 of decap cells beside the clock tree, the lane launch
+Static drop inside the block in the workload was 1.67% on ``VDD`` and 1.47% on
+``VSS`` (release run r16), of the 3% that each rail may lose, so about 1.3% is
+left for the chip's grid above M7. Power in the workload was 144.4 mW at
+1.25 GHz (141.5 mW at 1.12 GHz in release 1.4), of which the spare flops and
+clock gates, which are clocked at every edge, take about 0.27 mW. The 886 um2 of decap cells beside the clock tree, the lane launch
 flops, the macro pin drivers and the arbiter give about 13 pF between the
 rails, and leak about 0.04 uW by the kit's transistor models. The power rests
 on the macros' estimated power (1.0 mW for a payload macro, 0.6 mW for
@@ -157,7 +170,7 @@ View             Corner, mode       Notes
 GDS                                 the kit's cells merged; the SRAM macros have no
                                     layout in the kit and stay empty cells
 LEF abstract                        pins and M1 to M7 obstructions, in ``views/``
-Liberty          SS, FF; ``func``   in ``views/``
+Liberty          SS, FF; ``func``   in ``views/``; ``core_clk`` at 0.798 ns
 Liberty          SS, FF; ``shift``  in ``views/``; ``scan_en`` timed from release 1.3
 Netlist                             with and without supply pins
 SPEF                                one extraction, read at both corners
@@ -193,7 +206,12 @@ treat 0xFFFF as a saturated value, and clears the counts with a write to
 Scan patterns must be generated again for release 1.4. The two new flag
 registers are spare flops outside the scan chains, and a pattern of release 1.3
 that captures an error event while bits 15 to 1 of a count were set in the
-cycle before expects a different count.
+cycle before expects a different count. From release 1.5 the flags are
+ordinary registers on the scan chains, and the chains' order follows the new
+layout, so patterns are generated again for release 1.5 too. Nothing else that
+software sees changes in release 1.5. Values that count core cycles
+(``TIMEOUT``) are 10.6% shorter in time at 1.25 GHz: the reset value of 1,024
+cycles is 817 ns instead of 914 ns.
 
 Estimates
 ---------

@@ -1,6 +1,108 @@
 Nosing-CMB release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 is the 1.25 GHz speed grade of the block: ``core_clk`` is timed and
+simulated at 0.798 ns instead of 0.8928 ns, in the same outline and slot. The
+outline, pin order and sides, the 48 macros, the spare and decap plan,
+``lnk_clk``, the lane clocks, ``crx_clk``, the shift mode and every port
+budget are unchanged, so a chip built around release 1.4 takes release 1.5 in
+the same place. It folds release 1.4's saturating ``ERROR`` counts into the
+sources as a new base.
+
+The release commit is ``e1b2543``. Every figure below comes from run r16
+on a clean checkout of that commit with empty build and home folders: ``make
+signoff SIGNOFF_FLAGS=--record``, ``make views`` and ``signoff run
+signoff/nosing_cmb.toml --release``. The run record is ``runs/r16_grade.rst``.
+
+Release 1.5 is signed off. ``make signoff`` on the clean checkout ended with
+SIGNOFF PASS (29 checks passed, the grade's goals among them), every own check
+passed, and the power breakdown matched the sign-off's total. The release run
+then ended with::
+
+   SIGNOFF PASS nosing_cmb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing stands in ``signoff/pending``. A clean clone of ``1312150`` (release
+1.4) built its layouts and views again beside this run.
+
+What changed
+~~~~~~~~~~~~
+
+- Period: 0.798 ns in the design description, the SDC and every bench run
+  (``+period_ns=0.798``), 2 ps under 0.800 ns, where the testbench's clocks
+  meet at five phases only and its latency run fails
+  (``make bench-800`` shows that failure). Setup uncertainty stays 26.8 ps,
+  hold 8 ps (specification, Speed grade of 1.25 GHz).
+- Crossing bounds: 790 ps where ``core_clk`` is one side, 890 ps between the
+  link and credit clocks, 500 ps on the write pointer.
+- RTL: release 1.4's flag registers for the saturating counts are part of
+  ``rtl/cmb_config.v``, ordinary flops on the scan chains. No other RTL change:
+  every path class met the period at placement (run r16a), so no stage was
+  added and the latency is unchanged in cycles.
+- Clock tree: each clock gate joins its tree net through a tap buffer beside
+  the net's driver, and its delay cells come from a ladder of SLVT sizes that
+  lands nearest the aim. The routed ECO sizes the clock buffers above the
+  earliest and latest ``core_clk`` sinks on extracted wires. ``core_clk`` skew
+  fell from 56.5 ps (release 1.4's tree at 0.798 ns) to the figure below.
+- Port buffers at the north, credit and test ports are kept as made, since
+  setup repair at the grade took one out.
+- Bench runs: ``test=stress +seed=37`` joins the list, since it catches a
+  mutant that the other runs no longer catch at 0.798 ns (mutant 19).
+- Checks: the clock report holds ``core_clk`` skew to 45 ps, the hold-buffer
+  check holds the buffers to a budget derived by class, and ``make
+  path-classes`` files the worst ``core_clk`` paths by class.
+- Sign-off configuration: the grade's period (0.798 ns), latency (10.58 ns)
+  and power (158 mW) are goals. The ECO configuration of release 1.4 and its
+  ECO mode left the tree, and release 1.4 is built from its commit.
+- The plan for the grade was reviewed before the layout was chosen: R59 to
+  R64 in the review table.
+
+=========================================== ========================== ======================== ===================
+Target                                      Limit                      Release run r16          Release 1.4 (r15)
+=========================================== ========================== ======================== ===================
+``core_clk`` period                         at most 0.798 ns           0.798 ns                 0.8928 ns
+Setup, ``func``, SS and FF                  met with OCV               +37.5 ps, +59.1 ps       +63.3 ps, +59.5 ps
+Setup, ``shift``, SS                        met                        +122.8 ps                met
+Hold, both modes                            met                        +4.1 ps (FF)             +6.6 ps (FF)
+Lane bits against their forwarded clock     within 20 ps               -8.8 to +6.9 ps          -10.1 to +6.9 ps
+``core_clk`` skew, insertion                45 ps, 380 ps              37.7 ps, 318.3 ps        56.4 ps, 338.8 ps
+Port registers from the mean                35 ps                      13.7 ps                  24.3 ps
+Hold buffers                                2,796                      1,179                    2,237
+Power in the workload                       at most 158 mW             144.4 mW                 141.5 mW
+Close to header                             10.58 ns                   9.58 ns                  10.24 ns (11.25)
+SLVT share                                  at most 25% of cells       7.2%                     8.0%
+Static drop                                 3% a rail                  VDD 1.67%, VSS 1.47%     VDD 1.67%, VSS 1.36%
+Mutants, main draw                          85%, 24 caught             28 of 30, 24 survives    28 of 30
+=========================================== ========================== ======================== ===================
+
+Integration
+~~~~~~~~~~~
+
+The ports, pins, outline, supplies and LEF abstract are release 1.4's. The
+Liberty models are written at 0.798 ns, and ``core_clk`` reaches the
+registers 280 to 318 ps after its pin at SS, against 282 to 339 ps before. The
+latency limit is 10.586 ns from the close edge. Values that software sets in
+core cycles (``TIMEOUT``) are 10.6% shorter in time. Scan patterns are
+generated again, since the flags are now on the chains and the chains follow
+the new layout (integration notes).
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant 24 survives, as in release 1.4, for the reason given there. The
+  bench is locked for the grade, so no case was written.
+- Mutant 19, the link reset synchronizer's first stage stuck at 1, survived
+  every run at 0.798 ns, where stress seed 2 caught it at 1.12 GHz. A probe of
+  64 runs found ``test=stress +seed=37``, which catches it, and the run list
+  holds that run.
+- The spare reach of 20 um rests on release 1.3's register margins, which the
+  grade halves (R63).
+- No scan patterns were generated for release 1.5.
+- Those of release 1.4 and 1.3 below stand, except the spares that release
+  1.4 took, which release 1.5's new base has free again.
+
 Release 1.4
 -----------
 

@@ -841,7 +841,10 @@ relative phases only. Its latency run then cannot sweep the link phase, and it
 fails with "latency sweep missed the link phase bin 0". At 0.798 ns all eleven
 runs pass. A real PLL drifts, so 0.798 ns is the closer model, and it is only
 tighter. Every bench run, the run at 32 buffers and the gate-level runs take
-``+period_ns=0.798``.
+``+period_ns=0.798``. A twelfth run, ``test=stress +seed=37``, joins the list,
+since at 0.798 ns no other run caught a link reset released one link cycle
+early (mutant 19 of the sign-off's draw), which ``test=stress +seed=2`` caught
+at 1.12 GHz.
 
 **Uncertainty.** Setup uncertainty stays 26.8 ps, the least that the limits
 allow, which is 3.4% of 0.798 ns and more than the 3% that the requirements

@@ -47,3 +47,13 @@ r15a,r15_saturate.rst,patched RTL of release 1.4 (16-input AND),64,ECO on r14 la
 r15b,r15_saturate.rst,patched RTL of release 1.4 (16-input AND),64,ECO on r14 layout,,61266,9.0,9.0,0,8.1,0,0,,61,three-level tree of spares a count (18 then 21 spares); address +7.4 then +25.8 ps and length +9.0 ps against 202 and 228 ps before; flow timing
 r15c,r15_saturate.rst,patched RTL of release 1.4 (flag a cycle ahead),64,ECO on r14 layout,51900,61266,52.9,111.9,0,8.1,0,0,,61,flag registers on spare flops; 28 spares 70 nets; changed paths +120.1 ps setup SS +40.6 ps hold FF; frozen equiv rtl pass; flow timing
 r15,r15_saturate.rst,commit 1312150 clean checkout,64,GDS and ECO,51900,61266,59.5,113.2,0,6.6,0,0,,61,SIGNOFF PASS for release 1.3 (29) and 1.4 (30); release run of 1.4 31 passed; cells added removed moved resized 0; 70 nets rerouted; 141.5 mW; mutant 24 survives (reachable); release 1.4
+r16a,r16_grade.rst,release 1.4 RTL folded at 0.798 ns,64,GDS,57331,,30.3,30.3,0,8.1,0,0,,61,trial of the grade with release 1.4's flow; every path class met at placement (unit to unit +40.3 ps); core_clk skew 56.5 ps; synthesis with the old crossing bounds; flow timing
+r16b,r16_grade.rst,crossing bounds of the grade,64,GDS,51426,,30.9,30.9,0,8.1,0,0,,61,tree builder limits of 20 and 30 ps built the same tree; skew 45.5 ps; gated branches 15 to 24 ps late after one fixed delay cell; flow timing
+r16c,r16_grade.rst,crossing bounds of the grade,64,GDS,51426,,22.7,22.7,0,7.6,0,0,,61,delay cell ladder; gated branches within 8 ps of the aim; skew 43.2 ps; half the tree 17 ps late under gates on upper nets; flow timing
+r16d,r16_grade.rst,crossing bounds of the grade,64,GDS,51426,,23.7,23.7,0,8.0,0,0,,61,drivers of loaded tree nets resized (dropped); skew 42.1 ps; flow timing
+r16e,r16_grade.rst,crossing bounds of the grade,64,GDS,51426,,45.9,45.9,0,7.5,0,0,,61,every gate on a tap buffer; macro gates within 60 um ended 49 to 70 ps late; skew 58.9 ps; flow timing
+r16f,r16_grade.rst,crossing bounds of the grade,64,GDS,51426,,47.1,47.1,0,8.1,0,0,,61,macro gates reach 150 um; skew 41.2 ps insertion 320.8 ps; flow timing
+r16g,r16_grade.rst,crossing bounds of the grade,64,GDS,51426,59900,21.1,21.1,0,6.2,0,0,,61,SLVT ladder; skew 36.8 ps; sign-off 27 passed and failed on a port without a buffer (in_data[202]) besides views and record; 144.17 mW
+r16h,r16_grade.rst,crossing bounds of the grade,64,GDS,51426,,34.1,34.1,0,8.1,0,0,,61,port buffers kept as made; skew 48.1 ps from the routed tree's own spread; flow timing
+r16i,r16_grade.rst,crossing bounds of the grade,64,GDS,51426,,34.2,34.2,0,8.0,0,0,,61,routed ECO sizes the buffers above the earliest and latest sinks (51.2 to 41.0 ps on extracted wires with 5 buffers); skew 37.7 ps insertion 318.3 ps; flow timing
+r16,r16_grade.rst,commit e1b2543 clean checkout,64,GDS,51378,59900,37.5,37.5,0,4.1,0,0,,61,SIGNOFF PASS (29) and release run; goals period 0.798 ns latency 9.58 ns power 144.4 mW; core_clk skew 37.7 ps insertion 318.3 ps; 1179 hold buffers; mutants 28 of 30 with stress seed 37 added; release 1.5
