@@ -227,6 +227,13 @@ Cells placed                      61,266        59,900        -
 SLVT                              8.0%          7.2%          25%
 ================================  ============  ============  =============
 
+``make bench32`` ran the twelve runs at 32 buffers in the working build of the
+same sources: 12 passed. A clean clone of ``1312150`` (release 1.4) built its
+layouts and views again beside r16 (``make route eco-route views eco-views``,
+exit 0 in 15.5 minutes on four threads). CI's test command passed on a clean
+clone of ``3ea3e2d`` with an empty home folder in 13 minutes 44 seconds,
+beside the second sign-off run, and on ``ae19977`` in 11 minutes 15 seconds.
+
 What failed or went unchecked
 -----------------------------
 

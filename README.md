@@ -34,7 +34,8 @@ clone beside run r16), release 1.3 is `9a9b0ff` (run r14), release 1.2 is
 
 Figures come from run r16, the clean-checkout build of commit `e1b2543`.
 Later commits change only documents, run records, `runs/signoff.csv` and the
-lane document, which that run wrote. Release 1.4's figures are run r15's, at
+lane document, which that run wrote, and the print format of the path-class
+report (`3ea3e2d`). Release 1.4's figures are run r15's, at
 1.12 GHz.
 
 | Target | Limit | Measured (run r16, release 1.5) | Release 1.4 (r15) | Source |
