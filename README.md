@@ -67,7 +67,7 @@ report (`3ea3e2d`). Release 1.4's figures are run r15's, at
 | Mutants | 85%, control 70% | 28 of 30 (93.3%), control 20 of 20; 22 and 24 survive (below) | 28 of 30, 20 of 20 | sign-off |
 | DRC and LVS | clean | passed (DRC on sampled windows) | passed | sign-off |
 | Hand-off views | rebuilt equal to the committed ones | equal (LEF and four Liberty models) | equal | sign-off `rebuilt` |
-| CI | at most 30 minutes | 13 min 44 s on a clean clone of commit `3ea3e2d` with an empty home folder, beside a sign-off run | 15 min 38 s | `make check` |
+| CI | at most 30 minutes | 10 min 27 s on a clean clone of commit `cff74a6` with an empty home folder (13 min 44 s for `3ea3e2d` beside a sign-off run) | 15 min 38 s | `make check` |
 
 The latency limit counts from the edge that registers a close. The bench
 measures from the edge that accepts the closing beat in RTL and still checks
