@@ -118,6 +118,18 @@ module cmb_bank_end #(
       assign payload_access[k] = busy | write;
       assign payload_busy[k] = busy;
 
+`ifdef CMB_WIDE_PAYLOAD
+      // Wide-payload derivative: one 256 x 128 macro holds both lanes of the bank.
+      cmb_payload_ram_wide u_payload (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .enable     (payload_access[k]),
+        .write      (write),
+        .addr       (addr),
+        .write_data (write_entry[127:0]),
+        .read_data  (payload_read[k*128 +: 128])
+      );
+`else
       for (j = LANE; j < LANE + 2; j = j + 1) begin : g_lane
         cmb_payload_ram u_payload (
           .clk        (clk),
@@ -129,6 +141,7 @@ module cmb_bank_end #(
           .read_data  (payload_read[k*128 + (j-LANE)*64 +: 64])
         );
       end
+`endif
     end
   endgenerate
 
