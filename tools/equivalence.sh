@@ -21,7 +21,8 @@ for vt in RVT LVT SLVT; do
         libraries+=("$nldm/asap7sc7p5t_$library")
     done
 done
-for macro in fakeram_256x64 fakeram7_256x32 fakeregfile_32x46; do
+# The payload macro is fakeram_256x64, or fakeram_256x128 in the wide-payload derivative.
+for macro in "${PAYLOAD_MACRO:-fakeram_256x64}" fakeram7_256x32 fakeregfile_32x46; do
     libraries+=("$nldm/$macro.lib")
 done
 
@@ -29,12 +30,13 @@ done
 # The scan outputs are tied low in the RTL and driven by the chains in the layout, so they are
 # left out on both sides.
 sources=$(sed -e 's@//.*@@' -e 's@#.*@@' "$file_list" | grep -v '^ *[-+]' | xargs)
+defines=$(sed -e 's@//.*@@' -e 's@#.*@@' "$file_list" | grep -o '+define+[^ ]*' | sed 's/^+define+//; s/+/ /g' | xargs -r -n 1 printf -- '-D %s ')
 library_options=()
 for library in "${libraries[@]}"; do
     library_options+=(--lib "$library")
 done
 gatesyn ref --top $top "${library_options[@]}" --remove-port scan_out \
-    --findings "$work/inputs/findings.txt" -o "$work/inputs/reference.v" $sources
+    --findings "$work/inputs/findings.txt" -o "$work/inputs/reference.v" $defines $sources
 
 # NETLIST WITHOUT SCAN OUTPUTS
 # The port becomes an inner wire, so the cells that drove it stay and drive nothing.

@@ -10,7 +10,9 @@ foreach vt {RVT LVT SLVT} {
         lappend libraries $nldm/asap7sc7p5t_[format $library $vt]
     }
 }
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_32x46} {
+# The payload macro is fakeram_256x64, or fakeram_256x128 in the wide-payload derivative (PAYLOAD_MACRO).
+set payload_macro [expr {[info exists ::env(PAYLOAD_MACRO)] ? $::env(PAYLOAD_MACRO) : "fakeram_256x64"}]
+foreach macro [list $payload_macro fakeram7_256x32 fakeregfile_32x46] {
     lappend libraries $nldm/$macro.lib
 }
 read_liberty $libraries
@@ -26,11 +28,14 @@ set_keep_registers
 # SOURCES
 set sources {}
 set includes {}
+set defines {}
 foreach line [split [read [open $file_list]] \n] {
     regsub {(//|#).*$} $line {} line
     foreach word $line {
         if {[string match +incdir+* $word]} {
             lappend includes {*}[lrange [split $word +] 2 end]
+        } elseif {[string match +define+* $word]} {
+            lappend defines {*}[lrange [split $word +] 2 end]
         } elseif {[string match -I* $word]} {
             lappend includes [string range $word 2 end]
         } else {
@@ -41,6 +46,9 @@ foreach line [split [read [open $file_list]] \n] {
 set options [list -top nosing_cmb -parameter BUFFERS=$buffers]
 foreach folder [lsort -unique $includes] {
     if {$folder ne ""} { lappend options -include $folder }
+}
+foreach define $defines {
+    if {$define ne ""} { lappend options -define $define }
 }
 read_rtl {*}$options $sources
 
