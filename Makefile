@@ -5,16 +5,43 @@ export FLOW_HOME
 include tools/tools.mk
 
 BUILD := build
-EARLY_DIR := $(BUILD)/signoff/nosing_cmb.early
 BUFFERS ?= 64
 
-SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
+# DESIGNS
+# Release 1.5 builds in build/. The wide-payload derivative nosing_cmb_wide (specification,
+# Wide-payload derivative) builds in build/wide from its own file list and configuration:
+# make WIDE=1 TARGET, or make wide-TARGET, runs any target on it.
+WIDE ?=
+ifeq ($(WIDE),1)
+VARIANT := wide
+VARIANT_DIR := $(BUILD)/wide
+FILE_LIST := rtl/files_wide.f
+CONFIG_NAME := nosing_cmb_wide
+PAYLOAD_MACRO := fakeram_256x128
+else
+VARIANT := base
+VARIANT_DIR := $(BUILD)
 FILE_LIST ?= rtl/files.f
-SIGNOFF_CONFIG := signoff/nosing_cmb.toml
-SIGNOFF_DIR := $(BUILD)/signoff/full
-FUNCTION_DIR := $(BUILD)/signoff/function
-export FLOW_DIR
+CONFIG_NAME := nosing_cmb
+PAYLOAD_MACRO := fakeram_256x64
+endif
+export PAYLOAD_MACRO
+
+SYNTH_DIR := $(VARIANT_DIR)/synth
+FLOW_DIR := $(VARIANT_DIR)/flow
+VIEWS_DIR := $(VARIANT_DIR)/views
+CHECK_DIR := $(VARIANT_DIR)/scripts
+SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
+SIGNOFF_LIMITS := signoff/$(CONFIG_NAME).limits.toml
+EARLY_DIR := $(BUILD)/signoff/$(CONFIG_NAME).early
+SIGNOFF_DIR := $(BUILD)/signoff/$(if $(filter wide,$(VARIANT)),wide,full)
+FUNCTION_DIR := $(BUILD)/signoff/$(if $(filter wide,$(VARIANT)),wide_function,function)
+POWER_SIGNOFF := $(SIGNOFF_DIR)
+NETLIST := $(SYNTH_DIR)/nosing_cmb.v
+export FLOW_DIR NETLIST
+
+wide-%: FORCE
+	$(MAKE) --no-print-directory WIDE=1 $*
 
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILE_LIST) | grep -v '^ *[-+]')
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -39,7 +66,7 @@ endef
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sum: FORCE
-	$(call stamp,$(FILE_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/electrical.sdc constraints/scan_chains.sdc constraints/crossings.sdc,BUFFERS=$(BUFFERS))
+	$(call stamp,$(FILE_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/electrical.sdc constraints/scan_chains.sdc constraints/crossings.sdc,BUFFERS=$(BUFFERS) PAYLOAD_MACRO=$(PAYLOAD_MACRO))
 
 $(SYNTH_DIR)/nosing_cmb.v: $(SYNTH_DIR)/inputs.sum
 	$(SYNTH_RUN) $(FILE_LIST) constraints/func.sdc $@.new $(SYNTH_DIR) $(BUFFERS) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -71,7 +98,7 @@ final_FROM := $(FLOW_DIR)/fill.odb
 STAGE_SCRIPT = $(or $($(1)_SCRIPT),flow/$(1).tcl)
 
 $(FLOW_DIR)/%.sum: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),)
+	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),PAYLOAD_MACRO=$(PAYLOAD_MACRO))
 
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum $$($$*_FROM)
@@ -88,7 +115,7 @@ place: $(FLOW_DIR)/placed.def
 # empty in it.
 KIT := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-               $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_32x46,$(KIT)/lef/$(macro).lef)
+               $(foreach macro,$(PAYLOAD_MACRO) fakeram7_256x32 fakeregfile_32x46,$(KIT)/lef/$(macro).lef)
 LAYOUT_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
@@ -125,12 +152,12 @@ spare-picture: $(FLOW_DIR)/spares.png $(FLOW_DIR)/decap.png
 # abstract and the Liberty models are committed under views/ as well, and the sign-off's rebuilt
 # check compares the two. The models are written from copies of the mode SDCs without driving
 # cells, which a model would count into every arc from a clock pin.
-VIEWS_DIR ?= $(BUILD)/views
 VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/nosing_cmb_$(mode)_$(corner).lib))
 VIEW_FROM := $(FLOW_COMMON) $(FLOW_DIR)/final.def
 VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN)
 
 .PHONY: views lane-doc
+LANE_DOC := doc/$(if $(filter wide,$(VARIANT)),lane_table_wide,lane_table).rst
 views: $(addprefix $(VIEWS_DIR)/nosing_cmb,.gds .lef .v .pg.v .spef _func.sdc _shift.sdc) $(VIEW_MODELS)
 
 $(VIEWS_DIR)/nosing_cmb.gds: $(FLOW_DIR)/final.gds
@@ -174,8 +201,8 @@ lane-doc:
 	@test -n "$(RUN)" || { echo "FAIL name the run of the layout, as in make lane-doc RUN=r10"; exit 1; }
 	rm -f $(CHECK_DIR)/lane_table/lane_summary_*.csv
 	-$(MAKE) --no-print-directory lane-table
-	tclsh scripts/lane_doc.tcl $(CHECK_DIR)/lane_table $(RUN) $$(git rev-parse --short HEAD) > doc/lane_table.rst.new
-	mv doc/lane_table.rst.new doc/lane_table.rst
+	tclsh scripts/lane_doc.tcl $(CHECK_DIR)/lane_table $(RUN) $$(git rev-parse --short HEAD) > $(LANE_DOC).new
+	mv $(LANE_DOC).new $(LANE_DOC)
 
 # FLOW GATE
 # The routed design must have every endpoint constrained, every constraint matched, legal macros,
@@ -200,8 +227,8 @@ ci-flow-bad: route
 # The last netlist of the flow is proved equal to the RTL, with scan held off. The check must run
 # in the resolved build folder, not through the build link.
 EQUIV_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/placed.v)
-EQUIV_DIR = $(realpath $(BUILD))/equivalence
-EQUIV_LOG = $(BUILD)/equivalence.log
+EQUIV_DIR = $(realpath $(VARIANT_DIR))/equivalence
+EQUIV_LOG = $(VARIANT_DIR)/equivalence.log
 
 .PHONY: equivalence
 equivalence: $(FLOW_DIR)/placed.def
@@ -211,7 +238,7 @@ equivalence: $(FLOW_DIR)/placed.def
 
 # CHECKS
 early: $(FLOW_DIR)/placed.def
-	signoff run signoff/nosing_cmb.toml --early $(FLOW_DIR)/placed.def --out $(EARLY_DIR)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(EARLY_DIR)
 
 check-floorplan: $(FLOW_DIR)/placed.def
 	$(VIEWER_RUN) scripts/check_floorplan.tcl
@@ -236,7 +263,7 @@ clean-flow:
 # FUNCTION
 # The bench runs in Verilator as sign-off builds it; bench32 runs it again at 32 buffers (64-beat
 # buffers) from a copy whose only change is the parameter on the dut.
-BENCH_DIR := $(BUILD)/bench
+BENCH_DIR := $(VARIANT_DIR)/bench
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS := -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 BENCH_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' design.json | tr ' ' ',')
@@ -357,7 +384,13 @@ formal-bad:
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: route views
+# make signoff signs off both designs, one after the other; make signoff-one the design chosen by WIDE.
+.PHONY: signoff-one
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
+	    $(MAKE) --no-print-directory WIDE=1 signoff-one || status=1; exit $$status
+
+signoff-one: route views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	    $(MAKE) -k --no-print-directory checks power-breakdown power-breakdown-bad || status=1; exit $$status
 

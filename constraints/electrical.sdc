@@ -10,5 +10,5 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The macros have a typical view only, so they take twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_32x46}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_32x46}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x* */fakeram7_256x32 */fakeregfile_32x46}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x* */fakeram7_256x32 */fakeregfile_32x46}]

@@ -23,16 +23,28 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # BANK ENDS
 # Each end holds two rows of macros in the northern band, a small gap apart. Facing macros of a
 # pair share a channel for their pins, and the pairs stand back to back. From the outer edge
-# inwards come the outer lane, the inner lane and the descriptors.
+# inwards come the payload pairs and the descriptors. Release 1.5 has two 256 x 64 payload macros a
+# bank, the outer lane's pairs outermost; the wide-payload derivative has one 256 x 128 macro a
+# bank, as tall as both rows, in bank order from the outer edge. The macros are found by master and
+# name, so this script places both.
 proc microns {value} {
     return [expr {round($value / 0.001) * 0.001}]
 }
-set payload [[ord::get_db] findMaster fakeram_256x64]
+set payload [[ord::get_db] findMaster $payload_master]
 set descriptor [[ord::get_db] findMaster fakeram7_256x32]
 set payload_width [expr {double([$payload getWidth]) / $dbu}]
+set payload_height [expr {double([$payload getHeight]) / $dbu}]
 set descriptor_width [expr {double([$descriptor getWidth]) / $dbu}]
-set macro_height [expr {double([$payload getHeight]) / $dbu}]
+set macro_height [expr {double([$descriptor getHeight]) / $dbu}]
 set row_y [list [expr {$margin_y + $height - $macro_height}] [expr {$margin_y + $height - 2 * $macro_height - $macro_row_gap}]]
+# A payload macro taller than one row fills both, flush with the top of the core.
+set tall_payload [expr {$payload_height > $macro_height + $macro_row_gap}]
+if {$tall_payload} {
+    if {$payload_height > 2 * $macro_height + $macro_row_gap} {
+        error "$payload_master is [format %.3f $payload_height] um tall, more than the two macro rows"
+    }
+    lappend row_y [expr {$margin_y + $height - $payload_height}]
+}
 set pair_width [expr {2 * $payload_width + $channel_width}]
 
 proc place_in_pair {inst end offset macro_width row side} {
@@ -61,6 +73,12 @@ foreach inst [$block getInsts] {
             place_in_pair $inst $end [expr {$pair * $pair_width}] $payload_width [expr {$bank % 2}] [expr {($bank / 2) % 2}]
             dict incr bank_ends $end
         }
+        fakeram_256x128 {
+            # Both lanes of a bank in one macro: banks 0 and 1 face each other in the outer pair.
+            regexp {u_(west|east)\W.*g_bank\W+(\d+)\W} $name -> end bank
+            place_in_pair $inst $end [expr {($bank / 2) * $pair_width}] $payload_width 2 [expr {$bank % 2}]
+            dict incr bank_ends $end
+        }
         fakeram7_256x32 {
             regexp {u_(west|east)\W.*g_desc\W+(\d+)} $name -> end bank
             set bank [expr {$bank % 4}]
@@ -69,8 +87,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {[dict get $bank_ends west] != 20 || [dict get $bank_ends east] != 20} {
-    error "expected 20 macros at each bank end, found $bank_ends"
+set end_macros [expr {$tall_payload ? 12 : 20}]
+if {[dict get $bank_ends west] != $end_macros || [dict get $bank_ends east] != $end_macros} {
+    error "expected $end_macros macros at each bank end, found $bank_ends"
 }
 
 # LANES

@@ -2,7 +2,10 @@
 set design nosing_cmb
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/nosing_cmb.v"}]
 set results [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_32x46}
+# The payload macro: fakeram_256x64 in release 1.5, fakeram_256x128 in the wide-payload derivative
+# (specification, Wide-payload derivative), chosen by make.
+set payload_master [expr {[info exists ::env(PAYLOAD_MACRO)] ? $::env(PAYLOAD_MACRO) : "fakeram_256x64"}]
+set macro_masters [list $payload_master fakeram7_256x32 fakeregfile_32x46]
 set func_sdc constraints/func.sdc
 set signal_layers M2-M7
 set clock_layers M2-M7
@@ -35,7 +38,7 @@ set straps {
     M7 {width 0.544 spacing 0.160 pitch 10.80 offset 1.000}
 }
 set m6_m7_cut_pitch 0.078
-set bank_macro_masters {fakeram_256x64 fakeram7_256x32}
+set bank_macro_masters [list $payload_master fakeram7_256x32]
 set lane_fifo_master fakeregfile_32x46
 set lane_fifo_straps {width 0.120 spacing 0.072 pitch 1.08 offset 1.0}
 

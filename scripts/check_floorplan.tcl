@@ -86,7 +86,9 @@ foreach inst [$block getInsts] {
         fail "bank macro [$inst getName] lies below the northern band"
     }
 }
-foreach {master count} {fakeram_256x64 32 fakeram7_256x32 8 fakeregfile_32x46 8} {
+# The payload takes 32 fakeram_256x64 in release 1.5 and 16 fakeram_256x128 in the derivative.
+set payload_count [dict get {fakeram_256x64 32 fakeram_256x128 16} $payload_master]
+foreach {master count} [list $payload_master $payload_count fakeram7_256x32 8 fakeregfile_32x46 8] {
     if {![dict exists $counts $master] || [dict get $counts $master] != $count} {
         fail "expected $count $master"
     }

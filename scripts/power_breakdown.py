@@ -12,7 +12,7 @@ from collections import defaultdict
 UNITS = ("u_ingress", "u_config", "u_assembler", "u_arbiter", "u_mirror", "u_drain", "u_west", "u_east",
          "u_core_reset", "u_link")
 ROOT_CLOCKS = ("core_clk", "lnk_clk", "crx_clk")
-MACRO_KINDS = {"fakeram_256x64": "payload", "fakeram7_256x32": "descriptor", "fakeregfile_32x46": "lane FIFO"}
+MACRO_KINDS = {"fakeram_256x64": "payload", "fakeram_256x128": "payload", "fakeram7_256x32": "descriptor", "fakeregfile_32x46": "lane FIFO"}
 PIN_WORDS = {"wclk": "write", "rclk": "read"}
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 TOLERANCE_MW = 0.1

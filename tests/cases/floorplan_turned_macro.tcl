@@ -1,7 +1,7 @@
 # One payload macro turned upside down, and in_valid moved from the north edge to the south edge.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    if {[[$inst getMaster] getName] eq $payload_master} {
         set before [$inst getBBox]
         set x [$before xMin]
         set y [$before yMin]
