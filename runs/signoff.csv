@@ -19,23 +19,3 @@ nosing_cmb,setup_slack_ns,0.03752
 nosing_cmb,synth_cells,51378
 nosing_cmb,timed_endpoints,69723
 nosing_cmb,wire_length_um,556669
-nosing_cmb_eco,bench_dry_close_beats_pct,100
-nosing_cmb_eco,bench_fenced_beats_pct,100
-nosing_cmb_eco,bench_hot_beats_pct,100
-nosing_cmb_eco,bench_latency_ns,10.242
-nosing_cmb_eco,bench_link_beats_pct,100
-nosing_cmb_eco,bench_round_robin_beats_pct,100
-nosing_cmb_eco,bench_window48_beats_pct,100
-nosing_cmb_eco,cell_area_um2,9430.84
-nosing_cmb_eco,core_area_um2,58368.5
-nosing_cmb_eco,die_area_um2,60669.6
-nosing_cmb_eco,excepted_endpoints,342
-nosing_cmb_eco,exceptions,11
-nosing_cmb_eco,hold_slack_ns,0.006585
-nosing_cmb_eco,max_delays_ns,1.39
-nosing_cmb_eco,period_ns,0.8928
-nosing_cmb_eco,power_mw,141.472
-nosing_cmb_eco,setup_slack_ns,0.059496
-nosing_cmb_eco,synth_cells,51900
-nosing_cmb_eco,timed_endpoints,69717
-nosing_cmb_eco,wire_length_um,555774
