@@ -15,6 +15,10 @@ PNR_RUN = CTS_ARGS='$(CTS_ARGS)' $(PNR) -no_init -no_splash -exit -threads $(PNR
 # The script writes the reference and the job, and runs the check in the folder given.
 EQUIV := eqcheck
 EQUIV_RUN := tools/equivalence.sh
+# The RTL of a file list against that of a release commit, proved in both directions
+RTL_EQUIV_RUN := tools/rtl_equivalence.sh
+# The verdict of a proven difference, which the bad case looks for in the log
+RTL_EQUIV_DIFFERS := Verdict: NOT-EQUIVALENT (exit 1)
 
 # GDS MERGE
 STREAM_RUN := klayout -zz
