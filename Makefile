@@ -236,6 +236,28 @@ equivalence: $(FLOW_DIR)/placed.def
 	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) > $(EQUIV_LOG) 2>&1; \
 	    status=$$?; tail -n 15 $(EQUIV_LOG); exit $$status
 
+# RTL EQUIVALENCE
+# The sources of rtl/files.f, with the wide payload off, are proved equal to those of release 1.5.
+# The check must run in the resolved build folder, not through the build link.
+RELEASE_COMMIT := e1b2543
+RTL_EQUIV_LOG := $(BUILD)/rtl_equivalence
+
+.PHONY: rtl-equivalence rtl-equivalence-bad
+rtl-equivalence:
+	@mkdir -p $(RTL_EQUIV_LOG)
+	$(RTL_EQUIV_RUN) rtl/files.f $(RELEASE_COMMIT) $$(realpath $(RTL_EQUIV_LOG))/release \
+	    > $(RTL_EQUIV_LOG)/release.log 2>&1; status=$$?; tail -n 12 $(RTL_EQUIV_LOG)/release.log; exit $$status
+
+# The bad case sets bit 0 of every payload beat, which the lane FIFOs' write data must show.
+rtl-equivalence-bad:
+	@mkdir -p $(RTL_EQUIV_LOG)
+	$(RTL_EQUIV_RUN) rtl/files.f $(RELEASE_COMMIT) $$(realpath $(RTL_EQUIV_LOG))/payload_bit \
+	    tests/cases/rtl_equivalence_payload_bit.patch > $(RTL_EQUIV_LOG)/payload_bit.log 2>&1; \
+	    status=$$?; tail -n 12 $(RTL_EQUIV_LOG)/payload_bit.log; test $$status -eq 1
+	grep -qF "$(RTL_EQUIV_DIFFERS)" $(RTL_EQUIV_LOG)/payload_bit.log
+	grep -q "^forward: differs at u_link.g_lane\[0\].u_lane.u_ram_low.u_macro.wdata_in\[0\]$$" $(RTL_EQUIV_LOG)/payload_bit.log
+
+
 # CHECKS
 early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(EARLY_DIR)
@@ -396,18 +418,22 @@ signoff-one: route views
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the
-# sources and those of the layout run side by side.
-SOURCE_STEPS := function formal formal-bad decap-cells decap-cells-bad bench-800
+# sources and those of each design's layout run side by side.
+SOURCE_STEPS := function wide-function rtl-equivalence rtl-equivalence-bad formal formal-bad decap-cells \
+                decap-cells-bad bench-800
 LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad
+WIDE_STEPS := $(addprefix wide-,$(LAYOUT_STEPS))
 CHECK_LOG := $(BUILD)/check
 
 .PHONY: check check-steps
 check:
 	@mkdir -p $(CHECK_LOG)
 	@$(MAKE) --no-print-directory check-steps STEPS="$(SOURCE_STEPS)" > $(CHECK_LOG)/sources.txt 2>&1 & sources=$$!; \
+	    $(MAKE) --no-print-directory check-steps STEPS="$(WIDE_STEPS)" > $(CHECK_LOG)/wide.txt 2>&1 & wide=$$!; \
 	    $(MAKE) --no-print-directory check-steps STEPS="$(LAYOUT_STEPS)" > $(CHECK_LOG)/layouts.txt 2>&1; layouts=$$?; \
-	    wait $$sources; sources=$$?; cat $(CHECK_LOG)/sources.txt $(CHECK_LOG)/layouts.txt; \
-	    test $$sources -eq 0 -a $$layouts -eq 0
+	    wait $$sources; sources=$$?; wait $$wide; wide=$$?; \
+	    cat $(CHECK_LOG)/sources.txt $(CHECK_LOG)/layouts.txt $(CHECK_LOG)/wide.txt; \
+	    test $$sources -eq 0 -a $$layouts -eq 0 -a $$wide -eq 0
 
 check-steps:
 	@pass=0; fail=0; for step in $(STEPS); do \
