@@ -332,6 +332,7 @@ bench-800: $(BENCH_DIR)/b64/sim
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 include scripts/checks.mk
+include scripts/congestion.mk
 
 # DECAP CELLS
 # The committed table of the decap cells' capacitance and leakage is simulated again from the kit's
