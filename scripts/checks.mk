@@ -109,14 +109,15 @@ cell-mix-bad: $(CHECK_DEF)
 	grep -q "^FAIL SLVT share" $(CHECK_DIR)/cell_mix_bad.log
 
 # SPARE CELLS
-SPARE_ENV = SPARE_DEF=$(CHECK_DEF) SPARE_LIST=$(FLOW_DIR)/reports/spares.txt
+SPARE_ENV = SPARE_DEF=$(CHECK_DEF) SPARE_SPEF=$(CHECK_SPEF) SPARE_LIST=$(FLOW_DIR)/reports/spares.txt
 
 spare-reach: $(CHECK_DEF)
 	mkdir -p $(CHECK_DIR)
 	$(SPARE_ENV) $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/spare_reach.tcl \
 	    > $(CHECK_DIR)/spare_reach.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/spare_reach.log); exit $$status
 
-# Every XOR2 spare is taken out and one NAND2 spare resized.
+# Every XOR2 spare is taken out and one NAND2 spare resized. Then, with 30 ps more setup
+# uncertainty on core_clk, the tightest registers lose their own reach and no other rule fails.
 spare-reach-bad: $(CHECK_DEF)
 	mkdir -p $(CHECK_DIR)
 	$(SPARE_ENV) SPARE_CASE=tests/cases/spare_reach_removed.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/spare_reach.tcl \
@@ -124,6 +125,10 @@ spare-reach-bad: $(CHECK_DEF)
 	grep -q "^FAIL .* registers lie farther than 20.0 um from a XOR2 spare" $(CHECK_DIR)/spare_reach_bad.log
 	grep -q "^FAIL spare .*_nand2_.* is NAND2x2_ASAP7_75t_L, not NAND2x1_ASAP7_75t_L as made" $(CHECK_DIR)/spare_reach_bad.log
 	grep -q "^FAIL .* spares were made and .* stand in the layout" $(CHECK_DIR)/spare_reach_bad.log
+	$(SPARE_ENV) SPARE_CASE=tests/cases/spare_reach_margin.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/spare_reach.tcl \
+	    > $(CHECK_DIR)/spare_reach_margin_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL .* registers lie beyond their own reach from a .* spare" $(CHECK_DIR)/spare_reach_margin_bad.log
+	! grep -q "^FAIL .* 20.0 um" $(CHECK_DIR)/spare_reach_margin_bad.log
 
 # SCAN ENABLE AT THE PINS
 # The tester's window for scan_en, timed from the clock pins at both corners.

@@ -1,30 +1,43 @@
 source flow/settings.tcl
 set def [expr {[info exists ::env(SPARE_DEF)] ? $::env(SPARE_DEF) : "$results/final.def"}]
+set spef [expr {[info exists ::env(SPARE_SPEF)] ? $::env(SPARE_SPEF) : "$results/final.spef"}]
 set made [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "$results/reports/spares.txt"}]
-foreach file [list $def $made] {
-    if {![file exists $file]} {
-        puts "FAIL $file is missing"
+foreach {kind file} [list layout $def parasitics $spef list $made] {
+    if {$file eq "" || ![file exists $file]} {
+        puts "FAIL the $kind file '$file' is missing"
         exit 1
     }
 }
 
 # LIMITS
-# A change may add 39 ps of wire, half the register paths' setup margin at SS, which two legs of
-# 20 um from x1 drivers take (specification, Spare cells). A register's distance is counted to the
-# centre of a group, whose cells must lie within the spread limit of it.
+# A change routes a cut net to a spare and back, two legs from x1 drivers, and may spend half its
+# register's setup margin at SS on them (specification, Spare cells). A register's reach is the leg
+# length whose two legs cost that share, at most reach_limit. The reach_limit is counted to the
+# centre of a group, whose cells must lie within the spread limit of it. A shorter own reach is
+# counted to the spare cell itself.
 set reach_limit 20.0
 set spread_limit 3.0
+set wire_share 0.5
+set leg_linear 0.865                   ;# ps/um, x1 LVT drive into the mean signal wire at SS
+set leg_square 0.0028                  ;# ps/um2
 set logic_types {INV BUF NAND2 NAND3 NOR2 NOR3 AOI21 AOI22 OAI21 OAI22 XOR2}
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+proc reach_of {margin} {
+    global reach_limit wire_share leg_linear leg_square
+    if {$margin <= 0} { return 0.0 }
+    set reach [expr {(sqrt($leg_linear ** 2 + 2 * $leg_square * $wire_share * $margin) - $leg_linear) / (2 * $leg_square)}]
+    expr {min($reach, $reach_limit)}
 }
-foreach macro $macro_masters {
-    read_lef $platform/lef/$macro.lef
-}
+set full_margin [expr {2 * ($leg_linear * $reach_limit + $leg_square * $reach_limit ** 2) / $wire_share}]
+
+# DESIGN AND TIMING
+# The routed design with its extracted wires and the flow's constraints, in functional mode.
+source flow/platform.tcl
 read_def $def
+source flow/clocked.tcl
+read_spef $spef
+read_constraints
+set_case_analysis 0 [get_ports $scan_controls]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 if {[info exists ::env(SPARE_CASE)]} {
@@ -88,6 +101,7 @@ while {[gets $file line] >= 0} {
 close $file
 
 set members {}
+set cells {}
 set held {}
 set found 0
 foreach inst [$block getInsts] {
@@ -122,6 +136,7 @@ foreach inst [$block getInsts] {
         continue
     }
     dict lappend members $group [centre $inst]
+    dict lappend cells $type [centre $inst]
     dict set held $group $type [expr {[dict exists $held $group $type] ? [dict get $held $group $type] + 1 : 1}]
 }
 if {$found != [dict size $listed]} {
@@ -145,13 +160,41 @@ dict for {group places} $members {
     foreach type [dict keys [dict get $held $group]] { dict lappend spares $type [list $gx $gy] }
 }
 
+# MARGINS
+# Each register's margin is the worst setup slack at SS at its D pin. Registers above the full
+# margin keep the full reach.
+set margins {}
+set timed 0
+foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $full_margin] {
+    incr timed
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    set iterm [sta::sta_to_db_pin $end]
+    if {[[$iterm getMTerm] getName] ne "D"} continue
+    set name [[$iterm getInst] getName]
+    set slack [get_property $path slack]
+    if {![dict exists $margins $name] || $slack < [dict get $margins $name]} { dict set margins $name $slack }
+}
+if {![llength [find_timing_paths -path_delay max -corner ss]]} { fail "no setup path is timed at SS" }
+
 # REACH
 # Each register needs every logic type, a flop of its own clock and, behind a gate, a clock gate
-# within the limit.
+# within the limit, and within its own reach where that is shorter.
+proc nearest {places x y} {
+    set least 1e12
+    foreach place $places {
+        lassign $place sx sy
+        set least [expr {min($least, abs($sx - $x) + abs($sy - $y))}]
+    }
+    return $least
+}
 set limit [expr {$reach_limit * $dbu}]
 set registers 0
 set worst {}
 set beyond {}
+set short {}
+set tight {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -163,20 +206,22 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [centre $inst] x y
+    set margin [expr {[dict exists $margins $name] ? [dict get $margins $name] : ""}]
+    set own [expr {$margin eq "" ? $reach_limit : [reach_of $margin]}]
     set types [concat $logic_types [list "DFF $clock"] [expr {$gated ? "ICG" : ""}]]
     foreach type $types {
-        set nearest 1e12
-        if {[dict exists $spares $type]} {
-            foreach place [dict get $spares $type] {
-                lassign $place sx sy
-                set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-                if {$distance < $nearest} { set nearest $distance }
-            }
+        set distance [nearest [expr {[dict exists $spares $type] ? [dict get $spares $type] : {}}] $x $y]
+        if {![dict exists $worst $type] || $distance > [lindex [dict get $worst $type] 0]} {
+            dict set worst $type [list $distance $name]
         }
-        if {![dict exists $worst $type] || $nearest > [lindex [dict get $worst $type] 0]} {
-            dict set worst $type [list $nearest $name]
+        if {$distance > $limit} { dict lappend beyond $type $name }
+        if {$own >= $reach_limit} continue
+        set distance [expr {[nearest [expr {[dict exists $cells $type] ? [dict get $cells $type] : {}}] $x $y] / $dbu}]
+        set headroom [expr {$own - $distance}]
+        if {![dict exists $tight $type] || $headroom < [lindex [dict get $tight $type] 0]} {
+            dict set tight $type [list $headroom $distance $own $margin $name]
         }
-        if {$nearest > $limit} { dict lappend beyond $type $name }
+        if {$headroom < 0} { dict lappend short $type [list $name $distance $own $margin $headroom] }
     }
 }
 
@@ -211,10 +256,28 @@ foreach type [lsort [dict keys $worst]] {
     set shown [expr {$distance >= 1e12 ? "none" : [format "%.1f um" [expr {$distance / $dbu}]]}]
     puts [format "%-14s %3d groups, farthest register %s (%s)" $type $count $shown $name]
 }
+set under [lsort -real -stride 2 -index 1 $margins]
+puts [format "margins at SS: %d setup ends under %.1f ps, %d registers with a reach under %.1f um" \
+          $timed $full_margin [dict size $margins] $reach_limit]
+if {[dict size $margins]} {
+    lassign $under name margin
+    puts [format "tightest register %s, %.1f ps, reach %.1f um" $name $margin [reach_of $margin]]
+}
+foreach type [lsort [dict keys $tight]] {
+    lassign [dict get $tight $type] headroom distance own margin name
+    puts [format "%-14s least headroom %.1f um: %s at %.1f um of its reach %.1f um (%.1f ps)" \
+              $type $headroom $name $distance $own $margin]
+}
 dict for {type names} $beyond {
     fail [format "%d registers lie farther than %.1f um from a %s spare, first %s" \
               [llength $names] $reach_limit $type [lindex $names 0]]
 }
+dict for {type entries} $short {
+    lassign [lindex [lsort -real -index 4 $entries] 0] name distance own margin
+    set shown [expr {$distance >= 1e9 ? "none" : [format "%.1f um" $distance]}]
+    fail [format "%d registers lie beyond their own reach from a %s spare, farthest %s at %s of %.1f um (%.1f ps)" \
+              [llength $entries] $type $name $shown $own $margin]
+}
 if {$registers == 0} { fail "$def holds no registers" }
 if {$failed} { exit 1 }
-puts "PASS every register within $reach_limit um of each spare type"
+puts "PASS every register within $reach_limit um of each spare type and within its own reach of the margin at SS"
