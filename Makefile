@@ -96,6 +96,7 @@ eco_FROM := $(FLOW_DIR)/detail_route.odb
 fill_FROM := $(FLOW_DIR)/eco.odb
 final_FROM := $(FLOW_DIR)/fill.odb
 STAGE_SCRIPT = $(or $($(1)_SCRIPT),flow/$(1).tcl)
+decap_INPUTS := flow/decap_classes.tcl
 
 $(FLOW_DIR)/%.sum: FORCE
 	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),PAYLOAD_MACRO=$(PAYLOAD_MACRO))
@@ -333,6 +334,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 include scripts/checks.mk
 include scripts/congestion.mk
+include scripts/spare.mk
 
 # DECAP CELLS
 # The committed table of the decap cells' capacitance and leakage is simulated again from the kit's
@@ -415,7 +417,8 @@ signoff:
 
 signoff-one: route views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	    $(MAKE) -k --no-print-directory checks power-breakdown power-breakdown-bad || status=1; exit $$status
+	    $(MAKE) -k --no-print-directory checks power-breakdown power-breakdown-bad decap-power decap-power-bad \
+	    || status=1; exit $$status
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the

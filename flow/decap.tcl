@@ -9,32 +9,8 @@ set dbu [$block getDbUnitsPerMicron]
 # SWITCHING CELLS
 # Decap goes first beside the cells that draw the most current at a clock edge, in the order of
 # the power breakdown (specification, Decoupling capacitance).
-proc drives_macro {inst} {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} { return 1 }
-        }
-    }
-    return 0
-}
-set classes {clock {} lane {} macro {} arbiter {}}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock] || [string match spare_* $name] || [regexp {^(TAP|FILL|DECAP)} $master]} continue
-    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    if {[string match ICG* $master] ||
-        ($output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK")} {
-        dict lappend classes clock $inst
-    } elseif {[string match SDFHx4* $master] && [string match {u_link.g_lane*} $name]} {
-        dict lappend classes lane $inst
-    } elseif {[drives_macro $inst]} {
-        dict lappend classes macro $inst
-    } elseif {[string match u_arbiter.* $name] && [regexp {^(SDF|DFF)} $master]} {
-        dict lappend classes arbiter $inst
-    }
-}
+source flow/decap_classes.tcl
+set classes [switching_classes $block]
 
 # FREE SITES
 # Each row's cells are listed by their left edge, so that the gaps between them can be found.

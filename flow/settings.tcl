@@ -90,10 +90,11 @@ set setup_margin 0.0
 # and the one at global route aim above zero.
 set routed_setup_margin 30.0
 # Hold repair pads only the ends that miss its margin. Padding ends that already met it took 5,202
-# of the 7,262 hold buffers of r11. The routed ECO's margin covers the difference between the
-# flow's final hold and sign-off's at FF: 0.1 ps in r11, 4.2 ps in r14c.
+# of the 7,262 hold buffers of r11. Sign-off read FF hold 3.9 ps under the flow's final report in
+# r16 (+4.1 against +8.0 ps), so the routed ECO aims at its former 8 ps plus that offset
+# (specification, Wide-payload derivative).
 set hold_margin 5.0
-set eco_hold_margin 8.0
+set eco_hold_margin 12.0
 
 # CLOCK TREES
 # SLVT clock buffers: in LVT the tree below the trunk took 209 ps (r06), over its 200 ps share.
@@ -130,10 +131,14 @@ set lane_clock_delay {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 # DECAP
 # Beside the cells of the highest switching current, in proportion to their power in the workload
-# of run r13 (mW), and within the first reach (um) of their edges in their own row and the rows
-# above and below that gives the area (specification, Decoupling capacitance)
+# (mW: run r13 for release 1.5, run r17b for the derivative, make decap-power), and within the
+# first reach (um) of their edges in their own row and the rows above and below that gives the
+# area (specification, Decoupling capacitance)
 set decap_masters [lmap size {1 2 4 6 10} { format DECAPx%d_ASAP7_75t_R $size }]
-set decap_classes {clock 7.41 lane 1.24 macro 3.2 arbiter 0.42}
+set decap_classes [dict get {
+    fakeram_256x64  {clock 7.41 lane 1.24 macro 3.2 arbiter 0.42}
+    fakeram_256x128 {clock 8.19 lane 1.24 macro 2.60 arbiter 0.44}
+} $payload_master]
 set decap_density 72.0                 ;# um2 for each mW
 set decap_reaches {1.5 3.0 4.5 6.0}
 

@@ -20,9 +20,10 @@ show = grep -v -E '$(CHECK_TOOL_LINES)|^(  |$$)' $(1)
         lane-table lane-table-bad cell-mix cell-mix-bad liberty-check liberty-check-bad hold-classes \
         hold-classes-bad spare-reach spare-reach-bad scan-enable-window scan-enable-window-bad
 
-checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check hold-classes spare-reach scan-enable-window
+checks: xcheck scan-shift clock-report lane-table cell-mix liberty-check hold-classes spare-reach spare-trial \
+        scan-enable-window
 checks-bad: xcheck-bad scan-shift-bad clock-report-bad lane-table-bad cell-mix-bad liberty-check-bad hold-classes-bad \
-            spare-reach-bad scan-enable-window-bad
+            spare-reach-bad spare-trial-bad scan-enable-window-bad
 
 # CELL MODELS
 # The kit models only its RVT cells. The LVT and SLVT cells have the same function, so renamed
@@ -127,8 +128,8 @@ spare-reach-bad: $(CHECK_DEF)
 	grep -q "^FAIL .* spares were made and .* stand in the layout" $(CHECK_DIR)/spare_reach_bad.log
 	$(SPARE_ENV) SPARE_CASE=tests/cases/spare_reach_margin.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/spare_reach.tcl \
 	    > $(CHECK_DIR)/spare_reach_margin_bad.log 2>&1; test $$? -eq 1
-	grep -q "^FAIL .* registers lie beyond their own reach from a .* spare" $(CHECK_DIR)/spare_reach_margin_bad.log
-	! grep -q "^FAIL .* 20.0 um" $(CHECK_DIR)/spare_reach_margin_bad.log
+	grep -q "^FAIL .*% of the registers keep less than 73.7 ps at SS, over the 5.0%" $(CHECK_DIR)/spare_reach_margin_bad.log
+	! grep -q "^FAIL .* lie farther than 20.0 um" $(CHECK_DIR)/spare_reach_margin_bad.log
 
 # SCAN ENABLE AT THE PINS
 # The tester's window for scan_en, timed from the clock pins at both corners.
@@ -244,3 +245,21 @@ path-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb
 	CLASS_DB=$< $(if $(filter final,$(CLASS_STAGE)),CLASS_SPEF=$(FLOW_DIR)/final.spef) $(CHECK_TIMEOUT) $(CHECK_RUN) \
 	    scripts/path_classes.tcl > $(CHECK_DIR)/path_classes_$(CLASS_STAGE).log 2>&1; \
 	    status=$$?; $(call show,$(CHECK_DIR)/path_classes_$(CLASS_STAGE).log); exit $$status
+
+# DECAP CLASSES
+# The switching power of each decap class in the sign-off's workload, beside the power that the
+# flow's settings give it. It needs that run's folder, as the power breakdown does.
+.PHONY: decap-power decap-power-bad
+decap-power:
+	mkdir -p $(CHECK_DIR)
+	DECAP_DEF=$(CHECK_DEF) DECAP_POWER=$(POWER_SIGNOFF)/power/instances.tsv $(CHECK_TIMEOUT) $(CHECK_RUN) \
+	    scripts/decap_power.tcl > $(CHECK_DIR)/decap_power.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/decap_power.log); exit $$status
+
+# A copy of the table cut short inside a line must fail.
+decap-power-bad:
+	mkdir -p $(CHECK_DIR)/decap_power_bad
+	head -n 1000 $(POWER_SIGNOFF)/power/instances.tsv > $(CHECK_DIR)/decap_power_bad/instances.tsv
+	printf 'u_cut\tBUFx2_ASAP7_75t_R\t0.0\n' >> $(CHECK_DIR)/decap_power_bad/instances.tsv
+	DECAP_DEF=$(CHECK_DEF) DECAP_POWER=$(CHECK_DIR)/decap_power_bad/instances.tsv $(CHECK_TIMEOUT) $(CHECK_RUN) \
+	    scripts/decap_power.tcl > $(CHECK_DIR)/decap_power_bad.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL .*/instances.tsv line 1001 cannot be parsed" $(CHECK_DIR)/decap_power_bad.log

@@ -200,10 +200,13 @@ set databases [dict keys $files]
 file delete -force $work
 file mkdir $work
 # BUDGET
-# Run r15's hold buffers and a quarter more, in all and on the payload and descriptor macro inputs,
-# which follow the macro clock lead (specification, Speed grade).
-set hold_budget 2796
-set macro_budget 2169
+# In all and on the payload and descriptor macro inputs: release 1.5's from run r15 and a quarter
+# more (specification, Speed grade), the derivative's by class (specification, Wide-payload
+# derivative)
+lassign [dict get {
+    fakeram_256x64  {2796 2169}
+    fakeram_256x128 {2677 997}
+} $payload_master] hold_budget macro_budget
 if {[info exists ::env(HOLD_CASE)]} {
     source $::env(HOLD_CASE)
 }

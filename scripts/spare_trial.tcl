@@ -5,6 +5,7 @@ set spef [expr {[info exists ::env(TRIAL_SPEF)] ? $::env(TRIAL_SPEF) : "$results
 set folder [expr {[info exists ::env(TRIAL_DIR)] ? $::env(TRIAL_DIR) : "$results/spare_trial"}]
 set register [expr {[info exists ::env(TRIAL_REGISTER)] ? $::env(TRIAL_REGISTER) : ""}]
 set planned [expr {[info exists ::env(TRIAL_DISTANCE)] ? $::env(TRIAL_DISTANCE) : ""}]
+set floor [expr {[info exists ::env(TRIAL_FLOOR)] ? $::env(TRIAL_FLOOR) : ""}]
 foreach file [list $database $spef] {
     if {![file exists $file]} {
         puts "FAIL $file is missing"
@@ -87,14 +88,18 @@ proc pair_within {inst limit} {
 }
 
 # REGISTER
-# By default the register with the least setup margin at SS whose D net a cell drives and which has
-# a pair of spares at the planned distance, its own reach unless one is given
+# By default the register at the edge of the full reach: the least setup margin at SS that still
+# gives 20 um, whose D net a cell drives and which has a pair of spares at the planned distance,
+# its own reach unless one is given. A lower floor of margin lets tighter registers take part.
+set full_margin [expr {[wire_cost $reach_limit] / $wire_share}]
+if {$floor eq ""} { set floor $full_margin }
 set candidates {}
 if {$register ne ""} {
     set candidates [list $register]
 } else {
     foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max 100] {
+                      -slack_max [expr {$full_margin + 100}]] {
+        if {[get_property $path slack] < $floor} continue
         set end [get_property $path endpoint]
         if {[get_property $end is_port]} continue
         set iterm [sta::sta_to_db_pin $end]

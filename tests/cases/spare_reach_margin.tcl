@@ -1,3 +1,4 @@
-# The core clock loses 30 ps more of every setup margin, which shortens the own reach of the
-# tightest registers below their nearest spares.
-set_clock_uncertainty -setup 56.8 [get_clocks core_clk]
+# The core clock loses 60 ps more of every setup margin, so that more than 5% of the registers
+# keep less margin than the full reach needs. The derivative's bound holds for either design.
+set_clock_uncertainty -setup 86.8 [get_clocks core_clk]
+set tight_share 5.0
