@@ -19,7 +19,10 @@ stage runs stood, before the bench patch was merged. R59 to R64 are the
 findings of a review of release 1.5's plan for the 1.25 GHz grade (the
 specification's Speed grade section with the trial at placement and the first
 clock tree trials, runs r16a to r16e), made before the release's layout was
-chosen. The targets that rows R37 to R58 name for release 1.2 and 1.4 stand
+chosen. R65 to R70 are the findings of a review of release 1.6's plan for the
+wide-payload derivative (the specification's derivative section with trials
+r17a and r17b), made before its layout was chosen. The targets that rows R37
+to R58 name for release 1.2 and 1.4 stand
 at those releases' commits. Each fault is
 fixed in the specification and covered by the test or run named in the last
 column. Bench runs are named by their plusargs, as in ``design.json``.
@@ -600,3 +603,75 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        latency test at 0.800 ns and must fail on its phase sweep, as the
        specification states.
      - ``make bench-800``
+   * - R65
+     - The hold repair aimed at 13.5 ps after routing and 8 ps before it
+       (run r17b) in the flow that both designs share. Release 1.5's hold
+       buffers went from 1,179 to 2,441 (997 on SRAM inputs against 441),
+       its flow setup from +34.2 to +25.1 ps, the derivative's hold buffers
+       from 1,274 to 2,840, over release 1.5's budget, and release 1.5's
+       committed views no longer match its layout. The 1.5 ps part of the
+       margin came from one run of the derivative.
+     - serious
+     - The routed ECO aims at 12 ps, its former 8 ps plus run r16's
+       flow-to-sign-off offset of 3.9 ps, and the repairs before routing keep
+       5 ps. The specification gives the cost. Release 1.5 is signed off
+       again from the same checkout, with its views rebuilt and committed,
+       and its figures set against run r16.
+     - ``make hold-classes`` on both designs and sign-off ``slack`` (hold
+       at FF) and ``rebuilt`` of both configurations in run r17
+   * - R66
+     - The spare reach was still run r13's 20 um. Half of the derivative's
+       worst routed margins (37.5 to 47.1 ps) gives 10.5 to 13.1 um, which
+       as a uniform reach would take 5 to 9% of the cells in spares, and a
+       change's two gates take about 13 ps beside the wire.
+     - serious
+     - Each register's reach follows from its routed margin at SS. The
+       reach of 20 um stands while at most 5% of the registers keep less
+       than the 73.7 ps it needs, the rest take the nearest group and their
+       change's own stage times the path. A cover by pattern of the tight
+       registers was tried (run r17c) and dropped, since the tight set moved
+       with each routing. One change at the edge of reach is made and timed
+       on the routed design.
+     - ``make spare-reach`` (share and own reach) and ``make spare-trial``
+       with ``spare-trial-bad`` on both designs in run r17
+   * - R67
+     - The plan named a hold-buffer budget by class for the derivative but
+       gave none, and the check held the derivative to release 1.5's
+       budget, so a derivative with 2,000 buffers on its 16 payload macros'
+       inputs would pass.
+     - serious
+     - The derivative's budget is derived by class from its own trial at the
+       final margins, and the check takes the budget of the design it
+       reads.
+     - ``make WIDE=1 hold-classes`` and ``hold-classes-bad`` in run r17
+   * - R68
+     - Sections and notes written for release 1.5 (48 macros, 60 gates, 32
+       payload gates, 1.0 mW a payload macro, 144.4 mW, insertion, scan
+       patterns) do not hold for the derivative, and its views carry the same
+       cell and macro name, ``nosing_cmb``, as release 1.5's.
+     - minor
+     - The specification's derivative section lists what differs, the
+       integration notes have a section for the derivative, and the views
+       README maps each folder to its design.
+     - Sign-off ``rebuilt`` on ``views/wide`` and ``make WIDE=1 lane-doc``
+       in run r17
+   * - R69
+     - Decap followed run r13's class powers in both designs. At the grade
+       release 1.5's clock class drew 9.05 mW (run r16) against the 7.41 mW
+       planned, and the derivative has 16 fewer macro gates and half the
+       macro address drivers.
+     - minor
+     - The derivative's classes take their power from its own workload
+       (run r17b), measured by a new report. Release 1.5 keeps its signed-off
+       classes.
+     - ``make WIDE=1 decap-power`` (with ``decap-power-bad``) in run r17
+   * - R70
+     - The plan said that a tall macro gets twice the vias of a stacked pair,
+       but it has 110 VDD stripes against the pair's 112. It put the lower
+       use of M3, M5 and M7 in the channels down to pins spread over 84 um,
+       which a stacked pair spans too.
+     - minor
+     - The specification gives the stripe counts and states that the cause
+       of the lower use was not isolated.
+     - ``make congestion-map`` on both designs and sign-off ``ir`` of the
+       derivative in run r17

@@ -772,13 +772,79 @@ per count an ``OAI21x1`` and an ``INVx1`` for the gated event, a
 bits 15 to 1 (release notes, 1.4). Release 1.5 makes the change in the RTL on
 a new base, so every spare of its layout is free again.
 
-**At the grade.** The reach gives 39 ps, half the register paths' setup margin
-of run r13, to a change's wire. At 0.798 ns the routed register paths keep 23
-to 47 ps (runs r16a to r16f), so a change whose spare stands at the edge of
-reach may take more than its path has left. The spare plan is kept as it
-stands, since the grade keeps the spare and decap plan of release 1.3: a change
-at the grade takes the groups nearest its registers, and its own stage checks
-the changed paths.
+**At the grade.** At 0.798 ns many registers keep less than the 78 ps of run
+r13, so each register has its own reach: the leg length *d* whose two legs
+take half its setup margin *m* at SS on the routed wires,
+1.73 *d* + 0.0056 *d*\ :sup:`2` = *m*/2, at most 20 um. The other half is left
+for the spare gates and the slower edge they bring.
+
+=================  ==========  ==========
+Setup margin (ps)  Wire (ps)   Reach (um)
+=================  ==========  ==========
+73.7 and more      36.8        20.0
+60                 30.0        16.5
+50                 25.0        13.8
+40                 20.0        11.2
+30                 15.0        8.4
+=================  ==========  ==========
+
+Routed at the grade, few registers keep less than 73.7 ps, and they are not
+the same from one routing to the next:
+
+================================  ========  ========  ===================
+Layout                            Under     Share     Least margin
+                                  73.7 ps
+================================  ========  ========  ===================
+Derivative, run r17a              70        0.56%     47.1 ps, 13.1 um
+Derivative, run r17b              160       1.28%     37.5 ps, 10.5 um
+Derivative with a tight cover,    516       4.1%      40.4 ps, 11.3 um
+run r17c
+Release 1.5, run r17b             297       2.37%     25.1 ps, 7.1 um
+================================  ========  ========  ===================
+
+They are the ingress port registers, whose enable comes from ``in_valid``, and
+assembler and arbiter state behind the ingress destination select
+(``dest_fits``, ``dest_bank``, ``cur_row``, ``closed``, ``ahead_buffer``). A
+cover by pattern was tried in run r17c: groups within 10 um of the registers
+that run r17a found tight, before the cover of 18 um, took 85 groups and
+1,306 cells (2.1% of cells) against 81 and 1,250. Routed again, the tight set
+moved to assembler state that the patterns left out, and 8 to 14 registers a
+spare type still lay beyond their own reach. Covering whole units at their
+tightest reach would take spares far past 2% of cells (the reach of 10.5 um
+needs about 360 groups). The plan therefore keeps the reach of 20 um, which
+holds for every register that keeps 73.7 ps, and bounds the rest: at most 5%
+of the registers may keep less, a little over the 4.1% of run r17c, so that at
+most about one change in 20 lands on a register that needs a nearer group.
+Such a change takes the nearest group, and its own stage times the changed
+path. ``scripts/spare_reach.tcl`` fails above 5% and lists, as notes, the registers that lie beyond their own
+reach of a spare type (2 to 3 a type on the derivative of run r17b, the
+farthest 2.9 um beyond).
+
+**Trial of a change.** ``make spare-trial`` makes one change at the edge of
+reach on the routed design: the D net of the register with the least margin
+that still has the full reach is cut and run through the two ``INVx1`` of a
+group about 20 um away, both freed from their tie net, routed incrementally
+and extracted as the flow does. The function stays the same. The bad case
+makes the same change at 20 um on the register with the least margin of all,
+which must miss setup.
+
+===============================  ===============================  ===========================
+Trial (derivative, run r17b)     At the edge of reach             Bad case
+===============================  ===============================  ===========================
+Register                         ``u_assembler.dest_fits[29][6]``  tightest register
+Setup margin at SS               73.8 ps                          see the run record
+Spares (``INVx1``, farther one)  19.4 um                          20 um
+Routed legs                      18.1 and 18.6 um
+Wire, derived                    35.6 ps
+Setup at SS after                +13.7 ps (60.1 ps taken)
+Hold at FF, before and after     47.8 and 72.4 ps
+===============================  ===============================  ===========================
+
+The change took the derived 35.6 ps of wire and 24.5 ps of gates and edge,
+within the register's 73.8 ps. An earlier trial at 18.6 um on a register with
+43.6 ps lost 55.4 ps and missed setup by 11.8 ps, as the derivation predicts
+for a margin whose half is below the wire's cost. One at 10.0 um on a 40.4 ps
+register kept +9.6 ps (run r17c).
 
 **Names.** Spare instances start with ``spare_`` and the group's region
 (``spare_config_1_nor2_5``), tie cells and nets with ``spare_*_tie``. Repair,
@@ -786,8 +852,9 @@ resizing and fill leave them as made: every spare is marked dont_touch when
 made, and the clocked ones are freed only while the trees are built, since the
 tree builder stops on a sink that is dont_touch.
 ``scripts/spare_reach.tcl`` checks the final layout: every spare as made, tied
-and open, clocked spares on a clock, and every register within reach of each
-type.
+and open, clocked spares on a clock, every register within 20 um of each type,
+and the share of registers under the full reach's margin, from the routed
+timing at SS.
 
 Decoupling capacitance
 ----------------------
@@ -1021,3 +1088,191 @@ The first part scales with the clock, 0.8928 / 0.798 = 1.119, and adds
 moves as many beats a nanosecond as before and the second part stays. The
 expected figure is therefore 143.9 mW, and 150.1 mW if every core part scaled.
 Both are under the 158 mW goal, which scales all of 141.5 mW.
+
+Wide-payload derivative
+-----------------------
+
+``nosing_cmb_wide`` is release 1.5 with the payload in sixteen
+``fakeram_256x128`` macros instead of thirty-two ``fakeram_256x64``. The
+function, outline (die 484.272 x 125.280 um), pin order and sides, clocks,
+modes and port budgets are release 1.5's, and the descriptor and lane FIFO
+macros are unchanged, so the derivative has 32 macros and fits the same slot.
+
+The top module stays ``nosing_cmb``. The define ``CMB_WIDE_PAYLOAD`` replaces
+each bank's two ``cmb_payload_ram`` instances with one ``cmb_payload_ram_wide``
+(one clock gate and one 256 x 128 macro). ``rtl/files_wide.f`` sets it and
+lists the wide wrapper, ``design_wide.json`` is the derivative's design file
+and ``signoff/nosing_cmb_wide.toml`` its sign-off configuration. Make builds
+it in ``build/wide`` with ``WIDE=1`` (or ``make wide-TARGET``). With the define
+off, the RTL is proved equal to release 1.5's (commit ``e1b2543``) by ``make
+rtl-equivalence``.
+
+Macros and floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank keeps half of its 256 bits at each end, as in release 1.5: the west
+macro holds lanes 0 and 1, the east macro lanes 2 and 3. A ``fakeram7_256x256``
+a bank was not used, because a bank's whole beat would then sit at one end and
+128 bits of every read would cross the die to the far lanes.
+
+======================  ===========================  ===========================
+Item                    Release 1.5                  Derivative
+======================  ===========================  ===========================
+Payload macro           ``fakeram_256x64``,          ``fakeram_256x128``,
+                        16.72 x 42.0 um              16.72 x 84.0 um
+Payload macros          32, 16 per end, two rows     16, 8 per end, one row
+Signal pins per macro   139 on the west edge (M4)    267 on the west edge (M4)
+Signal pins a channel   556                          534
+Payload clock gates     32                           16
+Macros in all           48                           32
+======================  ===========================  ===========================
+
+The floorplan script finds the payload macros by master and name and places
+both designs. A macro taller than one row fills both rows, flush with the top
+of the core, so a tall macro takes the place of a stacked pair and its bottom
+edge lies 0.864 um above the stacked pair's. Banks 0 and 1 face each other in
+the outer pair of each end, then banks 2 and 3, 4 and 5, 6 and 7, and the
+descriptors keep their pair next to the centre. Channels stay 10 um wide,
+so the pin edges, the band under the macros, the descriptor pair and the
+north pin span are where release 1.5 has them.
+
+Trial
+~~~~~
+
+The derivative was first built with release 1.5's flow unchanged (run r17a):
+scan flops, clock gates, 5% OCV and the uncertainty of the grade, through
+routing. At placement every ``core_clk`` class met 0.798 ns at SS (``make
+path-classes``):
+
+==========================  =======  ========  ==================================================
+Class                       Paths    Worst     Worst path
+==========================  =======  ========  ==================================================
+Unit to unit                23,884   +46.2 ps  assembler destination timer, bit to bit
+Macro read                  117      +135.6    payload read data to lane FIFO write data
+Macro write                 2,739    +88.4     bank select to lane FIFO write data
+Clock gate enable           36       +119.6    bank read valid to a payload gate
+Input port to register      319      +117.8    ``in_valid`` to ``in_ready``
+Register to output port     80       +108.3    age matrix to ``scan_out``
+==========================  =======  ========  ==================================================
+
+Release 1.5's trial had +40.3 ps unit to unit (run r16a). The wide macro's
+pins are the same distance from the lane FIFOs as the stacked pair's, and the
+bank select drives half as many macro loads, so the macro classes stay well
+over 80 ps.
+
+The global route of the placed and clock-built design (``make
+congestion-map``) has no gcell over 100% on any layer, in any channel. Wires
+take the share of free tracks below along the payload channels, all eight
+together:
+
+======  =============  ==========
+Layer   Release 1.5    Derivative
+======  =============  ==========
+M2      7.1%           5.5%
+M3      27.9%          19.3%
+M4      17.5%          17.0%
+M5      26.9%          18.6%
+M6      15.0%          15.2%
+M7      24.8%          17.1%
+======  =============  ==========
+
+The channels carry 534 signal pins each, against 556, over the same 84 um, yet
+the vertical layers M3, M5 and M7 are about a third less used in them. The
+cause was not isolated. In release 1.5 each bank's address and control nets
+reach two macros in different channels, one for each lane, where a tall macro
+takes them at one pin edge, which may account for part of it. The
+fullest gcells sit on the M4 pin column at the channels' mouths, as in release
+1.5, and on M3 at the top of the two outermost channels. Over the tall macros
+M4 takes 64% of its free tracks against 20 to 35%, where few tracks are free
+between the macros' own M4 stripes.
+
+Routed, run r17a met every target of the derivative in the flow and in the
+project's checks: setup +47.1 ps at SS, hold +6.4 ps at FF, ``core_clk`` skew
+31.7 ps and insertion 300.5 ps (trunk 124.0, tree 176.5), ``lnk_clk`` 35.6 and
+154.0 ps, port registers 6.6 ps from the mean, SLVT 12.3% of cells, 1,274 hold
+buffers (373 on SRAM inputs), every register within 18.8 um of each spare
+type, and every lane bit within its window at SS and FF.
+
+Plan
+~~~~
+
+==============================  ==================================================
+Item                            Plan
+==============================  ==================================================
+Macro rows and channels         one row of tall macros a end, flush with the top,
+                                banks in order from the outer edge, 10 um channels
+                                (no overflow in the trial)
+Pin access                      pins on M4 at the west edge, as for the stacked
+                                pair. The trial routed with no router violation
+Taps in channel rows            the tap step covers every channel row, as in
+                                release 1.5 (no row needed the script's own taps)
+Power straps over the macros    the M5 straps of the core grid over every bank
+                                macro pick up its M4 stripes: 110 VDD and 111 VSS
+                                over 84 um, as many as a stacked pair's 2 x 56, for
+                                the same 2.0 mW a bank. Static drop is judged by
+                                sign-off
+Clock tree, payload branches    16 macro gates, one a bank end's bank, each with
+                                its tap buffer and delay ladder as in release 1.5.
+                                The macro pins aim 15 ps before the mean
+Hold repair                     aimed to cover run r16's flow-to-sign-off offset
+                                (below), in both designs
+Hold buffers                    budget by class (below)
+Spares                          the reach derived from the derivative's routed
+                                margins (Spare cells)
+Decap                           release 1.3's plan on the new layout, with each
+                                class's switching power taken from the
+                                derivative's own workload (below)
+==============================  ==================================================
+
+**Hold margin.** Run r16's sign-off read FF hold at +4.1 ps where the flow's
+final report read +8.0 ps, the routed ECO's margin, so sign-off saw 3.9 ps
+less. The routed ECO now repairs hold to 12 ps, its former 8 ps plus that
+offset, in both designs, so that sign-off should see about 8 ps at FF. The
+repairs before routing keep 5 ps. A first try (run r17b) also took the
+routed ECO's own estimate against the final report into account (1.5 ps in
+run r17a) and aimed at 13.5 ps, with 8 ps before routing. It doubled the
+hold buffers (release 1.5: 2,441 against 1,179; derivative: 2,840 against
+1,274), while the routed ECO's estimate and the final report agreed within
+0.5 ps in both designs. Most endpoints that the higher margin padded had met
+8 ps with room, so the cost fell on every endpoint for an offset that sign-off
+showed at one.
+
+**Decap.** Each class's decap follows its switching power in the derivative's
+own workload (run r17b, ``make decap-power``) at release 1.3's 72 um2 a mW:
+
+==========================  ======  ==============  ================  =========
+Cells                       Cells   Release 1.5     Derivative        Decap
+                                    (run r16)       (run r17b)
+==========================  ======  ==============  ================  =========
+Clock tree buffers, gates   792     9.05 mW         8.19 mW           590 um2
+Lane launch flops           272     1.24 mW         1.24 mW           89 um2
+Macro pin drivers           3,316   2.72 mW         2.60 mW           187 um2
+Arbiter registers           2,212   0.44 mW         0.44 mW           32 um2
+==========================  ======  ==============  ================  =========
+
+The derivative has 16 fewer macro gates and half the macro address and
+control drivers, so its clock and macro classes draw less than release 1.5's
+at the grade. Release 1.5 keeps its classes from run r13 (Decoupling
+capacitance), as signed off.
+
+**Power.** The kit's Liberty gives every fakeram the same energy per clock
+edge (1.345 pJ) and the same leakage (128.9 uW) whatever its width, so one
+gated 256 x 128 edge replaces two 256 x 64 edges. From run r16's breakdown the
+payload macros fall from 20.2 to 10.1 mW internal and from 4.1 to 2.1 mW
+leakage, so the workload is expected at 144.4 - 10.1 - 2.1 = 132.3 mW. The
+goal is 136 mW. The flat estimate per active macro stays 39.2 mW in all
+(16 x 2.0 mW against 32 x 1.0 mW), so the static drop should stay near release
+1.5's. Sign-off read 131.96 mW and a drop of 1.70% in run r17b.
+
+**What differs from release 1.5.** Every other section of this specification
+holds for the derivative, with these counts:
+
+==================================  ===============  ===============
+Item                                Release 1.5      Derivative
+==================================  ===============  ===============
+SRAM macros                         48               32
+Payload macros                      32 x 256 x 64    16 x 256 x 128
+Clock gates in all (``core_clk``)   60 (52)          44 (36)
+Payload macro gates                 32               16
+Synthesized cells (run r17b)        51,378           52,606
+==================================  ===============  ===============
