@@ -30,7 +30,8 @@ done
 # The scan outputs are tied low in the RTL and driven by the chains in the layout, so they are
 # left out on both sides.
 sources=$(sed -e 's@//.*@@' -e 's@#.*@@' "$file_list" | grep -v '^ *[-+]' | xargs)
-defines=$(sed -e 's@//.*@@' -e 's@#.*@@' "$file_list" | grep -o '+define+[^ ]*' | sed 's/^+define+//; s/+/ /g' | xargs -r -n 1 printf -- '-D %s ')
+defines=$(sed -e 's@//.*@@' -e 's@#.*@@' "$file_list" | { grep -o '+define+[^ ]*' || true; } \
+    | sed 's/^+define+//; s/+/ /g' | xargs -r -n 1 printf -- '-D %s ')
 library_options=()
 for library in "${libraries[@]}"; do
     library_options+=(--lib "$library")
