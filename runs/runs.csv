@@ -57,3 +57,6 @@ r16g,r16_grade.rst,crossing bounds of the grade,64,GDS,51426,59900,21.1,21.1,0,6
 r16h,r16_grade.rst,crossing bounds of the grade,64,GDS,51426,,34.1,34.1,0,8.1,0,0,,61,port buffers kept as made; skew 48.1 ps from the routed tree's own spread; flow timing
 r16i,r16_grade.rst,crossing bounds of the grade,64,GDS,51426,,34.2,34.2,0,8.0,0,0,,61,routed ECO sizes the buffers above the earliest and latest sinks (51.2 to 41.0 ps on extracted wires with 5 buffers); skew 37.7 ps insertion 318.3 ps; flow timing
 r16,r16_grade.rst,commit e1b2543 clean checkout,64,GDS,51378,59900,37.5,37.5,0,4.1,0,0,,61,SIGNOFF PASS (29) and release run; goals period 0.798 ns latency 9.58 ns power 144.4 mW; core_clk skew 37.7 ps insertion 318.3 ps; 1179 hold buffers; mutants 28 of 30 with stress seed 37 added; release 1.5
+r17a,r17_wide.rst,derivative (16 fakeram_256x128) with release 1.5's flow,64,GDS,52606,,47.1,47.1,0,6.4,0,0,35762,61,trial of the derivative; every path class met at placement (unit to unit +46.2 ps); no global-route overflow; skew 31.7 ps insertion 300.5 ps; 1274 hold buffers; every own check passes; flow timing
+r17b,r17_wide.rst,both designs with hold margins 8 and 13.5 ps,64,GDS,52606,,40.0,40.0,0,11.6,0,0,,61,derivative sign-off 28 passed (views and record not yet written) 131.96 mW drop 1.70%; flow hold FF +13.6 (derivative) and +13.0 ps (release 1.5); hold buffers 2840 and 2441 (1274 and 1179 before); release 1.5 flow setup +25.1 ps
+r17c,r17_wide.rst,derivative with a tight spare cover by pattern,64,GDS,52606,,40.4,40.4,0,7.7,0,0,,61,groups within 10 um of registers named tight in r17a (85 groups 1306 cells 2.1%); tight set moved to other assembler state (516 registers under 73.7 ps); dropped; flow timing

@@ -42,6 +42,9 @@ foreach corner {ss ff} {
 }
 read_constraints
 set_case_analysis 0 [get_ports $scan_controls]
+if {[info exists ::env(TRIAL_CASE)]} {
+    source $::env(TRIAL_CASE)
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
