@@ -825,26 +825,27 @@ reach on the routed design: the D net of the register with the least margin
 that still has the full reach is cut and run through the two ``INVx1`` of a
 group about 20 um away, both freed from their tie net, routed incrementally
 and extracted as the flow does. The function stays the same. The bad case
-makes the same change at 20 um on the register with the least margin of all,
-which must miss setup.
+takes 30 ps more setup uncertainty on ``core_clk`` and makes the change at
+20 um on the register with the least margin left, which must miss setup.
 
 ===============================  ===============================  ===========================
 Trial (derivative, run r17b)     At the edge of reach             Bad case
 ===============================  ===============================  ===========================
-Register                         ``u_assembler.dest_fits[29][6]``  tightest register
-Setup margin at SS               73.8 ps                          see the run record
-Spares (``INVx1``, farther one)  19.4 um                          20 um
-Routed legs                      18.1 and 18.6 um
-Wire, derived                    35.6 ps
-Setup at SS after                +13.7 ps (60.1 ps taken)
-Hold at FF, before and after     47.8 and 72.4 ps
+Register                         ``u_assembler.dest_fits[29][6]``  ``u_ingress.port_data[110]``
+Setup margin at SS               73.8 ps                          16.7 ps (46.7 ps less 30)
+Spares (``INVx1``, farther one)  19.4 um                          19.4 um
+Routed legs                      18.1 and 18.6 um                 18.9 and 18.9 um
+Wire, derived                    35.6 ps                          35.7 ps
+Setup at SS after                +13.7 ps (60.1 ps taken)         -25.0 ps (41.8 ps taken)
+Hold at FF, before and after     47.8 and 72.4 ps                 19.5 and 39.6 ps
 ===============================  ===============================  ===========================
 
 The change took the derived 35.6 ps of wire and 24.5 ps of gates and edge,
-within the register's 73.8 ps. An earlier trial at 18.6 um on a register with
-43.6 ps lost 55.4 ps and missed setup by 11.8 ps, as the derivation predicts
-for a margin whose half is below the wire's cost. One at 10.0 um on a 40.4 ps
-register kept +9.6 ps (run r17c).
+within the register's 73.8 ps. Without the added uncertainty the bad case's
+register kept +5.0 ps of its 46.7 ps through the same change, so the rule of
+half the margin for the wire is on the safe side there. On run r17c's layout
+a change at 18.6 um on a register with 43.6 ps lost 55.4 ps and missed setup
+by 11.8 ps, and one at 10.0 um on a 40.4 ps register kept +9.6 ps.
 
 **Names.** Spare instances start with ``spare_`` and the group's region
 (``spare_config_1_nor2_5``), tie cells and nets with ``spare_*_tie``. Repair,
