@@ -159,6 +159,7 @@ VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN)
 
 .PHONY: views lane-doc
 LANE_DOC := doc/$(if $(filter wide,$(VARIANT)),lane_table_wide,lane_table).rst
+LANE_DESIGN := $(if $(filter wide,$(VARIANT)),wide-payload derivative,release 1.5)
 views: $(addprefix $(VIEWS_DIR)/nosing_cmb,.gds .lef .v .pg.v .spef _func.sdc _shift.sdc) $(VIEW_MODELS)
 
 $(VIEWS_DIR)/nosing_cmb.gds: $(FLOW_DIR)/final.gds
@@ -202,7 +203,7 @@ lane-doc:
 	@test -n "$(RUN)" || { echo "FAIL name the run of the layout, as in make lane-doc RUN=r10"; exit 1; }
 	rm -f $(CHECK_DIR)/lane_table/lane_summary_*.csv
 	-$(MAKE) --no-print-directory lane-table
-	tclsh scripts/lane_doc.tcl $(CHECK_DIR)/lane_table $(RUN) $$(git rev-parse --short HEAD) > $(LANE_DOC).new
+	tclsh scripts/lane_doc.tcl $(CHECK_DIR)/lane_table $(RUN) $$(git rev-parse --short HEAD) '$(LANE_DESIGN)' > $(LANE_DOC).new
 	mv $(LANE_DOC).new $(LANE_DOC)
 
 # FLOW GATE
