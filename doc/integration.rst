@@ -8,10 +8,12 @@ give what the chip needs to place, connect, time and power it. The ports and
 their behaviour are in the interface document, and the design behind them in
 the specification.
 
-Figures come from run r16, the release run of release 1.5 named in the release
-notes, unless a paragraph names another run. Release 1.5 is the 1.25 GHz speed
-grade. Its outline, pins, port budgets, supplies and the link, lane and credit
-clocks are release 1.4's, so it drops into the same slot.
+Figures come from run r17, the release run of release 1.6 named in the
+release notes, unless a paragraph names another run. Release 1.5 is the
+1.25 GHz speed grade. Its outline, pins, port budgets, supplies and the link,
+lane and credit clocks are release 1.4's, so it drops into the same slot.
+Release 1.6 adds the wide-payload derivative, which the last section but two
+describes, for the same slot.
 
 Outline and pins
 ----------------
@@ -78,7 +80,7 @@ most 7 core cycles and 5 link cycles after the core edge that registers its
 close: 10.586 ns at 1.25 GHz (11.25 ns at 1.12 GHz). The worst case of the
 specification's budget is 9.66 ns, when a synchronizer resolves a cycle late.
 The testbench measured 9.58 ns from the edge that accepts the closing beat
-over its sweep of the link phase (run r16).
+over its sweep of the link phase (runs r16 and r17, both designs).
 
 Port budgets
 ------------
@@ -146,8 +148,8 @@ The block has one supply, ``VDD`` and ``VSS``, and is timed at SS (0.63 V,
 rails on M1 and M2 and straps on M5, M6 and M7. The M7 straps, 0.544 um wide on
 a 10.8 um pitch, are the supply pins, and the chip's grid joins them from M8.
 Static drop inside the block in the workload was 1.67% on ``VDD`` and 1.47% on
-``VSS`` (release run r16), of the 3% that each rail may lose, so about 1.3% is
-left for the chip's grid above M7. Power in the workload was 144.4 mW at
+``VSS`` (release run r17), of the 3% that each rail may lose, so about 1.3% is
+left for the chip's grid above M7. Power in the workload was 144.5 mW at
 1.25 GHz (141.5 mW at 1.12 GHz in release 1.4), of which the spare flops and
 clock gates, which are clocked at every edge, take about 0.27 mW. The 886 um2 of decap cells beside the clock tree, the lane launch
 flops, the macro pin drivers and the arbiter give about 13 pF between the
@@ -212,6 +214,35 @@ layout, so patterns are generated again for release 1.5 too. Nothing else that
 software sees changes in release 1.5. Values that count core cycles
 (``TIMEOUT``) are 10.6% shorter in time at 1.25 GHz: the reset value of 1,024
 cycles is 817 ns instead of 914 ns.
+
+Wide-payload derivative
+-----------------------
+
+``nosing_cmb_wide`` (release 1.6) is the same block with its payload in 16
+``fakeram_256x128`` macros instead of 32 ``fakeram_256x64``, for the same slot.
+Everything in the sections above holds for it, except what this table gives.
+
+=================================== ========================== ==========================
+Item                                Release 1.5                Derivative
+=================================== ========================== ==========================
+SRAM macros inside                  48                         32
+Payload macros                      32 ``fakeram_256x64``      16 ``fakeram_256x128``
+Estimated power a payload macro     1.0 mW                     2.0 mW
+Power in the workload               144.5 mW             131.9 mW
+Static drop, VDD and VSS            1.67%, 1.47%              1.68%, 1.38%
+``core_clk`` insertion at SS        280.5 to 318.3 ps            268.8 to 300.5 ps
+Decap                               886 um2             899 um2
+=================================== ========================== ==========================
+
+The outline, pins, port budgets, clocks, latency, resets, supplies and the
+LEF abstract are release 1.5's. The derivative's LEF is byte for byte the
+same file. Its Liberty models have the same pins and arcs, with the
+derivative's own figures, and its per-lane table is
+``doc/lane_table_wide.rst``. The views of both designs name the cell
+``nosing_cmb``, since the testbench instantiates that module, so a chip
+library holds the views of one design at a time: ``views/`` for release 1.5
+and ``views/wide/`` for the derivative. The derivative's scan chains follow its
+own layout, so its scan patterns are its own. Software sees no difference.
 
 Estimates
 ---------

@@ -1,6 +1,119 @@
 Nosing-CMB release notes
 ========================
 
+Release 1.6
+-----------
+
+Release 1.6 adds ``nosing_cmb_wide``, a derivative of release 1.5 for the same
+slot with the payload in sixteen ``fakeram_256x128`` macros (one a bank at each
+end) instead of thirty-two ``fakeram_256x64``. Its function, outline, pin
+order and sides, clocks at the 1.25 GHz grade, shift mode and port budgets are
+release 1.5's, and so are its descriptor and lane FIFO macros: 32 macros in
+all. Release 1.5 stays in the same tree and is signed off again from the same
+checkout.
+
+The release commit is ``110a8c7``. Every figure below comes from run r17 on a
+clean checkout of that commit with empty build and home folders: ``make
+signoff SIGNOFF_FLAGS=--record``, which signs off both designs, ``make views``
+and ``make WIDE=1 views``, and ``signoff run --release`` on
+``signoff/nosing_cmb.toml`` and ``signoff/nosing_cmb_wide.toml``. The run
+record is ``runs/r17_wide.rst``.
+
+Release 1.6 is signed off, and release 1.5 with it. ``make signoff`` on the
+clean checkout ended with SIGNOFF PASS for both configurations (29 checks
+passed each, the goals among them), every own check passed on both layouts,
+and both power breakdowns matched the sign-off's totals. The release runs then
+ended with::
+
+   SIGNOFF PASS nosing_cmb: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS nosing_cmb_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing stands in ``signoff/pending``. Clean clones of the earlier release
+commits built their layouts and views again beside this run.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: the define ``CMB_WIDE_PAYLOAD`` puts each bank end's bank in one
+  ``cmb_payload_ram_wide`` (one clock gate, one 256 x 128 macro).
+  ``rtl/files_wide.f``, ``design_wide.json`` and
+  ``signoff/nosing_cmb_wide.toml`` choose the derivative, which builds in
+  ``build/wide`` (``make WIDE=1`` or ``make wide-TARGET``). With the define off
+  the RTL is proved equal to release 1.5's (``make rtl-equivalence``, with a
+  bad case of one payload bit, in CI).
+- Testbench: ``tb/macros/fakeram_256x128.v``, written from the kit's Liberty
+  and LEF pins. The locked bench runs unchanged on both designs.
+- Floorplan: one script places both designs. A payload macro taller than a
+  row fills both rows, flush with the top, banks in order from the outer edge.
+- Hold: the routed ECO repairs hold to 12 ps, its former 8 ps plus run r16's
+  flow-to-sign-off offset of 3.9 ps, in both designs.
+- Decap: the derivative's classes take their power from its own workload
+  (``make decap-power``, a new report).
+- Spares: each register's reach follows from its routed margin. The reach of
+  20 um stands for the derivative while at most 5% of its registers keep less
+  than the 73.7 ps it needs (``make spare-reach``), and ``make spare-trial``
+  times one change at the edge of reach on the routed design.
+- Reports: ``make congestion-map`` (the global route around the payload
+  channels) and ``make decap-power``.
+- Hold-buffer budgets are per design. ``runs/signoff.csv`` holds only
+  configurations that the tree builds.
+- CI runs the derivative's source checks and layout steps beside release
+  1.5's.
+- The plan was reviewed before the layout was chosen: R65 to R70 in the
+  review table.
+
+=========================================== ========================== ====================== ====================== ===================
+Target                                      Limit                      Derivative (r17)       Release 1.5 (r17)      Release 1.5 (r16)
+=========================================== ========================== ====================== ====================== ===================
+``core_clk`` period                         at most 0.798 ns           0.798 ns               0.798 ns               0.798 ns
+Setup, ``func``, SS and FF                  met with OCV               +46.8 ps, +61.9 ps     +34.8 ps, +59.2 ps     +37.5 ps, +59.1 ps
+Setup, ``shift``, SS                        met                        +352.2 ps              +122.8 ps              +122.8 ps
+Hold, both modes                            met                        +6.8 ps (FF)           +7.9 ps (FF)           +4.1 ps (FF)
+Lane bits against their forwarded clock     within 20 ps               -7.6 to +6.3 ps        -8.7 to +6.9 ps        -8.8 to +6.9 ps
+``core_clk`` skew, insertion                45 ps, 380 ps              31.7 ps, 300.5 ps      37.7 ps, 318.3 ps      37.7 ps, 318.3 ps
+Port registers from the mean                35 ps                      6.5 ps                 13.7 ps                13.7 ps
+Hold buffers (budget)                       by design                  2,139 (2,677)          1,925 (2,796)          1,179 (2,796)
+Power in the workload                       136 mW, 158 mW             131.9 mW               144.5 mW               144.4 mW
+Close to header                             10.58 ns                   9.58 ns                9.58 ns                9.58 ns
+SLVT share                                  at most 25% of cells       12.1%                  7.1%                   7.2%
+Static drop                                 3% a rail                  VDD 1.68%, VSS 1.38%   VDD 1.67%, VSS 1.47%   VDD 1.67%, VSS 1.47%
+Spares, share of cells                      1 to 2%                    2.0% (1,250)           1.9% (1,157)           1.9% (1,157)
+Registers under 73.7 ps (derivative 5%)     spare reach of 20 um       1.13%                  5.00% (reported)       -
+Mutants, main draw                          85%                        28 of 30               28 of 30               28 of 30
+=========================================== ========================== ====================== ====================== ===================
+
+Integration
+~~~~~~~~~~~
+
+The derivative's LEF abstract is release 1.5's, byte for byte, and its
+Liberty models have the same pins and arcs. It draws less power in the
+workload and has 32 macros instead of 48. Both designs' views name the cell
+``nosing_cmb``, so a chip library holds one of them (integration notes,
+Wide-payload derivative). Release 1.5's Liberty models are written again from
+its new layout. Scan patterns follow each design's own chains.
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant 24 survives in both designs, as in release 1.4, for the reason
+  given there. The bench is locked, so no case was written. Mutant 22 is
+  proved harmless and still counted as a survivor. The derivative's draw has
+  the same two survivors.
+- In the derivative 142 registers (1.13%) keep less than the 73.7 ps that a
+  change at 20 um needs, and 2 to 8 of them a spare type lie beyond their own
+  reach. A change on one of them takes the nearest group (specification, Spare
+  cells). Release 1.5 keeps release 1.3's plan, with 5.00% of its registers
+  under 73.7 ps.
+- Release 1.5's figures differ from run r16's where the routed ECO's hold
+  margin changed (12 ps against 8 ps): hold at FF +7.9 against +4.1 ps, setup
+  at SS +34.8 against +37.5 ps, 1,925 hold buffers against 1,179, power
+  144.5 against 144.4 mW, and new Liberty models.
+- The cause of the lower use of M3, M5 and M7 in the derivative's payload
+  channels was not isolated.
+- No scan patterns were generated for either design.
+- Those of release 1.5 and earlier below stand, except the spare reach of
+  release 1.5's list, which this release derives.
+
 Release 1.5
 -----------
 
