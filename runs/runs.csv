@@ -60,3 +60,5 @@ r16,r16_grade.rst,commit e1b2543 clean checkout,64,GDS,51378,59900,37.5,37.5,0,4
 r17a,r17_wide.rst,derivative (16 fakeram_256x128) with release 1.5's flow,64,GDS,52606,,47.1,47.1,0,6.4,0,0,35762,61,trial of the derivative; every path class met at placement (unit to unit +46.2 ps); no global-route overflow; skew 31.7 ps insertion 300.5 ps; 1274 hold buffers; every own check passes; flow timing
 r17b,r17_wide.rst,both designs with hold margins 8 and 13.5 ps,64,GDS,52606,,40.0,40.0,0,11.6,0,0,,61,derivative sign-off 28 passed (views and record not yet written) 131.96 mW drop 1.70%; flow hold FF +13.6 (derivative) and +13.0 ps (release 1.5); hold buffers 2840 and 2441 (1274 and 1179 before); release 1.5 flow setup +25.1 ps
 r17c,r17_wide.rst,derivative with a tight spare cover by pattern,64,GDS,52606,,40.4,40.4,0,7.7,0,0,,61,groups within 10 um of registers named tight in r17a (85 groups 1306 cells 2.1%); tight set moved to other assembler state (516 registers under 73.7 ps); dropped; flow timing
+r17d,r17_wide.rst,both designs with the routed ECO at 12 ps and the derivative's decap classes,64,GDS,52606,62650,46.8,46.8,0,6.8,0,0,,61,chosen; release 1.5 sign-off of the same flow 30 passed (+34.8 ps setup +7.9 ps hold 1925 hold buffers 144.54 mW); derivative flow hold FF +9.6 ps; derivative 2139 hold buffers
+r17,r17_wide.rst,commit 110a8c7 clean checkout,64,GDS,52606,62650,46.8,46.8,0,6.8,0,0,,61,SIGNOFF PASS for release 1.5 (29) and the derivative (29); release runs 30 and 30 passed; derivative 131.92 mW skew 31.7 ps insertion 300.5 ps 2139 hold buffers 1250 spares (1.13% under 73.7 ps); release 1.5 144.54 mW; release 1.6
