@@ -1233,7 +1233,10 @@ Decap                           release 1.3's plan on the new layout, with each
 final report read +8.0 ps, the routed ECO's margin, so sign-off saw 3.9 ps
 less. The routed ECO now repairs hold to 12 ps, its former 8 ps plus that
 offset, in both designs, so that sign-off should see about 8 ps at FF. The
-repairs before routing keep 5 ps. A first try (run r17b) also took the
+repairs before routing keep 5 ps. In run r17 the routed ECO left its worst
+endpoint at +11.2 ps (release 1.5) and +9.6 ps (derivative), short of its aim,
+and sign-off read +7.9 and +6.8 ps, 3.3 and 2.8 ps under the flow, within run
+r16's offset. A first try (run r17b) also took the
 routed ECO's own estimate against the final report into account (1.5 ps in
 run r17a) and aimed at 13.5 ps, with 8 ps before routing. It doubled the
 hold buffers (release 1.5: 2,441 against 1,179; derivative: 2,840 against
