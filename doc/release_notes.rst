@@ -108,6 +108,9 @@ Open and listed items
   margin changed (12 ps against 8 ps): hold at FF +7.9 against +4.1 ps, setup
   at SS +34.8 against +37.5 ps, 1,925 hold buffers against 1,179, power
   144.5 against 144.4 mW, and new Liberty models.
+- The routed ECO left hold at FF at +9.6 ps in the derivative, short of its
+  12 ps aim, and sign-off read +6.8 ps, under the 8 ps that the margin is
+  meant to leave.
 - The cause of the lower use of M3, M5 and M7 in the derivative's payload
   channels was not isolated.
 - No scan patterns were generated for either design.

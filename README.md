@@ -129,6 +129,10 @@ Open and known:
   own stage times the path. A cover by pattern of the tight registers (run
   r17c) did not hold, since the tight set moved with each routing. Release
   1.5 keeps release 1.3's plan, and 5.00% of its registers are under 73.7 ps.
+- The routed ECO aims hold at FF at 12 ps, but left the worst endpoint at
+  +9.6 ps in the derivative and +11.2 ps in release 1.5, and sign-off read
+  +6.8 and +7.9 ps, under the 8 ps that the margin is meant to leave at
+  sign-off.
 - The cause of the lower use of M3, M5 and M7 in the derivative's payload
   channels was not isolated (specification, Wide-payload derivative).
 - `make rtl-equivalence` takes release 1.5's sources from the clone's history,
