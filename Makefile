@@ -426,7 +426,8 @@ signoff-one: route views
 # sources and those of each design's layout run side by side.
 SOURCE_STEPS := function wide-function rtl-equivalence rtl-equivalence-bad formal formal-bad decap-cells \
                 decap-cells-bad bench-800
-LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad
+LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
+                congestion-map-bad
 WIDE_STEPS := $(addprefix wide-,$(LAYOUT_STEPS))
 CHECK_LOG := $(BUILD)/check
 

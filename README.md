@@ -194,8 +194,8 @@ through the flow at full size to detailed routing and GDS, `signoff run
 --early` on the placed design, the floorplan check, the flow gate on the routed
 design (unconstrained endpoints, unmatched constraints, macros, supplies,
 unrouted nets, router markers and slack not listed in `signoff/pending`),
-equivalence of the routed netlist with the RTL, and the project's own checks
-with their bad cases.
+equivalence of the routed netlist with the RTL, the project's own checks
+with their bad cases, and the congestion map with its bad cases.
 
 `make WIDE=1 TARGET` (or `make wide-TARGET`) runs any target on the
 derivative. Other targets: `make signoff` (both designs: the flow to GDS, the
