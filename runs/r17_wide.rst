@@ -245,7 +245,10 @@ CI
 
 ``make check`` passed on a clean clone of ``110a8c7`` with an empty home
 folder in 16 minutes 34 seconds, beside the release run: 9 source steps, 9
-layout steps of release 1.5 and 9 of the derivative. A first trial on
+layout steps of release 1.5 and 9 of the derivative. Alone, it passed in
+15 minutes 37 seconds on ``3b40c14`` and, with the congestion map and its bad
+cases added to each design's steps, in 15 minutes 24 seconds on
+``b391799``. A first trial on
 commit ``9ed867a`` found two faults: the equivalence script stopped with no
 message on a file list without defines, and the spare trial's bad case passed
 on the derivative, whose tightest register kept +5.0 ps through a change at

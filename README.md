@@ -79,7 +79,7 @@ ones: they differ where the routed ECO's hold margin changed (12 ps instead of
 | DRC and LVS | clean | passed (DRC on sampled windows) | passed | passed | sign-off |
 | Hand-off views | rebuilt equal to the committed ones | equal (`views/wide`) | equal (`views/`) | equal | sign-off `rebuilt` |
 | RTL with the option off | equal to release 1.5's | - | proved equal to `e1b2543` (4,130 points) | - | `make rtl-equivalence` |
-| CI | at most 30 minutes | 16 min 34 s for both designs, on a clean clone of commit `110a8c7` with an empty home folder, beside the release run | the same run | 10 min 27 s (one design) | `make check` |
+| CI | at most 30 minutes | 15 min 24 s for both designs on a clean clone of commit `b391799` with an empty home folder (16 min 34 s on `110a8c7` beside the release run) | the same run | 10 min 27 s (one design) | `make check` |
 
 The latency limit counts from the edge that registers a close. The bench
 measures from the edge that accepts the closing beat in RTL and still checks
