@@ -43,7 +43,9 @@ share, so its layout differs from `e1b2543`'s where that flow changed.
 Figures come from run r17, the clean-checkout build of commit `110a8c7`,
 which signed off both designs. Later commits change only documents (the
 tools' README among them), run records, `runs/signoff.csv` and the lane
-documents, which that run wrote, and the lane document's title (`af70ad3`).
+documents, which that run wrote, and two changes that leave the layouts as
+they were: the lane document's title (`af70ad3`) and the congestion map in CI
+(`b391799`).
 Release 1.5's figures of run r16 (commit `e1b2543`) stand beside its new
 ones: they differ where the routed ECO's hold margin changed (12 ps instead of
 8 ps, specification, Wide-payload derivative), which both designs share.
