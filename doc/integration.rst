@@ -228,10 +228,10 @@ Item                                Release 1.5                Derivative
 SRAM macros inside                  48                         32
 Payload macros                      32 ``fakeram_256x64``      16 ``fakeram_256x128``
 Estimated power a payload macro     1.0 mW                     2.0 mW
-Power in the workload               144.5 mW             131.9 mW
-Static drop, VDD and VSS            1.67%, 1.47%              1.68%, 1.38%
-``core_clk`` insertion at SS        280.5 to 318.3 ps            268.8 to 300.5 ps
-Decap                               886 um2             899 um2
+Power in the workload               144.5 mW                   131.9 mW
+Static drop, VDD and VSS            1.67%, 1.47%               1.68%, 1.38%
+``core_clk`` insertion at SS        280.5 to 318.3 ps          268.8 to 300.5 ps
+Decap                               886 um2                    899 um2
 =================================== ========================== ==========================
 
 The outline, pins, port budgets, clocks, latency, resets, supplies and the

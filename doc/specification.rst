@@ -832,17 +832,18 @@ and extracted as the flow does. The function stays the same. The bad case
 takes 30 ps more setup uncertainty on ``core_clk`` and makes the change at
 20 um on the register with the least margin left, which must miss setup.
 
-===============================  ===============================  ===========================
-Trial (derivative, run r17b)     At the edge of reach             Bad case
-===============================  ===============================  ===========================
-Register                         ``u_assembler.dest_fits[29][6]``  ``u_ingress.port_data[110]``
-Setup margin at SS               73.8 ps                          16.7 ps (46.7 ps less 30)
-Spares (``INVx1``, farther one)  19.4 um                          19.4 um
-Routed legs                      18.1 and 18.6 um                 18.9 and 18.9 um
-Wire, derived                    35.6 ps                          35.7 ps
-Setup at SS after                +13.7 ps (60.1 ps taken)         -25.0 ps (41.8 ps taken)
-Hold at FF, before and after     47.8 and 72.4 ps                 19.5 and 39.6 ps
-===============================  ===============================  ===========================
+==============================  ==================================  ==============================
+Trial (derivative)              At the edge of reach                Bad case
+==============================  ==================================  ==============================
+Layout                          run r17b                            run r17d
+Register                        ``u_assembler.dest_fits[29][6]``    ``u_ingress.port_data[110]``
+Setup margin at SS              73.8 ps                             16.7 ps (46.7 ps less 30)
+Spares (``INVx1``, farther)     19.4 um                             19.4 um
+Routed legs                     18.1 and 18.6 um                    18.9 and 18.9 um
+Wire, derived                   35.6 ps                             35.7 ps
+Setup at SS after               +13.7 ps (60.1 ps taken)            -25.0 ps (41.8 ps taken)
+Hold at FF, before and after    47.8 and 72.4 ps                    19.5 and 39.6 ps
+==============================  ==================================  ==============================
 
 The change took the derived 35.6 ps of wire and 24.5 ps of gates and edge,
 within the register's 73.8 ps. Without the added uncertainty the bad case's
