@@ -238,11 +238,30 @@ The outline, pins, port budgets, clocks, latency, resets, supplies and the
 LEF abstract are release 1.5's. The derivative's LEF is byte for byte the
 same file. Its Liberty models have the same pins and arcs, with the
 derivative's own figures, and its per-lane table is
-``doc/lane_table_wide.rst``. The views of both designs name the cell
-``nosing_cmb``, since the testbench instantiates that module, so a chip
-library holds the views of one design at a time: ``views/`` for release 1.5
-and ``views/wide/`` for the derivative. The derivative's scan chains follow its
-own layout, so its scan patterns are its own. Software sees no difference.
+``doc/lane_table_wide.rst``. The derivative's scan chains follow its own
+layout, so its scan patterns are its own. Software sees no difference: both
+read the same ``ID`` (64 buffers, depth 32).
+
+The views of both designs name the cell ``nosing_cmb``, since the testbench
+instantiates that module, so a chip library holds the views of one design at a
+time. The LEF abstracts are the same file, and a design is told by its other
+views:
+
+======================  ==============================  ==============================
+View                    Release 1.5                     Derivative
+======================  ==============================  ==============================
+Folder in this tree     ``views/``                      ``views/wide/``
+Netlist and GDS         32 ``fakeram_256x64`` under     16 ``fakeram_256x128`` under
+                        ``g_bank[b].g_lane[n]``         ``g_bank[b].u_payload``
+SHA-256, func SS model  ``ec1b0179...``                 ``e42f1add...``
+======================  ==============================  ==============================
+
+A netlist with any ``fakeram_256x128`` instance is the derivative's, and one
+with ``fakeram_256x64`` is release 1.5's. The Liberty models carry the same
+pins and arcs with each design's own figures, so they must come from the same
+folder as the netlist and GDS, and the checksums of all four models are those
+of the files committed with the release. The derivative gets a cell name of
+its own in the next layout job (specification, Next layout job).
 
 Estimates
 ---------

@@ -1310,3 +1310,76 @@ Payload macro gates                 32               16
 Synthesized cells (run r17)         51,378           52,606
 Placed cells (run r17)              60,646           62,650
 ==================================  ===============  ===============
+
+Next layout job
+---------------
+
+Release 1.7 keeps both layouts of release 1.6. Two findings on them are
+settled here and carried out by the next job that builds a layout.
+
+Hold repair after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed ECO repairs FF hold once, to 12 ps, on the extraction taken before
+it, and then routes again every net that it or the clock sizing touched. In
+run r17 the repair itself ended at +12.023 ps (release 1.5) and +12.029 ps
+(derivative) on that view, so it stopped at its aim. The shortfall comes after
+it:
+
+- The repair mends only endpoints under the margin. Endpoints that read 12.06
+  to 13.40 ps before it were left as they were.
+- The detailed routes of 1,499 nets (885 changed by the repair and 614 whose
+  pins moved) in release 1.5, and of 2,474 nets (946 and 1,528) in the
+  derivative, are removed and routed again, and the design is extracted
+  again. The untouched endpoints beside them lost 0.4 to 3.0 ps.
+
+On the final extraction 4 endpoints of release 1.5 and 13 of the derivative
+read under 12 ps, and every one of them had been above it before the repair:
+
+===========  ==================================================  ======  =====  ==========
+Design       Endpoint (FF hold, ps)                              Before  Flow   Sign-off
+===========  ==================================================  ======  =====  ==========
+Derivative   ``u_west.g_bank[1].u_payload`` macro ``wd_in[57]``  12.38   9.6    not listed
+Derivative   ``u_west.g_bank[5].u_queue.entry[0][10]`` scan      12.43   10.0   6.8
+Release 1.5  ``u_east.g_desc[7].u_desc`` macro ``wd_in[0]``      12.55   11.2   not listed
+===========  ==================================================  ======  =====  ==========
+
+"Before" is the repair's own view, "Flow" the ECO's final report and
+"Sign-off" the FF hold report of run r17, which lists its 37 worst paths.
+
+Sign-off then reads 2.8 to 4.1 ps under the flow's final figure, as in run r16
+(3.9 ps). Its worst endpoints in run r17 were the derivative's queue scan
+input above (+6.8 ps) and, in release 1.5, an ingress queue scan input and a
+lane FIFO write address (+7.9 ps each), which the flow read at 12 ps or more.
+
+The next layout job adds a second hold pass to the routed ECO. After the
+detailed route and extraction, the endpoints under 12 ps on the new extraction
+are repaired with the same margin, and only the nets that pass touches are
+routed again and extracted. With a few dozen endpoints it moves far fewer
+wires than the first pass, and it repeats while an endpoint reads under the
+margin, at most three times. Raising the single pass's margin is not the fix,
+since 13.5 ps doubled the hold buffers in run r17b. The aim of 12 ps stays,
+which leaves sign-off about 8 ps.
+
+Cell name of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of both designs name the cell ``nosing_cmb``, because the top
+module is ``nosing_cmb`` in both and the testbench instantiates it. The
+integration notes say how the two sets are told apart until then. The next
+layout job gives the derivative a cell of its own:
+
+- ``rtl/nosing_cmb_wide.v`` holds a top module ``nosing_cmb_wide`` with the
+  ports of ``nosing_cmb``, which it instantiates as ``u_core`` with
+  ``CMB_WIDE_PAYLOAD`` set. ``design_wide.json`` names it as the top.
+- Every instance path of the derivative gains the prefix ``u_core.``. The
+  flow's instance patterns (floorplan, spares, hold classes, lane port paths,
+  clock gates) and the derivative's scan chain order take the prefix from one
+  setting in ``flow/settings.tcl``.
+- The testbench names its design under test by a bench define that defaults
+  to ``nosing_cmb``, and the derivative's design file sets it to
+  ``nosing_cmb_wide``.
+- The views, LEF macro, Liberty cell, GDS top cell and netlist module are then
+  ``nosing_cmb_wide`` in ``views/wide/``, and a chip library can hold both
+  designs. The derivative's abstract is no longer the same file as release
+  1.5's, only the same outline and pins.
