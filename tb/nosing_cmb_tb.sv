@@ -44,11 +44,13 @@ module nosing_cmb_tb;
     #(core_offset);
     forever begin
       if (bench_ready && armed) begin
+        release_sample();
         ingress_sample();
         completion_sample();
       end
       core_clk = 1;
       core_rise = $realtime;
+      note_edge(CORE_CLOCK);
       #(core_period / 2);
       core_clk = 0;
       #(core_period - core_period / 2);
@@ -61,6 +63,7 @@ module nosing_cmb_tb;
     forever begin
       lnk_clk = 1;
       link_rise = $realtime;
+      note_edge(LINK_CLOCK);
       #(link_period / 2);
       lnk_clk = 0;
       #(link_period / 2);
@@ -71,7 +74,9 @@ module nosing_cmb_tb;
     wait (clocks_ready);
     #(credit_offset);
     forever begin
+      credit_pins.push_back(crx_credit);
       crx_clk = 1;
+      note_edge(CREDIT_CLOCK);
       #(credit_period / 2);
       crx_clk = 0;
       #(credit_period / 2);
@@ -497,6 +502,7 @@ module nosing_cmb_tb;
   longint ack_strobes = 0;
   longint ack_strobes_at_core_reset = 0;
   realtime phy_ack_quiet_until = 0;
+  bit ack_script[$];                     // crx_ack at the coming falling edges
   int ack_run = 0;
   int ack_run_max = 0;
   bit credit_wrapped = 0;
@@ -592,6 +598,7 @@ module nosing_cmb_tb;
     last_beat = data;
     last_kind = lane[0].ctl[2:0];
     last_beat_seen = 1;
+    release_beat();
     progress_time = $realtime;
     phy_take_beat();
     parse_beat(data, lane[0].ctl[1], lane[0].ctl[2]);
@@ -638,7 +645,9 @@ module nosing_cmb_tb;
 
   always @(negedge crx_clk) begin : phy_return
     crx_credit <= phy_credit[15:0];
-    if (crx_rst_n === 1'b1 && phy_ack_pending > 0 && $realtime >= phy_ack_quiet_until) begin
+    if (ack_script.size() > 0)
+      crx_ack <= ack_script.pop_front();
+    else if (crx_rst_n === 1'b1 && phy_ack_pending > 0 && $realtime >= phy_ack_quiet_until) begin
       crx_ack <= 1'b1;
       phy_ack_pending--;
       phy_acks++;
@@ -883,6 +892,10 @@ module nosing_cmb_tb;
       crx_rst_n = 1;
       phy_ack_quiet_until = $realtime + 8 * credit_period;
     end
+    if (release_checks)
+      fork
+        check_release(core, link, credit, core && release_read_first);
+      join_none
   endtask
 
   function automatic void core_reset_asserted();
@@ -903,6 +916,229 @@ module nosing_cmb_tb;
     if (boundary_time < $realtime + 5.0)
       boundary_time = $realtime + 5.0;
   endfunction
+
+  // RELEASE BOUNDS
+
+  localparam int CORE_CLOCK = 0;
+  localparam int LINK_CLOCK = 1;
+  localparam int CREDIT_CLOCK = 2;
+
+  typedef struct {
+    bit core;
+    bit link;
+    bit credit;
+    bit read_first;                      // a register read waits at the port
+    realtime release_time;
+    realtime ready_rise;                 // core edge that raised in_ready
+    realtime completion_rise;            // core edge that raised cpl_valid
+    realtime first_beat;                 // link edge that launched the first beat
+    bit batch_open;                      // PHY inside a batch at the release
+    bit port_clear;                      // no beat taken on the last in_ready
+    longint received;                    // beats against the PHY's count
+  } release_event_t;
+
+  bit release_checks = 0;
+  bit release_read_first = 0;
+  realtime core_edges[$];
+  realtime link_edges[$];
+  realtime credit_edges[$];
+  logic [15:0] credit_pins[$];           // crx_credit at each credit edge
+  release_event_t watch;
+  bit watching = 0;
+  bit ready_took_beat = 0;               // a beat was taken on the last in_ready
+  int release_events = 0;
+  string clock_names[3] = '{"core_clk", "lnk_clk", "crx_clk"};
+  realtime unbounded = 1.0e9;
+
+  function automatic void note_edge(int clock);
+    realtime now = $realtime;
+    case (clock)
+      CORE_CLOCK: begin
+        core_edges.push_back(now);
+        if (core_edges.size() > 512)
+          void'(core_edges.pop_front());
+      end
+      LINK_CLOCK: begin
+        link_edges.push_back(now);
+        if (link_edges.size() > 512)
+          void'(link_edges.pop_front());
+      end
+      default: begin
+        credit_edges.push_back(now);
+        if (credit_edges.size() > 512) begin
+          void'(credit_edges.pop_front());
+          void'(credit_pins.pop_front());
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic realtime edge_at(int clock, int i);
+    case (clock)
+      CORE_CLOCK: return (i < core_edges.size()) ? core_edges[i] : -1.0;
+      LINK_CLOCK: return (i < link_edges.size()) ? link_edges[i] : -1.0;
+      default: return (i < credit_edges.size()) ? credit_edges[i] : -1.0;
+    endcase
+  endfunction
+
+  // The n-th rising edge of a clock after time t. A flop whose input changes
+  // exactly at its clock edge may take either value, so the early bound
+  // counts an edge at t and the late bound does not.
+  function automatic realtime edge_after(int clock, realtime t, int n, bit late);
+    int count = 0;
+    realtime found = -1.0;
+    for (int i = 0; edge_at(clock, i) >= 0 && found < 0; i++)
+      if (edge_at(clock, i) > t || (!late && edge_at(clock, i) == t)) begin
+        count++;
+        if (count == n)
+          found = edge_at(clock, i);
+      end
+    if (found < 0)
+      fail($sformatf("no %s edge %0d after %0.3f ns", clock_names[clock], n, t));
+    return found;
+  endfunction
+
+  // Edges of a clock from a to b, negative when b comes first.
+  function automatic int edges_between(int clock, realtime a, realtime b);
+    int count = 0;
+    for (int i = 0; edge_at(clock, i) >= 0; i++) begin
+      if (edge_at(clock, i) > a && edge_at(clock, i) <= b)
+        count++;
+      if (edge_at(clock, i) > b && edge_at(clock, i) <= a)
+        count--;
+    end
+    return count;
+  endfunction
+
+  function automatic void release_sample();
+    if (in_ready === 1'b1)
+      ready_took_beat = (in_valid === 1'b1);
+    if (!watching)
+      return;
+    if (watch.ready_rise < 0 && in_ready === 1'b1)
+      watch.ready_rise = core_rise;
+    if (watch.completion_rise < 0 && cpl_valid === 1'b1)
+      watch.completion_rise = core_rise;
+  endfunction
+
+  function automatic void release_beat();
+    if (watching && watch.first_beat < 0 && link_rise > watch.release_time)
+      watch.first_beat = link_rise;
+  endfunction
+
+  function automatic void check_edge(string port, int clock, realtime seen, realtime early, realtime late);
+    string kind = {watch.core ? " core" : "", watch.link ? " link" : "", watch.credit ? " credit" : ""};
+    string bound = (late == unbounded) ? $sformatf("from %0.3f ns", early) : $sformatf("%0.3f to %0.3f ns", early, late);
+    if (seen >= 0 && seen < early)
+      fail($sformatf("%s %0d %s edge(s) early after the%s release at %0.3f ns: seen at %0.3f, bound %s",
+                     port, edges_between(clock, seen, early), clock_names[clock], kind, watch.release_time, seen, bound));
+    else if (seen > late)
+      fail($sformatf("%s %0d %s edge(s) late after the%s release at %0.3f ns: seen at %0.3f, bound %s",
+                     port, edges_between(clock, late, seen), clock_names[clock], kind, watch.release_time, seen, bound));
+    else if (seen < 0 && late != unbounded)
+      fail($sformatf("%s not seen within 80 ns after the%s release at %0.3f ns, bound %s",
+                     port, kind, watch.release_time, bound));
+  endfunction
+
+  function automatic string time_after_release(realtime seen);
+    return (seen < 0) ? "none" : $sformatf("%0.3f ns", seen - watch.release_time);
+  endfunction
+
+  function automatic void release_summary();
+    if (release_events == 0)
+      fail("no reset release was checked");
+    else
+      model.note($sformatf("%0d releases checked against their bounds", release_events));
+  endfunction
+
+  // Credit sample taken on the last credit edge before t
+  function automatic logic [15:0] credit_sample_before(realtime t);
+    logic [15:0] value = 'x;
+    for (int i = 0; i < credit_edges.size(); i++)
+      if (credit_edges[i] < t)
+        value = credit_pins[i];
+    return value;
+  endfunction
+
+  // Watches the pins after a release and compares them with bounds built
+  // from the edges that the bench drove. Index 0 is the early bound, 1 the
+  // late one.
+  task automatic check_release(bit core, bit link, bit credit, bit read_first);
+    realtime ready[2];
+    realtime completion[2];
+    realtime beat[2];
+    realtime up[2];
+    realtime start[2];
+    bit [15:0] room;
+    watch.core = core;
+    watch.link = link;
+    watch.credit = credit;
+    watch.read_first = read_first;
+    watch.release_time = $realtime;
+    watch.ready_rise = -1;
+    watch.completion_rise = -1;
+    watch.first_beat = -1;
+    watch.batch_open = (parse_state != 0);
+    watch.port_clear = core || !ready_took_beat;
+    watch.received = phy_received;
+    watching = 1;
+    release_events++;
+    #(80.0);
+    watching = 0;
+
+    for (int late = 0; late < 2; late++) begin
+      realtime t = watch.release_time;
+      realtime clear_edge = -1;
+      realtime link_run;
+      realtime load;
+
+      // flush handshake
+      if (core)
+        clear_edge = edge_after(CORE_CLOCK, t, 4, late);
+      if (link)
+        if (edge_after(CORE_CLOCK, edge_after(LINK_CLOCK, t, 4, late), 3, late) > clear_edge)
+          clear_edge = edge_after(CORE_CLOCK, edge_after(LINK_CLOCK, t, 4, late), 3, late);
+      beat[late] = -1;
+      if (core || link) begin
+        link_run = edge_after(LINK_CLOCK, edge_after(CORE_CLOCK, clear_edge, 1, 1), 3, late);
+        up[late] = edge_after(CORE_CLOCK, link_run, 3, late);
+        ready[late] = edge_after(CORE_CLOCK, up[late], 1, 1);
+        completion[late] = edge_after(CORE_CLOCK, ready[late], 3, 1);
+        beat[late] = edge_after(LINK_CLOCK, edge_after(CORE_CLOCK, up[late], 3, 1), 4, late);
+      end
+
+      // first credit sample after the release
+      start[late] = -1;
+      if (credit)
+        start[late] = edge_after(CREDIT_CLOCK, t, 4, late);
+      else if (link)
+        start[late] = edge_after(CREDIT_CLOCK, edge_after(LINK_CLOCK, edge_after(CREDIT_CLOCK,
+                        edge_after(LINK_CLOCK, t, 4, late), 3, late), 3, late), 3, late);
+      if (start[late] >= 0) begin
+        load = edge_after(LINK_CLOCK, start[late], 3, late);
+        if (link && edge_after(LINK_CLOCK, t, 5, late) > load)
+          load = edge_after(LINK_CLOCK, t, 5, late);
+        if (edge_after(LINK_CLOCK, load, 3, 1) > beat[late])
+          beat[late] = edge_after(LINK_CLOCK, load, 3, 1);
+      end
+    end
+
+    if (core || link)
+      check_edge("in_ready", CORE_CLOCK, watch.ready_rise, ready[0], watch.port_clear ? ready[1] : unbounded);
+    if (core)
+      check_edge("cpl_valid", CORE_CLOCK, watch.completion_rise, completion[0], read_first ? completion[1] : unbounded);
+
+    // A later first beat is a fault only with a batch on the link and
+    // credit in the first sample. A core reset drops every batch.
+    room = (start[1] >= 0) ? credit_sample_before(start[1]) - watch.received[15:0] : 0;
+    check_edge("first beat", LINK_CLOCK, watch.first_beat, beat[0],
+               (!core && watch.batch_open && room != 0 && !room[15]) ? beat[1] : unbounded);
+
+    model.note($sformatf("release of%s%s%s: in_ready %s, cpl_valid %s, first beat %s",
+                         core ? " core" : "", link ? " link" : "", credit ? " credit" : "",
+                         time_after_release(watch.ready_rise), time_after_release(watch.completion_rise),
+                         time_after_release(watch.first_beat)));
+  endtask
 
   task automatic initial_reset();
     #(0.3);
@@ -2266,6 +2502,7 @@ module nosing_cmb_tb;
       else
         read_register(ADDR_ACK_COUNT, CHECK_NONE);
     end
+    release_read_first = first_read;
     apply_reset(core, link, credit, length);
     if (core) begin
       write_register(ADDR_FILL, restore_fill);
@@ -2315,10 +2552,38 @@ module nosing_cmb_tb;
     end
   endtask
 
+  // Credit resets alone with strobes sampled on the second and third credit
+  // edges after the release. The count restarts at the third.
+  task automatic ack_count_at_release(int trials);
+    bit [63:0] value;
+    realtime start = $realtime;
+    while (phy_ack_pending > 0) begin
+      @(posedge crx_clk);
+      if ($realtime - start > 5000.0) begin
+        fatal("acknowledges still pending before the credit reset");
+        return;
+      end
+    end
+    for (int i = 0; i < trials; i++) begin
+      @(posedge crx_clk);
+      #(credit_period / 4 + i * 0.1);
+      apply_reset(0, 0, 1, 16.0);
+      ack_script = '{0, 1, 1, 0};
+      #(200.0);
+      read_wait(ADDR_ACK_COUNT, value);
+      if (value != 1)
+        fail($sformatf("ACK_COUNT reads %0d after strobes on the second and third crx_clk edges after the credit release, expected 1",
+                       value));
+      ack_strobes += 2;
+      phy_acks = 1;
+    end
+  endtask
+
   task automatic test_reset();
     profile_t pr = profile(1, 8);
     bit [63:0] value;
     pr.fence_percent = 2;
+    release_checks = 1;
     new_window(64, 4.0);
     write_register(ADDR_FILL, 16);
     write_register(ADDR_TIMEOUT, 200);
@@ -2368,8 +2633,13 @@ module nosing_cmb_tb;
       #(rng.range(300, 1500) * 1.0);
     end
     traffic_stop();
+    release_checks = 0;
+    release_summary();
     settle();
     check_ack_count();
+
+    phase("acknowledges at the credit release");
+    ack_count_at_release(4);
 
     phase("ACK_COUNT read while core and credit domains leave reset");
     ack_count_through_resets(20);
@@ -2386,13 +2656,14 @@ module nosing_cmb_tb;
     pr.fence_percent = 4;
     pr.idle_percent = 20;
     pr.idle_max = 8;
+    release_checks = 1;
     new_window(64, 2.0);
     restore_fill = 8;
     restore_timeout = 64;
     write_register(ADDR_FILL, 8);
     write_register(ADDR_TIMEOUT, 64);
     traffic_start(pr);
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < 7; kind++) begin
       for (int i = 0; i < steps; i++) begin
         #(rng.range(120, 260) * 1.0);
         @(posedge crx_clk);
@@ -2401,12 +2672,17 @@ module nosing_cmb_tb;
           0: reset_in_traffic(1, 0, 0, 16.0, 0);
           1: reset_in_traffic(0, 1, 0, 16.0, 0);
           2: reset_in_traffic(0, 0, 1, 16.0, 0);
-          default: reset_in_traffic(1, 1, 1, 16.0, 0);
+          3: reset_in_traffic(1, 1, 1, 16.0, 0);
+          4: reset_in_traffic(1, 1, 0, 16.0, 0);
+          5: reset_in_traffic(0, 1, 1, 16.0, 0);
+          default: reset_in_traffic(1, 0, 1, 16.0, 0);
         endcase
       end
       model.note($sformatf("reset sweep %0d done, %0d messages delivered", kind, model.delivered));
     end
     traffic_stop();
+    release_checks = 0;
+    release_summary();
     settle();
     check_ack_count();
     read_wait(ADDR_FILL, value, CHECK_MODEL);
