@@ -1070,6 +1070,8 @@ module nosing_cmb_tb;
     realtime up[2];
     realtime start[2];
     bit [15:0] room;
+    bit beat_bounded;
+    string bounded;
     watch.core = core;
     watch.link = link;
     watch.credit = credit;
@@ -1123,21 +1125,31 @@ module nosing_cmb_tb;
       end
     end
 
-    if (core || link)
+    bounded = "";
+    if (core || link) begin
       check_edge("in_ready", CORE_CLOCK, watch.ready_rise, ready[0], watch.port_clear ? ready[1] : unbounded);
-    if (core)
+      if (watch.port_clear)
+        bounded = {bounded, " in_ready"};
+    end
+    if (core) begin
       check_edge("cpl_valid", CORE_CLOCK, watch.completion_rise, completion[0], read_first ? completion[1] : unbounded);
+      if (read_first)
+        bounded = {bounded, " cpl_valid"};
+    end
 
     // A later first beat is a fault only with a batch on the link and
     // credit in the first sample. A core reset drops every batch.
     room = (start[1] >= 0) ? credit_sample_before(start[1]) - watch.received[15:0] : 0;
-    check_edge("first beat", LINK_CLOCK, watch.first_beat, beat[0],
-               (!core && watch.batch_open && room != 0 && !room[15]) ? beat[1] : unbounded);
+    beat_bounded = !core && watch.batch_open && room != 0 && !room[15];
+    check_edge("first beat", LINK_CLOCK, watch.first_beat, beat[0], beat_bounded ? beat[1] : unbounded);
+    if (beat_bounded)
+      bounded = {bounded, " beat"};
 
-    model.note($sformatf("release of%s%s%s: in_ready %s, cpl_valid %s, first beat %s",
+    model.note($sformatf("release of%s%s%s: in_ready %s, cpl_valid %s, first beat %s, late bound on%s",
                          core ? " core" : "", link ? " link" : "", credit ? " credit" : "",
-                         time_after_release(watch.ready_rise), time_after_release(watch.completion_rise),
-                         time_after_release(watch.first_beat)));
+                         (core || link) ? time_after_release(watch.ready_rise) : "as it was",
+                         time_after_release(watch.completion_rise),
+                         time_after_release(watch.first_beat), (bounded == "") ? " none" : bounded));
   endtask
 
   task automatic initial_reset();
