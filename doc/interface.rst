@@ -290,3 +290,54 @@ count restarts at 0.
 A core reset sets the ``ERROR`` counts to 0 as before, with every other count
 and setting of the configuration. A write to ``ERROR`` clears only its two
 counts and leaves traffic, buffers and settings as they are.
+
+Release timing
+~~~~~~~~~~~~~~
+
+Each domain leaves reset on the second rising edge of its own clock after its
+pin is released. The ports then act within the bounds below, counted from the
+rising edge of the reset pin. Edge n is the n-th rising edge of the named clock
+after the release. The times hold for the clocks at 0.798 ns, 1.0 ns and 2.0 ns
+in any phase, with every synchronizer taking its input on the first edge after
+it changes. A synchronizer that resolves one cycle late moves a figure by one
+edge of its own clock.
+
+================ =========================================== ============== =================
+Release          Port                                        Edge           After release
+================ =========================================== ============== =================
+``core_rst_n``   ``in_ready`` rises                          core 11 or 12  7.98 to 9.58 ns
+``core_rst_n``   ``cpl_valid`` rises, read waiting at the    core 14 or 15  10.37 to 11.97 ns
+                 port
+``core_rst_n``   first beat at the lane pins                 lnk 13 or      12.58 ns or later
+                                                             later
+``lnk_rst_n``    ``in_ready`` rises                          core 14 to 17  10.40 to 12.78 ns
+``lnk_rst_n``    ``cpl_valid`` rises, read waiting at the    core 17 to 20  12.79 to 15.17 ns
+                 port
+``lnk_rst_n``    first credit sample loaded                  lnk 19 or 20   18.0 to 20.0 ns
+``lnk_rst_n``    first header beat at the lane pins          lnk 22 or 23   21.0 to 23.0 ns
+``crx_rst_n``    first credit sample loaded                  lnk 9 to 11    8.0 to 11.0 ns
+``crx_rst_n``    first beat at the lane pins                 lnk 12 to 14   11.0 to 14.0 ns
+``crx_rst_n``    first ``crx_ack`` strobe counted, sampled   crx 3          4.0 to 6.0 ns
+                 on this edge
+link and credit  first header beat at the lane pins          lnk 16 to 18   15.0 to 18.0 ns
+================ =========================================== ============== =================
+
+``in_ready`` and ``cpl_valid`` do not change for a credit reset alone, and the
+credit sample is kept through a core reset alone. Strobes sampled on the first
+and second ``crx_clk`` edges after the credit release are not counted.
+
+Releases at the same time take the later bound of each port. A core and link
+reset acts as a link reset alone, a core and credit reset as a core reset with
+the credit sample of a credit reset, and all three as a link and credit reset.
+A core reset leaves no batch, so after it the first beat waits for a message
+to close (Nosing-CMB specification, Latency). It comes no earlier than
+``lnk_clk`` edge 13 for a core reset alone or with a credit reset, 22 with a
+link reset and 16 with both.
+
+The first beat after a link or credit reset comes on the edges given when a
+batch is waiting and the first sample leaves credit. ``in_ready`` rises on the
+edges given unless the ingress still holds three beats, which only happens when
+a beat was taken on the last cycle before it fell. The test runs ``reset`` and
+``reset_sweep`` check every release in them at the pins against bounds built
+from the run's own clock edges, so a domain that leaves reset one edge early or
+late fails.

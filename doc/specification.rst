@@ -304,6 +304,87 @@ The four-phase handshakes recover from a reset of either side: a side that
 leaves reset waits for the other side's request or acknowledge to return to 0
 before it starts a new transfer.
 
+Release timing
+~~~~~~~~~~~~~~
+
+We count edges from the rising edge of the reset pin. Each reset synchronizer
+sets its output on the second edge of its clock, and the pipelined reset flop
+of each region clears on the third, so a domain's logic runs from its fourth
+edge. From there each port waits for a chain of crossings:
+
+================================================== ======================================== ===============================
+Step                                               Crossing                                 Edge
+================================================== ======================================== ===============================
+Core request leaves the request state              core reset synchronizer and pipeline     core 4, with the link in
+                                                                                            acknowledge
+Link answers acknowledge after a link reset        link reset synchronizer and pipeline     lnk 4
+Core sees acknowledge and enters clear             link state synchronizer in the core      third core edge after it
+Request falls (release state)                      core state machine                       next core edge
+Link returns to run                                request synchronizer in the link         third ``lnk_clk`` edge after it
+``link_up`` and FIFO room set                      link state synchronizer in the core      third core edge after it
+``in_ready`` rises                                 ingress port flop                        next core edge
+``cpl_valid`` rises for a read waiting at the port port, decode and completion flops        third core edge after it
+First lane FIFO write after ``link_up``            drain read command, SRAM read, FIFO      third core edge after
+                                                   write                                    ``link_up``
+First beat from the FIFO                           write pointer synchronizer, read, launch fourth ``lnk_clk`` edge after it
+Credit source starts a transfer                    credit reset synchronizer and pipeline   crx 4
+Stale request acknowledged, not loaded             held-value destination after link reset  lnk 4
+Source drops its request                           acknowledge synchronizer in the credit   third ``crx_clk`` edge after it
+                                                   domain
+Destination drops its acknowledge                  request synchronizer in the link         third ``lnk_clk`` edge after it
+Source starts a transfer                           acknowledge synchronizer in the credit   third ``crx_clk`` edge after it
+                                                   domain
+Sample loaded, ``credit_seen`` set                 request synchronizer in the link         third ``lnk_clk`` edge after
+                                                                                            the start, lnk 5 at the earliest
+First beat against the new sample                  credit check, read, launch flops         third ``lnk_clk`` edge after it
+First ``crx_ack`` strobe counted                   credit reset synchronizer and pipeline   sampled on crx 3
+================================================== ======================================== ===============================
+
+Every step that crosses into another clock waits for that clock's next edge,
+which is up to one period away, so the phases of the three clocks spread each
+figure:
+
+- Core reset: the chain runs core, link, core. ``in_ready`` rises on core edge
+  11 or 12 (7.98 to 9.58 ns), a spread of two core cycles.
+- Link reset: the chain runs link, core, link, core. ``in_ready`` rises on core
+  edge 14 to 17 (10.40 to 12.78 ns). The credit handshake runs link, credit,
+  link, credit, link and sets the first header beat on ``lnk_clk`` edge 22 or
+  23 (21.0 to 23.0 ns), later than the FIFO path.
+- Credit reset: the transfer starts on ``crx_clk`` edge 4 (6.0 to 8.0 ns), and
+  the first beat follows on ``lnk_clk`` edge 12 to 14 (11.0 to 14.0 ns).
+- Link and credit reset: the new sample is loaded on ``lnk_clk`` edge 9 to 11,
+  and the first header beat waits for the FIFO path after ``link_up`` instead
+  (``lnk_clk`` edge 16 to 18, 15.0 to 18.0 ns).
+
+A released port takes the latest of the chains that end at it, so resets
+released together follow the slowest one. The Nosing-CMB interface (Resets)
+lists the bounds at the pins.
+
+The testbench builds both bounds of every release from the clock edges it
+drives and checks them at the pins in the runs ``reset`` and ``reset_sweep``.
+Its clocks are ideal, so every crossing takes the first edge after its input
+changes, and the early and late bounds differ only where an input changes on
+the very edge of the clock that samples it. Both runs with seeds 1 to 10 saw:
+
+=============== ======= ====================== ====================== ======================
+Release         Events  ``in_ready`` (ns)      ``cpl_valid`` (ns)     First beat (ns)
+=============== ======= ====================== ====================== ======================
+core            500     8.29 to 9.53 (500)     10.69 to 11.90 (20)    22.96 or later
+link            560     11.13 to 12.73 (67)    not bounded            21.00 to 23.00 (482)
+credit          520     as it was              as it was              11.06 to 13.85 (420)
+core and link   490     11.11 to 12.72 (490)   13.51 to 14.30 (10)    26.72 or later
+link and credit 490     11.13 to 12.73 (71)    not bounded            15.73 to 18.00 (408)
+core and credit 490     8.72 to 9.53 (490)     11.11 to 11.91 (10)    22.14 or later
+all three       490     11.11 to 12.72 (490)   13.51 to 15.10 (10)    26.48 or later
+=============== ======= ====================== ====================== ======================
+
+The figures in parentheses count the releases held to a late bound, and every
+release was held to its early bound. A link reset has no late bound on
+``in_ready`` when a beat was taken on the last cycle before ``in_ready`` fell,
+because the ingress may then hold three beats until a buffer drains. The first
+beat has none without a batch on the link at the release or without credit in
+the first sample. Each range lies inside the one derived above.
+
 Rules settled by the protocol models
 ------------------------------------
 
