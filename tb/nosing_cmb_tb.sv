@@ -50,7 +50,6 @@ module nosing_cmb_tb;
       end
       core_clk = 1;
       core_rise = $realtime;
-      note_edge(CORE_CLOCK);
       #(core_period / 2);
       core_clk = 0;
       #(core_period - core_period / 2);
@@ -63,7 +62,6 @@ module nosing_cmb_tb;
     forever begin
       lnk_clk = 1;
       link_rise = $realtime;
-      note_edge(LINK_CLOCK);
       #(link_period / 2);
       lnk_clk = 0;
       #(link_period / 2);
@@ -74,9 +72,7 @@ module nosing_cmb_tb;
     wait (clocks_ready);
     #(credit_offset);
     forever begin
-      credit_pins.push_back(crx_credit);
       crx_clk = 1;
-      note_edge(CREDIT_CLOCK);
       #(credit_period / 2);
       crx_clk = 0;
       #(credit_period / 2);
@@ -854,69 +850,6 @@ module nosing_cmb_tb;
                      m.id, latency, latency_limit));
   endfunction
 
-  // RESETS
-
-  int link_events[$];
-
-  // Keeps an asynchronous core reset away from a core clock edge, where the
-  // bench could not tell whether the beat on the port was taken.
-  task automatic avoid_core_edge();
-    realtime next_rise = core_rise + core_period;
-    if ($realtime - core_rise < 0.01)
-      #(0.011);
-    else if (next_rise - $realtime < 0.01)
-      #(next_rise - $realtime + 0.011);
-  endtask
-
-  task automatic apply_reset(bit core, bit link, bit credit, real length);
-    if (core) begin
-      avoid_core_edge();
-      core_rst_n = 0;
-      core_reset_asserted();
-    end
-    if (link) begin
-      lnk_rst_n = 0;
-      link_reset_asserted();
-    end
-    if (credit) begin
-      crx_rst_n = 0;
-      phy_restart();
-      phy_ack_quiet_until = $realtime + 1.0e6;
-    end
-    #(length);
-    if (core)
-      core_rst_n = 1;
-    if (link)
-      lnk_rst_n = 1;
-    if (credit) begin
-      crx_rst_n = 1;
-      phy_ack_quiet_until = $realtime + 8 * credit_period;
-    end
-    if (release_checks)
-      fork
-        check_release(core, link, credit, core && release_read_first);
-      join_none
-  endtask
-
-  function automatic void core_reset_asserted();
-    void'(model.core_reset());
-    core_resets++;
-    ack_strobes_at_core_reset = ack_strobes;
-    if (tx_packet != null && tx_beat > 0)
-      tx_packet = null;
-    cpl_hold = 0;
-    boundary_pending = 1;
-    if (boundary_time < $realtime + 12.0)
-      boundary_time = $realtime + 12.0;
-  endfunction
-
-  function automatic void link_reset_asserted();
-    link_events.push_back(model.mark_at_risk($realtime + 10.0, 0));
-    boundary_pending = 1;
-    if (boundary_time < $realtime + 5.0)
-      boundary_time = $realtime + 5.0;
-  endfunction
-
   // RELEASE BOUNDS
 
   localparam int CORE_CLOCK = 0;
@@ -950,6 +883,10 @@ module nosing_cmb_tb;
   string clock_names[3] = '{"core_clk", "lnk_clk", "crx_clk"};
   realtime unbounded = 1.0e9;
 
+  always @(posedge core_clk) note_edge(CORE_CLOCK);
+  always @(posedge lnk_clk) note_edge(LINK_CLOCK);
+  always @(posedge crx_clk) note_edge(CREDIT_CLOCK);
+
   function automatic void note_edge(int clock);
     realtime now = $realtime;
     case (clock)
@@ -965,6 +902,7 @@ module nosing_cmb_tb;
       end
       default: begin
         credit_edges.push_back(now);
+        credit_pins.push_back(crx_credit);
         if (credit_edges.size() > 512) begin
           void'(credit_edges.pop_front());
           void'(credit_pins.pop_front());
@@ -1151,6 +1089,69 @@ module nosing_cmb_tb;
                          time_after_release(watch.completion_rise),
                          time_after_release(watch.first_beat), (bounded == "") ? " none" : bounded));
   endtask
+
+  // RESETS
+
+  int link_events[$];
+
+  // Keeps an asynchronous core reset away from a core clock edge, where the
+  // bench could not tell whether the beat on the port was taken.
+  task automatic avoid_core_edge();
+    realtime next_rise = core_rise + core_period;
+    if ($realtime - core_rise < 0.01)
+      #(0.011);
+    else if (next_rise - $realtime < 0.01)
+      #(next_rise - $realtime + 0.011);
+  endtask
+
+  task automatic apply_reset(bit core, bit link, bit credit, real length);
+    if (core) begin
+      avoid_core_edge();
+      core_rst_n = 0;
+      core_reset_asserted();
+    end
+    if (link) begin
+      lnk_rst_n = 0;
+      link_reset_asserted();
+    end
+    if (credit) begin
+      crx_rst_n = 0;
+      phy_restart();
+      phy_ack_quiet_until = $realtime + 1.0e6;
+    end
+    #(length);
+    if (core)
+      core_rst_n = 1;
+    if (link)
+      lnk_rst_n = 1;
+    if (credit) begin
+      crx_rst_n = 1;
+      phy_ack_quiet_until = $realtime + 8 * credit_period;
+    end
+    if (release_checks)
+      fork
+        check_release(core, link, credit, core && release_read_first);
+      join_none
+  endtask
+
+  function automatic void core_reset_asserted();
+    void'(model.core_reset());
+    core_resets++;
+    ack_strobes_at_core_reset = ack_strobes;
+    if (tx_packet != null && tx_beat > 0)
+      tx_packet = null;
+    cpl_hold = 0;
+    boundary_pending = 1;
+    if (boundary_time < $realtime + 12.0)
+      boundary_time = $realtime + 12.0;
+  endfunction
+
+  function automatic void link_reset_asserted();
+    link_events.push_back(model.mark_at_risk($realtime + 10.0, 0));
+    boundary_pending = 1;
+    if (boundary_time < $realtime + 5.0)
+      boundary_time = $realtime + 5.0;
+  endfunction
 
   task automatic initial_reset();
     #(0.3);
