@@ -176,7 +176,8 @@ them arrive before the release, so the restarted count already allows for them.
 ``crx_ack`` is counted in the credit domain. The count, modulo 2^16, crosses
 into the core domain and is read in ``ACK_COUNT``. Strobes in consecutive
 ``crx_clk`` cycles are each counted. Strobes while ``crx_rst_n`` is asserted,
-and in the first three ``crx_clk`` cycles after its release, are not counted.
+and those sampled on the first two ``crx_clk`` edges after its release, are
+not counted (Resets, Release timing).
 
 Configuration
 -------------
