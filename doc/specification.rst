@@ -181,6 +181,115 @@ goes from a batch's last read to the next header read with no idle cycle. A
 batch that depends on a picked one becomes eligible three cycles after that
 pick.
 
+Close and pick by core cycle
+----------------------------
+
+The dry-link rule reads registers that the pins do not show, so which batch
+leaves after a dry link depends on the core cycle in which each event falls.
+This section gives those cycles. With them the testbench predicts each batch
+(destination and messages in order) and the batch order at the lane pins from
+the beats accepted at the ingress, and compares them with what the lanes carry.
+
+We chose to make the close this exact rather than to name the held count as
+block state and check its invariant through a reference into the RTL. The
+sign-off bench must not reach inside the design, and sign-off runs the same
+bench on the netlists and on mutated RTL. A reference to the count cannot be
+written there, and on a mutant of the count it would read the faulty count and
+could not catch it. A fault in the count shows at the pins only as a different
+batch order after a dry link, which the prediction catches.
+
+Cycle t is the core cycle that follows edge t, and a register loaded at edge t
+holds its new value in cycle t.
+
+====================================== ===============================================
+Event                                  Cycle
+====================================== ===============================================
+beat accepted at the port              edge a (``in_valid`` and ``in_ready`` in a-1)
+``in_ready``                           1 in cycle t+1 when at most two beats wait
+                                       ahead of the decode stage in cycle t, counting
+                                       a beat accepted at edge t+1
+beat in the decode stage               from the edge that loads it, which comes when
+                                       the stage is empty or its beat is taken. A
+                                       beat accepted at edge a with the ingress idle
+                                       is decoded in cycle a+1
+reservation, held bit, close on fill,  registered at the edge that ends the cycle
+no fit or fence                        in which the first beat is taken (r), so from
+                                       cycle r+1
+buffer complete                        from the edge that takes its last beat
+eligible                               registered at edge t+1 from cycle t: held,
+                                       closed, complete, not picked, epoch equal to
+                                       the head epoch
+head epoch                             advances by one at edge t+1 when in cycle t no
+                                       held, unpicked buffer has it and it differs
+                                       from the current epoch
+pick                                   cycle p, with no batch ahead, no dry mode and a
+                                       ready buffer. Ahead and picked from p+1
+next epoch ready after a pick          cycle p+3 when the batch picked in p was the
+                                       last unpicked one of the head epoch
+take by the drain                      the cycle of the batch's first header read,
+                                       issued as soon as the drain has no batch
+release                                last read issued in cycle l, release signalled
+                                       in l+1, buffer free and no longer held from l+2
+held count                             the buffers held in cycle t, less one opened
+                                       at edge t. A buffer still counts in the cycle
+                                       its release is signalled
+stall register                         1 in cycle t+1 when in cycle t a first beat in
+                                       the decode stage needs a new buffer and its
+                                       destination holds two, or no spare and no free
+                                       buffer exists
+stall window                           1,023 at the edge after a cycle with the stall
+                                       register at 1, then one less each cycle
+``loaded``                             1 in cycle t+1 when in cycle t the window is
+                                       not 0 and the held count is at least 16
+dry mode                               1 in cycle d+1 when in cycle d the stall
+                                       register or ``loaded`` is 1, the drain is low,
+                                       no batch is ahead, no buffer is ready, the
+                                       hold-off is 0 and dry mode is 0
+dry-link close                         oldest filling buffer chosen in the dry-mode
+                                       cycle d+1, close signalled in d+2, registered
+                                       at the assembler in d+3, closed from d+4
+hold-off                               6 in cycle d+2, down to 0 in d+8, so the next
+                                       dry mode comes in d+9 at the earliest
+====================================== ===============================================
+
+The same rules give the details that decide a batch order:
+
+- Dry mode suppresses the pick in its cycle. The pick resumes in the next
+  cycle.
+- The drain is low when it has no batch, or when at most four reads of its
+  batch are left, counting the read of the current cycle. A batch of ceil(M / 8)
+  header reads and ``FILL`` payload reads takes one read a cycle unless a read
+  waits under the hazard rule or for lane FIFO room (Drain).
+- The assembler keeps two spare buffers. An opening message takes the first
+  spare, and at each edge with fewer than two spares the lowest-numbered free
+  buffer becomes a spare. After a core reset the spares are buffers 0 and 1.
+- A message that waits for a buffer is taken in cycle l+2 after a release
+  signalled in l+1 if only its destination's count held it. If every buffer
+  was held, the released buffer becomes a spare at edge l+3 and the message is
+  taken in cycle l+3. The stall register is 0 in the cycle after the message is
+  taken, and 1 again once the next first beat waits.
+- The held count lags an open by one cycle but not a release. At 64 buffers it
+  reads 64 for one cycle when the count reaches 64 in the cycle a release is
+  signalled, and ``loaded`` then reads that value in the next cycle.
+- The age matrix of a buffer is written at the edge after its held bit. In the
+  cycle after a buffer opens it still carries the age of its previous open, so
+  a dry mode in that cycle treats it as older than every buffer opened since
+  then.
+
+The prediction holds under these conditions, and the testbench checks each of
+them while it runs:
+
+- The drain never waits for lane FIFO room. The room register allows 28
+  entries with the reads in flight, so the testbench keeps the reads issued
+  less the beats seen at the pins to 24 at most, with full credit.
+- No buffer closes on age (``TIMEOUT`` of 0), and no configuration packet or
+  reset enters while the prediction runs.
+- The prediction starts after a core reset with the ingress idle, so the spares
+  and the free list are known.
+
+The write queues need no condition. They can hold back an ingress beat or a
+drain read, and the testbench keeps them as the queue mirror does.
+
 Drain
 -----
 
