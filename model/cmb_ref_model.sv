@@ -497,4 +497,702 @@ package cmb_ref_model_pkg;
     endfunction
   endclass
 
+  // CLOSE, PICK AND DRAIN, CYCLE BY CYCLE
+
+  // One beat in the ingress pipeline.
+  typedef struct {
+    cmb_message message;
+    bit first;
+  } close_beat_t;
+
+  // Predicts each batch and the batch order from the beats accepted at the
+  // ingress, one core cycle per call of step(). It starts from the state that
+  // a core reset leaves once the two spare buffers are taken, and checks its
+  // own conditions as it goes.
+  class cmb_close_model;
+    cmb_ref_model model;
+    int buffers;
+    int depth;
+    int fill_limit;
+    int fifo_limit;                      // reads issued less beats seen at the pins
+    bit active = 0;
+    bit broken = 0;                      // stops the comparison after a miss
+    longint cycle = 0;
+
+    // results
+    int expected_count = 0;
+    int matched = 0;
+    int dry_closes = 0;
+    int full_count = 0;                  // times the held count reached BUFFERS
+    int full_count_loads = 0;            // loaded set from a count of BUFFERS
+    int full_count_dry = 0;              // dry mode entered on such a load alone
+    int stalls = 0;
+    longint reads = 0;
+    int worst_fifo = 0;
+
+    // predicted batches, pick order
+    int expected_dest[$];
+    cmb_message expected_batch[$][$];
+
+    // INGRESS
+    bit in_ready;
+    bit port_valid;
+    close_beat_t port_beat;
+    close_beat_t skid[$];
+    bit d_valid;
+    close_beat_t d_beat;
+
+    // ASSEMBLER
+    bit dest_filling[DESTINATIONS];
+    int dest_buffer[DESTINATIONS];
+    int dest_fill[DESTINATIONS];
+    int dest_msgs[DESTINATIONS];
+    int dest_bank[DESTINATIONS];
+    int dest_held[DESTINATIONS];
+    bit held[];
+    bit closed[];
+    bit free[];
+    int buffer_epoch[];
+    int buffer_dest[];
+    int buffer_fill[];
+    int buffer_msgs[];
+    cmb_message contents[][$];
+    int spare_count;
+    int spare0;
+    int spare1;
+    bit in_message;
+    int message_remain;
+    int message_buffer;
+    int message_bank;
+    int current_epoch;
+    bit opened_in_current;
+    bit count_valid;
+    int count_buffer;
+    int count_fill;
+    int count_msgs;
+    bit open_valid;
+    int open_buffer;
+    bit stall;
+    bit c_pay_valid;
+    int c_pay_bank;
+    int c_pay_buffer;
+    bit c_desc_valid;
+    int c_desc_bank;
+    int c_desc_buffer;
+    bit close_valid;                     // dry close at the assembler port
+    int close_dest;
+    int close_buffer;
+
+    // ARBITER
+    int head_epoch;
+    bit eligible[];
+    bit picked[];
+    longint opened_at[];                 // order of the last open, -1 before the model
+    longint opens;
+    bit ahead_valid;
+    int ahead_buffer;
+    int ahead_dest;
+    int ahead_fill;
+    int ahead_msgs;
+    int stall_window;
+    int held_count;
+    bit loaded;
+    bit loaded_full;
+    bit dry_mode;
+    int holdoff;
+    bit dry_valid;
+    int dry_buffer;
+    int dry_dest;
+
+    // DRAIN
+    bit cur_valid;
+    int cur_buffer;
+    int cur_dest;
+    int header_left;
+    int payload_left;
+    int payload_bank;
+    int reads_left;
+    bit release_valid;
+    int release_buffer;
+    int release_dest;
+
+    // WRITE QUEUES
+    bit w_pay_valid;
+    int w_pay_bank;
+    int w_pay_buffer;
+    bit w_desc_valid;
+    int w_desc_bank;
+    int w_desc_buffer;
+    bit r_valid;
+    bit r_header;
+    int r_bank;
+    bit pay_queued[8];
+    int pay_entry[8];
+    int desc_queue[8][$];
+
+    function new(cmb_ref_model reference);
+      model = reference;
+    endfunction
+
+    // The model is out of step after its first miss, so it stops there.
+    function void fail(string text);
+      if (!broken)
+        model.fail({"close model: ", text});
+      broken = 1;
+    endfunction
+
+    // State after a core reset, once the spares hold buffers 0 and 1.
+    function void start(int fifo_bound);
+      buffers = model.buffers;
+      depth = model.depth;
+      fill_limit = model.fill_beats();
+      fifo_limit = fifo_bound;
+      if (model.timeout != 0)
+        fail($sformatf("TIMEOUT is %0d, so buffers may close on age", model.timeout));
+      held = new[buffers];
+      closed = new[buffers];
+      free = new[buffers];
+      buffer_epoch = new[buffers];
+      buffer_dest = new[buffers];
+      buffer_fill = new[buffers];
+      buffer_msgs = new[buffers];
+      contents = new[buffers];
+      eligible = new[buffers];
+      picked = new[buffers];
+      opened_at = new[buffers];
+      for (int b = 0; b < buffers; b++) begin
+        free[b] = b >= 2;
+        opened_at[b] = -1;
+      end
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        dest_filling[d] = 0;
+        dest_held[d] = 0;
+      end
+      cycle = 0;
+      expected_count = 0;
+      matched = 0;
+      dry_closes = 0;
+      full_count = 0;
+      full_count_loads = 0;
+      full_count_dry = 0;
+      stalls = 0;
+      reads = 0;
+      worst_fifo = 0;
+      in_ready = 1;
+      port_valid = 0;
+      skid.delete();
+      d_valid = 0;
+      spare_count = 2;
+      spare0 = 0;
+      spare1 = 1;
+      in_message = 0;
+      current_epoch = 0;
+      opened_in_current = 0;
+      count_valid = 0;
+      open_valid = 0;
+      stall = 0;
+      c_pay_valid = 0;
+      c_desc_valid = 0;
+      close_valid = 0;
+      head_epoch = 0;
+      opens = 0;
+      ahead_valid = 0;
+      stall_window = 0;
+      held_count = 0;
+      loaded = 0;
+      loaded_full = 0;
+      dry_mode = 0;
+      holdoff = 0;
+      dry_valid = 0;
+      cur_valid = 0;
+      release_valid = 0;
+      w_pay_valid = 0;
+      w_desc_valid = 0;
+      r_valid = 0;
+      for (int k = 0; k < 8; k++) begin
+        pay_queued[k] = 0;
+        desc_queue[k].delete();
+      end
+      expected_dest.delete();
+      expected_batch.delete();
+      active = 1;
+      broken = 0;
+    endfunction
+
+    function int lowest(bit bits[]);
+      foreach (bits[b])
+        if (bits[b])
+          return b;
+      return -1;
+    endfunction
+
+    // One core cycle. The arguments are what the pins show just ahead of the
+    // edge: the beat taken at it, if any, in_ready and the beats that have
+    // reached the lanes so far.
+    function void step(bit accept, close_beat_t beat, logic in_ready_pin, longint pin_beats);
+      bit payload_full[8];
+      bit descriptor_full[8];
+      bit use_ahead;
+      bit cur_header;
+      bit read_header;
+      bit read_last;
+      bit ahead_hit;
+      bit descriptor_hit;
+      bit payload_hit;
+      bit read_valid;
+      bit take;
+      bit drain_low;
+      bit finish;
+      int ahead_header;
+      bit in_head[];
+      bit head_busy;
+      bit filling_any;
+      bit ready_any;
+      bit pick;
+      int winner;
+      int winner_dest;
+      int winner_fill;
+      int winner_msgs;
+      int open_buffer_next;
+      cmb_message m;
+      int dest;
+      int length;
+      bit fence;
+      bit first;
+      bit fits;
+      bit need_new;
+      bit held_two;
+      bit spare_valid;
+      int free_index;
+      bit refill;
+      bit first_ok;
+      bit message_accept;
+      bit take_first;
+      bit take_next;
+      bit opening;
+      bit joining;
+      bit fence_event;
+      bit bump;
+      int open_epoch;
+      bit join_close;
+      bit open_close;
+      int target;
+      int slot_bank;
+      int word;
+      int next_fill;
+      int next_msgs;
+      bit close_selected;
+      int selected_buffer;
+      bit stall_next;
+      bit loaded_next;
+      bit dry_next;
+      bit head_valid;
+      close_beat_t head;
+      bit consume;
+      bit load;
+      bit take_queue;
+      bit take_port;
+      bit port_push;
+      int fifo_level;
+
+      if (!active || broken)
+        return;
+      cycle++;
+
+      if (in_ready_pin !== in_ready)
+        fail($sformatf("in_ready is %b at cycle %0d, the model gives %b", in_ready_pin, cycle, in_ready));
+      if (accept && beat.message == null)
+        fail("a packet other than a message entered the ingress");
+
+      // WRITE QUEUE OCCUPANCY
+      for (int k = 0; k < 8; k++) begin
+        int pay_count = pay_queued[k] + (w_pay_valid && w_pay_bank == k) + (c_pay_valid && c_pay_bank == k);
+        int desc_count = desc_queue[k].size() + (w_desc_valid && w_desc_bank == k) + (c_desc_valid && c_desc_bank == k);
+        payload_full[k] = pay_count >= 2;
+        descriptor_full[k] = desc_count >= 4;
+      end
+
+      // DRAIN
+      use_ahead = !cur_valid && ahead_valid;
+      cur_header = header_left != 0;
+      read_header = use_ahead || cur_header;
+      read_last = !use_ahead && !cur_header && payload_left == 1;
+      ahead_hit = 0;
+      descriptor_hit = 0;
+      for (int k = 0; k < 8; k++)
+        foreach (desc_queue[k][i]) begin
+          if (desc_queue[k][i] == ahead_buffer)
+            ahead_hit = 1;
+          if (desc_queue[k][i] == cur_buffer)
+            descriptor_hit = 1;
+        end
+      payload_hit = pay_queued[payload_bank] && pay_entry[payload_bank] == cur_buffer;
+      if (cur_valid)
+        read_valid = !(cur_header ? descriptor_hit : payload_hit);
+      else
+        read_valid = ahead_valid && !ahead_hit;
+      take = read_valid && use_ahead;
+      drain_low = !cur_valid || reads_left <= 4;
+      finish = read_valid && read_last;
+      ahead_header = (ahead_msgs + 7) / 8;
+
+      // ARBITER
+      in_head = new[buffers];
+      head_busy = 0;
+      filling_any = 0;
+      ready_any = 0;
+      winner = -1;
+      for (int b = 0; b < buffers; b++) begin
+        bit candidate = dry_mode ? (held[b] && !closed[b]) : (eligible[b] && !picked[b]);
+        in_head[b] = buffer_epoch[b] == head_epoch;
+        if (held[b] && !picked[b] && in_head[b])
+          head_busy = 1;
+        if (held[b] && !closed[b])
+          filling_any = 1;
+        if (eligible[b] && !picked[b])
+          ready_any = 1;
+        if (candidate) begin
+          if (winner < 0 || opened_at[b] < opened_at[winner])
+            winner = b;
+          else if (opened_at[b] == opened_at[winner])
+            fail($sformatf("buffers %0d and %0d have no known age order", winner, b));
+        end
+      end
+      pick = !ahead_valid && !dry_mode && ready_any;
+      winner_dest = (winner < 0) ? 0 : buffer_dest[winner];
+      winner_fill = (winner < 0) ? 0 : buffer_fill[winner];
+      winner_msgs = (winner < 0) ? 0 : buffer_msgs[winner];
+
+      // ASSEMBLER
+      m = d_beat.message;
+      first = d_beat.first;
+      dest = (m != null) ? m.pdest : 0;
+      length = (m != null) ? m.length : 1;
+      fence = first && m != null && m.word[13];
+      fits = dest_filling[dest] && dest_fill[dest] + length <= depth;
+      need_new = !fits || fence;
+      held_two = dest_held[dest] >= 2;
+      spare_valid = spare_count != 0;
+      free_index = lowest(free);
+      refill = spare_count != 2 && free_index >= 0;
+      if (need_new)
+        first_ok = spare_valid && !held_two && !payload_full[spare0 % 8] && !descriptor_full[0];
+      else
+        first_ok = !payload_full[dest_bank[dest]] && !descriptor_full[dest_msgs[dest] % 8];
+      message_accept = d_valid && (first ? first_ok : !payload_full[message_bank]);
+      take_first = message_accept && first;
+      take_next = message_accept && !first;
+      opening = take_first && need_new;
+      joining = take_first && !need_new;
+      fence_event = take_first && fence;
+      bump = fence_event && opened_in_current;
+      open_epoch = (fence && opened_in_current) ? (current_epoch + 1) % 128 : current_epoch;
+      join_close = dest_fill[dest] + length >= fill_limit;
+      open_close = length >= fill_limit;
+      selected_buffer = dest_buffer[dest];
+      target = need_new ? spare0 : selected_buffer;
+      slot_bank = need_new ? spare0 % 8 : dest_bank[dest];
+      word = need_new ? 0 : dest_msgs[dest];
+      next_fill = need_new ? length : dest_fill[dest] + length;
+      next_msgs = need_new ? 1 : dest_msgs[dest] + 1;
+      close_selected = take_first && dest_filling[dest] && (need_new || join_close);
+      open_buffer_next = spare0;
+      stall_next = d_valid && first && need_new && (held_two || (!spare_valid && free_index < 0));
+
+      // DRY LINK RULE
+      loaded_next = stall_window != 0 && held_count >= 16;
+      dry_next = (stall || loaded) && drain_low && !ahead_valid && !ready_any && holdoff == 0 && !dry_mode;
+
+      // INGRESS
+      head_valid = skid.size() > 0 || port_valid;
+      head = (skid.size() > 0) ? skid[0] : port_beat;
+      consume = d_valid && message_accept;
+      load = head_valid && (!d_valid || consume);
+      take_queue = load && skid.size() > 0;
+      take_port = load && skid.size() == 0;
+      port_push = port_valid && skid.size() < 2 && !take_port;
+
+      // CONDITIONS
+      if (read_valid)
+        reads++;
+      fifo_level = int'(reads - pin_beats);
+      if (fifo_level > worst_fifo)
+        worst_fifo = fifo_level;
+      if (fifo_level > fifo_limit)
+        fail($sformatf("%0d reads issued that the pins have not shown at cycle %0d, so the lane FIFO may lack room (limit %0d)",
+                       fifo_level, cycle, fifo_limit));
+
+      // COUNTS
+      if (pick) begin
+        expected_dest.push_back(winner_dest);
+        expected_batch.push_back(contents[winner]);
+        expected_count++;
+      end
+      if (dry_valid)
+        dry_closes++;
+      if (held_count + open_valid - release_valid == buffers && held_count != buffers)
+        full_count++;
+      if (loaded_next && held_count == buffers)
+        full_count_loads++;
+      if (dry_next && !stall && loaded && loaded_full)
+        full_count_dry++;
+      if (stall_next && !stall)
+        stalls++;
+
+      // WRITE QUEUES
+      // Reads and writes reach the queues one edge after they leave the centre.
+      for (int k = 0; k < 8; k++) begin
+        bit busy = r_valid && !r_header && r_bank == k;
+        bit push = w_pay_valid && w_pay_bank == k;
+        bit pop = !busy && pay_queued[k];
+        bit left = pay_queued[k] && !pop;
+        if (push && (busy || pay_queued[k])) begin
+          if (left)
+            fail($sformatf("payload write queue %0d overflows", k));
+          pay_entry[k] = w_pay_buffer;
+          left = 1;
+        end
+        pay_queued[k] = left;
+      end
+      for (int k = 0; k < 8; k++) begin
+        bit busy = r_valid && r_header;
+        bit push = w_desc_valid && w_desc_bank == k;
+        bit enqueue = push && (busy || desc_queue[k].size() > 0);
+        if (!busy && desc_queue[k].size() > 0)
+          void'(desc_queue[k].pop_front());
+        if (enqueue) begin
+          if (desc_queue[k].size() == 4)
+            fail($sformatf("descriptor write queue %0d overflows", k));
+          desc_queue[k].push_back(w_desc_buffer);
+        end
+      end
+      w_pay_valid = c_pay_valid;
+      w_pay_bank = c_pay_bank;
+      w_pay_buffer = c_pay_buffer;
+      w_desc_valid = c_desc_valid;
+      w_desc_bank = c_desc_bank;
+      w_desc_buffer = c_desc_buffer;
+      r_valid = read_valid;
+      r_header = read_header;
+      r_bank = payload_bank;
+      c_pay_valid = message_accept;
+      c_pay_bank = first ? slot_bank : message_bank;
+      c_pay_buffer = first ? target : message_buffer;
+      c_desc_valid = take_first;
+      c_desc_bank = word % 8;
+      c_desc_buffer = target;
+
+      // BUFFERS
+      // Registers of this cycle that later blocks still read are kept here.
+      begin
+        bit picked_old[] = picked;
+        bit held_old[] = held;
+        bit closed_old[] = closed;
+        bit in_message_old = in_message;
+        int message_buffer_old = message_buffer;
+        bit release_old = release_valid;
+        int release_buffer_old = release_buffer;
+        int release_dest_old = release_dest;
+        int spare0_old = spare0;
+        int spare_count_old = spare_count;
+
+        for (int b = 0; b < buffers; b++) begin
+          bit complete = !(in_message_old && message_buffer_old == b);
+          eligible[b] = held_old[b] && closed_old[b] && complete && !picked_old[b] && in_head[b];
+          if (opening && b == spare0_old)
+            held[b] = 1;
+          else if (release_old && b == release_buffer_old)
+            held[b] = 0;
+          if (opening && b == spare0_old)
+            closed[b] = open_close;
+          else if (fence_event || (close_selected && b == selected_buffer) || (close_valid && b == close_buffer))
+            closed[b] = 1;
+          if (release_old && b == release_buffer_old)
+            free[b] = 1;
+          else if (refill && b == free_index)
+            free[b] = 0;
+          if (pick && b == winner)
+            picked[b] = 1;
+          else if (release_old && b == release_buffer_old)
+            picked[b] = 0;
+        end
+        if (count_valid) begin
+          buffer_fill[count_buffer] = count_fill;
+          buffer_msgs[count_buffer] = count_msgs;
+        end
+        if (opening) begin
+          buffer_epoch[spare0_old] = open_epoch;
+          buffer_dest[spare0_old] = dest;
+          contents[spare0_old].delete();
+        end
+        if (take_first)
+          contents[target].push_back(m);
+
+        // destinations
+        for (int d = 0; d < DESTINATIONS; d++) begin
+          bit port_hit = close_valid && close_dest == d && dest_buffer[d] == close_buffer;
+          if (opening && d == dest)
+            dest_filling[d] = !open_close;
+          else if (joining && d == dest)
+            dest_filling[d] = !join_close && !port_hit;
+          else if (fence_event || port_hit)
+            dest_filling[d] = 0;
+          if (release_old && release_dest_old == d)
+            dest_held[d]--;
+        end
+        if (opening)
+          dest_held[dest]++;
+        if (take_first) begin
+          dest_buffer[dest] = target;
+          dest_fill[dest] = next_fill;
+          dest_msgs[dest] = next_msgs;
+          dest_bank[dest] = (slot_bank + length) % 8;
+        end
+
+        // spares
+        if (refill && (spare_count_old == 0 || (spare_count_old == 1 && opening)))
+          spare0 = free_index;
+        else if (opening)
+          spare0 = spare1;
+        if (refill)
+          spare1 = free_index;
+        spare_count = spare_count_old + refill - opening;
+      end
+
+      // EPOCHS AND THE MESSAGE IN PROGRESS
+      if (!head_busy && head_epoch != current_epoch)
+        head_epoch = (head_epoch + 1) % 128;
+      if (bump)
+        current_epoch = (current_epoch + 1) % 128;
+      if (opening)
+        opened_in_current = 1;
+      else if (bump)
+        opened_in_current = 0;
+      if (take_first) begin
+        in_message = length != 1;
+        message_remain = length - 1;
+        message_buffer = target;
+        message_bank = (slot_bank + 1) % 8;
+      end
+      else if (take_next) begin
+        in_message = message_remain != 1;
+        message_remain--;
+        message_bank = (message_bank + 1) % 8;
+      end
+      count_valid = take_first;
+      count_buffer = target;
+      count_fill = next_fill;
+      count_msgs = next_msgs;
+
+      // ARBITER REGISTERS
+      if (open_valid)
+        opened_at[open_buffer] = opens++;
+      loaded_full = loaded_next && held_count == buffers;
+      loaded = loaded_next;
+      held_count = held_count + open_valid - release_valid;
+      open_valid = opening;
+      open_buffer = open_buffer_next;
+      stall_window = stall ? 1023 : (stall_window > 0 ? stall_window - 1 : 0);
+      stall = stall_next;
+      holdoff = dry_mode ? 6 : (holdoff > 0 ? holdoff - 1 : 0);
+      close_valid = dry_valid;
+      close_dest = dry_dest;
+      close_buffer = dry_buffer;
+      dry_valid = dry_mode && filling_any;
+      dry_mode = dry_next;
+      dry_buffer = (winner < 0) ? 0 : winner;
+      dry_dest = winner_dest;
+
+      // DRAIN REGISTERS
+      release_valid = finish;
+      release_buffer = cur_buffer;
+      release_dest = cur_dest;
+      if (take) begin
+        cur_valid = 1;
+        cur_buffer = ahead_buffer;
+        cur_dest = ahead_dest;
+        header_left = ahead_header - 1;
+        payload_left = ahead_fill;
+        payload_bank = ahead_buffer % 8;
+        reads_left = ahead_header + ahead_fill - 1;
+      end
+      else begin
+        if (finish)
+          cur_valid = 0;
+        if (read_valid) begin
+          reads_left--;
+          if (cur_header)
+            header_left--;
+          else begin
+            payload_left--;
+            payload_bank = (payload_bank + 1) % 8;
+          end
+        end
+      end
+      if (pick) begin
+        ahead_buffer = winner;
+        ahead_dest = winner_dest;
+        ahead_fill = winner_fill;
+        ahead_msgs = winner_msgs;
+      end
+      ahead_valid = pick || (ahead_valid && !take);
+
+      // INGRESS REGISTERS
+      in_ready = skid.size() + port_valid + accept <= 2;
+      if (load) begin
+        d_valid = 1;
+        d_beat = head;
+      end
+      else if (consume)
+        d_valid = 0;
+      if (take_queue)
+        void'(skid.pop_front());
+      if (port_push)
+        skid.push_back(port_beat);
+      if (accept) begin
+        port_valid = 1;
+        port_beat = beat;
+      end
+      else if (take_port || port_push)
+        port_valid = 0;
+    endfunction
+
+    // Compares one batch at the pins with the next batch picked.
+    function void batch_at_pins(cmb_message batch[$]);
+      string seen;
+      string predicted;
+      bit same;
+      if (!active || broken)
+        return;
+      if (expected_batch.size() == 0) begin
+        fail($sformatf("batch of %0d messages for destination %0d at the pins, none picked", batch.size(), batch[0].pdest));
+        return;
+      end
+      same = batch.size() == expected_batch[0].size() && batch[0].pdest == expected_dest[0];
+      seen = "";
+      predicted = "";
+      foreach (batch[i]) begin
+        seen = {seen, $sformatf(" %0d", batch[i].id)};
+        if (i < expected_batch[0].size() && batch[i] != expected_batch[0][i])
+          same = 0;
+      end
+      foreach (expected_batch[0][i])
+        predicted = {predicted, $sformatf(" %0d", expected_batch[0][i].id)};
+      if (!same) begin
+        fail($sformatf("batch %0d at the pins is destination %0d with messages%s, predicted destination %0d with messages%s",
+                       matched + 1, batch[0].pdest, seen, expected_dest[0], predicted));
+        return;
+      end
+      void'(expected_dest.pop_front());
+      void'(expected_batch.pop_front());
+      matched++;
+    endfunction
+
+    function void stop();
+      if (active && !broken && expected_batch.size() > 0)
+        fail($sformatf("%0d picked batches never reached the pins", expected_batch.size()));
+      active = 0;
+    endfunction
+  endclass
+
 endpackage

@@ -16,6 +16,7 @@ module nosing_cmb_tb;
   real time_limit = 300000.0;            // ns
 
   cmb_ref_model model;
+  cmb_close_model close_model;
   cmb_random rng;                        // stimulus
   cmb_random noise;                      // idle data and back-pressure
   bit bench_ready = 0;
@@ -46,6 +47,7 @@ module nosing_cmb_tb;
       if (bench_ready && armed) begin
         ingress_sample();
         completion_sample();
+        close_sample();
       end
       core_clk = 1;
       core_rise = $realtime;
@@ -157,6 +159,8 @@ module nosing_cmb_tb;
   realtime progress_time = 0;
   realtime beat_time = 0;                // acceptance of the last beat
   realtime beat_spacing = 0;             // from the beat accepted before it
+  bit sample_accept = 0;                 // beat taken at the coming edge
+  close_beat_t sample_beat;
 
   always @(negedge core_clk) begin : ingress_drive
     if (bench_ready) begin
@@ -181,6 +185,7 @@ module nosing_cmb_tb;
   end
 
   function automatic void ingress_sample();
+    sample_accept = 0;
     if (core_rst_n !== 1'b1) begin
       if (in_ready !== 1'b0)
         fail("in_ready is not 0 while core_rst_n is asserted");
@@ -192,6 +197,10 @@ module nosing_cmb_tb;
     else if (tx_packet != null && in_valid === 1'b1 && in_ready === 1'b1) begin
       bit done;
       done = model.accept_beat(tx_packet, in_hdr, in_data);
+      sample_accept = 1;
+      sample_beat.first = tx_beat == 0;
+      if (tx_beat == 0)
+        sample_beat.message = (in_hdr[8:5] == TYPE_WRITE || in_hdr[8:5] == TYPE_READ) ? null : model.in_order[$];
       progress_time = $realtime;
       beat_spacing = $realtime - beat_time;
       beat_time = $realtime;
@@ -821,6 +830,7 @@ module nosing_cmb_tb;
     batch_log.push_back(record);
     if (batch_log.size() > 4096)
       void'(batch_log.pop_front());
+    close_model.batch_at_pins(batch_messages);
     model.batch_done(batch_messages);
     batches++;
     phy_ack_pending++;
@@ -1227,6 +1237,58 @@ module nosing_cmb_tb;
       fail($sformatf("dry-link closes %0.3f ns apart, less than eight core cycles", closest));
   endfunction
 
+  // CLOSE MODEL
+
+  longint close_pin_base = 0;
+
+  function automatic void close_sample();
+    if (core_rst_n === 1'b1)
+      close_model.step(sample_accept, sample_beat, in_ready, phy_beats - close_pin_base);
+  endfunction
+
+  // Round robin over every destination with a fence on 90 to 100% of the
+  // messages, so nearly every batch is its own epoch. Most messages are one
+  // beat, and such batches leave two beats every three core cycles, below the
+  // link rate, so the lane FIFO never runs short of room. The ingress outruns
+  // the drain and holds every buffer again and again, and idle cycles between
+  // messages leave the stall register at 0 now and then while the window is
+  // open. The eligibility lag after each epoch then makes the dry-link rule
+  // due, sometimes only through a held count of 64.
+  task automatic close_order_phase(int messages);
+    int fence_percent = 0;
+    apply_reset(1, 0, 0, 40.0);
+    write_register(ADDR_FILL, 0);
+    write_register(ADDR_TIMEOUT, 0);
+    wait_tx_idle();
+    #(200.0);
+    close_pin_base = phy_beats;
+    close_model.start(24);
+    for (int i = 0; i < messages; i++) begin
+      cmb_packet packet;
+      if (i % 200 == 0)
+        fence_percent = rng.range(90, 100);
+      wait_tx_queue_below(8);
+      packet = make_message(i % DESTINATIONS, rng.chance(15) ? rng.range(2, 4) : 1, rng.chance(fence_percent));
+      if (rng.chance(40))
+        packet.gap_before[0] = rng.range(1, 3);
+      send(packet);
+    end
+    send(make_message(0, 1, 1));
+    wait_tx_idle();
+    #(2500.0);
+    close_model.stop();
+    model.note($sformatf("close model: %0d batches predicted, %0d matched at the pins, %0d dry-link closes predicted",
+                         close_model.expected_count, close_model.matched, close_model.dry_closes));
+    model.note($sformatf("close model: held count at %0d %0d times, %0d loads from that count, %0d dry modes due to them alone, %0d waits for a buffer, at most %0d reads ahead of the pins",
+                         model.buffers, close_model.full_count, close_model.full_count_loads, close_model.full_count_dry,
+                         close_model.stalls, close_model.worst_fifo));
+    if (close_model.full_count < 200 || close_model.dry_closes < 200)
+      fail($sformatf("close model: the phase held every buffer %0d times and closed %0d buffers on a dry link, fewer than 200",
+                     close_model.full_count, close_model.dry_closes));
+    if (model.buffers == 64 && close_model.full_count_dry == 0)
+      fail("close model: no dry mode came from a held count of 64 alone");
+  endtask
+
   task automatic test_batching();
     profile_t pr;
     cmb_packet packet;
@@ -1522,6 +1584,10 @@ module nosing_cmb_tb;
     send_messages(pr, 200);
     write_register(ADDR_FILL, 127);
     send_messages(pr, 200);
+    settle();
+
+    phase("batch order predicted from the accepted beats under fence-heavy load");
+    close_order_phase(6000);
     settle();
 
     check_batch_count();
@@ -2529,6 +2595,7 @@ module nosing_cmb_tb;
     rng = new(seed);
     noise = new(seed + 7919);
     model = new;
+    close_model = new(model);
     core_offset = rng.range(0, 800) / 1000.0;
     link_offset = rng.range(0, 999) / 1000.0;
     credit_offset = rng.range(0, 1999) / 1000.0;
