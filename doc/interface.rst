@@ -111,6 +111,12 @@ A batch is one buffer's content: the header beats, then the payload beats.
 - Closed batches are sent oldest first, by the time their first beat was
   accepted, subject to the order rules above.
 
+The close after a dry link follows the core-cycle rules of the specification
+(Close and pick by core cycle) exactly. While the lane FIFO never runs short
+of room and no buffer closes on age, the beats accepted at the ingress after a
+core reset therefore fix every batch and the batch order at the lanes, and the
+testbench checks both against that prediction.
+
 The full link rate is promised for ``FILL`` of 16 beats or more while every busy
 destination can hold two buffers, which at 64 buffers means all 32 destinations
 and at 32 buffers 16 of them at a time. Below ``FILL`` = 16 the header beats
