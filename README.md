@@ -114,18 +114,18 @@ every own check on both designs, each seen to fail on its bad case.
 
 Open and known:
 
-- Mutant 24 of the main draw survives in both designs, so the target of
-  catching it is not met. It is bit 6 of the arbiter's held-buffer count,
-  stuck at 0. It is reachable: the close reads the held count of the cycle
-  before, which can be 64 at the end of a fence epoch, and a probe of the bench
-  found the case and lane pins that differ from the RTL's (run r15). The bench
-  passes on both, since its reference model accepts any legal batching, and a
-  case that catches the mutant needs the core cycle in which a close is due,
-  which the specification does not state exactly enough for a bench model.
-  The bench is locked, so no case was written.
+- Mutant 24 of the main draw (bit 6 of the arbiter's held-buffer count, stuck
+  at 0) survives in release 1.6, as the targets above show. The tree's bench
+  now catches it in both designs: `test=batching` ends with a fence-heavy phase
+  after a core reset in which the testbench predicts each batch and the batch
+  order at the lanes from the accepted beats, by the core-cycle rules of the
+  specification (Close and pick by core cycle). Sign-off's mutant check on the
+  tree gives 29 of 30 and control 20 of 20 for both configurations, with
+  mutant 22 the only survivor. No release has been built with it yet, and the
+  gate-level runs of the new phase are still to be seen.
 - Mutant 22, descriptor bank 2's write enable stuck at 1, is proved to change
   no lane FIFO write (`formal/mutant_desc_write.sby`), and sign-off still
-  counts it as a survivor. The derivative's draw has the same two survivors.
+  counts it as a survivor. The derivative's draw has the same survivor.
 - The spare reach of 20 um holds for every register that keeps 73.7 ps at SS.
   In the derivative 142 registers (1.13%) keep less, within the 5% that the plan allows, and 2 to 8 of them a spare type lie beyond their own reach, the farthest `u_assembler.cur_row[5]` (47.6 ps, 13.2 um) at 17.5 um from an `OAI21x1`. A change on such a register takes the nearest group, and its
   own stage times the path. A cover by pattern of the tight registers (run
