@@ -273,11 +273,10 @@ The same rules give the details that decide a batch order:
 - The held count lags an open by one cycle but not a release. At 64 buffers it
   reads 64 for one cycle when the count reaches 64 in the cycle a release is
   signalled, and ``loaded`` then reads that value in the next cycle.
-- The age matrix of a buffer is written at the edge after its held bit, so in
-  the cycle its held bit first reads 1 it still carries the age of its
-  previous open. A dry mode in that cycle leaves the buffer out, and closes
-  nothing if it is the only filling one. Release 1.6 took it as older than
-  every buffer opened since its previous open (design review, R71).
+- The age matrix of a buffer is written at the edge after its held bit. In the
+  cycle after a buffer opens it still carries the age of its previous open, so
+  a dry mode in that cycle treats it as older than every buffer opened since
+  then.
 
 The prediction holds under these conditions, and the testbench checks each of
 them while it runs:

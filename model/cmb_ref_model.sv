@@ -842,14 +842,12 @@ package cmb_ref_model_pkg;
       filling_any = 0;
       ready_any = 0;
       winner = -1;
-      // A buffer in the cycle of its open is no candidate for a dry-link close.
       for (int b = 0; b < buffers; b++) begin
-        bit filling = held[b] && !closed[b] && !(open_valid && open_buffer == b);
-        bit candidate = dry_mode ? filling : (eligible[b] && !picked[b]);
+        bit candidate = dry_mode ? (held[b] && !closed[b]) : (eligible[b] && !picked[b]);
         in_head[b] = buffer_epoch[b] == head_epoch;
         if (held[b] && !picked[b] && in_head[b])
           head_busy = 1;
-        if (filling)
+        if (held[b] && !closed[b])
           filling_any = 1;
         if (eligible[b] && !picked[b])
           ready_any = 1;
