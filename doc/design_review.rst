@@ -21,8 +21,7 @@ specification's Speed grade section with the trial at placement and the first
 clock tree trials, runs r16a to r16e), made before the release's layout was
 chosen. R65 to R70 are the findings of a review of release 1.6's plan for the
 wide-payload derivative (the specification's derivative section with trials
-r17a and r17b), made before its layout was chosen. R71 on are faults of
-release 1.6's RTL that the testbench of release 1.7 found. The targets that rows R37
+r17a and r17b), made before its layout was chosen. The targets that rows R37
 to R58 name for release 1.2 and 1.4 stand
 at those releases' commits. Each fault is
 fixed in the specification and covered by the test or run named in the last
@@ -676,21 +675,3 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        of the lower use was not isolated.
      - ``make congestion-map`` on both designs and sign-off ``ir`` of the
        derivative in run r17
-   * - R71
-     - The age matrix takes a buffer's open at the edge after its held bit,
-       so in the cycle of the open its row still ranks it by its previous
-       open. A dry-link close in that cycle took the buffer just opened as
-       the oldest filling one: in ``test=order`` at 11,313.5 ns it closed
-       buffer 18, opened in that cycle, while buffers 0 to 17 were filling,
-       and left a batch of one message. A probe of release 1.6's RTL saw it
-       77 times in ``test=stress``, 9 in ``test=order`` and 4 in
-       ``test=reset``, and never in ``test=workload``. The bench's close
-       prediction, written from the rule that the oldest filling buffer
-       closes, fails on that RTL.
-     - minor
-     - The dry-link close leaves out a buffer in the cycle it opens. The
-       RTL equivalence to release 1.5 takes out exactly this change. Both
-       designs are built and signed off again.
-     - ``test=batching`` (close prediction) on the RTL of ``110a8c7``, which
-       fails, and on release 1.7's RTL, which passes; ``make
-       rtl-equivalence``; run r18

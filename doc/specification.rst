@@ -127,9 +127,7 @@ A buffer is filling from its first message until it is closed. It is closed:
 - on a dry link, when nothing is eligible, nothing is picked ahead and the
   drain has at most four reads left, while the ingress holds a message for
   want of a buffer, or has held one in the last 1,024 core cycles and at least
-  16 buffers are held. The oldest filling buffer is then closed. A buffer
-  that opens in that cycle is left out, since its age is recorded at the
-  next edge (design review, R71).
+  16 buffers are held. The oldest filling buffer is then closed.
 
 A dry-link close needs a loaded ingress. While a message waits for a buffer no
 filling buffer can grow, so closing one costs nothing. After a long wait many
