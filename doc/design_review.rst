@@ -21,7 +21,10 @@ specification's Speed grade section with the trial at placement and the first
 clock tree trials, runs r16a to r16e), made before the release's layout was
 chosen. R65 to R70 are the findings of a review of release 1.6's plan for the
 wide-payload derivative (the specification's derivative section with trials
-r17a and r17b), made before its layout was chosen. The targets that rows R37
+r17a and r17b), made before its layout was chosen. R71 is a fault of release
+1.6's RTL found while the close model of release 1.7's testbench was written
+from the RTL. It stays open in release 1.7, whose RTL is release 1.6's, and
+its fix is planned for the next layout job. The targets that rows R37
 to R58 name for release 1.2 and 1.4 stand
 at those releases' commits. Each fault is
 fixed in the specification and covered by the test or run named in the last
@@ -675,3 +678,20 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        of the lower use was not isolated.
      - ``make congestion-map`` on both designs and sign-off ``ir`` of the
        derivative in run r17
+   * - R71
+     - The age matrix takes a buffer's open at the edge after its held bit,
+       so in the cycle of the open its row still ranks it by its previous
+       open. A dry-link close in that cycle can take the buffer just opened
+       as the oldest filling one and leave a batch of one message. A monitor
+       in a copy of release 1.6's RTL saw it in ``test=order`` at
+       11,313.5 ns (buffer 18 closed in the cycle it opened, with buffers 0
+       to 17 filling), 9 times in that run, 77 times in ``test=stress`` and
+       4 times in ``test=reset``, and never in ``test=workload``. The pins
+       stay legal, since batching across destinations is free.
+     - minor
+     - Open. The specification states the behaviour and the close model of
+       ``test=batching`` follows it. The next layout job leaves a buffer out
+       of the dry-link close in the cycle it opens (specification, Next
+       layout job). Trials r18a and r18b built and signed off both designs
+       with that change outside the release.
+     - Monitor and trials in run r18

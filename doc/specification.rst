@@ -127,7 +127,9 @@ A buffer is filling from its first message until it is closed. It is closed:
 - on a dry link, when nothing is eligible, nothing is picked ahead and the
   drain has at most four reads left, while the ingress holds a message for
   want of a buffer, or has held one in the last 1,024 core cycles and at least
-  16 buffers are held. The oldest filling buffer is then closed.
+  16 buffers are held. The oldest filling buffer is then closed, except
+  that a buffer in the cycle of its open can be taken for it (design review,
+  R71, open).
 
 A dry-link close needs a loaded ingress. While a message waits for a buffer no
 filling buffer can grow, so closing one costs nothing. After a long wait many
@@ -274,7 +276,8 @@ The same rules give the details that decide a batch order:
 - The age matrix of a buffer is written at the edge after its held bit. In the
   cycle after a buffer opens it still carries the age of its previous open, so
   a dry mode in that cycle treats it as older than every buffer opened since
-  then.
+  then. This is a fault (design review, R71), kept in release 1.7 and to be
+  fixed in the next layout job, and the prediction follows it until then.
 
 The prediction holds under these conditions, and the testbench checks each of
 them while it runs:
