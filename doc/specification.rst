@@ -1507,8 +1507,9 @@ Placed cells (run r17)              60,646           62,650
 Next layout job
 ---------------
 
-Release 1.7 keeps both layouts of release 1.6. Two findings on them are
-settled here and carried out by the next job that builds a layout.
+Release 1.7 keeps both layouts of release 1.6. Two findings of the review of
+release 1.6 and the fault R71 are settled here and carried out by the next job
+that builds a layout.
 
 Hold repair after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1553,6 +1554,34 @@ wires than the first pass, and it repeats while an endpoint reads under the
 margin, at most three times. Raising the single pass's margin is not the fix,
 since 13.5 ps doubled the hold buffers in run r17b. The aim of 12 ps stays,
 which leaves sign-off about 8 ps.
+
+Dry-link close in the cycle of an open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next layout job fixes R71 in the arbiter: in the cycle a buffer opens, the
+dry-link close leaves it out of the filling buffers it chooses from, and
+closes nothing if it is the only one. The change is an AND of each filling
+bit with the inverse of a decode of the open buffer. The RTL equivalence to
+release 1.5 then takes this change out through a patch, and the close model
+of ``test=batching`` drops the stale age.
+
+Trials r18a and r18b built both designs with the change, outside the release:
+
+- r18a, with release 1.6's flow: sign-off's layout and timing checks passed on
+  both designs (setup +32.1 ps at SS and hold +8.1 ps at FF in release 1.5,
+  +40.5 and +5.2 ps in the derivative, power 144.95 and 132.14 mW). The
+  derivative failed ``make spare-reach``. Repair and detailed placement had
+  moved ``u_assembler.c_pay_data[11]`` 14.1 um after the spare cover, to
+  20.1 um from the nearest group of each type. Sixteen registers of the
+  payload path moved more than 5 um in those two steps.
+- r18b adds a group after detailed placement for each register beyond 20 um
+  of a spare type, centred on it. The derivative took one group, 84 in all
+  with 1,275 cells (2.04% of its cells), and every own check passed. Release
+  1.5 took none. Sign-off was not run on r18b.
+- Sign-off's mutant check on the changed RTL with release 1.6's testbench left
+  mutants 8 (a slot enable of descriptor bank 6's write queue) and 19
+  surviving beside 22 and 24, since the runs that caught them saw other
+  traffic. The next job runs the check again with release 1.7's testbench.
 
 Cell name of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
