@@ -692,6 +692,7 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
      - Open. The specification states the behaviour and the close model of
        ``test=batching`` follows it. The next layout job leaves a buffer out
        of the dry-link close in the cycle it opens (specification, Next
-       layout job). Trials r18a and r18b built and signed off both designs
-       with that change outside the release.
+       layout job). Trials r18a and r18b built both designs with that
+       change outside the release and ran sign-off's layout and timing
+       checks on r18a.
      - Monitor and trials in run r18
