@@ -13,7 +13,11 @@ release notes, unless a paragraph names another run. Release 1.5 is the
 1.25 GHz speed grade. Its outline, pins, port budgets, supplies and the link,
 lane and credit clocks are release 1.4's, so it drops into the same slot.
 Release 1.6 adds the wide-payload derivative, which the last section but two
-describes, for the same slot.
+describes, for the same slot. Release 1.7 keeps both layouts and views of
+release 1.6, and run r18 built the same layouts again. Its interface states
+when each port acts after a reset release (Resets, Release timing) and which
+``crx_ack`` strobes after a credit release are counted, both as the block has
+always behaved.
 
 Outline and pins
 ----------------

@@ -1,6 +1,97 @@
 Nosing-CMB release notes
 ========================
 
+Release 1.7
+-----------
+
+Release 1.7 changes the testbench, the reference model and the documents. The
+RTL, constraints and flow are release 1.6's (commit ``110a8c7``), and so are
+both layouts, which run r18 built again from a clean checkout. Nothing that an
+integrator or software sees changes, and the views equal release 1.6's.
+
+The release commit is ``6bc9d61``. Every figure below comes from run r18 on a
+clean checkout of that commit with empty build and home folders: ``make
+signoff SIGNOFF_FLAGS=--record``, which signs off both designs, ``make views``
+and ``make WIDE=1 views``, and ``signoff run --release`` on
+``signoff/nosing_cmb.toml`` and ``signoff/nosing_cmb_wide.toml``. The run
+record is ``runs/r18_bench.rst``.
+
+Release 1.7 is signed off, with both designs. ``make signoff`` on the clean
+checkout ended with SIGNOFF PASS for both configurations (29 checks passed
+each, the goals among them), every own check passed on both layouts, and both
+power breakdowns matched the sign-off's totals. The release runs then ended
+with::
+
+   SIGNOFF PASS nosing_cmb: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS nosing_cmb_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing stands in ``signoff/pending``. Both routed designs equal run r17's,
+DEF for DEF, so release 1.6's layouts and views stand.
+
+What changed
+~~~~~~~~~~~~
+
+- Reset release: the interface (Resets, Release timing) gives for each reset
+  the edge on which its domain leaves reset and the earliest and latest edge
+  at which ``in_ready``, ``cpl_valid``, the credit sample and the first beat
+  act, and the specification the crossings behind each. ``test=reset`` and
+  ``test=reset_sweep`` check every release at the pins against bounds built
+  from their own clock edges (17 and 337 releases), and ``test=reset`` checks
+  the acknowledge count at the credit release edge by edge. A domain that
+  leaves reset one edge early or late fails: probes of the first stage of
+  each reset synchronizer stuck at 1 (the link's is mutant 19) failed every
+  seed from 1 to 10 of both runs.
+- Held-buffer count: the specification (Close and pick by core cycle) states
+  the close, pick and drain per core cycle, and a cycle model predicts every
+  batch and the batch order at the lanes in a fence-heavy phase at the end of
+  ``test=batching`` (6,001 batches, 1,819 dry-link closes, all 64 buffers held
+  1,937 times). Mutant 24 fails it. The specification gives the reason for
+  this choice over a check of the count inside the design.
+- Interface, Credits: the strobes left uncounted after a credit release are
+  those sampled on its first two ``crx_clk`` edges. The earlier text said the
+  first three cycles, which the RTL never did, and the reset run now tests it.
+- Design review R71 (open): a dry-link close in the cycle a buffer opens can
+  take that buffer as the oldest filling one. No check fails on it, so the
+  RTL stays release 1.6's, and the specification and interface state it.
+- The findings of the review of release 1.6 are settled in the
+  specification's "Next layout job": the cause and fix of the routed ECO's
+  hold shortfall, the derivative's own cell name, and the fix of R71 with
+  its trials. The integration notes say how the two designs' views are told
+  apart.
+
+=========================================== ========================== ====================== ======================
+Target                                      Limit                      Derivative (r18)       Release 1.5 (r18)
+=========================================== ========================== ====================== ======================
+Mutants, main draw                          only mutant 22 survives    29 of 30               29 of 30
+Mutants, control                            70%                        20 of 20               20 of 20
+Mutant 19 (link reset synchronizer)         caught by the reset runs   every seed 1 to 10     every seed 1 to 10
+Mutant 24 (held-buffer count bit 6)         caught                     ``test=batching``      ``test=batching``
+Coverage, lines and branches                90%                        99.75%, 99.11%         99.75%, 99.11%
+Bench runs at 64 and at 32 buffers          all pass, under 40 s       12 and 12              12 and 12 (19.1 s)
+Link rate, close to header                  99.9%, 10.58 ns            100.000%, 9.58 ns      100.000%, 9.58 ns
+Setup, ``func``, SS and FF                  met with OCV               +46.8 ps, +61.9 ps     +34.8 ps, +59.2 ps
+Hold, both modes                            met                        +6.8 ps (FF)           +7.9 ps (FF)
+Power in the workload                       136 mW, 158 mW             131.9 mW               144.5 mW
+CI, both designs beside run r18             30 minutes                 26 min 19 s            the same run
+=========================================== ========================== ====================== ======================
+
+Every layout figure of release 1.6's table below holds for release 1.7.
+
+Open and listed items
+~~~~~~~~~~~~~~~~~~~~~
+
+- R71 is open, with its fix planned and tried (trials r18a and r18b). In
+  release 1.7 a dry-link close can leave a batch of one message where the
+  oldest filling buffer should have closed. The pins stay legal.
+- Mutant 22 is proved harmless and still counted as a survivor.
+- After a link reset alone the late bound on ``in_ready`` applies to about one
+  release in eight, and the first beat's late bound rests on a practical
+  condition (a batch on the link and credit in the first sample).
+- The routed ECO's hold shortfall (+6.8 and +7.9 ps at sign-off) and the
+  shared cell name stay in the layouts until the next layout job.
+- No scan patterns were generated for either design.
+- Those of release 1.6 below stand, except mutant 24, which is now caught.
+
 Release 1.6
 -----------
 
