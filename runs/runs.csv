@@ -64,3 +64,4 @@ r17d,r17_wide.rst,both designs with the routed ECO at 12 ps and the derivative's
 r17,r17_wide.rst,commit 110a8c7 clean checkout,64,GDS,52606,62650,46.8,46.8,0,6.8,0,0,,61,SIGNOFF PASS for release 1.5 (29) and the derivative (29); release runs 30 and 30 passed; derivative 131.92 mW skew 31.7 ps insertion 300.5 ps 2139 hold buffers 1250 spares (1.13% under 73.7 ps); release 1.5 144.54 mW; release 1.6
 r18a,r18_bench.rst,both designs with the fix of R71 (not released),64,GDS,53253,63033,32.1,32.1,0,8.1,0,0,,61,trial; release 1.5 sign-off layout and timing checks pass (+32.1 ps setup +8.1 ps hold 144.95 mW); derivative +40.5 ps +5.2 ps 132.14 mW but spare reach fails (u_assembler.c_pay_data[11] at 20.1 um after a 14.1 um move in repair); mutants 8 and 19 survive with release 1.6's bench
 r18b,r18_bench.rst,derivative with the fix of R71 and a spare group after detailed placement (not released),64,GDS,52706,,,,,,0,0,,61,trial; one group added (84 groups 1275 spares 2.04%); every own check passes; sign-off not run
+r18,r18_bench.rst,commit 6bc9d61 clean checkout,64,GDS,52606,62650,46.8,46.8,0,6.8,0,0,,61,SIGNOFF PASS for release 1.5 (29) and the derivative (29); release runs 30 and 30; layouts equal to r17 (same final.def); new bench: reset release bounds and the close model; mutants 29 of 30 in both (22 survives); release 1.7
