@@ -148,6 +148,57 @@ global_route -end_incremental
 global_connect
 detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
+# HOLD AFTER THE REROUTE
+# Routing the repaired nets again costs the untouched endpoints beside them 0.4 to 3.0 ps, so a
+# few that met the margin end under it (r17). Those alone are repaired on the new extraction,
+# with the cells that were already there locked, so that only the new and resized cells move and
+# only their nets are routed again. At most three passes.
+proc hold_misses {margin} {
+    set ends {}
+    foreach corner {ss ff} {
+        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                          -endpoint_path_count 1 -corner $corner] {
+            dict set ends [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    dict size $ends
+}
+for {set pass 2} {$pass <= 4} {incr pass} {
+    read_extraction $results/eco_pass$pass.spef
+    set misses [hold_misses $eco_hold_margin]
+    puts [format "eco pass %d: %d endpoints under the hold margin of %.1f ps" $pass $misses $eco_hold_margin]
+    if {$misses == 0} break
+    report_hold_endpoints eco_pass$pass $eco_hold_margin
+
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    set locked {}
+    set moving 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            incr moving
+        }
+    }
+    puts "eco pass $pass: $moving new or resized cells placed, [llength $locked] cells locked"
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $results/reports/eco_pass${pass}_drc.rpt -bottom_routing_layer M2 \
+        -top_routing_layer M7 -verbose 1
+}
+
 write_db $results/eco.odb
 read_extraction $results/eco.spef
+puts [format "eco final: %d endpoints under the hold margin of %.1f ps" [hold_misses $eco_hold_margin] $eco_hold_margin]
 write_summary eco
