@@ -7,6 +7,11 @@ set_thread_count $threads
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+
+# SPARE REACH AFTER REPAIR
+# The setup repair moved a few registers of the payload path 14 to 19 um after the spare cover,
+# one of them to 20.1 um from its nearest group (run r18a), so such registers get a group here.
+source flow/spare_topup.tcl
 check_placement -verbose
 
 # REPORTS
