@@ -163,8 +163,11 @@ proc hold_misses {margin} {
     }
     dict size $ends
 }
+# The port budgets count from the mean clock arrival, which the skew sizing above has moved, so
+# the constraints are read again on each new extraction.
 for {set pass 2} {$pass <= 4} {incr pass} {
     read_extraction $results/eco_pass$pass.spef
+    read_constraints
     set misses [hold_misses $eco_hold_margin]
     puts [format "eco pass %d: %d endpoints under the hold margin of %.1f ps" $pass $misses $eco_hold_margin]
     if {$misses == 0} break
@@ -200,5 +203,6 @@ for {set pass 2} {$pass <= 4} {incr pass} {
 
 write_db $results/eco.odb
 read_extraction $results/eco.spef
+read_constraints
 puts [format "eco final: %d endpoints under the hold margin of %.1f ps" [hold_misses $eco_hold_margin] $eco_hold_margin]
 write_summary eco
