@@ -147,6 +147,7 @@ detailed_placement
 global_route -end_incremental
 global_connect
 detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+write_db $results/eco_pass1.odb
 
 # HOLD AFTER THE REROUTE
 # Routing the repaired nets again costs the untouched endpoints beside them 0.4 to 3.0 ps, so a
@@ -199,6 +200,7 @@ for {set pass 2} {$pass <= 4} {incr pass} {
     global_connect
     detailed_route -output_drc $results/reports/eco_pass${pass}_drc.rpt -bottom_routing_layer M2 \
         -top_routing_layer M7 -verbose 1
+    write_db $results/eco_pass$pass.odb
 }
 
 write_db $results/eco.odb

@@ -193,7 +193,7 @@ hold-classes: $(FLOW_DIR)/final.def
 	$(HOLD_ENV) HOLD_RUN='$(RUN)' HOLD_OUT=$(CHECK_DIR)/hold_classes $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/hold_classes.tcl \
 	    > $(CHECK_DIR)/hold_classes.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/hold_classes.log); exit $$status
 
-# Line 10 of a copy of the last repair stage's report stops after the slack, and budgets of 100
+# Line 10 of a copy of the routed ECO's first report stops after the slack, and budgets of 100
 # and 50 buffers must fail.
 hold-classes-bad: $(FLOW_DIR)/final.def
 	mkdir -p $(CHECK_DIR)

@@ -183,17 +183,25 @@ if {[info exists ::env(HOLD_DATABASE)]} {
 
 # STAGES
 # Each repair stage is compared with the database before it. The routed ECO follows detailed
-# routing, which adds no cells.
+# routing, which adds no cells. Its first pass is saved as eco_pass1, and each later pass that
+# repaired anything as eco_passN with its own endpoint report.
 set stages {
     cts_repair clock_tree
     global_route cts_repair
     eco detail_route
 }
+foreach database {clock_tree cts_repair global_route detail_route} {
+    dict set files $database $results/$database.odb
+}
+dict set files eco $results/eco_pass1.odb
+set previous eco
+for {set pass 2} {[file exists $results/reports/eco_pass${pass}_hold_endpoints.txt]} {incr pass} {
+    dict set stages eco_pass$pass $previous
+    dict set files eco_pass$pass $results/eco_pass$pass.odb
+    set previous eco_pass$pass
+}
 dict for {stage before} $stages {
     dict set reports $stage $results/reports/${stage}_hold_endpoints.txt
-}
-foreach database {clock_tree cts_repair global_route detail_route eco} {
-    dict set files $database $results/$database.odb
 }
 dict set files final $results/final.odb
 set databases [dict keys $files]

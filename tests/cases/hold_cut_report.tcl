@@ -1,6 +1,6 @@
-# A copy of the last repair stage's report whose line 10 stops after the slack, as a report cut
+# A copy of the routed ECO's first report whose line 10 stops after the slack, as a report cut
 # short would. The copy goes to the work folder.
-set stage [lindex [dict keys $reports] end]
+set stage eco
 set lines [read_lines [dict get $reports $stage]]
 lset lines 9 [join [lrange [split [lindex $lines 9] \t] 0 1] \t]
 write_lines $work/${stage}_hold_endpoints.txt $lines
