@@ -1,9 +1,9 @@
 #!/bin/bash
-# Usage: tools/equivalence.sh NETLIST WORK FILE_LIST
+# Usage: tools/equivalence.sh NETLIST WORK FILE_LIST TOP
 set -euo pipefail
 netlist=$(readlink -f "$1")
 file_list=$3
-top=nosing_cmb
+top=$4
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the
 # resolved folder with its inputs one level below.

@@ -1,5 +1,5 @@
-lassign $argv file_list sdc netlist reports buffers
-set_thread_count 8
+lassign $argv file_list sdc netlist reports buffers top
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 
 # LIBRARIES
 set nldm $env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -43,7 +43,7 @@ foreach line [split [read [open $file_list]] \n] {
         }
     }
 }
-set options [list -top nosing_cmb -parameter BUFFERS=$buffers]
+set options [list -top $top -parameter BUFFERS=$buffers]
 foreach folder [lsort -unique $includes] {
     if {$folder ne ""} { lappend options -include $folder }
 }
