@@ -16,16 +16,20 @@ ifeq ($(WIDE),1)
 VARIANT := wide
 VARIANT_DIR := $(BUILD)/wide
 FILE_LIST := rtl/files_wide.f
+DESIGN_FILE := design_wide.json
 CONFIG_NAME := nosing_cmb_wide
 PAYLOAD_MACRO := fakeram_256x128
 else
 VARIANT := base
 VARIANT_DIR := $(BUILD)
 FILE_LIST ?= rtl/files.f
+DESIGN_FILE := design.json
 CONFIG_NAME := nosing_cmb
 PAYLOAD_MACRO := fakeram_256x64
 endif
-export PAYLOAD_MACRO
+# The top module names the netlist, the layout and every view.
+DESIGN_TOP := $(shell sed -n 's/^  "top": "\(.*\)",$$/\1/p' $(DESIGN_FILE))
+export PAYLOAD_MACRO DESIGN_TOP
 
 SYNTH_DIR := $(VARIANT_DIR)/synth
 FLOW_DIR := $(VARIANT_DIR)/flow
@@ -37,7 +41,7 @@ EARLY_DIR := $(BUILD)/signoff/$(CONFIG_NAME).early
 SIGNOFF_DIR := $(BUILD)/signoff/$(if $(filter wide,$(VARIANT)),wide,full)
 FUNCTION_DIR := $(BUILD)/signoff/$(if $(filter wide,$(VARIANT)),wide_function,function)
 POWER_SIGNOFF := $(SIGNOFF_DIR)
-NETLIST := $(SYNTH_DIR)/nosing_cmb.v
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export FLOW_DIR NETLIST
 
 wide-%: FORCE
@@ -66,20 +70,20 @@ endef
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sum: FORCE
-	$(call stamp,$(FILE_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/electrical.sdc constraints/scan_chains.sdc constraints/crossings.sdc,BUFFERS=$(BUFFERS) PAYLOAD_MACRO=$(PAYLOAD_MACRO))
+	$(call stamp,$(FILE_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/electrical.sdc constraints/scan_chains.sdc constraints/crossings.sdc,BUFFERS=$(BUFFERS) PAYLOAD_MACRO=$(PAYLOAD_MACRO) TOP=$(DESIGN_TOP))
 
-$(SYNTH_DIR)/nosing_cmb.v: $(SYNTH_DIR)/inputs.sum
-	$(SYNTH_RUN) $(FILE_LIST) constraints/func.sdc $@.new $(SYNTH_DIR) $(BUFFERS) > $(SYNTH_DIR)/synth.log 2>&1 \
+$(NETLIST): $(SYNTH_DIR)/inputs.sum
+	$(SYNTH_RUN) $(FILE_LIST) constraints/func.sdc $@.new $(SYNTH_DIR) $(BUFFERS) $(DESIGN_TOP) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	mv $@.new $@
 
-synth: $(SYNTH_DIR)/nosing_cmb.v
+synth: $(NETLIST)
 
 # PHYSICAL FLOW
 # Each stage reads the database of the stage before it and writes its own.
 FLOW_STAGES := floorplan pdn scan_swap global_place scan_stitch spares repair detail_place \
                clock_tree cts_repair global_route decap detail_route eco fill final
-floorplan_FROM := $(SYNTH_DIR)/nosing_cmb.v
+floorplan_FROM := $(NETLIST)
 pdn_FROM := $(FLOW_DIR)/floorplan.odb
 scan_swap_FROM := $(FLOW_DIR)/pdn.odb
 global_place_FROM := $(FLOW_DIR)/scan_swap.odb
@@ -99,7 +103,7 @@ STAGE_SCRIPT = $(or $($(1)_SCRIPT),flow/$(1).tcl)
 decap_INPUTS := flow/decap_classes.tcl
 
 $(FLOW_DIR)/%.sum: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),PAYLOAD_MACRO=$(PAYLOAD_MACRO))
+	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),PAYLOAD_MACRO=$(PAYLOAD_MACRO) TOP=$(DESIGN_TOP))
 
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum $$($$*_FROM)
@@ -235,7 +239,7 @@ EQUIV_LOG = $(VARIANT_DIR)/equivalence.log
 .PHONY: equivalence
 equivalence: $(FLOW_DIR)/placed.def
 	@test -f $(EQUIV_NETLIST) || { echo "no netlist at $(EQUIV_NETLIST)"; exit 1; }
-	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) > $(EQUIV_LOG) 2>&1; \
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) $(DESIGN_TOP) > $(EQUIV_LOG) 2>&1; \
 	    status=$$?; tail -n 15 $(EQUIV_LOG); exit $$status
 
 # RTL EQUIVALENCE
@@ -286,7 +290,8 @@ clean-flow:
 
 # FUNCTION
 # The bench runs in Verilator as sign-off builds it; bench32 runs it again at 32 buffers (64-beat
-# buffers) from a copy whose only change is the parameter on the dut.
+# buffers) from a copy whose only change is the parameter on the dut. CMB_DUT names the design's
+# top, as the bench defines of its design file do.
 BENCH_DIR := $(VARIANT_DIR)/bench
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS := -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
@@ -297,11 +302,11 @@ BENCH_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' design.json | tr 
 BENCH_TB := tb/nosing_cmb_tb.sv
 BENCH_MODEL := model/cmb_ref_model.sv
 
-$(BENCH_DIR)/%/sim: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL) tb/macros/*.v
+$(BENCH_DIR)/%/sim: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL) tb/macros/*.v $(DESIGN_FILE)
 	mkdir -p $(@D)
-	if [ $* = b32 ]; then sed 's/^  nosing_cmb dut (/  nosing_cmb #(.BUFFERS(32)) dut (/' $(BENCH_TB) > $(@D)/tb.sv; \
+	if [ $* = b32 ]; then sed 's/^  `CMB_DUT dut (/  `CMB_DUT #(.BUFFERS(32)) dut (/' $(BENCH_TB) > $(@D)/tb.sv; \
 	    grep -q 'BUFFERS(32)' $(@D)/tb.sv; else cp $(BENCH_TB) $(@D)/tb.sv; fi
-	verilator --binary --timing -Wno-fatal -j 4 --top-module nosing_cmb_tb -f $(FILE_LIST) \
+	verilator --binary --timing -Wno-fatal -j 4 --top-module nosing_cmb_tb +define+CMB_DUT=$(DESIGN_TOP) -f $(FILE_LIST) \
 	    $(BENCH_MODEL) $(@D)/tb.sv tb/macros/*.v $(BENCH_CELLS) --Mdir $(@D)/obj -o ../sim > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 

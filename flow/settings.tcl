@@ -1,6 +1,6 @@
 # DESIGN
-set design nosing_cmb
-set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/nosing_cmb.v"}]
+set design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "nosing_cmb"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/$design.v"}]
 set results [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 # The payload macro: fakeram_256x64 in release 1.5, fakeram_256x128 in the wide-payload derivative
 # (specification, Wide-payload derivative), chosen by make.

@@ -1,5 +1,6 @@
 // The wide-payload derivative (specification, Wide-payload derivative): one 256 x 128 payload
-// macro a bank at each end. The other files are those of rtl/files.f.
+// macro a bank at each end, and its own top nosing_cmb_wide. The other files are those of
+// rtl/files.f.
 +define+CMB_WIDE_PAYLOAD
 rtl/cmb_sync.v
 rtl/cmb_reset_sync.v
@@ -25,3 +26,4 @@ rtl/cmb_queue_mirror.v
 rtl/cmb_drain.v
 rtl/cmb_bank_end.v
 rtl/nosing_cmb.v
+rtl/nosing_cmb_wide.v

@@ -5,6 +5,7 @@ BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
 SYNTH_DIR ?= $(BUILD)/synth
 FILE_LIST ?= rtl/files.f
+DESIGN_TOP ?= nosing_cmb
 VIEWS_DIR ?= $(BUILD)/views
 CHECK_DIR ?= $(BUILD)/scripts
 CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/placed.def)
@@ -46,9 +47,9 @@ $(CELL_MODELS): $(KIT_MODELS)
 
 # RESET
 # Each -bad target passes only when its check fails on the broken input, and for that reason.
-xcheck: $(CELL_MODELS) $(SYNTH_DIR)/nosing_cmb.v
+xcheck: $(CELL_MODELS) $(SYNTH_DIR)/$(DESIGN_TOP).v
 	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck -o $(CHECK_DIR)/reset_xcheck
-	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck -o $(CHECK_DIR)/reset_xcheck_synth $(SYNTH_DIR)/nosing_cmb.v
+	$(SIM_ENV) $(CHECK_TIMEOUT) scripts/reset_xcheck -o $(CHECK_DIR)/reset_xcheck_synth $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 # The ingress port valid flop loses its reset, so in_ready is unknown after reset.
 xcheck-bad: $(CELL_MODELS)

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// The design under test, nosing_cmb_wide for the wide-payload derivative
+`ifndef CMB_DUT
+`define CMB_DUT nosing_cmb
+`endif
+
 module nosing_cmb_tb;
   import cmb_ref_model_pkg::*;
 
@@ -112,7 +117,7 @@ module nosing_cmb_tb;
   logic [15:0] scan_in = 0;
   wire [15:0] scan_out;
 
-  nosing_cmb dut (
+  `CMB_DUT dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .lnk_clk    (lnk_clk),

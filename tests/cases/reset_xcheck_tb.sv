@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// The design under test, nosing_cmb_wide for the wide-payload derivative
+`ifndef CMB_DUT
+`define CMB_DUT nosing_cmb
+`endif
+
 module reset_xcheck_tb;
 
   localparam real CORE_PERIOD   = 0.798;
@@ -40,7 +45,7 @@ module reset_xcheck_tb;
   wire [3:0]    ftx_clk;
   wire [15:0]   scan_out;
 
-  nosing_cmb dut (
+  `CMB_DUT dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .lnk_clk    (lnk_clk),

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// The design under test, nosing_cmb_wide for the wide-payload derivative
+`ifndef CMB_DUT
+`define CMB_DUT nosing_cmb
+`endif
+
 module scan_shift_tb;
 
   `include "scan_chains.svh"
@@ -29,7 +34,7 @@ module scan_shift_tb;
   wire  [3:0]  ftx_ctl0, ftx_ctl1, ftx_ctl2, ftx_ctl3;
   wire         ftx_clk0, ftx_clk1, ftx_clk2, ftx_clk3;
 
-  nosing_cmb dut (
+  `CMB_DUT dut (
     .core_clk   (core_clk),
     .core_rst_n (1'b1),
     .lnk_clk    (lnk_clk),
