@@ -19,6 +19,7 @@ FILE_LIST := rtl/files_wide.f
 DESIGN_FILE := design_wide.json
 CONFIG_NAME := nosing_cmb_wide
 PAYLOAD_MACRO := fakeram_256x128
+INSTANCE_PREFIX := u_core.
 else
 VARIANT := base
 VARIANT_DIR := $(BUILD)
@@ -26,10 +27,11 @@ FILE_LIST ?= rtl/files.f
 DESIGN_FILE := design.json
 CONFIG_NAME := nosing_cmb
 PAYLOAD_MACRO := fakeram_256x64
+INSTANCE_PREFIX :=
 endif
 # The top module names the netlist, the layout and every view.
 DESIGN_TOP := $(shell sed -n 's/^  "top": "\(.*\)",$$/\1/p' $(DESIGN_FILE))
-export PAYLOAD_MACRO DESIGN_TOP
+export PAYLOAD_MACRO INSTANCE_PREFIX DESIGN_TOP
 
 SYNTH_DIR := $(VARIANT_DIR)/synth
 FLOW_DIR := $(VARIANT_DIR)/flow
@@ -103,7 +105,7 @@ STAGE_SCRIPT = $(or $($(1)_SCRIPT),flow/$(1).tcl)
 decap_INPUTS := flow/decap_classes.tcl
 
 $(FLOW_DIR)/%.sum: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),PAYLOAD_MACRO=$(PAYLOAD_MACRO) TOP=$(DESIGN_TOP))
+	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),PAYLOAD_MACRO=$(PAYLOAD_MACRO) TOP=$(DESIGN_TOP) PREFIX=$(INSTANCE_PREFIX))
 
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum $$($$*_FROM)

@@ -32,5 +32,6 @@ set_false_path -hold -from [all_registers -clock crx_clk] -to [get_clocks {core_
 
 # LANE FIFO WRITE POINTER
 # The write pointer lies on the path from a batch close to the pins, so its crossing is
-# bounded tighter than the others (specification, Latency).
-set_max_delay 500 -ignore_clock_latency -from [get_cells u_link.u_fifo_write.write_gray*] -to [get_cells u_link.u_fifo_read.u_write_pointer_sync.stage1*]
+# bounded tighter than the others (specification, Latency). The leading * takes the
+# derivative's u_core. as well.
+set_max_delay 500 -ignore_clock_latency -from [get_cells *u_link.u_fifo_write.write_gray*] -to [get_cells *u_link.u_fifo_read.u_write_pointer_sync.stage1*]

@@ -20,11 +20,11 @@ proc switching_classes {block} {
         if {[string match ICG* $master] ||
             ($output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK")} {
             dict lappend classes clock $inst
-        } elseif {[string match SDFHx4* $master] && [string match {u_link.g_lane*} $name]} {
+        } elseif {[string match SDFHx4* $master] && [string match ${::instance_prefix}u_link.g_lane* $name]} {
             dict lappend classes lane $inst
         } elseif {[drives_macro $inst]} {
             dict lappend classes macro $inst
-        } elseif {[string match u_arbiter.* $name] && [regexp {^(SDF|DFF)} $master]} {
+        } elseif {[string match ${::instance_prefix}u_arbiter.* $name] && [regexp {^(SDF|DFF)} $master]} {
             dict lappend classes arbiter $inst
         }
     }

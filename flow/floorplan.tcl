@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     switch [[$inst getMaster] getName] {
         fakeram_256x64 {
-            regexp {u_(west|east)\W.*g_bank\W+(\d+)\W.*g_lane\W+(\d+)} $name -> end bank lane
+            regexp [string cat $prefix_pattern {u_(west|east)\W.*g_bank\W+(\d+)\W.*g_lane\W+(\d+)}] $name -> end bank lane
             set lane [expr {$lane % 2}]
             set outer_lane [expr {$end eq "west" ? 0 : 1}]
             set pair [expr {2 * ($lane == $outer_lane ? 0 : 1) + $bank / 4}]
@@ -75,12 +75,12 @@ foreach inst [$block getInsts] {
         }
         fakeram_256x128 {
             # Both lanes of a bank in one macro: banks 0 and 1 face each other in the outer pair.
-            regexp {u_(west|east)\W.*g_bank\W+(\d+)\W} $name -> end bank
+            regexp [string cat $prefix_pattern {u_(west|east)\W.*g_bank\W+(\d+)\W}] $name -> end bank
             place_in_pair $inst $end [expr {($bank / 2) * $pair_width}] $payload_width 2 [expr {$bank % 2}]
             dict incr bank_ends $end
         }
         fakeram7_256x32 {
-            regexp {u_(west|east)\W.*g_desc\W+(\d+)} $name -> end bank
+            regexp [string cat $prefix_pattern {u_(west|east)\W.*g_desc\W+(\d+)}] $name -> end bank
             set bank [expr {$bank % 4}]
             place_in_pair $inst $end [expr {4 * $pair_width}] $descriptor_width [expr {$bank % 2}] [expr {$bank / 2}]
             dict incr bank_ends $end

@@ -1,9 +1,13 @@
 # DESIGN
+# The top and the payload macro are chosen by make: nosing_cmb with fakeram_256x64 for release
+# 1.5, nosing_cmb_wide with fakeram_256x128 for the wide-payload derivative (specification,
+# Wide-payload derivative). The derivative's top holds the batcher as u_core, so each of its
+# instance paths starts with instance_prefix, and every pattern that names an instance takes it.
 set design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "nosing_cmb"}]
+set instance_prefix [expr {[info exists ::env(INSTANCE_PREFIX)] ? $::env(INSTANCE_PREFIX) : ""}]
+set prefix_pattern [string map {. {\.}} $instance_prefix]   ;# for regexp
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/$design.v"}]
 set results [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-# The payload macro: fakeram_256x64 in release 1.5, fakeram_256x128 in the wide-payload derivative
-# (specification, Wide-payload derivative), chosen by make.
 set payload_master [expr {[info exists ::env(PAYLOAD_MACRO)] ? $::env(PAYLOAD_MACRO) : "fakeram_256x64"}]
 set macro_masters [list $payload_master fakeram7_256x32 fakeregfile_32x46]
 set func_sdc constraints/func.sdc
@@ -58,7 +62,7 @@ set scan_controls {scan_mode scan_en}
 source constraints/scan_chains.sdc
 
 # PLACEMENT
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set placement_density 0.70
 set placement_seed 1
 
@@ -116,7 +120,7 @@ set gate_tap_cell BUFx6f_ASAP7_75t_SL       ;# joins a gate to a tree net, besid
 # Delay cells at a gate's clock pin, from the shortest delay to the longest. SLVT, as the tree's
 # buffers, so that a branch aimed at SS keeps its place at FF.
 set gate_delay_cells {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
-set lane_clock_cell {u_link.g_lane\[%d\].u_lane.u_clock_invert.u_cell}
+set lane_clock_cell [string cat $instance_prefix {u_link.g_lane\[%d\].u_lane.u_clock_invert.u_cell}]
 set lane_leaf_buffer BUFx16f_ASAP7_75t_SL    ;# drives a lane's 68 launch flops and its clock
 set lane_launch_flop SDFHx4_ASAP7_75t_SL
 set lane_port_inverter INVx4_ASAP7_75t_SL

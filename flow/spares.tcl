@@ -20,6 +20,7 @@ detailed_placement
 # Each register is filed with its region, its clock port and whether a clock gate drives it. The
 # clock nets have no buffers yet, so a clock pin reaches its port directly or through one gate.
 proc region_of {name} {
+    regsub ^$::prefix_pattern $name {} name
     if {[regexp {^u_link\.g_lane\\?\[(\d+)\\?\]} $name -> lane]} { return lane$lane }
     if {[regexp {^u_(west|east)\.g_bank\\?\[(\d+)\\?\]} $name -> side bank]} { return $side$bank }
     if {[regexp {^u_link\.u_credit} $name]} { return credit }

@@ -213,7 +213,7 @@ POWER_NETLIST ?= $(FLOW_DIR)/final.v
 POWER_RUN ?= $(shell git rev-parse --short HEAD)
 POWER_DIR := $(CHECK_DIR)/power
 POWER_BAD := $(POWER_DIR)/bad
-POWER_ARGS = --netlist $(POWER_NETLIST) --limits $(SIGNOFF_LIMITS)
+POWER_ARGS = --netlist $(POWER_NETLIST) --limits $(SIGNOFF_LIMITS) --prefix '$(INSTANCE_PREFIX)'
 
 .PHONY: power-breakdown power-breakdown-bad
 

@@ -11,6 +11,7 @@ from collections import defaultdict
 # DESIGN
 UNITS = ("u_ingress", "u_config", "u_assembler", "u_arbiter", "u_mirror", "u_drain", "u_west", "u_east",
          "u_core_reset", "u_link")
+INSTANCE_PREFIX = ""   # u_core. in the wide-payload derivative, set by --prefix
 ROOT_CLOCKS = ("core_clk", "lnk_clk", "crx_clk")
 MACRO_KINDS = {"fakeram_256x64": "payload", "fakeram_256x128": "payload", "fakeram7_256x32": "descriptor", "fakeregfile_32x46": "lane FIFO"}
 PIN_WORDS = {"wclk": "write", "rclk": "read"}
@@ -443,6 +444,9 @@ def decap_rows(netlist, table, fails):
 
 # GROUPS
 def unit_of(cell):
+    if not cell.startswith(INSTANCE_PREFIX):
+        return None
+    cell = cell[len(INSTANCE_PREFIX):]
     first = cell.split(".")[0]
     if first not in UNITS or "." not in cell:
         return None
@@ -663,7 +667,10 @@ def main():
     parser.add_argument("--decap-table", default="doc/generated/decap_cells.tsv")
     parser.add_argument("--tsv", required=True)
     parser.add_argument("--rst", required=True)
+    parser.add_argument("--prefix", default="", help="instance prefix of the design's units, as u_core.")
     arguments = parser.parse_args()
+    global INSTANCE_PREFIX
+    INSTANCE_PREFIX = arguments.prefix
 
     # A failed run leaves no older table behind.
     for path in (arguments.tsv, arguments.rst):

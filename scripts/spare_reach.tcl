@@ -232,7 +232,7 @@ foreach inst [$block getInsts] {
 # The spares within reach of every error count register, for a change of the counts' next state
 # such as release 1.2's clear.
 set counts [lmap inst [$block getInsts] {
-    expr {[regexp {^u_config\.(length|address)_errors} [$inst getName]] ? [centre $inst] : [continue]}
+    expr {[regexp [string cat ^ $prefix_pattern {u_config\.(length|address)_errors}] [$inst getName]] ? [centre $inst] : [continue]}
 }]
 set near {}
 set near_groups 0

@@ -3,7 +3,8 @@ design = "design_wide.json"
 patience = 3
 
 # The wide-payload derivative of release 1.5 (specification, Wide-payload derivative): the same
-# block with sixteen 256 x 128 payload macros, built in build/wide.
+# block with sixteen 256 x 128 payload macros, built in build/wide. Its top nosing_cmb_wide holds
+# the batcher as u_core, so every instance path below starts there.
 
 # GOALS
 # The 1.25 GHz grade (specification, Speed grade). The bench checks its own latency limit of
@@ -22,7 +23,7 @@ figure = "power_mw"
 max = 136
 
 [files]
-synth = "build/wide/synth/nosing_cmb.v"
+synth = "build/wide/synth/nosing_cmb_wide.v"
 def = "build/wide/flow/final.def"
 gds = "build/wide/flow/final.gds"
 
@@ -75,25 +76,25 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.u_credit_reset.stage2", "crx_rst_n"]
-to = ["u_link.u_pacing.u_credit_reset_sync.stage1"]
+from = ["u_core.u_link.u_credit_reset.stage2", "crx_rst_n"]
+to = ["u_core.u_link.u_pacing.u_credit_reset_sync.stage1"]
 reason = "the credit side's synchronized reset enters the link domain through two flops, so that pacing stops while the credit side is in reset; the raw reset reaches it only through the credit synchronizer's clear"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.u_fifo_write.write_gray", "u_link.u_fifo_read.read_gray", "u_link.u_fifo_read.state", "u_link.u_fifo_write.request_q", "u_link.u_credit.u_credit_cross.request", "u_link.u_credit.u_credit_cross.acknowledge", "u_link.u_credit.u_ack_cross.request", "u_link.u_credit.u_ack_cross.acknowledge"]
+from = ["u_core.u_link.u_fifo_write.write_gray", "u_core.u_link.u_fifo_read.read_gray", "u_core.u_link.u_fifo_read.state", "u_core.u_link.u_fifo_write.request_q", "u_core.u_link.u_credit.u_credit_cross.request", "u_core.u_link.u_credit.u_credit_cross.acknowledge", "u_core.u_link.u_credit.u_ack_cross.request", "u_core.u_link.u_credit.u_ack_cross.acknowledge"]
 reason = "Gray-coded lane FIFO pointers, the Gray-coded link state of the FIFO flush (one bit changes a step), the flush request, and the four-phase handshakes of the held credit and acknowledge counts"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_link.u_credit.u_credit_cross.hold", "u_link.u_credit.u_ack_cross.hold"]
+from = ["u_core.u_link.u_credit.u_credit_cross.hold", "u_core.u_link.u_credit.u_ack_cross.hold"]
 reason = "held counts: the destination loads them only once the request has crossed through its synchronizer, and the source keeps them until the acknowledge returns"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "lnk_rst_n", "crx_rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_link.u_link_reset.stage1", "u_link.u_link_reset.stage2", "u_link.u_credit_reset.stage1", "u_link.u_credit_reset.stage2"]
+to = ["u_core.u_core_reset.stage1", "u_core.u_core_reset.stage2", "u_core.u_link.u_link_reset.stage1", "u_core.u_link.u_link_reset.stage2", "u_core.u_link.u_credit_reset.stage1", "u_core.u_link.u_credit_reset.stage2"]
 reason = "one reset synchronizer a domain, asserted at once and released on the second edge of its own clock"
 
 [[crossing]]
