@@ -20,6 +20,7 @@ DESIGN_FILE := design_wide.json
 CONFIG_NAME := nosing_cmb_wide
 PAYLOAD_MACRO := fakeram_256x128
 INSTANCE_PREFIX := u_core.
+KEPT_VIEWS := views/wide
 else
 VARIANT := base
 VARIANT_DIR := $(BUILD)
@@ -28,6 +29,7 @@ DESIGN_FILE := design.json
 CONFIG_NAME := nosing_cmb
 PAYLOAD_MACRO := fakeram_256x64
 INSTANCE_PREFIX :=
+KEPT_VIEWS := views
 endif
 # The top module names the netlist, the layout and every view.
 DESIGN_TOP := $(shell sed -n 's/^  "top": "\(.*\)",$$/\1/p' $(DESIGN_FILE))
@@ -132,7 +134,7 @@ $(FLOW_DIR)/layout.lyt: $(KIT)/KLayout/asap7.lyt
 	sed 's@<lef-files>.*</lef-files>@$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(abspath $(lef))</lef-files>)@' $< > $@
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/layout.lyt
-	GDS_ALLOW_EMPTY='fake.*' $(STREAM_RUN) -rd design_name=nosing_cmb -rd in_def=$(abspath $<) \
+	GDS_ALLOW_EMPTY='fake.*' $(STREAM_RUN) -rd design_name=$(DESIGN_TOP) -rd in_def=$(abspath $<) \
 	    -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$(abspath $(@:.gds=.new.gds)) \
 	    -rd tech_file=$(abspath $(FLOW_DIR)/layout.lyt) -rd layer_map="" -r $(STREAM_SCRIPT) \
 	    > $(FLOW_DIR)/final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final_gds.log; exit 1; }
@@ -159,27 +161,27 @@ spare-picture: $(FLOW_DIR)/spares.png $(FLOW_DIR)/decap.png
 # abstract and the Liberty models are committed under views/ as well, and the sign-off's rebuilt
 # check compares the two. The models are written from copies of the mode SDCs without driving
 # cells, which a model would count into every arc from a clock pin.
-VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/nosing_cmb_$(mode)_$(corner).lib))
+VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
 VIEW_FROM := $(FLOW_COMMON) $(FLOW_DIR)/final.def
 VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN)
 
 .PHONY: views lane-doc
 LANE_DOC := doc/$(if $(filter wide,$(VARIANT)),lane_table_wide,lane_table).rst
 LANE_DESIGN := $(if $(filter wide,$(VARIANT)),wide-payload derivative,release 1.5)
-views: $(addprefix $(VIEWS_DIR)/nosing_cmb,.gds .lef .v .pg.v .spef _func.sdc _shift.sdc) $(VIEW_MODELS)
+views: $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .pg.v .spef _func.sdc _shift.sdc) $(VIEW_MODELS)
 
-$(VIEWS_DIR)/nosing_cmb.gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/nosing_cmb.lef $(VIEWS_DIR)/nosing_cmb.v $(VIEWS_DIR)/nosing_cmb.pg.v $(VIEWS_DIR)/nosing_cmb.spef &: \
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).pg.v $(VIEWS_DIR)/$(DESIGN_TOP).spef &: \
         flow/views.tcl $(VIEW_FROM)
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_RUN) -log $(VIEWS_DIR)/views.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
 
 # The router's SDC names the slow library for the driving cells, which stops a session at the
 # fast corner, so these are written through DEF.
-$(VIEWS_DIR)/nosing_cmb_%.sdc: flow/view_sdc.tcl $(SDC_FILES) $(VIEW_FROM)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: flow/view_sdc.tcl $(SDC_FILES) $(VIEW_FROM)
 	mkdir -p $(@D)
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* $(VIEWER_RUN) flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
@@ -194,7 +196,7 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc $(VIEWS_DIR)/sdc/electrical.sdc
 	grep -q '^source $(VIEWS_DIR)/sdc/electrical.sdc$$' $@
 
 # The stem is the mode and the corner, as in func_ss.
-$(VIEWS_DIR)/nosing_cmb_%.lib: flow/view_model.tcl $$(VIEWS_DIR)/sdc/$$(firstword $$(subst _, ,$$*)).sdc \
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: flow/view_model.tcl $$(VIEWS_DIR)/sdc/$$(firstword $$(subst _, ,$$*)).sdc \
         $(SDC_FILES) $(VIEW_FROM)
 	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	    $(VIEW_RUN) -log $(VIEWS_DIR)/model_$*.log flow/view_model.tcl > /dev/null 2>&1 \

@@ -3,7 +3,7 @@ set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/vie
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set name nosing_cmb_${mode}_$corner
+set name ${design}_${mode}_$corner
 
 # The final stage writes no database of its own, so the model starts from the filled design and
 # that stage's parasitics.

@@ -33,4 +33,4 @@ foreach {corner tag} {ss SS ff FF} {
 # SDC written here names that register, so it reads without the helper that picks it.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-write_sdc -no_timestamp $views/nosing_cmb_$mode.sdc
+write_sdc -no_timestamp $views/${design}_$mode.sdc

@@ -156,8 +156,8 @@ scan-enable-window-bad: $(CHECK_DEF)
 # and at its corner, from the same SDC copy that the model was written with.
 LIBERTY_DIR := $(CHECK_DIR)/liberty
 LIBERTY_MODELS := func_ss func_ff shift_ss shift_ff
-LIBERTY_ENV = LIBERTY_LEF=$(VIEWS_DIR)/nosing_cmb.lef LIBERTY_ELECTRICAL=$(VIEWS_DIR)/sdc/electrical.sdc \
-              LIBERTY_WORK=$(LIBERTY_DIR)
+LIBERTY_ENV = LIBERTY_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef LIBERTY_ELECTRICAL=$(VIEWS_DIR)/sdc/electrical.sdc \
+              LIBERTY_WORK=$(LIBERTY_DIR) LIBERTY_CELL=$(DESIGN_TOP)
 
 # The stem is the mode and the corner, as in func_ss.
 $(LIBERTY_DIR)/ports_%.csv: scripts/port_timing.tcl $$(VIEWS_DIR)/sdc/$$(firstword $$(subst _, ,$$*)).sdc $(CHECK_DEF)
@@ -167,18 +167,18 @@ $(LIBERTY_DIR)/ports_%.csv: scripts/port_timing.tcl $$(VIEWS_DIR)/sdc/$$(firstwo
 	    > $(LIBERTY_DIR)/ports_$*.log 2>&1 || { $(call show,$(LIBERTY_DIR)/ports_$*.log) | tail -20; exit 1; }
 	mv $@.new $@
 
-liberty-check: $(foreach model,$(LIBERTY_MODELS),$(VIEWS_DIR)/nosing_cmb_$(model).lib $(LIBERTY_DIR)/ports_$(model).csv) \
-               $(VIEWS_DIR)/nosing_cmb.lef
+liberty-check: $(foreach model,$(LIBERTY_MODELS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(model).lib $(LIBERTY_DIR)/ports_$(model).csv) \
+               $(VIEWS_DIR)/$(DESIGN_TOP).lef
 	status=0; for model in $(LIBERTY_MODELS); do \
-	    $(LIBERTY_ENV) LIBERTY_MODEL=$(VIEWS_DIR)/nosing_cmb_$$model.lib LIBERTY_PORTS=$(LIBERTY_DIR)/ports_$$model.csv \
+	    $(LIBERTY_ENV) LIBERTY_MODEL=$(VIEWS_DIR)/$(DESIGN_TOP)_$$model.lib LIBERTY_PORTS=$(LIBERTY_DIR)/ports_$$model.csv \
 	        $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/liberty_check.tcl > $(LIBERTY_DIR)/liberty_$$model.log 2>&1 || status=1; \
 	    $(call show,$(LIBERTY_DIR)/liberty_$$model.log); \
 	done; exit $$status
 
 # The rise arc to ftx_data2[17] is 20 ps early in a copy of the SS model, which the block does
 # not show.
-liberty-check-bad: $(VIEWS_DIR)/nosing_cmb_func_ss.lib $(LIBERTY_DIR)/ports_func_ss.csv $(VIEWS_DIR)/nosing_cmb.lef
-	$(LIBERTY_ENV) LIBERTY_MODEL=$(VIEWS_DIR)/nosing_cmb_func_ss.lib LIBERTY_PORTS=$(LIBERTY_DIR)/ports_func_ss.csv \
+liberty-check-bad: $(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib $(LIBERTY_DIR)/ports_func_ss.csv $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	$(LIBERTY_ENV) LIBERTY_MODEL=$(VIEWS_DIR)/$(DESIGN_TOP)_func_ss.lib LIBERTY_PORTS=$(LIBERTY_DIR)/ports_func_ss.csv \
 	    LIBERTY_CASE=tests/cases/liberty_early_arc.tcl $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/liberty_check.tcl \
 	    > $(LIBERTY_DIR)/liberty_bad.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL func_ss ftx_data2\[17\] late_rise: model" $(LIBERTY_DIR)/liberty_bad.log

@@ -3,6 +3,7 @@ set abstract $::env(LIBERTY_LEF)
 set figures $::env(LIBERTY_PORTS)
 set electrical $::env(LIBERTY_ELECTRICAL)
 set work $::env(LIBERTY_WORK)
+set cell $::env(LIBERTY_CELL)
 foreach file [list $model $abstract $figures $electrical] {
     if {![file exists $file]} {
         puts "FAIL $file is missing"
@@ -10,7 +11,7 @@ foreach file [list $model $abstract $figures $electrical] {
     }
 }
 file mkdir $work
-set label [string map {nosing_cmb_ {}} [file rootname [file tail $model]]]
+set label [string map [list ${cell}_ {}] [file rootname [file tail $model]]]
 
 # LIMITS (ps)
 # A model figure may differ from the block's own by the time or the share, whichever is larger.
@@ -48,13 +49,13 @@ close $file
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $abstract
-if {[catch {read_liberty $model} message] || [get_lib_cells -quiet */nosing_cmb] eq ""} {
-    puts "FAIL $label: $model does not parse as a model of nosing_cmb: $message"
+if {[catch {read_liberty $model} message] || [get_lib_cells -quiet */$cell] eq ""} {
+    puts "FAIL $label: $model does not parse as a model of $cell: $message"
     exit 1
 }
 set buses {}
 set singles {}
-foreach pin [get_lib_pins */nosing_cmb/*] {
+foreach pin [get_lib_pins */$cell/*] {
     set name [get_name $pin]
     set direction [get_property $pin direction]
     if {$direction ni {input output}} continue
@@ -98,7 +99,7 @@ dict for {name direction} $singles {
 dict for {name bus} $buses {
     puts $wrapper "  [dict get $bus direction] \[[dict get $bus high]:0\] $name;"
 }
-puts $wrapper "  nosing_cmb u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+puts $wrapper "  $cell u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
 read_verilog $work/${label}_wrapper.v

@@ -102,9 +102,9 @@ puts $include "localparam int CLOCK \[16\] = '{[join [lmap chain [lsort -integer
 close $include
 
 # NETLIST AND SHIFT
-write_verilog $work/nosing_cmb.v
+write_verilog $work/$design.v
 set command [list {*}$sim_run scan_shift_tb {*}$sim_netlist -f $cell_models {*}[glob tb/macros/*.v] \
-                 $work/nosing_cmb.v +incdir+$work tests/cases/scan_shift_tb.sv]
+                 $work/$design.v +incdir+$work +define+CMB_DUT=$design tests/cases/scan_shift_tb.sv]
 set status [catch {exec {*}$command >& $work/sim.log}]
 set log [open $work/sim.log]
 set text [read $log]

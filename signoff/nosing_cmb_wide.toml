@@ -40,12 +40,12 @@ sdc = ["constraints/shift.sdc"]
 # HAND-OFF VIEWS
 
 [[rebuilt]]
-committed = "views/wide/nosing_cmb.lef"
-built = "build/wide/views/nosing_cmb.lef"
+committed = "views/wide/nosing_cmb_wide.lef"
+built = "build/wide/views/nosing_cmb_wide.lef"
 
 [[rebuilt]]
-committed = "views/wide/nosing_cmb_*.lib"
-built = "build/wide/views/nosing_cmb_*.lib"
+committed = "views/wide/nosing_cmb_wide_*.lib"
+built = "build/wide/views/nosing_cmb_wide_*.lib"
 
 # MACROS
 
