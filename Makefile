@@ -168,7 +168,13 @@ VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN)
 .PHONY: views lane-doc
 LANE_DOC := doc/$(if $(filter wide,$(VARIANT)),lane_table_wide,lane_table).rst
 LANE_DESIGN := $(if $(filter wide,$(VARIANT)),wide-payload derivative,release 1.5)
+# The GDS is read through the klayout module of the Python that comes with it.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEW_NAMES = $(PYTHON) scripts/view_names.py --cell $(DESIGN_TOP)
+
+# Every view must name the design's own cell, so that a chip library can hold both designs.
 views: $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .pg.v .spef _func.sdc _shift.sdc) $(VIEW_MODELS)
+	$(VIEW_NAMES) $(filter-out %.spef,$^)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(@D)
@@ -201,6 +207,15 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: flow/view_model.tcl $$(VIEWS_DIR)/sdc/$$(first
 	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	    $(VIEW_RUN) -log $(VIEWS_DIR)/model_$*.log flow/view_model.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
+
+# The committed abstract and models of the design, and a bad case: release 1.5's abstract given
+# as the derivative's.
+.PHONY: view-names view-names-bad
+view-names:
+	$(VIEW_NAMES) $(KEPT_VIEWS)/$(DESIGN_TOP).lef $(foreach mode,func shift,$(foreach corner,ss ff,$(KEPT_VIEWS)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
+
+view-names-bad:
+	PYTHON='$(PYTHON)' tests/cases/view_names_base_lef.sh
 
 # LANE DOCUMENT
 # The per-lane table of the documents comes from both corners of make lane-table, which runs
@@ -434,7 +449,7 @@ signoff-one: route views
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the
 # sources and those of each design's layout run side by side.
 SOURCE_STEPS := function wide-function rtl-equivalence rtl-equivalence-bad formal formal-bad decap-cells \
-                decap-cells-bad bench-800
+                decap-cells-bad bench-800 view-names wide-view-names view-names-bad
 LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
                 congestion-map-bad
 WIDE_STEPS := $(addprefix wide-,$(LAYOUT_STEPS))
