@@ -239,17 +239,53 @@ Decap                               886 um2                    899 um2
 =================================== ========================== ==========================
 
 The outline, pins, port budgets, clocks, latency, resets, supplies and the
-LEF abstract are release 1.5's. The derivative's LEF is byte for byte the
-same file. Its Liberty models have the same pins and arcs, with the
-derivative's own figures, and its per-lane table is
+LEF abstract are release 1.5's. In releases 1.6 and 1.7 the derivative's LEF
+is byte for byte the same file. Its Liberty models have the same pins and
+arcs, with the derivative's own figures, and its per-lane table is
 ``doc/lane_table_wide.rst``. The derivative's scan chains follow its own
 layout, so its scan patterns are its own. Software sees no difference: both
 read the same ``ID`` (64 buffers, depth 32).
 
-The views of both designs name the cell ``nosing_cmb``, since the testbench
-instantiates that module, so a chip library holds the views of one design at a
-time. The LEF abstracts are the same file, and a design is told by its other
-views:
+Cell names
+~~~~~~~~~~
+
+From release 1.8 each design has a cell of its own, so a chip library can hold
+both. The derivative's top module ``nosing_cmb_wide`` has the ports of
+``nosing_cmb`` in the same order and holds the batcher as ``u_core``, so every
+instance path inside it starts with ``u_core.``. Release 1.5 keeps its name and
+its paths.
+
+==================  =======================================  ============================================
+View                Release 1.5                              Derivative
+==================  =======================================  ============================================
+Folder in the tree  ``views/``                               ``views/wide/``
+Cell, GDS top cell  ``nosing_cmb``                           ``nosing_cmb_wide``
+LEF                 ``nosing_cmb.lef``                       ``nosing_cmb_wide.lef``
+Liberty             ``nosing_cmb_func_ss.lib`` and so on     ``nosing_cmb_wide_func_ss.lib`` and so on
+Netlists, SPEF      ``nosing_cmb.v``, ``.pg.v``, ``.spef``   ``nosing_cmb_wide.v``, ``.pg.v``, ``.spef``
+SDC                 ``nosing_cmb_func.sdc``, ``_shift.sdc``  ``nosing_cmb_wide_func.sdc``, ``_shift.sdc``
+Instance path       ``u_link.g_lane[0]...``                  ``u_core.u_link.g_lane[0]...``
+==================  =======================================  ============================================
+
+The derivative's abstract keeps release 1.5's outline, pins and obstructions
+under its own macro name. ``make views`` fails when any view names another
+cell.
+
+A chip built around the derivative of release 1.6 or 1.7 must change the
+following to take release 1.8:
+
+- The instance of the block names the module ``nosing_cmb_wide``. Its ports
+  and their order are unchanged.
+- The LEF, Liberty and GDS files are read under their new names, and the GDS
+  top cell is ``nosing_cmb_wide``.
+- Every SDC, script or ECO that reaches inside the block adds ``u_core.`` to
+  its instance paths, for example
+  ``u_core.u_link.g_lane[0].u_lane.u_clock_invert.u_cell``. Constraints on
+  the block's pins alone are unchanged.
+
+In releases 1.6 and 1.7 the views of both designs name the cell
+``nosing_cmb``, so a chip library holds one design at a time. The LEF
+abstracts are the same file, and a design is told by its other views:
 
 ======================  ==============================  ==============================
 View                    Release 1.5                     Derivative
@@ -260,12 +296,8 @@ Netlist and GDS         32 ``fakeram_256x64`` under     16 ``fakeram_256x128`` u
 SHA-256, func SS model  ``ec1b0179...``                 ``e42f1add...``
 ======================  ==============================  ==============================
 
-A netlist with any ``fakeram_256x128`` instance is the derivative's, and one
-with ``fakeram_256x64`` is release 1.5's. The Liberty models carry the same
-pins and arcs with each design's own figures, so they must come from the same
-folder as the netlist and GDS, and the checksums of all four models are those
-of the files committed with the release. The derivative gets a cell name of
-its own in the next layout job (specification, Next layout job).
+A netlist with a ``fakeram_256x128`` instance is the derivative's, and the
+Liberty models must come from the same folder as the netlist and GDS.
 
 Estimates
 ---------

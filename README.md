@@ -107,8 +107,12 @@ grade), the routed netlist with and without supply pins, SPEF and the SDC of
 both modes. The LEF and the Liberty models are committed in
 [views/](views/README.rst) for release 1.5 and in `views/wide/` for the
 derivative, and each configuration's rebuilt check holds them equal to the
-built ones. Both name the cell `nosing_cmb`, and the derivative's LEF is the
-same file as release 1.5's. `make lane-doc` writes the per-lane table into
+built ones. Release 1.5's views name the cell `nosing_cmb`. In this tree the
+derivative's top is `nosing_cmb_wide`, which holds the batcher as `u_core`, and
+its views carry that name (`views/wide/nosing_cmb_wide.lef` and so on).
+`make views` fails when a view names another cell. The files in `views/wide/`
+are still release 1.7's, which name `nosing_cmb`, until the next layout writes
+them again. `make lane-doc` writes the per-lane table into
 [doc/lane_table.rst](doc/lane_table.rst) and `make WIDE=1 lane-doc` into
 [doc/lane_table_wide.rst](doc/lane_table_wide.rst).
 
@@ -153,9 +157,12 @@ Open and known:
   sign-off. The repair stops at 12 ps on its own view, and endpoints just
   above it lose up to 3.0 ps when the touched nets are routed again. The next
   layout job adds a second pass on the new extraction.
-- Both designs' views name the cell `nosing_cmb`, so a chip library holds one
-  of them. The integration notes say how they are told apart, and the next
-  layout job names the derivative `nosing_cmb_wide`.
+- The derivative's own cell `nosing_cmb_wide` is in the tree (RTL, flow,
+  sign-off configuration and view names), but its layout and views are
+  release 1.7's until the next layout job builds them. Its instance names
+  changed, and a placement with them is not the same as run r18's, so that
+  layout must be closed again. The integration notes say what an integrator
+  of release 1.6 or 1.7 changes.
 - After a link reset alone the late bound on `in_ready` applies to about one
   release in eight, and the first beat's late bound rests on a practical
   condition (a batch on the link and credit in the first sample).
