@@ -1605,3 +1605,24 @@ layout job gives the derivative a cell of its own:
   ``nosing_cmb_wide`` in ``views/wide/``, and a chip library can hold both
   designs. The derivative's abstract is no longer the same file as release
   1.5's, only the same outline and pins.
+
+The names alone move the derivative's placement. Its synthesized netlist is
+release 1.7's with ``u_core.`` added to each instance, and its floorplan, scan
+swap and scan chains are the same, but the first timing-driven step of global
+placement already differs. The same flow on release 1.7's netlist, without
+the prefix, gives release 1.7's placed design exactly, so the flow's patterns
+are not the cause. At detailed placement the derivative then has these
+figures:
+
+==========================  ==============  ===================
+Figure                      Release 1.7     ``nosing_cmb_wide``
+==========================  ==============  ===================
+Spare groups (config)       81 (5)          89 (3)
+Spare cells                 1,250           1,345
+Setup ends before repair    9               3
+Lane flops at ``SDFHx4``    271             58
+==========================  ==============  ===================
+
+The layout of the derivative must therefore be closed again. Note that 1,345
+spare cells would be 2.1% of release 1.7's 62,650 cells, over the 2% of
+"Spare cells".

@@ -221,9 +221,10 @@ It runs three streams side by side. The first runs the sign-off command's
 source checks (lock, design, bench, coverage, mutants) on both
 configurations, the proof that the RTL with the derivative's option off
 equals release 1.5's and its bad case, the formal proofs and their bad cases,
-the decap cells' simulation against its committed table and its bad case, and
-the latency run at exactly 0.800 ns, which must fail on its phase sweep
-(`make bench-800`). The other two take release 1.5 and the derivative each
+the decap cells' simulation against its committed table and its bad case, the
+latency run at exactly 0.800 ns, which must fail on its phase sweep
+(`make bench-800`), and the cell names of both designs' committed views with
+their bad case (`make view-names`, `make view-names-bad`). The other two take release 1.5 and the derivative each
 through the flow at full size to detailed routing and GDS, `signoff run
 --early` on the placed design, the floorplan check, the flow gate on the routed
 design (unconstrained endpoints, unmatched constraints, macros, supplies,
