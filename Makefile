@@ -16,16 +16,24 @@ ifeq ($(WIDE),1)
 VARIANT := wide
 VARIANT_DIR := $(BUILD)/wide
 FILE_LIST := rtl/files_wide.f
+DESIGN_FILE := design_wide.json
 CONFIG_NAME := nosing_cmb_wide
 PAYLOAD_MACRO := fakeram_256x128
+INSTANCE_PREFIX := u_core.
+KEPT_VIEWS := views/wide
 else
 VARIANT := base
 VARIANT_DIR := $(BUILD)
 FILE_LIST ?= rtl/files.f
+DESIGN_FILE := design.json
 CONFIG_NAME := nosing_cmb
 PAYLOAD_MACRO := fakeram_256x64
+INSTANCE_PREFIX :=
+KEPT_VIEWS := views
 endif
-export PAYLOAD_MACRO
+# The top module names the netlist, the layout and every view.
+DESIGN_TOP := $(shell sed -n 's/^  "top": "\(.*\)",$$/\1/p' $(DESIGN_FILE))
+export PAYLOAD_MACRO INSTANCE_PREFIX DESIGN_TOP
 
 SYNTH_DIR := $(VARIANT_DIR)/synth
 FLOW_DIR := $(VARIANT_DIR)/flow
@@ -37,7 +45,7 @@ EARLY_DIR := $(BUILD)/signoff/$(CONFIG_NAME).early
 SIGNOFF_DIR := $(BUILD)/signoff/$(if $(filter wide,$(VARIANT)),wide,full)
 FUNCTION_DIR := $(BUILD)/signoff/$(if $(filter wide,$(VARIANT)),wide_function,function)
 POWER_SIGNOFF := $(SIGNOFF_DIR)
-NETLIST := $(SYNTH_DIR)/nosing_cmb.v
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export FLOW_DIR NETLIST
 
 wide-%: FORCE
@@ -66,20 +74,20 @@ endef
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sum: FORCE
-	$(call stamp,$(FILE_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/electrical.sdc constraints/scan_chains.sdc constraints/crossings.sdc,BUFFERS=$(BUFFERS) PAYLOAD_MACRO=$(PAYLOAD_MACRO))
+	$(call stamp,$(FILE_LIST) $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/electrical.sdc constraints/scan_chains.sdc constraints/crossings.sdc,BUFFERS=$(BUFFERS) PAYLOAD_MACRO=$(PAYLOAD_MACRO) TOP=$(DESIGN_TOP))
 
-$(SYNTH_DIR)/nosing_cmb.v: $(SYNTH_DIR)/inputs.sum
-	$(SYNTH_RUN) $(FILE_LIST) constraints/func.sdc $@.new $(SYNTH_DIR) $(BUFFERS) > $(SYNTH_DIR)/synth.log 2>&1 \
+$(NETLIST): $(SYNTH_DIR)/inputs.sum
+	$(SYNTH_RUN) $(FILE_LIST) constraints/func.sdc $@.new $(SYNTH_DIR) $(BUFFERS) $(DESIGN_TOP) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	mv $@.new $@
 
-synth: $(SYNTH_DIR)/nosing_cmb.v
+synth: $(NETLIST)
 
 # PHYSICAL FLOW
 # Each stage reads the database of the stage before it and writes its own.
 FLOW_STAGES := floorplan pdn scan_swap global_place scan_stitch spares repair detail_place \
                clock_tree cts_repair global_route decap detail_route eco fill final
-floorplan_FROM := $(SYNTH_DIR)/nosing_cmb.v
+floorplan_FROM := $(NETLIST)
 pdn_FROM := $(FLOW_DIR)/floorplan.odb
 scan_swap_FROM := $(FLOW_DIR)/pdn.odb
 global_place_FROM := $(FLOW_DIR)/scan_swap.odb
@@ -100,7 +108,7 @@ decap_INPUTS := flow/decap_classes.tcl
 detail_place_INPUTS := flow/spare_topup.tcl
 
 $(FLOW_DIR)/%.sum: FORCE
-	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),PAYLOAD_MACRO=$(PAYLOAD_MACRO))
+	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),PAYLOAD_MACRO=$(PAYLOAD_MACRO) TOP=$(DESIGN_TOP) PREFIX=$(INSTANCE_PREFIX))
 
 .SECONDEXPANSION:
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sum $$($$*_FROM)
@@ -127,7 +135,7 @@ $(FLOW_DIR)/layout.lyt: $(KIT)/KLayout/asap7.lyt
 	sed 's@<lef-files>.*</lef-files>@$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(abspath $(lef))</lef-files>)@' $< > $@
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/layout.lyt
-	GDS_ALLOW_EMPTY='fake.*' $(STREAM_RUN) -rd design_name=nosing_cmb -rd in_def=$(abspath $<) \
+	GDS_ALLOW_EMPTY='fake.*' $(STREAM_RUN) -rd design_name=$(DESIGN_TOP) -rd in_def=$(abspath $<) \
 	    -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$(abspath $(@:.gds=.new.gds)) \
 	    -rd tech_file=$(abspath $(FLOW_DIR)/layout.lyt) -rd layer_map="" -r $(STREAM_SCRIPT) \
 	    > $(FLOW_DIR)/final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final_gds.log; exit 1; }
@@ -154,27 +162,33 @@ spare-picture: $(FLOW_DIR)/spares.png $(FLOW_DIR)/decap.png
 # abstract and the Liberty models are committed under views/ as well, and the sign-off's rebuilt
 # check compares the two. The models are written from copies of the mode SDCs without driving
 # cells, which a model would count into every arc from a clock pin.
-VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/nosing_cmb_$(mode)_$(corner).lib))
+VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
 VIEW_FROM := $(FLOW_COMMON) $(FLOW_DIR)/final.def
 VIEW_RUN = VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN)
 
 .PHONY: views lane-doc
 LANE_DOC := doc/$(if $(filter wide,$(VARIANT)),lane_table_wide,lane_table).rst
 LANE_DESIGN := $(if $(filter wide,$(VARIANT)),wide-payload derivative,release 1.5)
-views: $(addprefix $(VIEWS_DIR)/nosing_cmb,.gds .lef .v .pg.v .spef _func.sdc _shift.sdc) $(VIEW_MODELS)
+# The GDS is read through the klayout module of the Python that comes with it.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEW_NAMES = $(PYTHON) scripts/view_names.py --cell $(DESIGN_TOP)
 
-$(VIEWS_DIR)/nosing_cmb.gds: $(FLOW_DIR)/final.gds
+# Every view must name the design's own cell, so that a chip library can hold both designs.
+views: $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .pg.v .spef _func.sdc _shift.sdc) $(VIEW_MODELS)
+	$(VIEW_NAMES) $(filter-out %.spef,$^)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/nosing_cmb.lef $(VIEWS_DIR)/nosing_cmb.v $(VIEWS_DIR)/nosing_cmb.pg.v $(VIEWS_DIR)/nosing_cmb.spef &: \
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).pg.v $(VIEWS_DIR)/$(DESIGN_TOP).spef &: \
         flow/views.tcl $(VIEW_FROM)
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_RUN) -log $(VIEWS_DIR)/views.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
 
 # The router's SDC names the slow library for the driving cells, which stops a session at the
 # fast corner, so these are written through DEF.
-$(VIEWS_DIR)/nosing_cmb_%.sdc: flow/view_sdc.tcl $(SDC_FILES) $(VIEW_FROM)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: flow/view_sdc.tcl $(SDC_FILES) $(VIEW_FROM)
 	mkdir -p $(@D)
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* $(VIEWER_RUN) flow/view_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
@@ -189,11 +203,20 @@ $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc $(VIEWS_DIR)/sdc/electrical.sdc
 	grep -q '^source $(VIEWS_DIR)/sdc/electrical.sdc$$' $@
 
 # The stem is the mode and the corner, as in func_ss.
-$(VIEWS_DIR)/nosing_cmb_%.lib: flow/view_model.tcl $$(VIEWS_DIR)/sdc/$$(firstword $$(subst _, ,$$*)).sdc \
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: flow/view_model.tcl $$(VIEWS_DIR)/sdc/$$(firstword $$(subst _, ,$$*)).sdc \
         $(SDC_FILES) $(VIEW_FROM)
 	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	    $(VIEW_RUN) -log $(VIEWS_DIR)/model_$*.log flow/view_model.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/model_$*.log; exit 1; }
+
+# The committed abstract and models of the design, and a bad case: release 1.5's abstract given
+# as the derivative's.
+.PHONY: view-names view-names-bad
+view-names:
+	$(VIEW_NAMES) $(KEPT_VIEWS)/$(DESIGN_TOP).lef $(foreach mode,func shift,$(foreach corner,ss ff,$(KEPT_VIEWS)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
+
+view-names-bad:
+	PYTHON='$(PYTHON)' tests/cases/view_names_base_lef.sh
 
 # LANE DOCUMENT
 # The per-lane table of the documents comes from both corners of make lane-table, which runs
@@ -236,7 +259,7 @@ EQUIV_LOG = $(VARIANT_DIR)/equivalence.log
 .PHONY: equivalence
 equivalence: $(FLOW_DIR)/placed.def
 	@test -f $(EQUIV_NETLIST) || { echo "no netlist at $(EQUIV_NETLIST)"; exit 1; }
-	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) > $(EQUIV_LOG) 2>&1; \
+	$(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_DIR) $(FILE_LIST) $(DESIGN_TOP) > $(EQUIV_LOG) 2>&1; \
 	    status=$$?; tail -n 15 $(EQUIV_LOG); exit $$status
 
 # RTL EQUIVALENCE
@@ -287,7 +310,8 @@ clean-flow:
 
 # FUNCTION
 # The bench runs in Verilator as sign-off builds it; bench32 runs it again at 32 buffers (64-beat
-# buffers) from a copy whose only change is the parameter on the dut.
+# buffers) from a copy whose only change is the parameter on the dut. CMB_DUT names the design's
+# top, as the bench defines of its design file do.
 BENCH_DIR := $(VARIANT_DIR)/bench
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BENCH_CELLS := -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
@@ -298,11 +322,11 @@ BENCH_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' design.json | tr 
 BENCH_TB := tb/nosing_cmb_tb.sv
 BENCH_MODEL := model/cmb_ref_model.sv
 
-$(BENCH_DIR)/%/sim: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL) tb/macros/*.v
+$(BENCH_DIR)/%/sim: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL) tb/macros/*.v $(DESIGN_FILE)
 	mkdir -p $(@D)
-	if [ $* = b32 ]; then sed 's/^  nosing_cmb dut (/  nosing_cmb #(.BUFFERS(32)) dut (/' $(BENCH_TB) > $(@D)/tb.sv; \
+	if [ $* = b32 ]; then sed 's/^  `CMB_DUT dut (/  `CMB_DUT #(.BUFFERS(32)) dut (/' $(BENCH_TB) > $(@D)/tb.sv; \
 	    grep -q 'BUFFERS(32)' $(@D)/tb.sv; else cp $(BENCH_TB) $(@D)/tb.sv; fi
-	verilator --binary --timing -Wno-fatal -j 4 --top-module nosing_cmb_tb -f $(FILE_LIST) \
+	verilator --binary --timing -Wno-fatal -j 4 --top-module nosing_cmb_tb +define+CMB_DUT=$(DESIGN_TOP) -f $(FILE_LIST) \
 	    $(BENCH_MODEL) $(@D)/tb.sv tb/macros/*.v $(BENCH_CELLS) --Mdir $(@D)/obj -o ../sim > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 
@@ -426,7 +450,7 @@ signoff-one: route views
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the
 # sources and those of each design's layout run side by side.
 SOURCE_STEPS := function wide-function rtl-equivalence rtl-equivalence-bad formal formal-bad decap-cells \
-                decap-cells-bad bench-800
+                decap-cells-bad bench-800 view-names wide-view-names view-names-bad
 LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
                 congestion-map-bad
 WIDE_STEPS := $(addprefix wide-,$(LAYOUT_STEPS))
