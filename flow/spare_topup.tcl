@@ -105,7 +105,8 @@ foreach register $topup_registers {
     lassign $register target cx cy clock gated
     if {![topup_needs $cx $cy $clock $gated]} continue
     set target_name [$target getName]
-    set region [string map {core reset} [lindex [regexp -inline {^u_([a-z]+)[._]} $target_name] 1]]
+    set unit_name [regsub ^$prefix_pattern $target_name {}]
+    set region [string map {core reset} [lindex [regexp -inline {^u_([a-z]+)[._]} $unit_name] 1]]
     if {$region eq ""} { set region top }
     dict incr topup_counters $region
     set name spare_${region}_[dict get $topup_counters $region]
