@@ -11,7 +11,7 @@ read_constraints
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
 report_hold_endpoints cts_repair $hold_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $routed_setup_margin
 
 # LEGALIZATION
 detailed_placement

@@ -142,7 +142,7 @@ puts "Lane port path cells fixed: $fixed"
 # 330 ps against 320 (r11a). Such nets are buffered again before the hold repair.
 repair_design
 report_hold_endpoints eco $eco_hold_margin
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -setup_margin $routed_setup_margin
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -179,7 +179,7 @@ for {set pass 2} {$pass <= 4} {incr pass} {
         dict set before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
     }
     global_route -start_incremental
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -setup_margin $routed_setup_margin
     set locked {}
     set moving 0
     foreach inst [$block getInsts] {

@@ -16,7 +16,7 @@ read_constraints
 global_route -start_incremental
 repair_timing -setup -setup_margin $routed_setup_margin
 report_hold_endpoints global_route $hold_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $routed_setup_margin
 detailed_placement
 global_route -end_incremental
 
