@@ -523,6 +523,9 @@ package cmb_ref_model_pkg;
     int expected_count = 0;
     int matched = 0;
     int dry_closes = 0;
+    int open_dry_modes = 0;              // dry modes in the cycle of an open
+    int stale_choices = 0;               // of those, the opened buffer is the oldest by its previous open
+    int changed_closes = 0;              // of those, another filling buffer closes instead
     int full_count = 0;                  // times the held count reached BUFFERS
     int full_count_loads = 0;            // loaded set from a count of BUFFERS
     int full_count_dry = 0;              // dry mode entered on such a load alone
@@ -672,6 +675,9 @@ package cmb_ref_model_pkg;
       expected_count = 0;
       matched = 0;
       dry_closes = 0;
+      open_dry_modes = 0;
+      stale_choices = 0;
+      changed_closes = 0;
       full_count = 0;
       full_count_loads = 0;
       full_count_dry = 0;
@@ -750,6 +756,7 @@ package cmb_ref_model_pkg;
       bit ready_any;
       bit pick;
       int winner;
+      int stale_winner;
       int winner_dest;
       int winner_fill;
       int winner_msgs;
@@ -842,13 +849,20 @@ package cmb_ref_model_pkg;
       filling_any = 0;
       ready_any = 0;
       winner = -1;
+      stale_winner = -1;
+      // A buffer's age is written at the edge after its open, so in the cycle
+      // of the open the dry-link close leaves it out.
       for (int b = 0; b < buffers; b++) begin
-        bit candidate = dry_mode ? (held[b] && !closed[b]) : (eligible[b] && !picked[b]);
+        bit fresh = open_valid && open_buffer == b;
+        bit filling = held[b] && !closed[b] && !fresh;
+        bit candidate = dry_mode ? filling : (eligible[b] && !picked[b]);
         in_head[b] = buffer_epoch[b] == head_epoch;
         if (held[b] && !picked[b] && in_head[b])
           head_busy = 1;
-        if (held[b] && !closed[b])
+        if (filling)
           filling_any = 1;
+        if (held[b] && !closed[b] && (stale_winner < 0 || opened_at[b] < opened_at[stale_winner]))
+          stale_winner = b;
         if (eligible[b] && !picked[b])
           ready_any = 1;
         if (candidate) begin
@@ -930,6 +944,13 @@ package cmb_ref_model_pkg;
       end
       if (dry_valid)
         dry_closes++;
+      if (dry_mode && open_valid) begin
+        open_dry_modes++;
+        if (stale_winner == open_buffer)
+          stale_choices++;
+        if (stale_winner == open_buffer && winner >= 0)
+          changed_closes++;
+      end
       if (held_count + open_valid - release_valid == buffers && held_count != buffers)
         full_count++;
       if (loaded_next && held_count == buffers)

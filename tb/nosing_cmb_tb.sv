@@ -1526,8 +1526,9 @@ module nosing_cmb_tb;
     wait_tx_idle();
     #(2500.0);
     close_model.stop();
-    model.note($sformatf("close model: %0d batches predicted, %0d matched at the pins, %0d dry-link closes predicted",
-                         close_model.expected_count, close_model.matched, close_model.dry_closes));
+    model.note($sformatf("close model: %0d batches predicted, %0d matched at the pins, %0d dry-link closes predicted, %0d dry modes in the cycle of an open, %0d of them with the opened buffer oldest by its previous open, %0d of these closing another buffer",
+                         close_model.expected_count, close_model.matched, close_model.dry_closes,
+                         close_model.open_dry_modes, close_model.stale_choices, close_model.changed_closes));
     model.note($sformatf("close model: held count at %0d %0d times, %0d loads from that count, %0d dry modes due to them alone, %0d waits for a buffer, at most %0d reads ahead of the pins",
                          model.buffers, close_model.full_count, close_model.full_count_loads, close_model.full_count_dry,
                          close_model.stalls, close_model.worst_fifo));
@@ -1536,6 +1537,51 @@ module nosing_cmb_tb;
                      close_model.full_count, close_model.dry_closes));
     if (model.buffers == 64 && close_model.full_count_dry == 0)
       fail("close model: no dry mode came from a held count of 64 alone");
+  endtask
+
+  // Destinations 1 to 20 hold one message each. Destination 0 then fills two
+  // buffers to a FILL of 16 beats, and its next message waits for a buffer
+  // while the first drains, which opens the stall window. From there the
+  // dry-link close comes every eight core cycles while 16 buffers are held.
+  // One-message opens for destinations with no filling buffer follow nine
+  // cycles apart, so they pass through every cycle of that rhythm. Most of
+  // the buffers they open were last opened before every filling buffer, or
+  // not since the reset, so the age of that open would rank them oldest.
+  task automatic close_beside_open_phase(int opens);
+    int dest = 21;
+    apply_reset(1, 0, 0, 40.0);
+    write_register(ADDR_FILL, 16);
+    write_register(ADDR_TIMEOUT, 0);
+    wait_tx_idle();
+    #(200.0);
+    close_pin_base = phy_beats;
+    close_model.start(24);
+
+    for (int d = 1; d <= 20; d++)
+      send(make_message(d, 1, 0));
+    repeat (5)
+      send(make_message(0, 8, 0));
+    wait_tx_idle();
+
+    // destinations 21 to 31 first, then those that the closes have emptied
+    for (int i = 0; i < opens; i++) begin
+      cmb_packet packet = make_message(dest, 1, 0);
+      packet.gap_before[0] = 8;
+      send(packet);
+      dest = (dest == DESTINATIONS - 1) ? 1 : dest + 1;
+    end
+    wait_tx_idle();
+    #(1500.0);
+    send(make_message(0, 1, 1));
+    wait_tx_idle();
+    #(1000.0);
+
+    close_model.stop();
+    model.note($sformatf("close model: %0d batches predicted, %0d matched at the pins, %0d waits for a buffer, %0d dry-link closes, %0d dry modes in the cycle of an open, %0d of them with the opened buffer oldest by its previous open, %0d of these closing another buffer",
+                         close_model.expected_count, close_model.matched, close_model.stalls, close_model.dry_closes,
+                         close_model.open_dry_modes, close_model.stale_choices, close_model.changed_closes));
+    if (close_model.changed_closes == 0)
+      fail("close model: no dry mode in the cycle of an open found the opened buffer oldest by its previous open and another buffer filling");
   endtask
 
   task automatic test_batching();
@@ -1837,6 +1883,10 @@ module nosing_cmb_tb;
 
     phase("batch order predicted from the accepted beats under fence-heavy load");
     close_order_phase(6000);
+    settle();
+
+    phase("dry-link closes in the cycle of an open");
+    close_beside_open_phase(40);
     settle();
 
     check_batch_count();
