@@ -239,22 +239,25 @@ equivalence: $(FLOW_DIR)/placed.def
 	    status=$$?; tail -n 15 $(EQUIV_LOG); exit $$status
 
 # RTL EQUIVALENCE
-# The sources of rtl/files.f, with the wide payload off, are proved equal to those of release 1.5.
+# The sources of rtl/files.f, with the wide payload off and release 1.8's arbiter change taken
+# out, are proved equal to those of release 1.5, so that change is the only one since.
 # The check must run in the resolved build folder, not through the build link.
 RELEASE_COMMIT := e1b2543
+RELEASE_CHANGES := tests/rtl_release_1.8_out.patch
 RTL_EQUIV_LOG := $(BUILD)/rtl_equivalence
 
 .PHONY: rtl-equivalence rtl-equivalence-bad
 rtl-equivalence:
 	@mkdir -p $(RTL_EQUIV_LOG)
-	$(RTL_EQUIV_RUN) rtl/files.f $(RELEASE_COMMIT) $$(realpath $(RTL_EQUIV_LOG))/release \
+	$(RTL_EQUIV_RUN) rtl/files.f $(RELEASE_COMMIT) $$(realpath $(RTL_EQUIV_LOG))/release $(RELEASE_CHANGES) \
 	    > $(RTL_EQUIV_LOG)/release.log 2>&1; status=$$?; tail -n 12 $(RTL_EQUIV_LOG)/release.log; exit $$status
 
-# The bad case sets bit 0 of every payload beat, which the lane FIFOs' write data must show.
+# The bad case also sets bit 0 of every payload beat, which the lane FIFOs' write data must show.
 rtl-equivalence-bad:
 	@mkdir -p $(RTL_EQUIV_LOG)
+	cat $(RELEASE_CHANGES) tests/cases/rtl_equivalence_payload_bit.patch > $(RTL_EQUIV_LOG)/payload_bit.patch
 	$(RTL_EQUIV_RUN) rtl/files.f $(RELEASE_COMMIT) $$(realpath $(RTL_EQUIV_LOG))/payload_bit \
-	    tests/cases/rtl_equivalence_payload_bit.patch > $(RTL_EQUIV_LOG)/payload_bit.log 2>&1; \
+	    $(RTL_EQUIV_LOG)/payload_bit.patch > $(RTL_EQUIV_LOG)/payload_bit.log 2>&1; \
 	    status=$$?; tail -n 12 $(RTL_EQUIV_LOG)/payload_bit.log; test $$status -eq 1
 	grep -qF "$(RTL_EQUIV_DIFFERS)" $(RTL_EQUIV_LOG)/payload_bit.log
 	grep -q "^forward: differs at u_link.g_lane\[0\].u_lane.u_ram_low.u_macro.wdata_in\[0\]$$" $(RTL_EQUIV_LOG)/payload_bit.log

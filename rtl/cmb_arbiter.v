@@ -122,9 +122,20 @@ module cmb_arbiter #(
   endgenerate
 
   // PICK
+  // A buffer's age row is written at the edge after its open, so in the cycle of the open it still
+  // ranks by its previous open. The dry-link close leaves it out for that cycle.
   reg  dry_mode;
   reg  [2:0] holdoff;
-  wire [BUFFERS-1:0] filling   = held & ~closed;
+  reg  [BUFFERS-1:0] fresh;
+
+  always @(*) begin : p_fresh
+    integer n;
+    for (n = 0; n < BUFFERS; n = n + 1) begin
+      fresh[n] = open_valid & (open_buffer == n[BW-1:0]);
+    end
+  end
+
+  wire [BUFFERS-1:0] filling   = held & ~closed & ~fresh;
   wire [BUFFERS-1:0] ready     = eligible & ~picked;
   wire [BUFFERS-1:0] candidate = dry_mode ? filling : ready;
   reg  [BUFFERS-1:0] winner;
