@@ -107,9 +107,9 @@ A batch is one buffer's content: the header beats, then the payload beats.
   old, at a fence, and when the link is about to run dry while the ingress is
   stalled for want of a buffer, or was stalled in the last 1,024 core cycles
   and at least 16 buffers are held. In the last case the oldest filling buffer
-  is closed, though release 1.7 can take a buffer in the cycle of its open
-  instead, a known fault listed in the release notes. A batch always holds
-  whole messages.
+  is closed, leaving out one that opens in the same cycle. Releases 1.6 and
+  1.7 can take that buffer instead, a known fault listed in the release notes.
+  A batch always holds whole messages.
 - Closed batches are sent oldest first, by the time their first beat was
   accepted, subject to the order rules above.
 

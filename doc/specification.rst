@@ -127,9 +127,9 @@ A buffer is filling from its first message until it is closed. It is closed:
 - on a dry link, when nothing is eligible, nothing is picked ahead and the
   drain has at most four reads left, while the ingress holds a message for
   want of a buffer, or has held one in the last 1,024 core cycles and at least
-  16 buffers are held. The oldest filling buffer is then closed, except
-  that a buffer in the cycle of its open can be taken for it (design review,
-  R71, open).
+  16 buffers are held. The oldest filling buffer is then closed. A buffer
+  in the cycle of its open is left out, and nothing closes if it is the only
+  filling one (design review, R71, fixed in release 1.8).
 
 A dry-link close needs a loaded ingress. While a message waits for a buffer no
 filling buffer can grow, so closing one costs nothing. After a long wait many
@@ -273,11 +273,12 @@ The same rules give the details that decide a batch order:
 - The held count lags an open by one cycle but not a release. At 64 buffers it
   reads 64 for one cycle when the count reaches 64 in the cycle a release is
   signalled, and ``loaded`` then reads that value in the next cycle.
-- The age matrix of a buffer is written at the edge after its held bit. In the
-  cycle after a buffer opens it still carries the age of its previous open, so
-  a dry mode in that cycle treats it as older than every buffer opened since
-  then. This is a fault (design review, R71), kept in release 1.7 and to be
-  fixed in the next layout job, and the prediction follows it until then.
+- The age matrix of a buffer is written at the edge after its held bit, so in
+  the cycle its held bit first reads 1 it still carries the age of its
+  previous open. A dry mode in that cycle leaves the buffer out, and closes
+  nothing if it is the only filling one. Releases 1.6 and 1.7 took it as older
+  than every buffer opened since its previous open, a fault fixed in release
+  1.8 (design review, R71).
 
 The prediction holds under these conditions, and the testbench checks each of
 them while it runs:
