@@ -1,6 +1,10 @@
 source flow/settings.tcl
 source flow/platform.tcl
 read_db $results/detail_route.odb
+# Passes of an earlier run would count as this run's in the hold classes.
+foreach file [glob -nocomplain $results/eco_pass*.odb $results/eco_pass*.spef $results/reports/eco_pass*] {
+    file delete $file
+}
 source flow/clocked.tcl
 set_thread_count $threads
 
@@ -164,6 +168,7 @@ proc hold_misses {margin} {
     }
     dict size $ends
 }
+
 # The port budgets count from the mean clock arrival, which the skew sizing above has moved, so
 # the constraints are read again on each new extraction.
 for {set pass 2} {$pass <= 4} {incr pass} {
