@@ -242,12 +242,20 @@ ci-flow: route
 	    scripts/flow_gate.tcl > /dev/null 2>&1; \
 	    status=$$?; $(GATE_SHOW) $(FLOW_DIR)/flow_gate.log; exit $$status
 
-# The bad case takes the wires off one trunk net and adds a constraint on a missing register.
+# The bad case takes the wires off one trunk net and adds a constraint on a missing register. A
+# second one gives the routed ECO a later hold pass whose route report holds a short.
+GATE_DRC_CASE := $(FLOW_DIR)/flow_gate_drc
 ci-flow-bad: route
 	GATE_CASE=tests/cases/flow_gate_broken.tcl $(PNR_RUN) -log $(FLOW_DIR)/flow_gate_bad.log \
 	    scripts/flow_gate.tcl > /dev/null 2>&1; test $$? -eq 1
 	grep -q "^FAIL 1 nets are not routed, first core_clk_trunk_net_1" $(FLOW_DIR)/flow_gate_bad.log
 	grep -q "^FAIL 1 constraints match nothing" $(FLOW_DIR)/flow_gate_bad.log
+	rm -rf $(GATE_DRC_CASE) && mkdir -p $(GATE_DRC_CASE)/reports
+	cp $(FLOW_DIR)/reports/eco_drc.rpt $(GATE_DRC_CASE)/reports/
+	cp tests/cases/flow_gate_pass_drc.rpt $(GATE_DRC_CASE)/reports/eco_pass2_drc.rpt
+	FLOW_DIR=$(GATE_DRC_CASE) GATE_DB=$(FLOW_DIR)/fill.odb $(PNR_RUN) -log $(FLOW_DIR)/flow_gate_drc.log \
+	    scripts/flow_gate.tcl > /dev/null 2>&1; test $$? -eq 1
+	grep -q "^FAIL router_violations: 1 router DRC violations in .*/eco_pass2_drc.rpt" $(FLOW_DIR)/flow_gate_drc.log
 
 # EQUIVALENCE
 # The last netlist of the flow is proved equal to the RTL, with scan held off. The check must run

@@ -1,9 +1,11 @@
 source flow/settings.tcl
 source flow/platform.tcl
 set database [expr {[info exists ::env(GATE_DB)] ? $::env(GATE_DB) : "$results/fill.odb"}]
-set drc_report [expr {[info exists ::env(GATE_DRC)] ? $::env(GATE_DRC) : "$results/reports/eco_drc.rpt"}]
+# The routed ECO's first route and each later hold pass's route write a report of their own.
+set drc_reports [expr {[info exists ::env(GATE_DRC)] ? $::env(GATE_DRC)
+                       : [concat $results/reports/eco_drc.rpt [lsort [glob -nocomplain $results/reports/eco_pass*_drc.rpt]]]}]
 set pending_file signoff/pending
-foreach file [list $database $drc_report] {
+foreach file [list $database {*}$drc_reports] {
     if {![file exists $file]} {
         puts "FAIL $file is missing"
         exit 1
@@ -123,13 +125,17 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
     fail "[llength $unrouted] nets are not routed, first [lindex $unrouted 0]"
 }
-set handle [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-puts "router violations: $violations"
-if {$violations} {
-    judge router_violations "$violations router DRC violations in $drc_report"
+set violations 0
+foreach drc_report $drc_reports {
+    set handle [open $drc_report]
+    set found [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    if {$found} {
+        judge router_violations "$found router DRC violations in $drc_report"
+    }
+    incr violations $found
 }
+puts "router violations: $violations in [llength $drc_reports] reports"
 
 # SLACK
 foreach corner {ss ff} {
