@@ -494,18 +494,22 @@ foreach lane {0 1 2 3} {
     }
 
     # The spare flops of the lane's own group join the leaf, so that a change can add a launch
-    # stage.
+    # stage. Up to release 1.7 the pattern missed the flops' names and they stayed on lnk_clk's
+    # leaves, so a group without one stops the stage.
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {![string match "spare_lane${lane}_1_dff_lnk_clk_*" [$inst getName]]} continue
+        if {![string match "spare_lane${lane}_1_dffhqn_lnk_clk_*" [$inst getName]]} continue
         set clock_pin [$inst findITerm CLK]
         $clock_pin disconnect
         $clock_pin connect $net
+        incr spare_flops
     }
+    if {!$spare_flops} { error "ftx_clk$lane: no spare flop of group spare_lane${lane}_1 to join the leaf" }
     set inverter [$block findInst [format $lane_clock_cell $lane]]
     set input [$inverter findITerm A]
     $input disconnect
     $input connect $net
-    puts "ftx_clk$lane: $count launch flops and the forwarded clock on [$net getName], fed beside $leaf"
+    puts "ftx_clk$lane: $count launch flops, $spare_flops spare flops and the forwarded clock on [$net getName], fed beside $leaf"
 
     # The delay cells go between the inverter and its loads, next to the inverter.
     set loads [lmap iterm [[[$inverter findITerm Y] getNet] getITerms] {
