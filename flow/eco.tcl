@@ -145,6 +145,14 @@ puts "Lane port path cells fixed: $fixed"
 # A long net can end over the slew limit once extracted, as a lane FIFO write address did at
 # 330 ps against 320 (r11a). Such nets are buffered again before the hold repair.
 repair_design
+
+# SETUP ON EXTRACTED WIRES
+# A path can read far worse routed than on the global routes: a payload macro address behind three
+# hold buffers read +41.0 ps at global route and +7.6 ps routed. Paths under the routed setup
+# margin are repaired here, ahead of the hold repair, and no buffer is taken out, since that
+# would undo hold repairs.
+repair_timing -setup -setup_margin $routed_setup_margin -skip_buffer_removal
+
 report_hold_endpoints eco $eco_hold_margin
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -setup_margin $routed_setup_margin
 detailed_placement
@@ -156,8 +164,8 @@ write_db $results/eco_pass1.odb
 # HOLD AFTER THE REROUTE
 # Routing the repaired nets again costs the untouched endpoints beside them 0.4 to 3.0 ps, so a
 # few that met the margin end under it (r17). Those alone are repaired on the new extraction,
-# with the cells that were already there locked, so that only the new and resized cells move and
-# only their nets are routed again. At most three passes.
+# with the cells that were already there locked and no cell moves by the repair, so that only the
+# new and resized cells move and only their nets are routed again. At most three passes.
 proc hold_misses {margin} {
     set ends {}
     foreach corner {ss ff} {
@@ -184,7 +192,7 @@ for {set pass 2} {$pass <= 4} {incr pass} {
         dict set before [$inst getName] [list [$inst getMaster] [$inst getPlacementStatus]]
     }
     global_route -start_incremental
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -setup_margin $routed_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -setup_margin $routed_setup_margin -skip_cell_moves
     set locked {}
     set moving 0
     foreach inst [$block getInsts] {
