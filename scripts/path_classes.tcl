@@ -32,7 +32,7 @@ set_case_analysis 0 [get_ports $scan_controls]
 # Each core_clk endpoint's worst path is filed by what starts and ends it: a unit's registers,
 # a macro's read data, a macro's inputs, a clock gate's enable or a port.
 proc unit {name} {
-    lindex [split $name .] 0
+    lindex [split [regsub ^$::prefix_pattern $name {}] .] 0
 }
 proc side {pin} {
     if {[get_property $pin is_port]} {
