@@ -114,6 +114,10 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
 puts [format "core_clk sinks on extracted wires: %.1f ps apart before, %.1f ps after, %d clock buffers resized" \
           $before [spread] [dict size $resized]]
 
+# The port budgets count from the mean clock arrival, which the sizing has moved, so the
+# constraints are read again before the repairs.
+read_constraints
+
 # LANE PORT PATHS
 # The repairs size each lane bit's cells by its own slack, and some bits left through a
 # one-fold flop and a BUFx3, 7 to 12 ps after the others of their lane at SS (r12). The launch
@@ -177,8 +181,7 @@ proc hold_misses {margin} {
     dict size $ends
 }
 
-# The port budgets count from the mean clock arrival, which the skew sizing above has moved, so
-# the constraints are read again on each new extraction.
+# Each new extraction moves the clock arrivals too, so the constraints are read again with it.
 for {set pass 2} {$pass <= 4} {incr pass} {
     read_extraction $results/eco_pass$pass.spef
     read_constraints
