@@ -23,8 +23,8 @@ chosen. R65 to R70 are the findings of a review of release 1.6's plan for the
 wide-payload derivative (the specification's derivative section with trials
 r17a and r17b), made before its layout was chosen. R71 is a fault of release
 1.6's RTL found while the close model of release 1.7's testbench was written
-from the RTL. It stays open in release 1.7, whose RTL is release 1.6's, and
-its fix is planned for the next layout job. The targets that rows R37
+from the RTL. It stayed open in release 1.7, whose RTL is release 1.6's, and
+release 1.8 fixes it. The targets that rows R37
 to R58 name for release 1.2 and 1.4 stand
 at those releases' commits. Each fault is
 fixed in the specification and covered by the test or run named in the last
@@ -689,10 +689,16 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        4 times in ``test=reset``, and never in ``test=workload``. The pins
        stay legal, since batching across destinations is free.
      - minor
-     - Open. The specification states the behaviour and the close model of
-       ``test=batching`` follows it. The next layout job leaves a buffer out
-       of the dry-link close in the cycle it opens (specification, Next
-       layout job). Trials r18a and r18b built both designs with that
-       change outside the release and ran sign-off's layout and timing
-       checks on r18a.
-     - Monitor and trials in run r18
+     - Closed in release 1.8. In the cycle a buffer opens, the dry-link
+       close leaves it out, and closes nothing if it is the only filling
+       buffer (specification, Batching rules). The close model no longer
+       follows the stale age and counts the dry modes that meet an open. A
+       phase of ``test=batching`` after a core reset meets five of them at
+       64 and at 32 buffers, each with the opened buffer oldest by its
+       previous open and another buffer filling, and fails when it meets
+       none. On release 1.7's RTL the run fails at the first of them, in
+       both designs: "batch 8 at the pins is destination 25 with messages
+       10810, predicted destination 6 with messages 10786". Trials r18a and
+       r18b built both designs with the change.
+     - ``+test=batching +period_ns=0.798`` (phase "dry-link closes in the
+       cycle of an open"), at 64 and at 32 buffers and in the derivative

@@ -1564,7 +1564,8 @@ dry-link close leaves it out of the filling buffers it chooses from, and
 closes nothing if it is the only one. The change is an AND of each filling
 bit with the inverse of a decode of the open buffer. The RTL equivalence to
 release 1.5 then takes this change out through a patch, and the close model
-of ``test=batching`` drops the stale age.
+of ``test=batching`` drops the stale age. Release 1.8 makes this change in the
+RTL, the close model and ``test=batching`` (design review, R71).
 
 Trials r18a and r18b built both designs with the change, outside the release:
 
