@@ -366,6 +366,23 @@ bench-800: $(BENCH_DIR)/b64/sim
 	grep -m 1 'latency sweep missed the link phase bin' $(BENCH_DIR)/b64/latency_800.log
 	@echo "PASS the latency run fails at 0.800 ns on its phase sweep"
 
+# The close fix of R71 taken out through the RTL equivalence's patch must fail the batching run in
+# its new phase, where the close model sees the buffer just opened leave at the pins.
+R71_BAD := $(BENCH_DIR)/r71_out
+.PHONY: bench-r71-bad
+bench-r71-bad: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL)
+	rm -rf $(R71_BAD) && mkdir -p $(R71_BAD)
+	patch -s -p1 -o "$$(realpath $(R71_BAD))/cmb_arbiter.v" rtl/cmb_arbiter.v < tests/rtl_release_1.8_out.patch
+	sed 's@^rtl/cmb_arbiter.v$$@$(R71_BAD)/cmb_arbiter.v@' $(FILE_LIST) > $(R71_BAD)/files.f
+	grep -q '^$(R71_BAD)/cmb_arbiter.v$$' $(R71_BAD)/files.f
+	verilator --binary --timing -Wno-fatal -j 4 --top-module nosing_cmb_tb +define+CMB_DUT=$(DESIGN_TOP) -f $(R71_BAD)/files.f \
+	    $(BENCH_MODEL) $(BENCH_TB) tb/macros/*.v $(BENCH_CELLS) --Mdir $(R71_BAD)/obj -o ../sim > $(R71_BAD)/build.log 2>&1 \
+	    || { tail -20 $(R71_BAD)/build.log; exit 1; }
+	timeout 900 $(R71_BAD)/sim +test=batching +period_ns=0.798 > $(R71_BAD)/batching.log 2>&1; \
+	    test "$$(grep -v '^- ' $(R71_BAD)/batching.log | tail -n 1)" != "BENCH PASS"
+	grep -m 1 'ERROR close model: batch .* at the pins is destination' $(R71_BAD)/batching.log
+	@echo "PASS the batching run fails with the close fix taken out"
+
 # Sign-off's own checks of the sources; each call gets its own out folder.
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
@@ -461,7 +478,7 @@ signoff-one: route views
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the
 # sources and those of each design's layout run side by side.
 SOURCE_STEPS := function wide-function rtl-equivalence rtl-equivalence-bad formal formal-bad decap-cells \
-                decap-cells-bad bench-800 view-names wide-view-names view-names-bad
+                decap-cells-bad bench-800 view-names wide-view-names view-names-bad bench-r71-bad
 LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
                 congestion-map-bad
 WIDE_STEPS := $(addprefix wide-,$(LAYOUT_STEPS))
