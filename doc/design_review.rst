@@ -24,7 +24,10 @@ wide-payload derivative (the specification's derivative section with trials
 r17a and r17b), made before its layout was chosen. R71 is a fault of release
 1.6's RTL found while the close model of release 1.7's testbench was written
 from the RTL. It stayed open in release 1.7, whose RTL is release 1.6's, and
-release 1.8 fixes it. The targets that rows R37
+release 1.8 fixes it. R72 to R82 are the findings of a review of release
+1.8's three changes taken together (the close fix, the second hold pass of the
+routed ECO and the derivative's own cell), made on the first trial layouts of
+both designs (trial r19a) before the release's layouts were chosen. The targets that rows R37
 to R58 name for release 1.2 and 1.4 stand
 at those releases' commits. Each fault is
 fixed in the specification and covered by the test or run named in the last
@@ -702,3 +705,118 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        r18b built both designs with the change.
      - ``+test=batching +period_ns=0.798`` (phase "dry-link closes in the
        cycle of an open"), at 64 and at 32 buffers and in the derivative
+
+   * - R72
+     - In the derivative's trial r19a the close fix's path was the worst
+       ``core_clk`` setup path at +27.4 ps SS, under the routed repair's
+       30 ps: ``u_core.u_assembler.open_buffer[0]`` through the decode of
+       the open buffer and the 64-input OR of the filling buffers to
+       ``u_core.u_arbiter.dry_valid``. A hold buffer from the global-route
+       repair (``BUFx2``, 42.5 ps) sat on the register's net before every
+       pick end; the path read +52 ps or more before that repair. Release
+       1.7's derivative had +45.7 ps in the flow.
+     - major
+     - Every hold repair keeps the routed setup margin of 30 ps
+       (``-setup_margin``), so hold buffers go where setup can spare them.
+       The derivative's trial then read +42.8 ps with fewer hold buffers.
+       The RTL stays as planned, with the decode on the path.
+     - Final setup reports and sign-off ``slack`` in run r19
+   * - R73
+     - The routed ECO read the constraints before its clock sizing, and the
+       port budgets count from the mean clock arrival, which the sizing
+       moves. Its first hold pass therefore repaired against stale budgets:
+       on release 1.5's trial 33 endpoints were under 12 ps only in that
+       view, and the worst north input read -1.80 ps against -0.34 ps on
+       budgets read again. In the derivative the second pass found 181
+       endpoints under the margin, 167 of them ingress port registers, and
+       resized 134 cells.
+     - major
+     - The constraints are read again once the sizing is done, and again on
+       each pass's extraction. In the derivative's trial the second pass
+       then found 6 endpoints instead of 25 (with R72's change), and
+       release 1.5's stayed at 4.
+     - Pass counts in the ECO logs of run r19
+   * - R74
+     - A later hold pass moved cells that kept their master, although the
+       plan moves only new and resized cells: comparing positions before
+       and after the derivative's second pass showed a register
+       (``u_core.u_assembler.c_pay_data[193]``), an ``INVx1`` and five
+       decap cells moved by the repair itself, ahead of the lock around
+       detailed placement.
+     - minor
+     - The later passes repair with ``-skip_cell_moves``. One decap cell
+       still moved in the review's case; decap cells have no signal pins,
+       so no route changes with them.
+     - The review's case on the trial; positions were not compared again
+       in run r19
+   * - R75
+     - The flow gate read only the first ECO pass's route report, and a
+       later pass writes its own. A short added to the second pass's report
+       passed the gate (``router violations: 0``, ``PASS flow gate``).
+     - moderate
+     - The gate reads the route report of every pass and counts the
+       violations of each.
+     - ``make ci-flow-bad`` (a short in a second pass's report) in CI
+   * - R76
+     - The hold classes take each ECO pass from the files that stand in the
+       flow folder, and the ECO never deleted an earlier run's. A run with
+       fewer passes then showed a stale third pass as its own, and the
+       check passed.
+     - moderate
+     - The ECO deletes the files of earlier passes before it starts.
+     - ``make hold-classes`` on both designs in run r19
+   * - R77
+     - CI's ``wide-view-names`` failed on the committed views of the
+       derivative, which still named ``nosing_cmb`` until the layout job
+       rebuilt them (five FAIL lines).
+     - moderate
+     - The views of both designs were rebuilt with the layouts of this
+       release and committed with them.
+     - ``make view-names``, ``make wide-view-names`` and sign-off
+       ``rebuilt`` in run r19
+   * - R78
+     - The path classes named a cell's unit by its first dotted field, which
+       in the derivative is ``u_core`` for every cell, so its table held a
+       single pair, ``u_core`` to ``u_core``.
+     - minor
+     - The unit is taken after the instance prefix.
+     - ``make WIDE=1 path-classes`` in run r19
+   * - R79
+     - The spare flops of each lane's own group never joined the lane leaf,
+       as the specification (Spare cells) says they do: the clock-tree stage
+       matched ``spare_lane*_1_dff_lnk_clk_*``, and the flops are named
+       ``..._dffhqn_lnk_clk_N``. In both designs they sat on ``lnk_clk``'s
+       leaves. This dates from the first spare groups (release 1.3).
+     - minor
+     - The pattern names the flops as they are made, and the stage stops if
+       a lane's group has none. Two flops a lane join each lane leaf.
+     - The clock-tree stage's log and ``make lane-table`` in run r19
+   * - R80
+     - The hold passes also buffer endpoints that meet the margin: in release
+       1.5's second pass 5 of the 7 new buffers sat before endpoints at 12.05
+       to 12.16 ps, although the repair reported two endpoints under the
+       margin and runs with ``-hold_missed_only``. In the derivative it was 9
+       of 62.
+     - minor
+     - Open. The repair's own choice; the hold classes count every such
+       buffer, and the budgets hold.
+     - ``make hold-classes`` in run r19
+   * - R81
+     - The close model's count of dry-link closes that changed because of
+       the fix counts changes that never show at the pins: on release 1.7's
+       RTL the older fence-heavy phase matched 6,001 of 6,001 batches while
+       the model counted 66 such closes. The new phase fails on that RTL,
+       but no check kept it so.
+     - minor
+     - CI runs the batching test on the RTL with the close fix taken out
+       through the RTL equivalence's patch, and expects the close model's
+       batch error at the pins.
+     - ``make bench-r71-bad`` in CI
+   * - R82
+     - Two texts named the arbiter change after release 1.7, which changed
+       no RTL, and the README's row on the RTL with the wide option off did
+       not say that the close fix is taken out for the proof against
+       release 1.5.
+     - minor
+     - Both texts name release 1.8's change.
+     - Reading of the Makefile and README at the release commit
