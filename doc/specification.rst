@@ -1505,12 +1505,34 @@ Synthesized cells (run r17)         51,378           52,606
 Placed cells (run r17)              60,646           62,650
 ==================================  ===============  ===============
 
-Next layout job
----------------
+Release 1.8 layout job
+----------------------
 
-Release 1.7 keeps both layouts of release 1.6. Two findings of the review of
-release 1.6 and the fault R71 are settled here and carried out by the next job
-that builds a layout.
+Release 1.8 builds both designs again on one new base. It carries the fix of
+R71 and two findings of the review of release 1.6 (the hold shortfall after
+the routed ECO and the derivative's own cell name), each of which needs new
+layouts. Trials r19a to r19e built both designs on the way, and the review of
+the three changes together (design review, R72 to R82) was made on r19a.
+Function, outline, pins, clocks, modes, port budgets and both limits files
+stay as they were. Run r19 built the release from a clean checkout, and its
+record gives the figures against run r18.
+
+Dry-link close in the cycle of an open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the cycle a buffer opens, the dry-link close leaves it out of the filling
+buffers it chooses from, and closes nothing if it is the only one (Batching
+rules). The change is an AND of each filling bit with the inverse of a decode
+of the open buffer. The RTL equivalence to release 1.5 takes it out through a
+patch, and the close model of ``test=batching`` no longer follows the stale
+age (design review, R71).
+
+The decode puts the open buffer register in front of the 64-input OR of the
+filling buffers, whose paths had 260 to 300 ps to spare. In the derivative's
+first trial (r19a) it was the worst ``core_clk`` path, +27.4 ps at SS, because
+the global-route hold repair had put a ``BUFx2`` of 42.5 ps on the register's
+net (R72). Every hold repair now keeps the routed setup margin of 30 ps, and
+the path is no longer the worst in either design.
 
 Hold repair after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1547,84 +1569,89 @@ Sign-off then reads 2.8 to 4.1 ps under the flow's final figure, as in run r16
 input above (+6.8 ps) and, in release 1.5, an ingress queue scan input and a
 lane FIFO write address (+7.9 ps each), which the flow read at 12 ps or more.
 
-The next layout job adds a second hold pass to the routed ECO. After the
-detailed route and extraction, the endpoints under 12 ps on the new extraction
-are repaired with the same margin, and only the nets that pass touches are
-routed again and extracted. With a few dozen endpoints it moves far fewer
-wires than the first pass, and it repeats while an endpoint reads under the
-margin, at most three times. Raising the single pass's margin is not the fix,
-since 13.5 ps doubled the hold buffers in run r17b. The aim of 12 ps stays,
-which leaves sign-off about 8 ps.
+The routed ECO now adds later hold passes. After the detailed route of the
+first pass, the design is extracted again and the endpoints under 12 ps on the
+new extraction are repaired with the same margin. The cells that were already
+placed are locked and the repair moves none, so only new and resized cells
+move and only their nets are routed again. A pass repeats while an endpoint
+reads under the margin, at most three times after the first. Raising the
+single pass's margin was not the fix, since 13.5 ps doubled the hold buffers
+in run r17b.
 
-Dry-link close in the cycle of an open
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Two more causes came out in the trials and the review:
 
-The next layout job fixes R71 in the arbiter: in the cycle a buffer opens, the
-dry-link close leaves it out of the filling buffers it chooses from, and
-closes nothing if it is the only one. The change is an AND of each filling
-bit with the inverse of a decode of the open buffer. The RTL equivalence to
-release 1.5 then takes this change out through a patch, and the close model
-of ``test=batching`` drops the stale age. Release 1.8 makes this change in the
-RTL, the close model and ``test=batching`` (design review, R71).
+- The port budgets count from the mean clock arrival, which the ECO's clock
+  sizing moves. The ECO had read the constraints before the sizing, so its
+  first pass repaired ingress ports against stale budgets (R73). It now reads
+  them again after the sizing and on each pass's extraction. In the
+  derivative's trial the second pass then met 6 endpoints instead of 25.
+- The hold repairs before routing could take setup from paths that routing
+  later slows (R72). They now keep the routed setup margin.
 
-Trials r18a and r18b built both designs with the change, outside the release:
+In trial r19e, the base of the release, the second pass met 4 endpoints in
+release 1.5 and 6 in the derivative, added 12 and 13 buffers and routed only
+their nets again, and a third pass found none. Sign-off still reads FF hold a
+few picoseconds under the flow's final report. On release 1.7's routed release
+1.5 with a second pass, the endpoint that sign-off read worst
+(``u_ingress.queue_data[0][106]`` scan input, +7.9 ps) read +12.2 ps in the
+flow. The difference lies in the capture clock branch, whose buffers read
+1.5 to 1.8 ps slower a stage in sign-off: its extraction gave that clock net
+18.5 fF against the flow's 17.5 fF, with the same resistance. The flow's
+margin of 12 ps is meant to cover this, and run r19 gives the sign-off
+figures.
 
-- r18a, with release 1.6's flow: sign-off's layout and timing checks passed on
-  both designs (setup +32.1 ps at SS and hold +8.1 ps at FF in release 1.5,
-  +40.5 and +5.2 ps in the derivative, power 144.95 and 132.14 mW). The
-  derivative failed ``make spare-reach``. Repair and detailed placement had
-  moved ``u_assembler.c_pay_data[11]`` 14.1 um after the spare cover, to
-  20.1 um from the nearest group of each type. Sixteen registers of the
-  payload path moved more than 5 um in those two steps.
-- r18b adds a group after detailed placement for each register beyond 20 um
-  of a spare type, centred on it. The derivative took one group, 84 in all
-  with 1,275 cells (2.04% of its cells), and every own check passed. Release
-  1.5 took none. Sign-off was not run on r18b.
-- Sign-off's mutant check on the changed RTL with release 1.6's testbench left
-  mutants 8 (a slot enable of descriptor bank 6's write queue) and 19
-  surviving beside 22 and 24, since the runs that caught them saw other
-  traffic. The next job runs the check again with release 1.7's testbench.
+Setup on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the lane spare flops on their leaves (below), release 1.5's trial r19c
+read +7.6 ps at SS on extracted wires, against +41.0 ps at global route. The
+path ran from ``u_east.r_valid`` to a payload macro address behind three hold
+buffers of the global-route repair, and the routed wires of that net were
+slower than their estimate. The routed ECO now repairs setup under the routed
+margin on extracted wires, ahead of its hold repair, and takes no buffer out,
+since that would undo hold repairs. In r19d it resized 8 cells, and the final
+report read +37.4 ps.
+
+Lane spare flops
+~~~~~~~~~~~~~~~~
+
+Spare cells states that the flops of the group beside each lane's launch
+flops sit on that lane's leaf net. Since the spare groups came in, the
+clock-tree stage had matched them by a name they never had, and they sat on
+``lnk_clk``'s leaves (R79). Two flops a lane now join each lane leaf in both
+designs, and the stage stops if a lane's group has none.
 
 Cell name of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views of both designs name the cell ``nosing_cmb``, because the top
-module is ``nosing_cmb`` in both and the testbench instantiates it. The
-integration notes say how the two sets are told apart until then. The next
-layout job gives the derivative a cell of its own:
+The derivative has a cell of its own:
 
 - ``rtl/nosing_cmb_wide.v`` holds a top module ``nosing_cmb_wide`` with the
   ports of ``nosing_cmb``, which it instantiates as ``u_core`` with
   ``CMB_WIDE_PAYLOAD`` set. ``design_wide.json`` names it as the top.
 - Every instance path of the derivative gains the prefix ``u_core.``. The
-  flow's instance patterns (floorplan, spares, hold classes, lane port paths,
-  clock gates) and the derivative's scan chain order take the prefix from one
-  setting in ``flow/settings.tcl``.
-- The testbench names its design under test by a bench define that defaults
-  to ``nosing_cmb``, and the derivative's design file sets it to
+  flow's instance patterns take the prefix from one setting in
+  ``flow/settings.tcl``, which is empty for release 1.5.
+- The testbench names its design under test by the define ``CMB_DUT``, which
+  defaults to ``nosing_cmb``, and the derivative's design file sets it to
   ``nosing_cmb_wide``.
-- The views, LEF macro, Liberty cell, GDS top cell and netlist module are then
-  ``nosing_cmb_wide`` in ``views/wide/``, and a chip library can hold both
-  designs. The derivative's abstract is no longer the same file as release
-  1.5's, only the same outline and pins.
+- The netlist module, LEF macro, Liberty cell, GDS top cell and SDC design are
+  ``nosing_cmb_wide`` in ``views/wide/``, so one chip library can hold both
+  designs. ``make views`` checks that every view names its own design's cell.
 
 The names alone move the derivative's placement. Its synthesized netlist is
 release 1.7's with ``u_core.`` added to each instance, and its floorplan, scan
 swap and scan chains are the same, but the first timing-driven step of global
 placement already differs. The same flow on release 1.7's netlist, without
 the prefix, gives release 1.7's placed design exactly, so the flow's patterns
-are not the cause. At detailed placement the derivative then has these
-figures:
+are not the cause. The derivative's layout was therefore closed again.
 
-==========================  ==============  ===================
-Figure                      Release 1.7     ``nosing_cmb_wide``
-==========================  ==============  ===================
-Spare groups (config)       81 (5)          89 (3)
-Spare cells                 1,250           1,345
-Setup ends before repair    9               3
-Lane flops at ``SDFHx4``    271             58
-==========================  ==============  ===================
+Spare reach after detailed placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout of the derivative must therefore be closed again. Note that 1,345
-spare cells would be 2.1% of release 1.7's 62,650 cells, over the 2% of
-"Spare cells".
+Trial r18a showed that repair and detailed placement can move a register
+beyond the spare reach: ``u_assembler.c_pay_data[11]`` moved 14.1 um after the
+spare cover, to 20.1 um from the nearest group of each type. Detailed
+placement now adds a group, centred on the register, for each register beyond
+20 um of a spare type. ``make spare-reach`` measures the reach on the final
+layout, after the routed ECO.
