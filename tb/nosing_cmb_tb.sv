@@ -1828,6 +1828,32 @@ module nosing_cmb_tb;
       settle();
     end
 
+    // A batch of 32 messages takes four header reads in a row, which hold
+    // every descriptor bank. The seventh messages of four buffers follow back
+    // to back, so their writes to descriptor bank 6 wait in its write queue
+    // behind those reads, three or more at a time for some of the eight
+    // starts swept. Every header at the pins must carry the words written.
+    phase("descriptor writes queued three deep behind header reads");
+    for (int shift = 0; shift < 8; shift++) begin
+      write_register(ADDR_FILL, 32);
+      write_register(ADDR_TIMEOUT, 0);
+      for (int i = 0; i < 6; i++)
+        for (int d = 20; d <= 23; d++)
+          send(make_message(d, 1, 0));
+      for (int i = 0; i < 31; i++)
+        send(make_message(24, 1, 0));
+      wait_tx_idle();
+      #(100.0);
+      send(make_message(24, 1, 0));
+      for (int d = 20; d <= 23; d++) begin
+        packet = make_message(d, 1, 0);
+        if (d == 20)
+          packet.gap_before[0] = shift;
+        send(packet);
+      end
+      settle();
+    end
+
     // One-beat batches in payload banks 6 and 4 are read back to back while
     // one-beat messages arrive for bank 4 on two cycles in three, so the
     // write queue of bank 4 drains only between reads. The free list hands
