@@ -278,8 +278,13 @@ proc driver_location {net} {
 # takes one small pin and no long wire. Joined directly, two register gates 65 and 90 um from a
 # first-level driver made the tree's buffers on that net 36 ps apart, and that half of the core
 # tree came 17 ps late (r16c, r16d).
+# The taps of one tree net go three rows apart, alternately above and below its driver: sixteen
+# packed within 2.5 by 1.6 um beside a macro drew 20.1 mV of static drop there in trial r19e,
+# against 11.7 mV at the worst point of release 1.7.
 set delay_cells 0
 set tap_master [[ord::get_db] findMaster $gate_tap_cell]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taps_on {}
 set taps 0
 foreach name [lsort [dict keys $gates]] {
     lassign [dict get $gates $name] inst gated lead
@@ -330,7 +335,11 @@ foreach name [lsort [dict keys $gates]] {
     }
     $clock_pin disconnect
     $clock_pin connect $best
-    $tap setLocation {*}[driver_location $best]
+    lassign [driver_location $best] tap_x tap_y
+    dict incr taps_on $best
+    set shared [dict get $taps_on $best]
+    set rows [expr {($shared / 2) * ($shared % 2 ? 3 : -3)}]
+    $tap setLocation $tap_x [expr {$tap_y + $rows * $row_height}]
     set least [offset $gated $clock $lead]
     # Each delay cell takes the size of the ladder that lands nearest the aim. One fixed cell
     # stepped over it: three gated branches went from early to 15 to 24 ps late (r16b), and the
