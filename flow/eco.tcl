@@ -152,10 +152,10 @@ repair_design
 
 # SETUP ON EXTRACTED WIRES
 # A path can read far worse routed than on the global routes: a payload macro address behind three
-# hold buffers read +41.0 ps at global route and +7.6 ps routed. Paths under the routed setup
+# hold buffers read +41.0 ps at global route and +7.6 ps routed. Paths under the ECO's setup
 # margin are repaired here, ahead of the hold repair, and no buffer is taken out, since that
 # would undo hold repairs.
-repair_timing -setup -setup_margin $routed_setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 
 report_hold_endpoints eco $eco_hold_margin
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -setup_margin $routed_setup_margin

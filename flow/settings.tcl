@@ -93,6 +93,9 @@ set setup_margin 0.0
 # Routing took about 40 ps of core_clk setup slack after the tree repair (r07), so that repair
 # and the one at global route aim above zero.
 set routed_setup_margin 30.0
+# On extracted wires a path can still lose 15 to 34 ps against global route (trials r19c and
+# r19f), so the routed ECO's setup repair aims further.
+set eco_setup_margin 40.0
 # Hold repair pads only the ends that miss its margin. Padding ends that already met it took 5,202
 # of the 7,262 hold buffers of r11. Sign-off read FF hold 3.9 ps under the flow's final report in
 # r16 (+4.1 against +8.0 ps), so the routed ECO aims at its former 8 ps plus that offset
