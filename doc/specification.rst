@@ -1621,6 +1621,17 @@ clock-tree stage had matched them by a name they never had, and they sat on
 ``lnk_clk``'s leaves (R79). Two flops a lane now join each lane leaf in both
 designs, and the stage stops if a lane's group has none.
 
+Clock gate taps
+~~~~~~~~~~~~~~~
+
+Each clock gate joins its tree net through a tap buffer beside that net's
+driver (Clock trees). In trial r19e sixteen gates chose the same net, and
+their taps stood within 2.5 by 1.6 um beside a macro. Sign-off read 20.1 mV of
+static drop on ``VDD`` there (2.87% of the 3% that a rail may lose), against
+11.7 mV at the worst point of release 1.7. The taps of one net now go three
+rows apart, alternately above and below the driver, which adds at most a few
+micrometres of wire ahead of each gate.
+
 Cell name of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
