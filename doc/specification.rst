@@ -1511,7 +1511,7 @@ Release 1.8 layout job
 Release 1.8 builds both designs again on one new base. It carries the fix of
 R71 and two findings of the review of release 1.6 (the hold shortfall after
 the routed ECO and the derivative's own cell name), each of which needs new
-layouts. Trials r19a to r19e built both designs on the way, and the review of
+layouts. Trials r19a to r19g built both designs on the way, and the review of
 the three changes together (design review, R72 to R82) was made on r19a.
 Function, outline, pins, clocks, modes, port budgets and both limits files
 stay as they were. Run r19 built the release from a clean checkout, and its
@@ -1588,9 +1588,9 @@ Two more causes came out in the trials and the review:
 - The hold repairs before routing could take setup from paths that routing
   later slows (R72). They now keep the routed setup margin.
 
-In trial r19e, the base of the release, the second pass met 4 endpoints in
-release 1.5 and 6 in the derivative, added 12 and 13 buffers and routed only
-their nets again, and a third pass found none. Sign-off still reads FF hold a
+In trial r19g, the base of the release, the second pass met 8 endpoints in
+release 1.5 and 16 in the derivative and routed only their nets again, and a
+third pass found none. Sign-off still reads FF hold a
 few picoseconds under the flow's final report. On release 1.7's routed release
 1.5 with a second pass, the endpoint that sign-off read worst
 (``u_ingress.queue_data[0][106]`` scan input, +7.9 ps) read +12.2 ps in the
@@ -1607,10 +1607,14 @@ With the lane spare flops on their leaves (below), release 1.5's trial r19c
 read +7.6 ps at SS on extracted wires, against +41.0 ps at global route. The
 path ran from ``u_east.r_valid`` to a payload macro address behind three hold
 buffers of the global-route repair, and the routed wires of that net were
-slower than their estimate. The routed ECO now repairs setup under the routed
-margin on extracted wires, ahead of its hold repair, and takes no buffer out,
-since that would undo hold repairs. In r19d it resized 8 cells, and the final
-report read +37.4 ps.
+slower than their estimate. The routed ECO now repairs setup on extracted
+wires, ahead of its hold repair, and takes no buffer out, since that would
+undo hold repairs. With the routed margin of 30 ps it resized 8 cells in r19d,
+and the final report read +37.4 ps. In r19f the derivative's age matrix write
+from the open buffer register read +46.1 ps at global route and +30.8 ps
+routed, just over that margin, so the ECO's repair aims at 40 ps. In r19g it
+resized 6 cells in the derivative, and the final reports read +38.6 ps in
+release 1.5 and +39.8 ps in the derivative.
 
 Lane spare flops
 ~~~~~~~~~~~~~~~~
@@ -1630,7 +1634,8 @@ their taps stood within 2.5 by 1.6 um beside a macro. Sign-off read 20.1 mV of
 static drop on ``VDD`` there (2.87% of the 3% that a rail may lose), against
 11.7 mV at the worst point of release 1.7. The taps of one net now go three
 rows apart, alternately above and below the driver, which adds at most a few
-micrometres of wire ahead of each gate.
+micrometres of wire ahead of each gate. In trial r19f no 5 um square held
+more than seven taps.
 
 Cell name of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
