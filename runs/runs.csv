@@ -65,3 +65,10 @@ r17,r17_wide.rst,commit 110a8c7 clean checkout,64,GDS,52606,62650,46.8,46.8,0,6.
 r18a,r18_bench.rst,both designs with the fix of R71 (not released),64,GDS,53253,63033,32.1,32.1,0,8.1,0,0,,61,trial; release 1.5 sign-off layout and timing checks pass (+32.1 ps setup +8.1 ps hold 144.95 mW); derivative +40.5 ps +5.2 ps 132.14 mW but spare reach fails (u_assembler.c_pay_data[11] at 20.1 um after a 14.1 um move in repair); mutants 8 and 19 survive with release 1.6's bench
 r18b,r18_bench.rst,derivative with the fix of R71 and a spare group after detailed placement (not released),64,GDS,52706,,,,,,0,0,,61,trial; one group added (84 groups 1275 spares 2.04%); every own check passes; sign-off not run
 r18,r18_bench.rst,commit 6bc9d61 clean checkout,64,GDS,52606,62650,46.8,46.8,0,6.8,0,0,,61,SIGNOFF PASS for release 1.5 (29) and the derivative (29); release runs 30 and 30; layouts equal to r17 (same final.def); new bench: reset release bounds and the close model; mutants 29 of 30 in both (22 survives); release 1.7
+r19a,r19_release.rst,both designs with the close fix the derivative's own cell and the second hold pass on release 1.7's flow,64,GDS,,,31.0,31.0,0,12.0,0,0,,61,trial; flow final report; release 1.5 sign-off slack +32.1 ps setup +8.1 ps hold; derivative +27.4 ps (close path behind a 42.5 ps hold buffer of the global-route repair) hold +12.0 ps in the flow; 2166 and 2377 hold buffers; review made on it (R72 to R82)
+r19b,r19_release.rst,r19a with every hold repair keeping the routed setup margin,64,GDS,,,39.9,39.9,0,12.0,0,0,,61,trial; flow final report; derivative +42.8 ps setup +12.0 ps hold with 2277 hold buffers
+r19c,r19_release.rst,r19b with the lane spare flops on the lane leaves,64,GDS,,,7.6,7.6,0,12.1,0,0,,61,trial; flow final report; release 1.5 payload macro address behind three hold buffers +41.0 ps at global route and +7.6 ps routed; derivative +48.4 ps
+r19d,r19_release.rst,r19c with setup repair on extracted wires in the routed ECO and no cell moves in later hold passes,64,GDS,,,37.4,37.4,0,12.1,0,0,,61,trial; flow final report; 8 cells resized in release 1.5; derivative +48.4 ps and nothing to repair
+r19e,r19_release.rst,r19d with the constraints read again after the ECO's clock sizing,64,GDS,,,35.3,35.3,0,12.1,0,0,,61,trial; flow final report; second pass 4 endpoints in release 1.5 and 6 in the derivative (25 before); derivative +47.8 ps +12.0 ps; first clean run of 6d748b4 signed off release 1.5 on it (+43.1 ps setup +9.8 ps hold) with 2.87% static drop at a cluster of gate taps and was stopped
+r19f,r19_release.rst,r19e with the gate taps of one tree net three rows apart,64,GDS,,,38.6,38.6,0,12.0,0,0,,61,trial; flow final report; at most seven taps in a 5 um square (sixteen in r19e where sign-off read 2.87% static drop); derivative +30.8 ps (age matrix write from the open buffer register after routing)
+r19g,r19_release.rst,r19f with the routed ECO's setup repair aiming at 40 ps,64,GDS,,,38.6,38.6,0,12.0,0,0,,61,trial; flow final report; derivative +39.8 ps +12.1 ps after 6 cells resized; release flow and layouts
