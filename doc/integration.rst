@@ -8,16 +8,18 @@ give what the chip needs to place, connect, time and power it. The ports and
 their behaviour are in the interface document, and the design behind them in
 the specification.
 
-Figures come from run r17, the release run of release 1.6 named in the
+Figures come from run r19, the release run of release 1.8 named in the
 release notes, unless a paragraph names another run. Release 1.5 is the
 1.25 GHz speed grade. Its outline, pins, port budgets, supplies and the link,
 lane and credit clocks are release 1.4's, so it drops into the same slot.
 Release 1.6 adds the wide-payload derivative, which the last section but two
-describes, for the same slot. Release 1.7 keeps both layouts and views of
-release 1.6, and run r18 built the same layouts again. Its interface states
-when each port acts after a reset release (Resets, Release timing) and which
-``crx_ack`` strobes after a credit release are counted, both as the block has
-always behaved.
+describes, for the same slot. Release 1.7's interface states when each port
+acts after a reset release (Resets, Release timing) and which ``crx_ack``
+strobes after a credit release are counted, both as the block has always
+behaved. Release 1.8 gives the derivative a cell name of its own and builds
+both layouts again; the pins, budgets and behaviour at the pins are release
+1.7's, except that a batch closed after a dry link is no longer a buffer that
+opened in the same cycle (interface, Batches).
 
 Outline and pins
 ----------------
@@ -67,12 +69,12 @@ does.
 ``core_clk`` is timed at 0.798 ns, 2 ps under 0.800 ns (specification, Speed
 grade of 1.25 GHz), with 26.8 ps of setup uncertainty. A PLL at exactly
 0.800 ns is covered, since its period is longer. The block's models are written at 0.798 ns.
-``core_clk`` reaches its registers and macro clock pins 280 to 318 ps after the
-pin at SS, and ``lnk_clk`` 118 to 148 ps after its pin. Each
+``core_clk`` reaches its registers and macro clock pins 279 to 315 ps after the
+pin at SS, and ``lnk_clk`` 121 to 155 ps after its pin. Each
 forwarded clock is ``lnk_clk`` inverted at the leaf that clocks its lane's
 launch flops, so its rising edge falls in the middle of the bit at the pins.
 Two delay cells after each lane's clock inverter stand for the launch flops'
-clock-to-output. The lane clocks leave within 7.0 ps of each other at SS, well
+clock-to-output. The lane clocks leave within 10.3 ps of each other at SS, well
 inside the 150 ps that the PHY allows, and the PHY deskews the rest. The per-lane table in the
 documents gives each bit's offset from its clock at SS and FF.
 
@@ -84,7 +86,7 @@ most 7 core cycles and 5 link cycles after the core edge that registers its
 close: 10.586 ns at 1.25 GHz (11.25 ns at 1.12 GHz). The worst case of the
 specification's budget is 9.66 ns, when a synchronizer resolves a cycle late.
 The testbench measured 9.58 ns from the edge that accepts the closing beat
-over its sweep of the link phase (runs r16 and r17, both designs).
+over its sweep of the link phase (runs r16 to r19, both designs).
 
 Port budgets
 ------------
@@ -151,11 +153,11 @@ The block has one supply, ``VDD`` and ``VSS``, and is timed at SS (0.63 V,
 100 C) and FF. Its grid has
 rails on M1 and M2 and straps on M5, M6 and M7. The M7 straps, 0.544 um wide on
 a 10.8 um pitch, are the supply pins, and the chip's grid joins them from M8.
-Static drop inside the block in the workload was 1.67% on ``VDD`` and 1.47% on
-``VSS`` (release run r17), of the 3% that each rail may lose, so about 1.3% is
-left for the chip's grid above M7. Power in the workload was 144.5 mW at
+Static drop inside the block in the workload was 1.67% on ``VDD`` and 1.36% on
+``VSS``, of the 3% that each rail may lose, so about 1.3% is
+left for the chip's grid above M7. Power in the workload was 145.1 mW at
 1.25 GHz (141.5 mW at 1.12 GHz in release 1.4), of which the spare flops and
-clock gates, which are clocked at every edge, take about 0.27 mW. The 886 um2 of decap cells beside the clock tree, the lane launch
+clock gates, which are clocked at every edge, take about 0.27 mW. The 885 um2 of decap cells beside the clock tree, the lane launch
 flops, the macro pin drivers and the arbiter give about 13 pF between the
 rails, and leak about 0.04 uW by the kit's transistor models. The power rests
 on the macros' estimated power (1.0 mW for a payload macro, 0.6 mW for
@@ -232,10 +234,10 @@ Item                                Release 1.5                Derivative
 SRAM macros inside                  48                         32
 Payload macros                      32 ``fakeram_256x64``      16 ``fakeram_256x128``
 Estimated power a payload macro     1.0 mW                     2.0 mW
-Power in the workload               144.5 mW                   131.9 mW
-Static drop, VDD and VSS            1.67%, 1.47%               1.68%, 1.38%
-``core_clk`` insertion at SS        280.5 to 318.3 ps          268.8 to 300.5 ps
-Decap                               886 um2                    899 um2
+Power in the workload               145.1 mW                   132.2 mW
+Static drop, VDD and VSS            1.67%, 1.36%               1.67%, 1.36%
+``core_clk`` insertion at SS        278.9 to 314.6 ps          283.3 to 317.3 ps
+Decap                               885 um2                    899 um2
 =================================== ========================== ==========================
 
 The outline, pins, port budgets, clocks, latency, resets, supplies and the
