@@ -280,6 +280,23 @@ module nosing_cmb_tb;
     end
   endtask
 
+  task automatic wait_link_quiet(real quiet, real limit = 20000.0);
+    realtime start = $realtime;
+    realtime last_change = $realtime;
+    longint beats = phy_beats;
+    while ($realtime - last_change < quiet) begin
+      @(posedge lnk_clk);
+      if (phy_beats != beats) begin
+        beats = phy_beats;
+        last_change = $realtime;
+      end
+      if ($realtime - start > limit) begin
+        fatal("link never went quiet with the credits stopped");
+        break;
+      end
+    end
+  endtask
+
   task automatic wait_tx_queue_below(int size, real limit = 50000.0);
     realtime start = $realtime;
     while (tx_queue.size() >= size) begin
@@ -2791,6 +2808,21 @@ module nosing_cmb_tb;
     for (int i = 0; i < 6; i++) begin
       reset_in_traffic(0, 1, 0, 16.0 + rng.range(0, 20), 0);
       #(rng.range(300, 1500) * 1.0);
+    end
+
+    // A beat read just before a link reset is cancelled and never reaches the
+    // PHY, so it must not be charged to the window. With the credits stopped
+    // after each reset, the link must then use every credit.
+    phase("whole credit window used after link resets in traffic");
+    for (int i = 0; i < 8; i++) begin
+      reset_in_traffic(0, 1, 0, 16.0 + 2.5 * i, 0);
+      #(400.0 + 37.0 * i);
+      phy_hold = 1;
+      wait_link_quiet(400.0);
+      if (phy_received != phy_credit)
+        fail($sformatf("link stopped with %0d of %0d credits unused after a link reset in traffic",
+                       phy_credit - phy_received, phy_credit));
+      phy_hold = 0;
     end
     traffic_stop();
     release_checks = 0;
