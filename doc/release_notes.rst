@@ -1,6 +1,88 @@
 Nosing-CMB release notes
 ========================
 
+Release 1.8
+-----------
+
+Release 1.8 fixes the dry-link close fault R71 in the arbiter and builds both
+designs again on one new base, with the routed ECO's later hold passes, the
+derivative's own cell name ``nosing_cmb_wide`` and spare reach kept after
+detailed placement. Function at the pins, outline, pin order and sides,
+clocks, modes and port budgets are release 1.7's.
+
+The release commit is ``bfb5c7a``. Every figure below comes from run r19 on a
+clean checkout of that commit with empty build and home folders: ``make
+signoff SIGNOFF_FLAGS=--record``, which signs off both designs, ``make views``
+and ``make WIDE=1 views``, and ``signoff run --release`` on
+``signoff/nosing_cmb.toml`` and ``signoff/nosing_cmb_wide.toml``. The run
+record is ``runs/r19_release.rst``.
+
+Release 1.8 is signed off, with both designs. ``make signoff`` on the clean
+checkout ended with SIGNOFF PASS for both configurations (29 checks passed
+each, the goals among them), every own check passed on both layouts, and both
+power breakdowns matched the sign-off's totals. The release runs then ended
+with::
+
+   SIGNOFF PASS nosing_cmb: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS nosing_cmb_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing stands in ``signoff/pending``. One target of the release is missed:
+the derivative's mutant draws changed with its new top and instance names,
+and mutant 7 of the main draw and five of the control draw survive there
+(sign-off's bars pass). Release 1.5's draws leave only mutant 22. After the
+release commit, ``07886db`` adds a phase to ``test=reset`` that catches control
+mutant 92 in a probe; the other five have no test yet.
+
+What changed
+~~~~~~~~~~~~
+
+- R71: in the cycle a buffer opens, the dry-link close leaves that buffer out
+  and closes the oldest of the other filling buffers, or nothing if there is
+  none. Release 1.7 could close the buffer just opened, whose age row still
+  ranked it by its previous open, and leave a batch of one message. The
+  close model of ``test=batching`` follows the rule, and a new phase meets
+  such a close five times and fails on release 1.7's RTL.
+- Testbench: a phase of ``test=batching`` queues descriptor writes three deep
+  behind header reads, which catches sign-off's mutant of a write-queue slot
+  enable that the fixed RTL had left surviving. The testbench only gained
+  checks.
+- Routed ECO: the constraints are read again after the clock sizing, paths
+  under the routed setup margin are repaired on extracted wires, and later
+  hold passes repair the endpoints that the reroute leaves under 12 ps, with
+  only new and resized cells moving. Every hold repair keeps the routed setup
+  margin.
+- Clock trees: the spare flops of each lane's own group sit on the lane leaf,
+  as the specification has said since release 1.3.
+- Derivative: the top module and cell ``nosing_cmb_wide`` holds the batcher as
+  ``u_core``. Its views are ``views/wide/nosing_cmb_wide.*``, and every inner
+  instance path starts with ``u_core.``. The integration notes list what a
+  chip built on release 1.6 or 1.7 changes.
+- Checks: ``make views`` fails when a view names another cell, the flow gate
+  reads every hold pass's route report, the hold classes follow each pass,
+  and CI runs the batching test with the close fix taken out.
+- Design review R72 to R82, from a review of the three changes together.
+
+Figures
+~~~~~~~
+
+=================================  ======================  ======================
+Figure (run r19, sign-off)         Release 1.5             Derivative
+=================================  ======================  ======================
+Setup, ``func``, SS and FF         +40.0 ps, +58.6 ps      +41.6 ps, +59.0 ps
+Hold at FF (flow's final report)   +9.2 ps (+12.0 ps)      +9.4 ps (+12.1 ps)
+Hold buffers (budget)              2,084 (2,796)           2,331 (2,677)
+Static drop, VDD                   1.67%                   1.67%
+Power in the workload              145.05 mW               132.21 mW
+Spare cells                        1,237 in 80 groups      1,152 in 75 groups
+Close to header, link rate         9.58 ns, 100.000%       9.58 ns, 100.000%
+Mutants, control                   29 of 30, 20 of 20      29 of 30, 15 of 20
+=================================  ======================  ======================
+
+Against release 1.7 (run r18), setup at SS rose by 5.2 ps in release 1.5 and
+fell by 5.2 ps in the derivative, both at the ingress port registers, and
+hold at FF rose by 1.3 and 2.6 ps. Release 1.5's synthesis gives 1,875 more
+cells with the close fix, and its SLVT share is 11.3% against 7.1%.
+
 Release 1.7
 -----------
 
@@ -54,10 +136,10 @@ What changed
   take that buffer as the oldest filling one. No check fails on it, so the
   RTL stays release 1.6's, and the specification and interface state it.
 - The findings of the review of release 1.6 are settled in the
-  specification's "Next layout job": the cause and fix of the routed ECO's
-  hold shortfall, the derivative's own cell name, and the fix of R71 with
-  its trials. The integration notes say how the two designs' views are told
-  apart.
+  specification's "Next layout job" (from release 1.8 "Release 1.8 layout
+  job"): the cause and fix of the routed ECO's hold shortfall, the
+  derivative's own cell name, and the fix of R71 with its trials. The
+  integration notes say how the two designs' views are told apart.
 
 =========================================== ========================== ====================== ======================
 Target                                      Limit                      Derivative (r18)       Release 1.5 (r18)

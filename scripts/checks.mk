@@ -118,7 +118,7 @@ spare-reach: $(CHECK_DEF)
 	$(SPARE_ENV) $(CHECK_TIMEOUT) $(CHECK_RUN) scripts/spare_reach.tcl \
 	    > $(CHECK_DIR)/spare_reach.log 2>&1; status=$$?; $(call show,$(CHECK_DIR)/spare_reach.log); exit $$status
 
-# Every XOR2 spare is taken out and one NAND2 spare resized. Then, with 30 ps more setup
+# Every XOR2 spare is taken out and one NAND2 spare resized. Then, with 80 ps more setup
 # uncertainty on core_clk, the tightest registers lose their own reach and no other rule fails.
 spare-reach-bad: $(CHECK_DEF)
 	mkdir -p $(CHECK_DIR)
