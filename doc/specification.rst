@@ -1629,8 +1629,9 @@ Clock gate taps
 ~~~~~~~~~~~~~~~
 
 Each clock gate joins its tree net through a tap buffer beside that net's
-driver (Clock trees). In trial r19e sixteen gates chose the same net, and
-their taps stood within 2.5 by 1.6 um beside a macro. Sign-off read 20.1 mV of
+driver (Clock trees). In trial r19e eighteen gates chose the same net
+(``clknet_3_0_0_core_clk_root``), and sixteen of their taps stood within about
+3 by 1.6 um beside a macro. Sign-off read 20.1 mV of
 static drop on ``VDD`` there (2.87% of the 3% that a rail may lose), against
 11.7 mV at the worst point of release 1.7. The taps of one net now go three
 rows apart, alternately above and below the driver, which adds at most a few
