@@ -129,10 +129,10 @@ r19g   the routed ECO's setup repair aims at 40 ps                 +38.6, +12.0 
   second pass fell from 25 endpoints to 6. A clean-checkout run of commit
   ``6d748b4`` signed off release 1.5 on this layout (SIGNOFF PASS, setup
   +43.1 ps at SS, FF hold +9.8 ps), but sign-off read 2.87% of static drop on
-  ``VDD`` against 1.67% in r18. The worst point was ``clock_gate_tap_59``,
-  one of sixteen gate taps within 2.5 by 1.6 um beside the driver of the one
-  tree net that their gates had chosen. That run was stopped in the
-  derivative's sign-off.
+  ``VDD`` against 1.67% in r18. The worst point was ``clock_gate_tap_59``:
+  eighteen gates had chosen ``clknet_3_0_0_core_clk_root``, and sixteen of
+  their taps stood within about 3 by 1.6 um beside its driver and a macro.
+  That run was stopped in the derivative's sign-off.
 - r19f: the taps of one tree net go three rows apart. No 5 um square holds
   more than seven. Every stage from the clock tree on ran again, and the
   derivative's age matrix write from ``u_core.u_assembler.open_buffer[2]``
@@ -202,7 +202,9 @@ fails it::
    [33052.150 ns] ERROR link stopped with 7 of 6656 credits unused after a link reset in traffic
 
 and the RTL passes it at 64 and 32 buffers in release 1.5 and at 64 buffers
-in the derivative. Sign-off's whole run has not seen this phase. Mutant 7
+in the derivative. Sign-off's whole run has not seen this phase; CI's source
+checks on ``e3d5458``, which run sign-off's mutant check, caught mutant 92
+there and left the derivative's control draw at 16 of 20. Mutant 7
 loses the second entry of the mirror's bank 7 descriptor queue on a pop,
 which shows at the pins once two descriptor writes wait in that queue during
 a header read; mutants 97, 104 and 106 let a destination that holds two
@@ -231,7 +233,17 @@ abstracts are byte for byte those of run r18.
 CI
 --
 
-@CI@
+``.ci/run`` (``make check``) ran on clean clones with an empty home folder,
+alone on the machine. On ``e3d5458`` it took 28 min 37 s and failed one of its
+33 steps, ``checks-bad``: the spare reach's margin case, 60 ps more
+``core_clk`` setup uncertainty, left only 3.79% of release 1.5's registers of
+r19 under the 73.7 ps that 20 um needs, so the check passed its bad input.
+The case now takes 80 ps (8.69%, and 21.52% in the derivative), and the
+batching run with the close fix taken out moved from the end of the sources'
+stream to the end of the derivative's. On ``7f17494`` CI passed all 33 steps
+(12 of the sources, 10 and 11 of the two designs' layouts) in 22 min 13 s.
+Its sign-off source checks caught control mutant 92 of the derivative with
+the later reset phase (control 16 of 20).
 
 Before and after
 ----------------
@@ -341,6 +353,8 @@ What failed or went unchecked
   22 as the only survivor and a control of 20 of 20 is missed for the
   derivative. A later phase catches mutant 92 in a probe; the other five
   have no test.
+- CI's first run on the release's checks failed on a bad case that the new
+  layout no longer tripped (above), fixed in ``4860a73``.
 - Two clean-checkout runs came before r19. One of commit ``d6c5e60``
   (layouts of r19d) was stopped in release 1.5's sign-off when the review
   found the stale port budgets (R73). One of commit ``6d748b4`` (layouts of
