@@ -8,91 +8,101 @@ credit return. It is one flat block, `nosing_cmb`, in ASAP7 with `core_clk` at
 1.25 GHz (SS, 0.63 V, 100 C). The tree builds two designs of it for the same
 slot:
 
-| Design | Configuration | Payload macros | Macros | Build folder |
-|---|---|---|---|---|
-| release 1.5 | `signoff/nosing_cmb.toml` | 32 `fakeram_256x64` | 48 | `build/` |
-| `nosing_cmb_wide`, the wide-payload derivative (release 1.6) | `signoff/nosing_cmb_wide.toml` | 16 `fakeram_256x128` | 32 | `build/wide/` |
+| Design | Configuration | Top and cell | Payload macros | Macros | Build folder |
+|---|---|---|---|---|---|
+| release 1.5 | `signoff/nosing_cmb.toml` | `nosing_cmb` | 32 `fakeram_256x64` | 48 | `build/` |
+| the wide-payload derivative (release 1.6) | `signoff/nosing_cmb_wide.toml` | `nosing_cmb_wide` | 16 `fakeram_256x128` | 32 | `build/wide/` |
 
-![Routed derivative, run r18](runs/r18_release/wide_final_small.png)
+![Routed derivative, run r19](runs/r19_release/wide_final_small.png)
 
-Release 1.7 changes the testbench, the reference model and the documents, and
-keeps release 1.6's RTL, constraints, flow and both layouts. The reset runs
-check at the pins when each port acts after every reset release, against
-bounds that the interface (Resets, Release timing) now states, and
-`test=batching` ends with a phase in which a cycle model predicts every batch
-and the batch order at the lanes, by the specification's "Close and pick by
-core cycle". Mutants 19 and 24 are now caught, so only mutant 22, proved
-harmless, survives. The run record is [runs/r18_bench.rst](runs/r18_bench.rst),
-the release notes are in [doc/release_notes.rst](doc/release_notes.rst), the
-integration notes in [doc/integration.rst](doc/integration.rst) and the review
-in [doc/design_review.rst](doc/design_review.rst) (R71, open, found while the
-close model was written).
+Release 1.8 fixes the dry-link close fault R71 and builds both designs again
+on one new base. In the cycle a buffer opens, the dry-link close now leaves it
+out, where release 1.7 could close it as the oldest filling buffer by the age
+of its previous open. The testbench gained a phase that meets such a close
+and fails on release 1.7's RTL, and another that catches a write-queue mutant
+which the fix had left surviving. The routed ECO reads the port budgets again
+after its clock sizing, repairs setup on extracted wires, and repeats its hold
+repair on each new extraction for the endpoints that the reroute leaves under
+12 ps. The derivative has its own top module and cell, `nosing_cmb_wide`,
+which holds the batcher as `u_core`, so one chip library can hold both
+designs. The specification's "Release 1.8 layout job" gives the plan and what
+the trials r19a to r19g found, the run record is
+[runs/r19_release.rst](runs/r19_release.rst), the release notes are in
+[doc/release_notes.rst](doc/release_notes.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst) and the review in
+[doc/design_review.rst](doc/design_review.rst) (R71 closed, R72 to R82 from a
+review of the three changes together).
 
 Release 1.6 added the derivative. Its function, outline, pin order and sides,
 clocks at the 1.25 GHz grade, shift mode and port budgets are release 1.5's,
-its LEF abstract is the same file, and each bank end's bank sits in one
-256 x 128 macro instead of two 256 x 64 macros. The define `CMB_WIDE_PAYLOAD`
-selects it (`rtl/files_wide.f`, `design_wide.json`); with the define off the
-RTL is proved equal to release 1.5's. The specification's section
-"Wide-payload derivative" gives its trial, plan and what differs, and its
-review is R65 to R70.
+and each bank end's bank sits in one 256 x 128 macro instead of two 256 x 64
+macros. The define `CMB_WIDE_PAYLOAD` selects it (`rtl/files_wide.f`,
+`design_wide.json`); with the define off, and release 1.8's close fix taken
+out through a patch, the RTL is proved equal to release 1.5's. The
+specification's section "Wide-payload derivative" gives its trial, plan and
+what differs, and its review is R65 to R70.
 
-Release 1.7 is **signed off**: a clean checkout of commit `6bc9d61` ended
-`make signoff` with SIGNOFF PASS for both configurations, and the release run
-of each with SIGNOFF PASS (run r18). Earlier releases stay buildable from
-their commits: release 1.6 is commit `110a8c7` (run r17), release 1.5
+Release 1.8 is **signed off**: a clean checkout of commit `bfb5c7a` ended
+`make signoff` with SIGNOFF PASS for both configurations, every own check
+passing, and the release run of each with SIGNOFF PASS, 30 checks passed each
+(run r19). One target of the release is missed: the derivative's mutant draws
+changed with its instance names and leave mutant 7 and five control mutants
+surviving (see below). Earlier releases stay buildable from their commits: release 1.7 is
+commit `6bc9d61` (run r18), release 1.6 `110a8c7` (run r17), release 1.5
 `e1b2543` (run r16), release 1.4 `1312150` (run r15), release 1.3 `9a9b0ff`
 (run r14), release 1.2 `c73deb6` (run r13), release 1.1 `b8b7eaf` (run r12)
-and release 1.0 `c0be44d` (run r11). Release 1.6's `rtl/`, `constraints/` and
-`flow/` are release 1.7's, so run r18 built its layouts again. Clean clones of
-the six older commits built their layouts and views again beside run r17
-(exit 0 each) and were not built again for release 1.7. The tree's own release
-1.5 configuration builds release 1.5's RTL with the flow that both designs now
-share, so its layout differs from `e1b2543`'s where that flow changed.
+and release 1.0 `c0be44d` (run r11). A clean clone of `6bc9d61` built both
+layouts and views again beside run r19, equal to run r18's file for file.
+Clean clones of the six older commits built theirs again beside run r17
+(exit 0 each) and were not built again since. The tree's own release 1.5
+configuration builds release 1.5's RTL, with release 1.8's close fix, on the
+flow that both designs now share.
 
 ## Targets and results
 
-Figures come from run r18, the clean-checkout build of commit `6bc9d61`,
-which signed off both designs with release 1.7's testbench. The layouts are
-release 1.6's: `rtl/`, `constraints/` and `flow/` are those of `110a8c7`, and
-r18's routed designs equal run r17's DEF for DEF. Later commits change only
-documents, run records, `runs/signoff.csv` and the lane documents, which that
-run wrote.
+Figures come from run r19, the clean-checkout build of commit `bfb5c7a`,
+which signed off both designs with release 1.8's RTL, flow and testbench.
+Later commits change documents, run records, `runs/signoff.csv` and the lane
+documents, which that run wrote. Three more change checks only: a phase of
+the reset run (`07886db`, below), which sign-off's whole run has not seen, a
+stronger bad case of the spare reach margin (`4860a73`), and the order of
+CI's streams (`7f17494`). None changes the RTL, constraints, flow or
+layouts.
 
-| Target | Limit | Derivative (r18) | Release 1.5 (r18) | Source |
+| Target | Limit | Derivative (r19) | Release 1.5 (r19) | Source |
 |---|---|---|---|---|
 | `core_clk` period | at most 0.798 ns | 0.798 ns | 0.798 ns | sign-off goal |
-| Setup, `func` | met at SS and FF with OCV | +46.8 ps SS, +61.9 ps FF | +34.8 ps SS, +59.2 ps FF | sign-off |
-| Setup, `shift` | met at SS and FF | +352.2 ps SS, +430.6 ps FF | +122.8 ps SS, +429.8 ps FF | sign-off |
-| Hold, both modes | met at SS and FF | +6.8 ps FF, +25.7 ps SS | +7.9 ps FF, +25.3 ps SS | sign-off |
-| `scan_en` in the shift mode | timed, setup and hold at SS and FF | setup +4.93 ns SS, hold +45.6 ps FF | setup +4.66 ns SS, hold +27.4 ps FF | sign-off |
-| `scan_en` window at the pins | 0.40 to 3.0 ns after the shift edge | met, earliest change 0.12 ns (FF) | met, earliest change 0.15 ns (FF) | `make scan-enable-window` |
-| Lane bits, PHY window | 400 ps either side of the clock | met, worst setup 55.6 ps and hold 51.1 ps at SS | met, worst setup 54.1 ps and hold 51.9 ps at SS | `make lane-table` |
-| Lane bits, relation to their clock | 20 ps | -4.8 to +6.3 ps SS, -7.6 to +4.6 ps FF | -6.3 to +6.9 ps SS, -8.7 to +6.0 ps FF | `make lane-table` |
-| Lane clocks | within 150 ps | 11.2 ps | 7.0 ps | `make clock-report` |
-| `core_clk` skew, insertion | 45 ps, 380 ps | 31.7 ps, 300.5 ps (sign-off's skew 36.1 ps) | 37.7 ps, 318.3 ps (sign-off's skew 32.2 ps) | `make clock-report` |
-| `core_clk` trunk, tree below it | 135 ps, 230 ps | 124.0 ps, 176.5 ps | 123.1 ps, 195.2 ps | `make clock-report` |
-| `lnk_clk` skew, insertion | 60 ps, 380 ps | 35.7 ps, 154.1 ps | 29.6 ps, 147.8 ps | `make clock-report` |
-| Port registers from the mean | 35 ps | 6.5 ps | 13.7 ps | `make clock-report` |
-| Hold buffers | the design's budget, in all and on SRAM inputs | 2,139, 797 (budget 2,677 and 997) | 1,925, 726 (budget 2,796 and 2,169) | `make hold-classes` |
-| SLVT share | at most 25% of cells | 12.1% | 7.1% | `make cell-mix` |
-| Static drop | 3% a rail | VDD 1.68%, VSS 1.38% (estimate: macro power) | VDD 1.67%, VSS 1.47% | sign-off |
+| Setup, `func` | met at SS and FF with OCV | +41.6 ps SS, +59.0 ps FF | +40.0 ps SS, +58.6 ps FF | sign-off |
+| Setup, `shift` | met at SS and FF | +291.0 ps SS, +429.1 ps FF | +335.2 ps SS, +423.7 ps FF | sign-off |
+| Hold, both modes | met at SS and FF; +8 ps at FF at sign-off, no endpoint under 12 ps in the flow's final report | +9.4 ps FF, +27.7 ps SS (flow +12.1 ps) | +9.2 ps FF, +23.3 ps SS (flow +12.0 ps) | sign-off, routed ECO |
+| `scan_en` in the shift mode | timed, setup and hold at SS and FF | setup +4.58 ns SS, hold +267.4 ps FF at its ends | setup +4.96 ns SS, hold +258.5 ps FF | sign-off's shift mode, `make scan-enable-window` |
+| `scan_en` window at the pins | 0.40 to 3.0 ns after the shift edge | met, earliest change 0.13 ns (FF) | met, earliest change 0.14 ns (FF) | `make scan-enable-window` |
+| Lane bits, PHY window | 400 ps either side of the clock | met, worst setup 54.7 ps and hold 49.5 ps at SS | met, worst setup 54.2 ps and hold 51.7 ps at SS | `make lane-table` |
+| Lane bits, relation to their clock | 20 ps | -5.6 to +7.6 ps SS, -9.5 to +5.6 ps FF | -6.1 to +7.1 ps SS, -9.9 to +4.0 ps FF | `make lane-table` |
+| Lane clocks | within 150 ps | 9.7 ps | 10.3 ps | `make clock-report` |
+| `core_clk` skew, insertion | 45 ps, 380 ps | 34.0 ps, 317.3 ps (sign-off's skew 32.3 ps) | 35.7 ps, 314.6 ps (sign-off's skew 28.6 ps) | `make clock-report` |
+| `core_clk` trunk, tree below it | 135 ps, 230 ps | 123.9 ps, 193.3 ps | 122.9 ps, 191.7 ps | `make clock-report` |
+| `lnk_clk` skew, insertion | 60 ps, 380 ps | 35.8 ps, 152.2 ps | 33.6 ps, 154.9 ps | `make clock-report` |
+| Port registers from the mean | 35 ps | 11.4 ps | 7.9 ps | `make clock-report` |
+| Hold buffers | the design's budget, in all and on SRAM inputs | 2,331, 554 (budget 2,677 and 997) | 2,084, 730 (budget 2,796 and 2,169) | `make hold-classes` |
+| SLVT share | at most 25% of cells | 8.8% | 11.3% | `make cell-mix` |
+| Static drop | 3% a rail | VDD 1.67%, VSS 1.36% (estimate: macro power) | VDD 1.67%, VSS 1.36% | sign-off |
 | Die area | at most 60,670 um2 | 60,670 um2 | 60,670 um2 | sign-off |
-| Spare cells | 1 to 2% of cells | 1,250 in 81 groups (2.0% of 62,650) | 1,157 in 74 groups (1.9%) | `make spare-reach` |
-| Spare reach | every register within 20 um of each type, at most 5% of registers under the 73.7 ps that 20 um needs (derivative) | farthest 18.8 um; 1.13% under 73.7 ps; a change at 18.8 um on a 74.1 ps register kept +28.5 ps | farthest 18.9 um; 5.00% under 73.7 ps (reported only) | `make spare-reach`, `make spare-trial` |
-| Decap | by switching power | 899 um2 (its own classes) | 886 um2 (run r13's classes) | flow, `make decap-power` |
-| Power in the workload | derivative at most 136 mW (expected 132.3 mW), release 1.5 at most 158 mW | 131.92 mW (estimate: macro power) | 144.54 mW | sign-off, `make power-breakdown` |
+| Spare cells | 1 to 2% of cells | 1,152 in 75 groups (1.85% of 62,388) | 1,237 in 80 groups (1.95% of 63,374) | `make spare-reach` |
+| Spare reach | every register within 20 um of each type, at most 5% of registers under the 73.7 ps that 20 um needs (derivative) | farthest 18.7 um; 1.72% under 73.7 ps; a change at 18.1 um on a register kept +33.6 ps | farthest 18.8 um; 0.73% under 73.7 ps (reported only) | `make spare-reach`, `make spare-trial` |
+| Decap | by switching power | 899 um2 (its own classes) | 885 um2 (run r13's classes) | flow, `make decap-power` |
+| Power in the workload | derivative at most 136 mW (expected 132.3 mW), release 1.5 at most 158 mW | 132.21 mW (estimate: macro power) | 145.05 mW | sign-off, `make power-breakdown` |
 | Link rate while credits allow | at least 99.9% | 100.000% | 100.000% | bench `test=workload` |
 | Close to header | 10.58 ns | 9.58 ns | 9.58 ns | bench `test=latency`, sign-off goal |
-| Bench runs | 12 at 64 and at 32 buffers, under 40 s together | 12 and 12 | 12 and 12, 19.1 s at 64 buffers | sign-off `bench`, `make bench32` |
-| Reset release at the pins | every release within the interface's edges, early and late | 17 and 337 releases in `test=reset` and `test=reset_sweep` | the same | bench, probes in run r18 |
+| Bench runs | 12 at 64 and at 32 buffers, under 40 s together | 12 and 12, 21.0 s at 64 buffers | 12 and 12, 17.8 s at 64 buffers | sign-off `bench`, `make bench32` |
+| Dry-link close in the cycle of an open | the opened buffer left out | 5 such closes met and checked a seed | the same, at 64 and 32 buffers | bench `test=batching` |
 | Batch order after a dry link | predicted exactly | 6,001 of 6,001 batches | 6,001 of 6,001 at 64 and at 32 buffers | bench `test=batching` |
 | Coverage, lines and branches | 90% | 99.75%, 99.11% | 99.75%, 99.11% | sign-off |
-| Mutants | mutant 22 the only survivor, control 20 of 20 | 29 of 30 (96.7%), control 20 of 20; 22 survives | 29 of 30, control 20 of 20; 22 survives | sign-off |
+| Mutants | mutant 22 the only survivor, control 20 of 20 | **missed**: 29 of 30 (mutant 7 survives), control 15 of 20; the draws changed with the instance names | 29 of 30, control 20 of 20; 22 survives | sign-off |
 | DRC and LVS | clean | passed (DRC on sampled windows) | passed | sign-off |
-| Hand-off views | rebuilt equal to the committed ones | equal (`views/wide`) | equal (`views/`) | sign-off `rebuilt` |
-| RTL with the option off | equal to release 1.5's | - | proved equal to `e1b2543` (4,130 points) | `make rtl-equivalence` |
-| CI | at most 30 minutes | 26 min 19 s for both designs on a clean clone of commit `29fd002` with an empty home folder, beside run r18 (15 min 24 s alone on `b391799` in release 1.6) | the same run | `make check` |
+| Hand-off views | rebuilt equal to the committed ones, each naming its design's cell | equal (`views/wide`), `nosing_cmb_wide` | equal (`views/`), `nosing_cmb` | sign-off `rebuilt`, `make views` |
+| RTL with the option off | equal to release 1.5's with the close fix taken out | - | proved equal to `e1b2543` (4,130 points) | `make rtl-equivalence` |
+| CI | at most 30 minutes | 22 min 13 s for both designs, alone, on a clean clone of commit `7f17494` with an empty home folder (33 steps) | the same run | `make check` |
 
 The latency limit counts from the edge that registers a close. The bench
 measures from the edge that accepts the closing beat in RTL and still checks
@@ -105,64 +115,65 @@ its own 11.25 ns, so both configurations hold the grade's 10.58 ns as a goal.
 LEF abstract, Liberty models for `func` and `shift` at SS and FF (timed at the
 grade), the routed netlist with and without supply pins, SPEF and the SDC of
 both modes. The LEF and the Liberty models are committed in
-[views/](views/README.rst) for release 1.5 and in `views/wide/` for the
-derivative, and each configuration's rebuilt check holds them equal to the
-built ones. Release 1.5's views name the cell `nosing_cmb`. In this tree the
-derivative's top is `nosing_cmb_wide`, which holds the batcher as `u_core`, and
-its views carry that name (`views/wide/nosing_cmb_wide.lef` and so on).
-`make views` fails when a view names another cell. The files in `views/wide/`
-are still release 1.7's, which name `nosing_cmb`, until the next layout writes
-them again. `make lane-doc` writes the per-lane table into
+[views/](views/README.rst) for release 1.5, which name the cell `nosing_cmb`,
+and in `views/wide/` for the derivative, which name `nosing_cmb_wide`
+(`nosing_cmb_wide.lef` and so on). Each configuration's rebuilt check holds
+them equal to the built ones, and `make views` fails when a view names
+another cell. `make lane-doc` writes the per-lane table into
 [doc/lane_table.rst](doc/lane_table.rst) and `make WIDE=1 lane-doc` into
 [doc/lane_table_wide.rst](doc/lane_table_wide.rst).
 
 ## What is closed and what is open
 
-Closed in release 1.7: the reset release bounds stated and checked at the pins
-for every reset alone and together, with probes of all three reset
-synchronizers one edge early (and the link's one edge late) failing every
-seed; the exact close after a dry link, stated per core cycle and predicted by
-the bench's cycle model, which catches mutant 24 at 64 buffers and passes at 32
-buffers and on the derivative; the cause and fix of the routed ECO's hold
-shortfall and the derivative's own cell name, planned for the next layout job;
-both designs signed off again from one clean checkout with the new bench.
+Closed in release 1.8: R71, with a check written from the specification that
+fails on release 1.7's RTL and a CI case that keeps it failing with the fix
+taken out; the routed ECO's later hold passes, with the port budgets read
+again after its clock sizing, so that no endpoint ends under the 12 ps aim in
+the flow's final report; setup repair on extracted wires; the derivative's own
+cell with every instance pattern taking its prefix from one setting; spare
+reach kept after detailed placement; the lane spare flops on their lane leaves
+(R79); the gate taps spread over rows for the static drop; the review of the
+three changes (R72 to R82, one left open); both designs signed off again from
+one clean checkout.
 
 Closed before: both designs' layouts, views and release runs, the derivative's
 trial, plan and review (R65 to R70), the RTL option with its proof against
-release 1.5, the congestion map, the spare reach derived from the routed
-margins with a trial of one change, the hold repair aimed over run r16's
-flow-to-sign-off offset, the derivative's decap by its own class power, and
-every own check on both designs, each seen to fail on its bad case.
+release 1.5, the reset release bounds and the exact close after a dry link in
+the bench (release 1.7), the congestion map, the spare reach derived from the
+routed margins with a trial of one change, the derivative's decap by its own
+class power, and every own check on both designs, each seen to fail on its
+bad case.
 
 Open and known:
 
-- R71: a dry-link close in the cycle a buffer opens can take that buffer as
-  the oldest filling one, since its age row is written at the next edge. It
-  leaves a batch of one message where the oldest filling buffer should have
-  closed. The pins stay legal and no check fails, so the RTL stays release
-  1.6's, and the specification, the interface and the close model state it.
-  The fix and its trials (r18a, r18b) are in the specification's "Next layout
-  job".
+- The derivative's mutant draws changed with its new top and instance names
+  (20 mutants set aside and drawn again, against 4 before). Mutant 7 (the queue mirror's descriptor queue of bank 7,
+  `entry_valid[0]` stuck at 0 in a pop) survives in the main draw (29 of 30),
+  and mutants 92, 96, 97, 104 and 106 in the control draw (15 of 20, bar
+  70%). The bars pass, but the target of mutant 22 as the only survivor and a
+  control of 20 of 20 is missed for the derivative. After the run, commit
+  `07886db` added a phase to the reset run that stops the credits after link
+  resets in traffic and requires the whole window to be used; a probe of
+  mutant 92 fails it (`link stopped with 7 of 6656 credits unused after a
+  link reset in traffic`), and sign-off's mutant check in CI on `e3d5458`
+  caught it (control 16 of 20). Mutant 7 needs two descriptor writes queued in
+  bank 7 during a header read, and mutants 97, 104 and 106 a destination
+  that holds two buffers while the lane FIFO is full; neither test was
+  written. Mutant 96 over-counts the mirror's bank 5 payload queue during
+  header reads, which can only add stalls, but no proof was made.
 - Mutant 22, descriptor bank 2's write enable stuck at 1, is proved to change
   no lane FIFO write (`formal/mutant_desc_write.sby`), and sign-off still
   counts it as a survivor. The derivative's draw has the same survivor.
-- The spare reach of 20 um holds for every register that keeps 73.7 ps at SS.
-  In the derivative 142 registers (1.13%) keep less, within the 5% that the plan allows, and 2 to 8 of them a spare type lie beyond their own reach, the farthest `u_assembler.cur_row[5]` (47.6 ps, 13.2 um) at 17.5 um from an `OAI21x1`. A change on such a register takes the nearest group, and its
-  own stage times the path. A cover by pattern of the tight registers (run
-  r17c) did not hold, since the tight set moved with each routing. Release
-  1.5 keeps release 1.3's plan, and 5.00% of its registers are under 73.7 ps.
-- The routed ECO aims hold at FF at 12 ps, but left the worst endpoint at
-  +9.6 ps in the derivative and +11.2 ps in release 1.5, and sign-off read
-  +6.8 and +7.9 ps, under the 8 ps that the margin is meant to leave at
-  sign-off. The repair stops at 12 ps on its own view, and endpoints just
-  above it lose up to 3.0 ps when the touched nets are routed again. The next
-  layout job adds a second pass on the new extraction.
-- The derivative's own cell `nosing_cmb_wide` is in the tree (RTL, flow,
-  sign-off configuration and view names), but its layout and views are
-  release 1.7's until the next layout job builds them. Its instance names
-  changed, and a placement with them is not the same as run r18's, so that
-  layout must be closed again. The integration notes say what an integrator
-  of release 1.6 or 1.7 changes.
+- R80: the hold passes also buffer a few endpoints that already meet the
+  margin (5 of the 7 new buffers of release 1.5's second pass in trial r19a).
+  The hold classes count them, and both designs stay within their budgets.
+- The flow's extraction reads about 5% less capacitance on clock nets than
+  sign-off's, so sign-off reads FF hold a few picoseconds under the flow's
+  final report (specification, Release 1.8 layout job). The flow's 12 ps aim
+  covers it.
+- Instance names alone move the derivative's placement, so each layout job
+  closes it again; setup moved by up to 17 ps between trials that changed
+  only the clock tree (r19e to r19f).
 - After a link reset alone the late bound on `in_ready` applies to about one
   release in eight, and the first beat's late bound rests on a practical
   condition (a batch on the link and credit in the first sample).
@@ -205,8 +216,9 @@ error counts on a write (R37 to R47), and release 1.4 makes them saturate
 from releases 1.3 and 1.5. The grade needed no RTL change: every path class
 met 0.798 ns at placement (run r16a). Release 1.6 adds the derivative's option
 (`CMB_WIDE_PAYLOAD` and `rtl/cmb_payload_ram_wide.v`), which leaves release
-1.5's RTL as it was, as `make rtl-equivalence` proves. Release 1.7 changes no
-RTL: the fault it found (R71) is planned for the next layout job. The outline that 62% utilization gave
+1.5's RTL as it was, as `make rtl-equivalence` proves. Release 1.7 changed no
+RTL, and release 1.8 fixes the fault it found (R71) in the arbiter, with a top
+module of the derivative's own around the batcher. The outline that 62% utilization gave
 at 4:1 at freeze is fixed in the floorplan: a core of 482.544 x 120.960 um
 (58,369 um2) in a die of 484.272 x 125.280 um (60,670 um2). The specification
 gives its derivation.
@@ -223,12 +235,15 @@ configurations, the proof that the RTL with the derivative's option off
 equals release 1.5's and its bad case, the formal proofs and their bad cases,
 the decap cells' simulation against its committed table and its bad case, the
 latency run at exactly 0.800 ns, which must fail on its phase sweep
-(`make bench-800`), and the cell names of both designs' committed views with
-their bad case (`make view-names`, `make view-names-bad`). The other two take release 1.5 and the derivative each
+(`make bench-800`), the batching run on the RTL with the close fix taken out,
+which must fail (`make bench-r71-bad`), and the cell names of both designs'
+committed views with their bad case (`make view-names`, `make
+view-names-bad`). The other two take release 1.5 and the derivative each
 through the flow at full size to detailed routing and GDS, `signoff run
 --early` on the placed design, the floorplan check, the flow gate on the routed
 design (unconstrained endpoints, unmatched constraints, macros, supplies,
-unrouted nets, router markers and slack not listed in `signoff/pending`),
+unrouted nets, router markers of every ECO pass and slack not listed in
+`signoff/pending`),
 equivalence of the routed netlist with the RTL, the project's own checks
 with their bad cases, and the congestion map with its bad cases.
 
