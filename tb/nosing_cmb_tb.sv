@@ -1302,6 +1302,69 @@ module nosing_cmb_tb;
     check_batch_count();
   endtask
 
+  // THIRD BUFFER WITH THE LANE STOPPED
+
+  // Two full batches of the next destinations go ahead of each pass. The
+  // drain stops inside the first once the lane FIFO is full and the second
+  // is picked ahead, so no buffer is released and no dry-link close is due.
+  // Slots are never freed in the phase, and each pass grants credit for
+  // exactly the five batches it makes, so the link stops again at its end.
+  task automatic third_buffer_phase();
+    int per_buffer = model.depth / 7;              // seven-beat messages that fit one buffer
+    int plug_beats = 1 + model.depth;
+    int dest_beats = (per_buffer + 7) / 8 + 7 * per_buffer;
+    int expect_dest[5];
+    int expect_messages[5];
+    int first;
+    cmb_packet packet;
+    realtime start;
+
+    new_window(0, 0.0);
+    phy_hold = 1;
+    write_register(ADDR_FILL, 0);
+    write_register(ADDR_TIMEOUT, 200);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      first = batch_log.size();
+      for (int p = 1; p <= 2; p++)
+        repeat (model.depth / 8)
+          send(make_message((d + p) % DESTINATIONS, 8, 0));
+      repeat (2 * per_buffer)
+        send(make_message(d, 7, 0));
+      packet = make_message(d, 7, 0);
+      send(packet);
+
+      // one buffer closed and one filling, so the last message waits
+      wait_tx_queue_below(1);
+      #(200.0);
+      if (tx_packet != packet)
+        fail($sformatf("destination %0d took a third buffer while its lane was stopped", d));
+
+      phy_credit += 2 * plug_beats + 2 * dest_beats + 8;
+      start = $realtime;
+      while (model.required() > 0 || parse_state != 0 || tx_packet != null) begin
+        @(posedge core_clk);
+        if ($realtime - start > 5000.0) begin
+          fatal($sformatf("destination %0d: batches missing after the credits returned", d));
+          return;
+        end
+      end
+      #(20.0);
+      if (phy_received != phy_credit)
+        fail($sformatf("destination %0d: %0d credits left after the pass", d, phy_credit - phy_received));
+
+      expect_dest = '{(d + 1) % DESTINATIONS, (d + 2) % DESTINATIONS, d, d, d};
+      expect_messages = '{model.depth / 8, model.depth / 8, per_buffer, per_buffer, 1};
+      if (batch_log.size() != first + 5)
+        fail($sformatf("destination %0d: %0d batches in the pass, expected 5", d, batch_log.size() - first));
+      else
+        for (int b = 0; b < 5; b++)
+          if (batch_log[first + b].pdest != expect_dest[b] || batch_log[first + b].messages != expect_messages[b])
+            fail($sformatf("destination %0d: batch %0d of the pass is %0d messages to %0d, expected %0d to %0d", d, b,
+                           batch_log[first + b].messages, batch_log[first + b].pdest, expect_messages[b], expect_dest[b]));
+    end
+    phy_hold = 0;
+  endtask
+
   task automatic test_credit();
     profile_t pr = profile(1, 8);
     cmb_packet packet;
@@ -1382,6 +1445,10 @@ module nosing_cmb_tb;
     end
     #(1000.0);
     phy_hold = 0;
+    new_window(64, 2.0);
+
+    phase("third buffer of each destination waits while its lane is stopped");
+    third_buffer_phase();
     new_window(64, 2.0);
 
     phase("credit reset in mid-traffic restarts both counts");
