@@ -1673,6 +1673,58 @@ module nosing_cmb_tb;
       fail("close model: no dry mode in the cycle of an open found the opened buffer oldest by its previous open and another buffer filling");
   endtask
 
+  // WRITE QUEUES BESIDE HEADER READS
+
+  // A batch of 16 one-beat messages takes two header reads in a row, and a
+  // header read holds every descriptor bank. Six buffers of n messages each
+  // then take one more back to back around those reads, so their writes go
+  // to descriptor bank n and the first of them wait in its queue. More
+  // messages follow at once, so a first beat held one cycle more or less
+  // than the admission rule gives shows at in_ready, which the close model
+  // checks in every core cycle. Every bank and eight starts are swept.
+  task automatic descriptor_queue_phase();
+    int hot = 26;
+    apply_reset(1, 0, 0, 40.0);
+    write_register(ADDR_FILL, 16);
+    write_register(ADDR_TIMEOUT, 0);
+    wait_tx_idle();
+    #(200.0);
+    close_pin_base = phy_beats;
+    close_model.start(24);
+    for (int bank = 0; bank < 8; bank++)
+      for (int shift = 0; shift < 8; shift++) begin
+        cmb_packet packet;
+        repeat (15)
+          send(make_message(hot, 1, 0));
+        repeat (bank)
+          for (int d = 20; d <= 25; d++)
+            send(make_message(d, 1, 0));
+        wait_tx_idle();
+        #(50.0);
+
+        send(make_message(hot, 1, 0));
+        for (int d = 20; d <= 25; d++) begin
+          packet = make_message(d, 1, 0);
+          if (d == 20)
+            packet.gap_before[0] = shift;
+          send(packet);
+        end
+        repeat (6)
+          send(make_message(hot, 1, 0));
+        wait_tx_idle();
+        #(60.0);
+
+        // The fence closes the six buffers, which drain after the hot batch
+        // to keep the lane FIFO clear of its room limit.
+        send(make_message(27, 1, 1));
+        wait_tx_idle();
+        #(150.0);
+      end
+    close_model.stop();
+    model.note($sformatf("close model: %0d batches predicted, %0d matched at the pins, %0d waits for a buffer, at most %0d reads ahead of the pins",
+                         close_model.expected_count, close_model.matched, close_model.stalls, close_model.worst_fifo));
+  endtask
+
   task automatic test_batching();
     profile_t pr;
     cmb_packet packet;
@@ -2002,6 +2054,10 @@ module nosing_cmb_tb;
 
     phase("dry-link closes in the cycle of an open");
     close_beside_open_phase(40);
+    settle();
+
+    phase("descriptor writes beside two header reads, every bank");
+    descriptor_queue_phase();
     settle();
 
     check_batch_count();
