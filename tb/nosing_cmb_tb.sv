@@ -1725,6 +1725,69 @@ module nosing_cmb_tb;
                          close_model.expected_count, close_model.matched, close_model.stalls, close_model.worst_fifo));
   endtask
 
+  // The same two header reads, with six one-beat messages that all write the
+  // payload bank where the hot batch's first payload read goes. A header read
+  // holds no payload bank, so these writes wait only for the payload reads.
+  // Messages to spare destinations first move the next open to a buffer of
+  // the bank under test. The close model then places every destination's
+  // next slot in that bank.
+  task automatic payload_queue_phase();
+    int hot = 26;
+    int moved = 0;
+    apply_reset(1, 0, 0, 40.0);
+    write_register(ADDR_FILL, 16);
+    write_register(ADDR_TIMEOUT, 0);
+    wait_tx_idle();
+    #(200.0);
+    close_pin_base = phy_beats;
+    close_model.start(24);
+    for (int bank = 0; bank < 8; bank++)
+      for (int shift = 0; shift < 6; shift++) begin
+        cmb_packet packet;
+        int target;
+        for (int d = 0; d < 8 && close_model.spare0 % 8 != bank; d++) begin
+          send(make_message(d, 1, 0));
+          wait_tx_idle();
+          #(10.0);
+        end
+        if (close_model.spare0 % 8 == bank)
+          moved++;
+
+        repeat (15)
+          send(make_message(hot, 1, 0));
+        for (int d = 20; d <= 25; d++)
+          send(make_message(d, 1, 0));
+        wait_tx_idle();
+        #(10.0);
+        target = close_model.dest_buffer[hot] % 8;
+        for (int d = 20; d <= 25; d++)
+          if ((target - close_model.dest_bank[d] + 8) % 8 != 0)
+            send(make_message(d, (target - close_model.dest_bank[d] + 8) % 8, 0));
+        wait_tx_idle();
+        #(50.0);
+
+        send(make_message(hot, 1, 0));
+        for (int d = 20; d <= 25; d++) begin
+          packet = make_message(d, 1, 0);
+          if (d == 20)
+            packet.gap_before[0] = shift;
+          send(packet);
+        end
+        repeat (6)
+          send(make_message(hot, 1, 0));
+        wait_tx_idle();
+        #(60.0);
+        send(make_message(27, 1, 1));
+        wait_tx_idle();
+        #(150.0);
+      end
+    close_model.stop();
+    model.note($sformatf("close model: %0d batches predicted, %0d matched at the pins, %0d of 48 hot batches in the bank under test, at most %0d reads ahead of the pins",
+                         close_model.expected_count, close_model.matched, moved, close_model.worst_fifo));
+    if (moved < 40)
+      fail($sformatf("only %0d of 48 hot batches started in the payload bank under test", moved));
+  endtask
+
   task automatic test_batching();
     profile_t pr;
     cmb_packet packet;
@@ -2058,6 +2121,10 @@ module nosing_cmb_tb;
 
     phase("descriptor writes beside two header reads, every bank");
     descriptor_queue_phase();
+    settle();
+
+    phase("payload writes to the first payload bank beside two header reads, every bank");
+    payload_queue_phase();
     settle();
 
     check_batch_count();
