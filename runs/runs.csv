@@ -72,3 +72,5 @@ r19d,r19_release.rst,r19c with setup repair on extracted wires in the routed ECO
 r19e,r19_release.rst,r19d with the constraints read again after the ECO's clock sizing,64,GDS,,,35.3,35.3,0,12.1,0,0,,61,trial; flow final report; second pass 4 endpoints in release 1.5 and 6 in the derivative (25 before); derivative +47.8 ps +12.0 ps; first clean run of 6d748b4 signed off release 1.5 on it (+43.1 ps setup +9.8 ps hold) with 2.87% static drop at a cluster of gate taps and was stopped
 r19f,r19_release.rst,r19e with the gate taps of one tree net three rows apart,64,GDS,,,38.6,38.6,0,12.0,0,0,,61,trial; flow final report; at most seven taps in a 5 um square (sixteen in r19e where sign-off read 2.87% static drop); derivative +30.8 ps (age matrix write from the open buffer register after routing)
 r19g,r19_release.rst,r19f with the routed ECO's setup repair aiming at 40 ps,64,GDS,,,38.6,38.6,0,12.0,0,0,,61,trial; flow final report; derivative +39.8 ps +12.1 ps after 6 cells resized; release flow and layouts
+r19,r19_release.rst,commit bfb5c7a clean checkout,64,GDS,52706,62388,41.6,41.6,0,9.4,0,0,,61,derivative figures; SIGNOFF PASS for release 1.5 (29) and the derivative (29); release runs 30 and 30; layouts equal to r19g; release 1.5 +40.0 ps setup +9.2 ps hold 145.05 mW; derivative mutants 29 of 30 (7 survives) and control 15 of 20; not landed (CI out of disk)
+r20,r20_release.rst,commit aa1a2ce clean checkout,64,GDS,52706,62388,41.6,41.6,0,9.4,0,0,,61,derivative figures; SIGNOFF PASS for release 1.5 (29) and the derivative (29); release runs 30 and 30; layouts equal to r19 (same final.def); new phases for the derivative's survivors; mutants 29 of 30 (22) and 30 of 30 with control 20 of 20 in both; release 1.8
