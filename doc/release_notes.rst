@@ -10,12 +10,14 @@ derivative's own cell name ``nosing_cmb_wide`` and spare reach kept after
 detailed placement. Function at the pins, outline, pin order and sides,
 clocks, modes and port budgets are release 1.7's.
 
-The release commit is ``bfb5c7a``. Every figure below comes from run r19 on a
+The release commit is ``aa1a2ce``. Every figure below comes from run r20 on a
 clean checkout of that commit with empty build and home folders: ``make
 signoff SIGNOFF_FLAGS=--record``, which signs off both designs, ``make views``
 and ``make WIDE=1 views``, and ``signoff run --release`` on
-``signoff/nosing_cmb.toml`` and ``signoff/nosing_cmb_wide.toml``. The run
-record is ``runs/r19_release.rst``.
+``signoff/nosing_cmb.toml`` and ``signoff/nosing_cmb_wide.toml``. Run r20's
+layouts equal those of run r19 (commit ``bfb5c7a``), which had the testbench
+without its last four phases. The run records are ``runs/r19_release.rst``
+(layouts, trials, hold passes, before and after) and ``runs/r20_release.rst``.
 
 Release 1.8 is signed off, with both designs. ``make signoff`` on the clean
 checkout ended with SIGNOFF PASS for both configurations (29 checks passed
@@ -26,12 +28,8 @@ with::
    SIGNOFF PASS nosing_cmb: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS nosing_cmb_wide: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Nothing stands in ``signoff/pending``. One target of the release is missed:
-the derivative's mutant draws changed with its new top and instance names,
-and mutant 7 of the main draw and five of the control draw survive there
-(sign-off's bars pass). Release 1.5's draws leave only mutant 22. After the
-release commit, ``07886db`` adds a phase to ``test=reset`` that catches control
-mutant 92 in a probe; the other five have no test yet.
+Nothing stands in ``signoff/pending``, and every target of the release is
+met. Release 1.5's draws leave only mutant 22, and the derivative's none.
 
 What changed
 ~~~~~~~~~~~~
@@ -44,7 +42,12 @@ What changed
   such a close five times and fails on release 1.7's RTL.
 - Testbench: a phase of ``test=batching`` queues descriptor writes three deep
   behind header reads, which catches sign-off's mutant of a write-queue slot
-  enable that the fixed RTL had left surviving. The testbench only gained
+  enable that the fixed RTL had left surviving. The derivative's draws changed
+  with its instance names, and four more phases catch their survivors: writes
+  beside two header reads in every descriptor bank and in the first payload
+  bank (``test=batching``), a third buffer asked for by each destination while
+  its lane is stopped (``test=credit``), and the credit window used in full
+  after link resets in traffic (``test=reset``). The testbench only gained
   checks.
 - Routed ECO: the constraints are read again after the clock sizing, paths
   under the routed setup margin are repaired on extracted wires, and later
@@ -66,7 +69,7 @@ Figures
 ~~~~~~~
 
 =================================  ======================  ======================
-Figure (run r19, sign-off)         Release 1.5             Derivative
+Figure (run r20, sign-off)         Release 1.5             Derivative
 =================================  ======================  ======================
 Setup, ``func``, SS and FF         +40.0 ps, +58.6 ps      +41.6 ps, +59.0 ps
 Hold at FF (flow's final report)   +9.2 ps (+12.0 ps)      +9.4 ps (+12.1 ps)
@@ -75,7 +78,7 @@ Static drop, VDD                   1.67%                   1.67%
 Power in the workload              145.05 mW               132.21 mW
 Spare cells                        1,237 in 80 groups      1,152 in 75 groups
 Close to header, link rate         9.58 ns, 100.000%       9.58 ns, 100.000%
-Mutants, control                   29 of 30, 20 of 20      29 of 30, 15 of 20
+Mutants, control                   29 of 30, 20 of 20      30 of 30, 20 of 20
 =================================  ======================  ======================
 
 Against release 1.7 (run r18), setup at SS rose by 5.2 ps in release 1.5 and

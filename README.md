@@ -13,21 +13,24 @@ slot:
 | release 1.5 | `signoff/nosing_cmb.toml` | `nosing_cmb` | 32 `fakeram_256x64` | 48 | `build/` |
 | the wide-payload derivative (release 1.6) | `signoff/nosing_cmb_wide.toml` | `nosing_cmb_wide` | 16 `fakeram_256x128` | 32 | `build/wide/` |
 
-![Routed derivative, run r19](runs/r19_release/wide_final_small.png)
+![Routed derivative, run r20](runs/r20_release/wide_final_small.png)
 
 Release 1.8 fixes the dry-link close fault R71 and builds both designs again
 on one new base. In the cycle a buffer opens, the dry-link close now leaves it
 out, where release 1.7 could close it as the oldest filling buffer by the age
 of its previous open. The testbench gained a phase that meets such a close
-and fails on release 1.7's RTL, and another that catches a write-queue mutant
-which the fix had left surviving. The routed ECO reads the port budgets again
+and fails on release 1.7's RTL, another that catches a write-queue mutant
+which the fix had left surviving, and four that catch the mutants that the
+derivative's new instance names had brought into its draws. The routed ECO reads the port budgets again
 after its clock sizing, repairs setup on extracted wires, and repeats its hold
 repair on each new extraction for the endpoints that the reroute leaves under
 12 ps. The derivative has its own top module and cell, `nosing_cmb_wide`,
 which holds the batcher as `u_core`, so one chip library can hold both
 designs. The specification's "Release 1.8 layout job" gives the plan and what
-the trials r19a to r19g found, the run record is
-[runs/r19_release.rst](runs/r19_release.rst), the release notes are in
+the trials r19a to r19g found, the run records are
+[runs/r19_release.rst](runs/r19_release.rst) (layouts, trials, hold passes,
+before and after) and [runs/r20_release.rst](runs/r20_release.rst) (the
+release run with the new phases), the release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst) and the review in
 [doc/design_review.rst](doc/design_review.rst) (R71 closed, R72 to R82 from a
@@ -42,12 +45,12 @@ out through a patch, the RTL is proved equal to release 1.5's. The
 specification's section "Wide-payload derivative" gives its trial, plan and
 what differs, and its review is R65 to R70.
 
-Release 1.8 is **signed off**: a clean checkout of commit `bfb5c7a` ended
+Release 1.8 is **signed off**: a clean checkout of commit `aa1a2ce` ended
 `make signoff` with SIGNOFF PASS for both configurations, every own check
 passing, and the release run of each with SIGNOFF PASS, 30 checks passed each
-(run r19). One target of the release is missed: the derivative's mutant draws
-changed with its instance names and leave mutant 7 and five control mutants
-surviving (see below). Earlier releases stay buildable from their commits: release 1.7 is
+(run r20). Run r19, on commit `bfb5c7a` with the testbench before its last
+four phases, built the same layouts, DEF for DEF. Every target of the release
+is met. Earlier releases stay buildable from their commits: release 1.7 is
 commit `6bc9d61` (run r18), release 1.6 `110a8c7` (run r17), release 1.5
 `e1b2543` (run r16), release 1.4 `1312150` (run r15), release 1.3 `9a9b0ff`
 (run r14), release 1.2 `c73deb6` (run r13), release 1.1 `b8b7eaf` (run r12)
@@ -60,16 +63,13 @@ flow that both designs now share.
 
 ## Targets and results
 
-Figures come from run r19, the clean-checkout build of commit `bfb5c7a`,
+Figures come from run r20, the clean-checkout build of commit `aa1a2ce`,
 which signed off both designs with release 1.8's RTL, flow and testbench.
-Later commits change documents, run records, `runs/signoff.csv` and the lane
-documents, which that run wrote. Three more change checks only: a phase of
-the reset run (`07886db`, below), which sign-off's whole run has not seen, a
-stronger bad case of the spare reach margin (`4860a73`), and the order of
-CI's streams (`7f17494`). None changes the RTL, constraints, flow or
-layouts.
+Later commits change documents, run records and the lane documents, which
+that run wrote. Its layouts are run r19's, so the layout figures below are
+r19's too, read again by r20's sign-off and own checks.
 
-| Target | Limit | Derivative (r19) | Release 1.5 (r19) | Source |
+| Target | Limit | Derivative (r20) | Release 1.5 (r20) | Source |
 |---|---|---|---|---|
 | `core_clk` period | at most 0.798 ns | 0.798 ns | 0.798 ns | sign-off goal |
 | Setup, `func` | met at SS and FF with OCV | +41.6 ps SS, +59.0 ps FF | +40.0 ps SS, +58.6 ps FF | sign-off |
@@ -94,15 +94,15 @@ layouts.
 | Power in the workload | derivative at most 136 mW (expected 132.3 mW), release 1.5 at most 158 mW | 132.21 mW (estimate: macro power) | 145.05 mW | sign-off, `make power-breakdown` |
 | Link rate while credits allow | at least 99.9% | 100.000% | 100.000% | bench `test=workload` |
 | Close to header | 10.58 ns | 9.58 ns | 9.58 ns | bench `test=latency`, sign-off goal |
-| Bench runs | 12 at 64 and at 32 buffers, under 40 s together | 12 and 12, 21.0 s at 64 buffers | 12 and 12, 17.8 s at 64 buffers | sign-off `bench`, `make bench32` |
+| Bench runs | 12 at 64 and at 32 buffers, under 40 s together | 12 and 12, 16.2 s at 64 buffers | 12 and 12, 18.3 s at 64 buffers | sign-off `bench`, `make bench32` |
 | Dry-link close in the cycle of an open | the opened buffer left out | 5 such closes met and checked a seed | the same, at 64 and 32 buffers | bench `test=batching` |
 | Batch order after a dry link | predicted exactly | 6,001 of 6,001 batches | 6,001 of 6,001 at 64 and at 32 buffers | bench `test=batching` |
 | Coverage, lines and branches | 90% | 99.75%, 99.11% | 99.75%, 99.11% | sign-off |
-| Mutants | mutant 22 the only survivor, control 20 of 20 | **missed**: 29 of 30 (mutant 7 survives), control 15 of 20; the draws changed with the instance names | 29 of 30, control 20 of 20; 22 survives | sign-off |
+| Mutants | mutant 22 the only survivor, control 20 of 20 | 30 of 30, control 20 of 20; none survives | 29 of 30, control 20 of 20; 22 survives | sign-off |
 | DRC and LVS | clean | passed (DRC on sampled windows) | passed | sign-off |
 | Hand-off views | rebuilt equal to the committed ones, each naming its design's cell | equal (`views/wide`), `nosing_cmb_wide` | equal (`views/`), `nosing_cmb` | sign-off `rebuilt`, `make views` |
 | RTL with the option off | equal to release 1.5's with the close fix taken out | - | proved equal to `e1b2543` (4,130 points) | `make rtl-equivalence` |
-| CI | at most 30 minutes | 22 min 13 s for both designs, alone, on a clean clone of commit `7f17494` with an empty home folder (33 steps) | the same run | `make check` |
+| CI | at most 30 minutes | 23 min 51 s for both designs, alone, on a clean clone of commit `55f4c09` with an empty home folder (33 steps) | the same run | `make check` |
 
 The latency limit counts from the edge that registers a close. The bench
 measures from the edge that accepts the closing beat in RTL and still checks
@@ -133,8 +133,9 @@ the flow's final report; setup repair on extracted wires; the derivative's own
 cell with every instance pattern taking its prefix from one setting; spare
 reach kept after detailed placement; the lane spare flops on their lane leaves
 (R79); the gate taps spread over rows for the static drop; the review of the
-three changes (R72 to R82, one left open); both designs signed off again from
-one clean checkout.
+three changes (R72 to R82, one left open); tests for every mutant that the
+derivative's new draws left surviving (mutants 7, 92, 96, 97, 104 and 106);
+both designs signed off again from one clean checkout.
 
 Closed before: both designs' layouts, views and release runs, the derivative's
 trial, plan and review (R65 to R70), the RTL option with its proof against
@@ -146,24 +147,10 @@ bad case.
 
 Open and known:
 
-- The derivative's mutant draws changed with its new top and instance names
-  (20 mutants set aside and drawn again, against 4 before). Mutant 7 (the queue mirror's descriptor queue of bank 7,
-  `entry_valid[0]` stuck at 0 in a pop) survives in the main draw (29 of 30),
-  and mutants 92, 96, 97, 104 and 106 in the control draw (15 of 20, bar
-  70%). The bars pass, but the target of mutant 22 as the only survivor and a
-  control of 20 of 20 is missed for the derivative. After the run, commit
-  `07886db` added a phase to the reset run that stops the credits after link
-  resets in traffic and requires the whole window to be used; a probe of
-  mutant 92 fails it (`link stopped with 7 of 6656 credits unused after a
-  link reset in traffic`), and sign-off's mutant check in CI on `e3d5458`
-  caught it (control 16 of 20). Mutant 7 needs two descriptor writes queued in
-  bank 7 during a header read, and mutants 97, 104 and 106 a destination
-  that holds two buffers while the lane FIFO is full; neither test was
-  written. Mutant 96 over-counts the mirror's bank 5 payload queue during
-  header reads, which can only add stalls, but no proof was made.
-- Mutant 22, descriptor bank 2's write enable stuck at 1, is proved to change
-  no lane FIFO write (`formal/mutant_desc_write.sby`), and sign-off still
-  counts it as a survivor. The derivative's draw has the same survivor.
+- Mutant 22 of release 1.5's draw, descriptor bank 2's write enable stuck at
+  1, is proved to change no lane FIFO write (`formal/mutant_desc_write.sby`),
+  and sign-off still counts it as a survivor. The derivative's draw, which
+  its instance names set, does not contain it.
 - R80: the hold passes also buffer a few endpoints that already meet the
   margin (5 of the 7 new buffers of release 1.5's second pass in trial r19a).
   The hold classes count them, and both designs stay within their budgets.
