@@ -83,8 +83,8 @@ module cmb_assembler #(
   reg [6:0]    dest_msgs [0:31];
   reg [2:0]    dest_bank [0:31];     // bank of the next free slot
   reg [1:0]    dest_held [0:31];
-  reg [15:0]   dest_timer [0:31];
-  reg [31:0]   dest_timer_on;
+  reg [15:0]   dest_age [0:31];      // core cycles since the timer start, saturating
+  reg [31:0]   dest_age_on;
 
   // SELECTED DESTINATION
   reg          sel_filling;
@@ -218,15 +218,20 @@ module cmb_assembler #(
   reg  [4:0]    port_dest;
   reg  [BW-1:0] port_buffer;
 
-  // The request is registered, and the timer starts a cycle after the open, so a request raised
-  // four cycles early registers the close exactly TIMEOUT cycles after the reservation.
+  // The age counts up from the cycle after the open and is compared in every cycle with the
+  // TIMEOUT in force, so a write reaches the buffers already open. The request is registered and
+  // the count starts a cycle after the open, so a request raised four cycles early registers the
+  // close exactly TIMEOUT cycles after the reservation. TIMEOUT 0 raises none.
+  wire        timeout_on = timeout != 16'd0;
+  wire [15:0] age_limit  = (timeout > 16'd4) ? timeout - 16'd4 : 16'd0;
+
   always @(posedge clk) begin : p_age
     integer n;
     for (n = 0; n < 32; n = n + 1) begin
       if (reset) begin
         age_request[n] <= 1'b0;
       end else begin
-        age_request[n] <= dest_filling[n] & dest_timer_on[n] & (dest_timer[n] <= 16'd4) & ~(age_any & (age_dest == n[4:0]));
+        age_request[n] <= dest_filling[n] & dest_age_on[n] & timeout_on & (dest_age[n] >= age_limit) & ~(age_any & (age_dest == n[4:0]));
       end
     end
   end
@@ -235,7 +240,7 @@ module cmb_assembler #(
     .WIDTH       (32),
     .INDEX_WIDTH (5)
   ) u_age_first (
-    .bits  (age_request & dest_timer_on),
+    .bits  (age_request & dest_age_on & {32{timeout_on}}),
     .any   (age_any),
     .index (age_dest)
   );
@@ -304,21 +309,21 @@ module cmb_assembler #(
 
       always @(posedge clk) begin
         if (timer_start) begin
-          dest_timer[d] <= timeout;
-        end else if (dest_timer[d] != 16'd0) begin
-          dest_timer[d] <= dest_timer[d] - 16'd1;
+          dest_age[d] <= 16'd0;
+        end else if (dest_age_on[d] & (dest_age[d] != 16'hffff)) begin
+          dest_age[d] <= dest_age[d] + 16'd1;
         end
       end
 
       always @(posedge clk) begin
         if (reset) begin
-          dest_timer_on[d] <= 1'b0;
+          dest_age_on[d] <= 1'b0;
         end else if (open_hit) begin
-          dest_timer_on[d] <= 1'b0;
+          dest_age_on[d] <= 1'b0;
         end else if (timer_start) begin
-          dest_timer_on[d] <= timeout != 16'd0;
+          dest_age_on[d] <= 1'b1;
         end else if (age_any & (age_dest == d[4:0])) begin
-          dest_timer_on[d] <= 1'b0;
+          dest_age_on[d] <= 1'b0;
         end
       end
     end
