@@ -30,7 +30,7 @@ module cmb_drain #(
   output     [2:0]      read_bank,
   output     [7:0]      read_row,
   output     [3:0]      read_words,       // descriptor words kept in a header beat
-  output                read_last,
+  output                read_last,        // last bit of the beat: first header beat or last payload beat
   output     [BW-1:0]   read_buffer,
 
   // RELEASE
@@ -76,7 +76,10 @@ module cmb_drain #(
   assign read_bank   = payload_bank;
   assign read_row    = use_ahead ? ahead_base : (cur_header ? header_row : payload_row);
   assign read_words  = use_ahead ? ahead_words : cur_words;
-  assign read_last   = ~use_ahead & ~cur_header & (payload_left == 7'd1);
+  // A batch's first header beat carries the last bit too, so a receiver sees where a batch
+  // starts after a flush has cut the one before it.
+  wire   payload_last = ~use_ahead & ~cur_header & (payload_left == 7'd1);
+  assign read_last   = use_ahead | payload_last;
   assign read_buffer = use_ahead ? ahead_buffer : cur_buffer;
 
   // HAZARD CHECK
@@ -110,7 +113,7 @@ module cmb_drain #(
   assign take       = read_valid & use_ahead;
   assign drain_low  = ~cur_valid | (reads_left <= 8'd4);
 
-  wire finish = read_valid & read_last;
+  wire finish = read_valid & payload_last;
   wire abort  = fifo_flush & cur_valid;
 
   // BATCH STATE
