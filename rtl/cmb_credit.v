@@ -5,7 +5,7 @@ module cmb_credit (
   input  [15:0] crx_credit,
   input         crx_ack,
   input         lnk_clk,
-  input         link_rst_n,
+  input         link_reset,      // registered once for the link side
   output [15:0] credit_value,
   output        credit_load,
   input         core_clk,
@@ -14,14 +14,20 @@ module cmb_credit (
 );
 
   reg        credit_reset;
+  reg        core_reset;
   reg [15:0] credit_pins;
   reg        ack_pin;
   reg [15:0] ack_total;
   wire       unused_ack_load;
 
-  // RESET PIPELINE
+  // RESET PIPELINES
+  // One registered reset for the credit side, so its regions take a reset on the same edge.
   always @(posedge crx_clk) begin
     credit_reset <= !credit_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    core_reset <= !core_rst_n;
   end
 
   // PIN CAPTURE
@@ -45,10 +51,10 @@ module cmb_credit (
     .CLEAR (0)
   ) u_credit_cross (
     .src_clk   (crx_clk),
-    .src_rst_n (credit_rst_n),
+    .src_reset (credit_reset),
     .src_data  (credit_pins),
     .dst_clk   (lnk_clk),
-    .dst_rst_n (link_rst_n),
+    .dst_reset (link_reset),
     .dst_data  (credit_value),
     .dst_load  (credit_load)
   );
@@ -58,10 +64,10 @@ module cmb_credit (
     .CLEAR (1)
   ) u_ack_cross (
     .src_clk   (crx_clk),
-    .src_rst_n (credit_rst_n),
+    .src_reset (credit_reset),
     .src_data  (ack_total),
     .dst_clk   (core_clk),
-    .dst_rst_n (core_rst_n),
+    .dst_reset (core_reset),
     .dst_data  (ack_count),
     .dst_load  (unused_ack_load)
   );

@@ -1,7 +1,7 @@
 // Read side of the lane FIFOs and the link half of the flush handshake.
 module cmb_fifo_read (
   input        lnk_clk,
-  input        link_rst_n,
+  input        link_reset,       // registered once for the link side
   input  [5:0] write_pointer,    // Gray, core domain
   input        flush_request,    // core domain
   input        read_enable,
@@ -19,7 +19,6 @@ module cmb_fifo_read (
   localparam DOWN        = 2'b10;
   localparam WAIT        = 2'b11;
 
-  reg        link_reset;
   reg  [1:0] state;
   reg  [5:0] read_count;
   reg  [5:0] read_gray;
@@ -27,11 +26,6 @@ module cmb_fifo_read (
   wire       request_sync;
   wire       running;
   wire [5:0] read_count_next;
-
-  // RESET PIPELINE
-  always @(posedge lnk_clk) begin
-    link_reset <= !link_rst_n;
-  end
 
   // SYNCHRONIZERS
   // Both chains run through the link reset. A cleared chain would show a

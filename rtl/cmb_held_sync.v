@@ -4,20 +4,18 @@ module cmb_held_sync #(
   parameter CLEAR = 0            // clear the destination copy on its reset
 ) (
   input              src_clk,
-  input              src_rst_n,
+  input              src_reset,   // registered reset of the source side
   input  [WIDTH-1:0] src_data,
   input              dst_clk,
-  input              dst_rst_n,
+  input              dst_reset,   // registered reset of the destination side
   output [WIDTH-1:0] dst_data,
   output             dst_load
 );
 
-  reg              src_reset;
   reg              request;
   reg  [WIDTH-1:0] hold;
   wire             acknowledge_sync;
   wire             start;
-  reg              dst_reset;
   reg              acknowledge;
   reg              armed;
   reg  [WIDTH-1:0] held;
@@ -25,10 +23,6 @@ module cmb_held_sync #(
   wire             load;
 
   // SOURCE SIDE
-  always @(posedge src_clk) begin
-    src_reset <= !src_rst_n;
-  end
-
   // Both handshake synchronizers run through their own side's reset, so a
   // side leaving reset sees where the other side really is.
   cmb_sync u_acknowledge_sync (
@@ -56,10 +50,6 @@ module cmb_held_sync #(
   end
 
   // DESTINATION SIDE
-  always @(posedge dst_clk) begin
-    dst_reset <= !dst_rst_n;
-  end
-
   cmb_sync u_request_sync (
     .clk   (dst_clk),
     .rst_n (1'b1),

@@ -6,7 +6,7 @@ module cmb_lane (
   input  [4:0]  write_address,
   input  [65:0] write_beat,      // {last, header, data}
   input         lnk_clk,
-  input         link_rst_n,
+  input         link_reset,      // registered once for the link side
   input         read_enable,
   input  [4:0]  read_address,
   input         beat_valid,
@@ -15,18 +15,12 @@ module cmb_lane (
   output        ftx_clk
 );
 
-  reg         link_reset;
   wire [45:0] read_low;
   wire [19:0] read_high;
   wire [25:0] unused_spare;      // spare macro bits, written as zero
   wire [65:0] beat;
   reg  [63:0] launch_data;
   reg  [3:0]  launch_ctl;
-
-  // RESET PIPELINE
-  always @(posedge lnk_clk) begin
-    link_reset <= !link_rst_n;
-  end
 
   // FIFO MACROS
   cmb_fifo_ram u_ram_low (

@@ -1,7 +1,7 @@
 // Credit check, shared read enable and beat valid of the link side.
 module cmb_link_pacing (
   input         lnk_clk,
-  input         link_rst_n,
+  input         link_reset,      // registered once for the link side
   input         credit_rst_n,    // credit domain
   input  [15:0] credit_value,
   input         credit_load,
@@ -10,7 +10,6 @@ module cmb_link_pacing (
   output        beat_valid
 );
 
-  reg         link_reset;
   wire        credit_running;
   reg         beat_valid_q;
   reg  [15:0] sent_count;
@@ -20,11 +19,6 @@ module cmb_link_pacing (
   wire [15:0] margin;
   wire [15:0] margin_next;
   wire        margin_open;
-
-  // RESET PIPELINE
-  always @(posedge lnk_clk) begin
-    link_reset <= !link_rst_n;
-  end
 
   // The sent count must see a credit reset even while the link side is in
   // reset, so this synchronizer has no clear.

@@ -22,6 +22,7 @@ module cmb_link_side (
 );
 
   wire         link_rst_n;
+  reg          link_reset;
   wire         credit_rst_n;
   wire         write_enable;
   wire [4:0]   write_address;
@@ -54,6 +55,14 @@ module cmb_link_side (
     .rst_out_n (credit_rst_n)
   );
 
+  // LINK RESET
+  // The lanes, the pacing with the sent count, the FIFO read side and the credit crossing all
+  // act on this one register, so they take a link reset on the same lnk_clk edge. Its fan-out
+  // is an ordinary lnk_clk path; only this flop sees the synchronizer's asynchronous assertion.
+  always @(posedge lnk_clk) begin
+    link_reset <= !link_rst_n;
+  end
+
   // FIFO CONTROL
   cmb_fifo_write u_fifo_write (
     .core_clk      (core_clk),
@@ -72,7 +81,7 @@ module cmb_link_side (
 
   cmb_fifo_read u_fifo_read (
     .lnk_clk       (lnk_clk),
-    .link_rst_n    (link_rst_n),
+    .link_reset    (link_reset),
     .write_pointer (write_pointer),
     .flush_request (flush_request),
     .read_enable   (read_enable),
@@ -85,7 +94,7 @@ module cmb_link_side (
   // PACING AND CREDITS
   cmb_link_pacing u_pacing (
     .lnk_clk      (lnk_clk),
-    .link_rst_n   (link_rst_n),
+    .link_reset   (link_reset),
     .credit_rst_n (credit_rst_n),
     .credit_value (credit_value),
     .credit_load  (credit_load),
@@ -100,7 +109,7 @@ module cmb_link_side (
     .crx_credit   (crx_credit),
     .crx_ack      (crx_ack),
     .lnk_clk      (lnk_clk),
-    .link_rst_n   (link_rst_n),
+    .link_reset   (link_reset),
     .credit_value (credit_value),
     .credit_load  (credit_load),
     .core_clk     (core_clk),
@@ -119,7 +128,7 @@ module cmb_link_side (
         .write_address (write_address),
         .write_beat    (fifo_wr_data[66*lane+65:66*lane]),
         .lnk_clk       (lnk_clk),
-        .link_rst_n    (link_rst_n),
+        .link_reset    (link_reset),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .beat_valid    (beat_valid),
