@@ -121,8 +121,9 @@ A buffer is filling from its first message until it is closed. It is closed:
 
 - on fill, when its reserved fill reaches ``FILL``, or when the next message of
   its destination does not fit in ``DEPTH``;
-- on age, when ``TIMEOUT`` core cycles have passed since its first beat was
-  accepted;
+- on age, ``TIMEOUT`` core cycles after it opened (its first message taken
+  from the decode stage), with the ``TIMEOUT`` in force in each cycle. A wait
+  in the ingress before that does not count;
 - on fence, when a fence is accepted, which closes every filling buffer;
 - on a dry link, when nothing is eligible, nothing is picked ahead and the
   drain has at most four reads left, while the ingress holds a message for
@@ -217,6 +218,19 @@ beat in the decode stage               from the edge that loads it, which comes 
 reservation, held bit, close on fill,  registered at the edge that ends the cycle
 no fit or fence                        in which the first beat is taken (r), so from
                                        cycle r+1
+age close                              a message taken from the decode stage at most
+                                       ``TIMEOUT`` cycles after the buffer's first
+                                       message joins it; one taken later opens a new
+                                       buffer. After a ``TIMEOUT`` write taken in
+                                       cycle w, the close of a buffer already that
+                                       old registers at the edge that ends cycle
+                                       w+3. Due closes take the close port one a
+                                       cycle, lowest destination first, ahead of a
+                                       dry-link close
+write to a bank                        two cycles after the decode stage takes its
+                                       beat (the centre's command register, then the
+                                       end's input register); a read one cycle after
+                                       it is issued
 buffer complete                        from the edge that takes its last beat
 eligible                               registered at edge t+1 from cycle t: held,
                                        closed, complete, not picked, epoch equal to
@@ -262,9 +276,11 @@ The same rules give the details that decide a batch order:
   batch are left, counting the read of the current cycle. A batch of ceil(M / 8)
   header reads and ``FILL`` payload reads takes one read a cycle unless a read
   waits under the hazard rule or for lane FIFO room (Drain).
-- The assembler keeps two spare buffers. An opening message takes the first
+- The assembler keeps two spare buffers. An opening message takes the older
   spare, and at each edge with fewer than two spares the lowest-numbered free
   buffer becomes a spare. After a core reset the spares are buffers 0 and 1.
+- The beat behind a configuration write waits ahead of the decode stage, where
+  it counts for ``in_ready``.
 - A message that waits for a buffer is taken in cycle l+2 after a release
   signalled in l+1 if only its destination's count held it. If every buffer
   was held, the released buffer becomes a spare at edge l+3 and the message is
@@ -298,7 +314,9 @@ Drain
 -----
 
 The drain reads ceil(M / 8) descriptor rows (one header beat each), then the
-payload slots 0 to fill-1, one read per core cycle. The descriptor words past
+payload slots 0 to fill-1, one read per core cycle. The first header read and
+the last payload read carry the last bit, so a receiver finds the start of
+every batch after a flush has cut the one before it. The descriptor words past
 M are forced to zero on the way out, so a header beat never carries a word
 that the row held before. The buffer returns to the free list when its last
 read is issued, and the destination's count drops then.
@@ -352,7 +370,11 @@ is its leaf branch of ``lnk_clk`` inverted, so its rising edge falls in the
 middle of the data bit.
 
 The sent count counts beats loaded into the launch flops with valid set. It is
-kept through a link reset alone and cleared only by the credit reset. The read
+kept through a link reset alone and cleared only by the credit reset. One
+register after the link reset synchronizer drives the launch flops of all four
+lanes, the pacing with the sent count, the FIFO read side and the credit
+crossing's destination, so they take a link reset on the same ``lnk_clk`` edge
+and the sent count equals the beats launched. The read
 side also counts beats read but not yet launched, so that the credit check
 covers them. After a link reset alone that count restarts from the sent count.
 
@@ -416,6 +438,15 @@ Each domain's reset state reaches the other two through synchronizers.
 The four-phase handshakes recover from a reset of either side: a side that
 leaves reset waits for the other side's request or acknowledge to return to 0
 before it starts a new transfer.
+
+Only one register in each domain may take a reset's asynchronous assertion
+where regions that take it an edge apart would leave state that outlives the
+reset. The link side and the credit side each have one such register for all
+their regions. Each core unit registers the core reset itself, so two units can
+enter reset an edge apart. That leaves nothing behind: every core register is
+cleared, all units are in reset together from the next edge until the common
+release, and the lane FIFO's write pointer, which the reset keeps for the
+flush, counts only the writes that its own ``link_up`` register admits.
 
 Release timing
 ~~~~~~~~~~~~~~
@@ -527,9 +558,8 @@ run passes through down.
 - The read pointer is held at 0 whenever the link side is not in run.
 - ``fifo_flush`` is the complement of ``link_up``, and the FIFO shows no room
   while ``link_up`` is 0. Room means a fill of at most 28 of 32 entries.
-- Every handshake synchronizer is cleared through its own side's synchronized
-  reset, not by the raw pin, so that a side never sees a false release in the
-  two edges before its reset reaches the state machine.
+- The handshake synchronizers are never cleared, so a side that leaves reset
+  sees where the other side is.
 
 The design needs about 7.6 ns of core reset (the round trip of the flush
 request), 7.3 ns of link reset and 5 ns of credit reset. The stated minimum of
@@ -882,9 +912,12 @@ pins a tie cell), and outputs are left open. A NOR or an AOI with all but one
 input tied low serves as an inverter. Every spare flop and clock gate is a sink
 of its region's clock tree from the start: the tree builder takes it in and
 balances it, and later stages leave it as built. A change then joins a spare
-flop's D and QN by metal, and its clock is already there. The flops of the
-group beside each lane's launch flops sit on that lane's leaf net, so that a
-change can add a launch stage. The cost is clock power at every edge, about
+flop's D and QN by metal, and its clock is already there. The ``lnk_clk`` flops
+of the group named after each lane sit on that lane's leaf net, so that a
+change can add a launch stage. A group is named after the region with most
+registers in its reach, so a lane can have none of its own, and the nearest
+group to the lane's launch flops that no other lane has taken then gives its
+``lnk_clk`` flops. The cost is clock power at every edge, about
 1.1 uW a flop as for the other registers, 0.2 mW for the 174 planned flops and
 45 gates, and about 0.1 mW of tree behind them. Tying the clocks low and
 joining them later would save that, but the metal change would then have to
@@ -1622,8 +1655,8 @@ Lane spare flops
 Spare cells states that the flops of the group beside each lane's launch
 flops sit on that lane's leaf net. Since the spare groups came in, the
 clock-tree stage had matched them by a name they never had, and they sat on
-``lnk_clk``'s leaves (R79). Two flops a lane now join each lane leaf in both
-designs, and the stage stops if a lane's group has none.
+``lnk_clk``'s leaves (R79). Each lane leaf now takes one or two spare flops,
+and the stage stops if no ``lnk_clk`` spare flop is left for a lane.
 
 Clock gate taps
 ~~~~~~~~~~~~~~~

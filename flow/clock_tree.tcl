@@ -468,6 +468,7 @@ puts "Buffers taken off shift nets: $shift_buffers"
 # launch flops, and stands at their centre. With the launch flops on up to three leaves, the bits
 # of one lane spread over 10 to 29 ps at SS (r11, r12).
 set lane_leaf_master [[ord::get_db] findMaster $lane_leaf_buffer]
+set taken_groups {}
 foreach lane {0 1 2 3} {
     set flops [get_fanin -to [get_ports "ftx_data${lane}[*] ftx_ctl${lane}[*]"] -startpoints_only -flat -only_cells]
     set counts {}
@@ -503,17 +504,37 @@ foreach lane {0 1 2 3} {
     }
 
     # The spare flops of the lane's own group join the leaf, so that a change can add a launch
-    # stage. Up to release 1.7 the pattern missed the flops' names and they stayed on lnk_clk's
-    # leaves, so a group without one stops the stage.
-    set spare_flops 0
+    # stage. A group is named after the region with most registers in its reach, so a lane can
+    # have none of its own: the lnk_clk flops of the group nearest the launch flops' centre that
+    # no other lane has taken then serve. Up to release 1.7 the pattern missed the flops' names
+    # and they stayed on lnk_clk's leaves, so finding none stops the stage.
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set lane_groups {}
     foreach inst [$block getInsts] {
-        if {![string match "spare_lane${lane}_1_dffhqn_lnk_clk_*" [$inst getName]]} continue
+        if {![regexp {^(spare_[a-z]+[0-9]*_[0-9]+)_dffhqn_lnk_clk_[0-9]+$} [$inst getName] -> group]} continue
+        if {$group in $taken_groups} continue
+        dict lappend lane_groups $group $inst
+    }
+    set group spare_lane${lane}_1
+    if {![dict exists $lane_groups $group]} {
+        set nearest ""
+        dict for {candidate insts} $lane_groups {
+            lassign [[lindex $insts 0] getLocation] x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance; set group $candidate }
+        }
+        if {$nearest eq ""} { error "ftx_clk$lane: no spare flop of lnk_clk left to join the leaf" }
+        puts "ftx_clk$lane: no group of its own, the flops of $group join, [format %.1f [expr {$nearest / double($dbu)}]] um from the launch flops' centre"
+    }
+    lappend taken_groups $group
+    set spare_flops 0
+    foreach inst [dict get $lane_groups $group] {
         set clock_pin [$inst findITerm CLK]
         $clock_pin disconnect
         $clock_pin connect $net
         incr spare_flops
     }
-    if {!$spare_flops} { error "ftx_clk$lane: no spare flop of group spare_lane${lane}_1 to join the leaf" }
     set inverter [$block findInst [format $lane_clock_cell $lane]]
     set input [$inverter findITerm A]
     $input disconnect
