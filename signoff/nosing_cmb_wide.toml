@@ -106,5 +106,20 @@ reason = "in the shift mode scan_mode routes each reset pin around its synchroni
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["core_rst_n", "lnk_rst_n", "crx_rst_n"]
-reason = "the units' reset pipeline flops, and the in_ready and cpl_valid flops, see a reset's assertion through the synchronizer's asynchronous clear. A reset lasts at least 16 ns, so a flop that catches the edge settles many cycles before the release, and the release comes only from the synchronizer's last stage on its own clock, which is timed. The bench checks every reset alone and together, at its minimum length and in each cycle of a transfer between clocks (test=reset, test=reset_sweep)."
+from = ["core_rst_n"]
+to = ["u_core.u_ingress.reset", "u_core.u_config.reset", "u_core.u_assembler.reset", "u_core.u_arbiter.reset", "u_core.u_mirror.reset", "u_core.u_drain.reset", "u_core.u_west.reset", "u_core.u_east.reset", "u_core.u_link.u_fifo_write.core_reset", "u_core.u_link.u_credit.core_reset", "u_core.u_ingress.in_ready", "u_core.u_config.cpl_valid"]
+reason = "one reset pipeline flop a core unit, and the in_ready and cpl_valid flops, see the core reset's assertion through the synchronizer's asynchronous clear, so two units may enter reset one edge apart. The reset lasts at least 16 ns and is released only from the synchronizer's last stage, which is timed, so every unit is in reset together for at least one edge before the common release. No core state outlives the reset: every core register is cleared, and the lane FIFO's write pointer, which the reset holds for the flush, counts only writes that its own link_up register admits, while the flush empties the FIFO before the link reads past it. The bench checks every reset alone and together, at its minimum length and in each cycle of a transfer between clocks (test=reset, test=reset_sweep)."
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["lnk_rst_n"]
+to = ["u_core.u_link.link_reset"]
+reason = "the link side's one reset register takes the link reset's assertion through the synchronizer's asynchronous clear and drives the lanes, the pacing with the sent count, the FIFO read side and the credit crossing's destination on timed lnk_clk paths, so they all take the reset on the same edge. A flop that catches the assertion's edge settles long before the release, which comes only from the synchronizer's last stage. The link side's own testbench forces this register to take the assertion an edge late and checks the sent count against the beats at the pins and the lanes in step (make bench-link-side)."
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["crx_rst_n"]
+to = ["u_core.u_link.u_credit.credit_reset"]
+reason = "the credit side's one reset register takes the credit reset's assertion through the synchronizer's asynchronous clear and drives the acknowledge count and the source halves of both held-value crossings on timed crx_clk paths, so they take the reset on the same edge. A flop that catches the assertion's edge settles long before the release, which comes only from the synchronizer's last stage."
