@@ -271,17 +271,18 @@ equivalence: $(FLOW_DIR)/placed.def
 	    status=$$?; tail -n 15 $(EQUIV_LOG); exit $$status
 
 # RTL EQUIVALENCE
-# The sources of rtl/files.f, with the wide payload off and release 1.8's arbiter change taken
-# out, are proved equal to those of release 1.5, so that change is the only one since.
-# The check must run in the resolved build folder, not through the build link.
+# The sources of rtl/files.f, with the wide payload off and the fixes of releases 1.9 and 1.8
+# taken out (in that order), are proved equal to those of release 1.5, so those fixes are the only
+# changes since. The check must run in the resolved build folder, not through the build link.
 RELEASE_COMMIT := e1b2543
-RELEASE_CHANGES := tests/rtl_release_1.8_out.patch
+RELEASE_CHANGES := tests/rtl_release_1.9_out.patch tests/rtl_release_1.8_out.patch
 RTL_EQUIV_LOG := $(BUILD)/rtl_equivalence
 
 .PHONY: rtl-equivalence rtl-equivalence-bad
 rtl-equivalence:
 	@mkdir -p $(RTL_EQUIV_LOG)
-	$(RTL_EQUIV_RUN) rtl/files.f $(RELEASE_COMMIT) $$(realpath $(RTL_EQUIV_LOG))/release $(RELEASE_CHANGES) \
+	cat $(RELEASE_CHANGES) > $(RTL_EQUIV_LOG)/release.patch
+	$(RTL_EQUIV_RUN) rtl/files.f $(RELEASE_COMMIT) $$(realpath $(RTL_EQUIV_LOG))/release $(RTL_EQUIV_LOG)/release.patch \
 	    > $(RTL_EQUIV_LOG)/release.log 2>&1; status=$$?; tail -n 12 $(RTL_EQUIV_LOG)/release.log; exit $$status
 
 # The bad case also sets bit 0 of every payload beat, which the lane FIFOs' write data must show.
