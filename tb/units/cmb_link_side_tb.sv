@@ -1,6 +1,11 @@
 // Unit testbench of the link side.
 `timescale 1ns/1ps
 
+`ifndef CMB_LINK_RESET_REGISTER
+`define CMB_LINK_RESET_REGISTER link_reset
+`endif
+`define CMB_QUOTE(text) `"text`"
+
 module cmb_link_side_tb;
 
   // DUT PORTS
@@ -74,6 +79,8 @@ module cmb_link_side_tb;
   int unsigned link_beats;
   bit          measure_rate;
   logic [255:0] previous_data;
+  bit [15:0]   lane_beats [4];   // valid beats per lane since the credit restart
+  int          lanes_apart;      // cycles in which the lanes disagreed
 
   task automatic fail(input string message);
     $display("BENCH FAIL: %s at %0t ps", message, $time);
@@ -172,7 +179,9 @@ module cmb_link_side_tb;
     for (int word = 0; word < 8; word++) begin
       item.data[32*word +: 32] = $urandom();
     end
-    item.data[63:32] = item.seq;
+    for (int lane = 0; lane < 4; lane++) begin
+      item.data[64*lane+32 +: 32] = item.seq;
+    end
     if (!in_batch) begin
       batch_left = $urandom_range(1, 12);
       in_batch = 1'b1;
@@ -350,6 +359,28 @@ module cmb_link_side_tb;
     previous_data = data;
   end
 
+  // LANE COUNTS
+  always @(posedge ftx_clk0) begin
+    logic [63:0] data [4];
+    logic [3:0]  valid;
+
+    data = '{ftx_data0, ftx_data1, ftx_data2, ftx_data3};
+    valid = {ftx_ctl3[0], ftx_ctl2[0], ftx_ctl1[0], ftx_ctl0[0]};
+    for (int lane = 0; lane < 4; lane++) begin
+      if (valid[lane]) begin
+        lane_beats[lane]++;
+      end
+    end
+    if (valid != 4'b0000 && valid != 4'b1111) begin
+      lanes_apart++;
+    end else if (valid == 4'b1111) begin
+      if (data[1][63:32] != data[0][63:32] || data[2][63:32] != data[0][63:32]
+          || data[3][63:32] != data[0][63:32]) begin
+        lanes_apart++;
+      end
+    end
+  end
+
   // PHY CREDIT RETURN
   always @(posedge crx_clk) begin
     int freed;
@@ -379,6 +410,9 @@ module cmb_link_side_tb;
     end
     credit_count = 16'(free_space);
     received_since_restart = 16'd0;
+    foreach (lane_beats[lane]) begin
+      lane_beats[lane] = 16'd0;
+    end
     ack_true = 16'd0;
   endtask
 
@@ -467,6 +501,91 @@ module cmb_link_side_tb;
       fail($sformatf("%s: %0d beats sent against %0d credits", where, received_since_restart, credit_count));
     end
     free_limit = keep_limit;
+  endtask
+
+  // LINK RESET AN EDGE LATE
+  // A link reset alone is asserted 0.1 ns before a rising lnk_clk edge while the link sends a
+  // beat every cycle against 300 credits that the PHY never refreshes. When late is set, the
+  // named register is held at 0 over that edge and released before the next, which it then
+  // takes the assertion on, as a flop that resolves late or sees the reset after the edge would.
+  task automatic link_reset_phase(input bit late);
+    string     name;
+    bit [15:0] sent;
+    int        waited;
+
+    name = late ? {"link reset with ", `CMB_QUOTE(`CMB_LINK_RESET_REGISTER), " an edge late"}
+                : "link reset on time";
+    drain_all();
+    free_limit = 0;
+    window = 300;
+    pulse_reset(2, 0.0, 0);
+    if (credit_count != 16'd300) begin
+      fail($sformatf("%s: credit restart gave %0d credits, not 300", name, credit_count));
+    end
+    #(100.0);
+    lanes_apart = 0;
+    drain_mode = 1;
+    drain_rate = 100;
+    wait (received_since_restart >= 100);
+
+    @(negedge lnk_clk);
+    #(0.4);
+    if (!ftx_ctl0[0]) begin
+      fail($sformatf("%s: link idle at the assertion", name));
+    end
+    lnk_rst_n = 1'b0;
+    if (late) begin
+      force dut.`CMB_LINK_RESET_REGISTER = 1'b0;
+    end
+    @(posedge lnk_clk);
+    #(0.1);
+
+    // A released variable keeps its forced value until the next edge writes it.
+    if (late) begin
+      @(negedge lnk_clk);
+      release dut.`CMB_LINK_RESET_REGISTER;
+      #(0.1);
+      if (dut.`CMB_LINK_RESET_REGISTER !== 1'b0) begin
+        fail($sformatf("%s: register changed at the release", name));
+      end
+      @(posedge lnk_clk);
+      #(0.1);
+    end
+    if (dut.`CMB_LINK_RESET_REGISTER !== 1'b1) begin
+      fail($sformatf("%s: register did not take the assertion", name));
+    end
+    #(reset_ns);
+    lnk_rst_n = 1'b1;
+
+    // the credit used up after the release
+    waited = 0;
+    while (dut.u_pacing.sent_count != credit_count && waited < 300) begin
+      #(10.0);
+      waited++;
+    end
+    #(200.0);
+    sent = dut.u_pacing.sent_count;
+    if (sent != credit_count) begin
+      fail($sformatf("%s: sent count %0d against %0d credits", name, sent, credit_count));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_beats[lane] != sent) begin
+        fail($sformatf("%s: sent count %0d, %0d beats at the pins of lane %0d", name, sent,
+                       lane_beats[lane], lane));
+      end
+      if (lane_beats[lane] > credit_count) begin
+        fail($sformatf("%s: %0d beats at the pins of lane %0d against %0d credits", name,
+                       lane_beats[lane], lane, credit_count));
+      end
+    end
+    if (lanes_apart != 0) begin
+      fail($sformatf("%s: lanes apart in %0d link cycles", name, lanes_apart));
+    end
+    $display("%s: sent count %0d, lanes %0d %0d %0d %0d", name, sent, lane_beats[0],
+             lane_beats[1], lane_beats[2], lane_beats[3]);
+
+    free_limit = 2;
+    drain_all();
   endtask
 
   // WATCHDOG
@@ -679,6 +798,10 @@ module cmb_link_side_tb;
     free_limit = 2;
     expect_traffic("random resets");
     check_ack_quiet();
+
+    // LINK RESET AN EDGE LATE
+    link_reset_phase(1'b0);
+    link_reset_phase(1'b1);
 
     // FINAL CHECKS
     drain_all();
