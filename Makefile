@@ -384,6 +384,54 @@ bench-r71-bad: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL)
 	grep -m 1 'ERROR close model: batch .* at the pins is destination' $(R71_BAD)/batching.log
 	@echo "PASS the batching run fails with the close fix taken out"
 
+# LINK SIDE UNIT BENCH
+# The link side runs alone with the FIFO macro model, where the bench can force its internal
+# registers. The bad cases build it from release 1.8's link side, in which every region took the
+# link reset through a flop of its own, with one of those flops taking the assertion an edge late.
+LINK_SIDE_DIR := $(BENCH_DIR)/link_side
+LINK_SIDE_TB := tb/units/cmb_link_side_tb.sv
+LINK_SIDE_MENDED := cmb_lane.v cmb_link_pacing.v cmb_fifo_read.v cmb_held_sync.v cmb_credit.v cmb_link_side.v
+LINK_SIDE_KEPT := cmb_sync.v cmb_reset_sync.v cmb_clock_gate.v cmb_clock_invert.v cmb_fifo_ram.v cmb_fifo_write.v
+LINK_SIDE_RTL := $(addprefix rtl/,$(LINK_SIDE_KEPT) $(LINK_SIDE_MENDED))
+LINK_SIDE_PATCH := tests/cases/link_reset_registers_out.patch
+
+.PHONY: bench-link-side bench-link-side-bad
+
+$(LINK_SIDE_DIR)/sim: $(LINK_SIDE_RTL) $(LINK_SIDE_TB) tb/macros/*.v
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j 4 --top-module cmb_link_side_tb $(LINK_SIDE_RTL) \
+	    $(LINK_SIDE_TB) tb/macros/*.v $(BENCH_CELLS) --Mdir $(@D)/obj -o ../sim > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+bench-link-side: $(LINK_SIDE_DIR)/sim
+	timeout 300 $(LINK_SIDE_DIR)/sim > $(LINK_SIDE_DIR)/run.log 2>&1; \
+	    if [ "$$(grep -v '^- ' $(LINK_SIDE_DIR)/run.log | tail -n 1)" != "BENCH PASS" ]; \
+	    then tail -20 $(LINK_SIDE_DIR)/run.log; exit 1; fi
+	@echo "PASS the link side unit bench"
+
+# Arguments: build folder, register taken late, message the run must fail with.
+define link_side_bad
+	rm -rf $(1) && mkdir -p $(1)/rtl
+	cp $(addprefix rtl/,$(LINK_SIDE_MENDED)) $(1)/rtl/
+	patch -s -p1 -d $(1) < $(LINK_SIDE_PATCH)
+	grep -q 'link_reset <= !link_rst_n' $(1)/rtl/cmb_link_pacing.v
+	verilator --binary --timing -Wno-fatal -j 4 --top-module cmb_link_side_tb '+define+CMB_LINK_RESET_REGISTER=$(2)' \
+	    $(addprefix rtl/,$(LINK_SIDE_KEPT)) $(addprefix $(1)/rtl/,$(LINK_SIDE_MENDED)) \
+	    $(LINK_SIDE_TB) tb/macros/*.v $(BENCH_CELLS) --Mdir $(1)/obj -o ../sim > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; exit 1; }
+	timeout 300 $(1)/sim > $(1)/run.log 2>&1; \
+	    test "$$(grep -v '^- ' $(1)/run.log | tail -n 1)" != "BENCH PASS"
+	grep -m 1 '$(3)' $(1)/run.log
+endef
+
+LINK_SIDE_PACING_MISS := u_pacing.link_reset an edge late: sent count [0-9]*, [0-9]* beats at the pins of lane
+LINK_SIDE_LANE_MISS := u_lane.link_reset an edge late: lanes apart in [0-9]* link cycles
+
+bench-link-side-bad: $(LINK_SIDE_RTL) $(LINK_SIDE_TB) $(LINK_SIDE_PATCH)
+	$(call link_side_bad,$(BENCH_DIR)/link_side_pacing_late,u_pacing.link_reset,$(LINK_SIDE_PACING_MISS))
+	$(call link_side_bad,$(BENCH_DIR)/link_side_lane_late,g_lane[0].u_lane.link_reset,$(LINK_SIDE_LANE_MISS))
+	@echo "PASS the link side unit bench fails with the pacing's or lane 0's reset flop an edge late"
+
 # Sign-off's own checks of the sources; each call gets its own out folder.
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
