@@ -204,7 +204,7 @@ module cmb_arbiter #(
 
   // DRY LINK CLOSE
   localparam [9:0] STALL_WINDOW = 10'd1023;
-  localparam [6:0] LOADED_HELD  = 7'd16;
+  localparam [6:0] LOADED_HELD  = 7'd6;
 
   reg  [9:0] stall_window;
   reg  [6:0] held_count;
@@ -229,8 +229,8 @@ module cmb_arbiter #(
   end
 
   // After a long stall many buffers hold part of a batch and none fills for hundreds of cycles, so
-  // the close stays on for 1,024 cycles while 16 buffers are held. A lone busy destination holds two
-  // at most, and its buffer is left to close on fill rather than leave with one message.
+  // the close stays on for 1,024 cycles while 6 buffers are held. One or two busy destinations hold
+  // four at most, and their buffers are left to close on fill rather than leave with one message.
   always @(posedge clk) begin
     if (reset) begin
       loaded <= 1'b0;
