@@ -129,6 +129,7 @@ package cmb_ref_model_pkg;
     bit [6:0] fill = 32;
     bit [4:0] dest_map[DESTINATIONS];
     realtime fill_written = 0;
+    realtime timeout_written = 0;
 
     // counters
     bit [31:0] msg_count = 0;
@@ -184,6 +185,7 @@ package cmb_ref_model_pkg;
 
     function void reset_config();
       timeout = TIMEOUT_RESET;
+      timeout_written = $realtime;
       fill = depth;
       fill_written = $realtime;
       for (int d = 0; d < DESTINATIONS; d++)
@@ -198,6 +200,24 @@ package cmb_ref_model_pkg;
       if (fill == 0 || fill > depth)
         return depth;
       return fill;
+    endfunction
+
+    // AGE CLOSES
+
+    // Core edge that registers the age close of a buffer opened at edge open,
+    // or -1 if none comes by edge last. TIMEOUT is old_value up to edge change
+    // and new_value from there. The age is compared in every cycle with the
+    // TIMEOUT in force, and values 1 to 3 act as 4. With TIMEOUT constant the
+    // close registers TIMEOUT edges after the open, and a buffer already older
+    // than a new TIMEOUT closes three edges after the write takes effect.
+    function longint age_close_edge(longint open, bit [15:0] old_value, longint change, bit [15:0] new_value, longint last);
+      for (longint cycle = open + 1; cycle + 3 <= last; cycle++) begin
+        bit [15:0] value = (cycle < change) ? old_value : new_value;
+        int limit = (value < 4) ? 4 : value;
+        if (value != 0 && cycle - open >= limit - 3)
+          return cycle + 3;
+      end
+      return -1;
     endfunction
 
     // A message that needs a new buffer may wait at the ingress while its
@@ -234,8 +254,10 @@ package cmb_ref_model_pkg;
     endfunction
 
     function void config_write(bit [15:0] addr, bit [63:0] value);
-      if (addr == ADDR_TIMEOUT)
+      if (addr == ADDR_TIMEOUT) begin
         timeout = value[15:0];
+        timeout_written = $realtime;
+      end
       else if (addr == ADDR_FILL) begin
         fill = value[6:0];
         fill_written = $realtime;
