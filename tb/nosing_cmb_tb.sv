@@ -2361,7 +2361,140 @@ module nosing_cmb_tb;
     check_ack_count();
     read_wait(ADDR_ERROR, value);
     model.note($sformatf("the ERROR register reads 0x%08h after %0d completions", value, completions));
+
+    phase("TIMEOUT writes over an open buffer");
+    timeout_write_phase();
     test_error_clear();
+  endtask
+
+  // TIMEOUT WRITES OVER AN OPEN BUFFER
+
+  function automatic longint core_edge(realtime t);
+    return longint'($floor((t - core_offset) / core_period + 0.5));
+  endfunction
+
+  function automatic cmb_message message_by_id(int id);
+    foreach (model.in_order[i])
+      if (model.in_order[i].id == id)
+        return model.in_order[i];
+    return null;
+  endfunction
+
+  task automatic wait_batch(int first, real span);
+    realtime start = $realtime;
+    while (batch_log.size() == first && $realtime - start < span)
+      @(posedge lnk_clk);
+  endtask
+
+  // After a core reset one message opens a buffer of dest under TIMEOUT
+  // old_value, and TIMEOUT becomes new_value when the buffer is age cycles
+  // old. With second set a second message follows the write at once and joins
+  // the buffer. The age rule gives the close edge, and the header must leave
+  // on the fourth link edge after the lane FIFO write five core edges later.
+  // A buffer that the rule keeps open must still be open 1,200 cycles after
+  // its open, and a DEST_MAP write then sends it whole.
+  task automatic timeout_write_case(int dest, bit [15:0] old_value, int age, bit [15:0] new_value, bit second);
+    string name = $sformatf("TIMEOUT %0d, then %0d at age %0d, destination %0d", old_value, new_value, age, dest);
+    int count = second ? 2 : 1;
+    cmb_packet packet;
+    cmb_message opener;
+    int opener_id;
+    int first;
+    longint open;
+    longint change;
+    longint close;
+    realtime close_time;
+    realtime lane_write;
+    realtime early;
+    realtime late;
+
+    apply_reset(1, 0, 0, 40.0);
+    write_register(ADDR_FILL, 0);
+    write_register(ADDR_TIMEOUT, old_value);
+    wait_tx_idle();
+    #(100.0);
+
+    first = batch_log.size();
+    opener_id = model.next_id;
+    send(make_message(dest, 1, 0));
+    packet = make_config(TYPE_WRITE, ADDR_TIMEOUT, new_value);
+    packet.gap_before[0] = age - 1;
+    send(packet);
+    if (second)
+      send(make_message(dest, 1, 0));
+    wait_tx_idle();
+    opener = message_by_id(opener_id);
+    if (opener == null) begin
+      fail($sformatf("%s: the opening message is not in the model", name));
+      return;
+    end
+    open = core_edge(opener.first_time) + 2;
+    change = core_edge(model.timeout_written) + 2;
+    close = model.age_close_edge(open, old_value, change, new_value, open + 1200);
+
+    if (close < 0) begin
+      #((open + 1200 - core_edge($realtime)) * core_period);
+      if (batch_log.size() != first || parse_state != 0) begin
+        fail($sformatf("%s: the buffer left within 1,200 cycles of its open with age closes off", name));
+        return;
+      end
+      write_register(ADDR_DEST_MAP + 16'(dest), 64'(dest));
+      wait_tx_idle();
+      wait_batch(first, 200.0);
+      if (batch_log.size() == first)
+        fail($sformatf("%s: the buffer did not leave within 200 ns of a DEST_MAP write", name));
+    end
+    else begin
+      close_time = core_offset + close * core_period;
+      lane_write = close_time + 5 * core_period;
+      wait_batch(first, close_time + 200.0 - $realtime);
+      if (batch_log.size() == first) begin
+        fail($sformatf("%s: no batch at the pins 200 ns after the age close due at %0.3f ns, %0d cycles after the open",
+                       name, close_time, close - open));
+        return;
+      end
+      early = edge_after(LINK_CLOCK, lane_write - 0.001, 4, 1);
+      late = edge_after(LINK_CLOCK, lane_write + 0.001, 4, 1);
+      if (batch_log[first].launch < early || batch_log[first].launch > late)
+        fail($sformatf("%s: header at the pins at %0.3f ns, the close due at %0.3f ns (%0d cycles after the open) gives %0.3f to %0.3f ns",
+                       name, batch_log[first].launch, close_time, close - open, early, late));
+    end
+
+    #(200.0);
+    if (batch_log.size() != first + 1)
+      fail($sformatf("%s: %0d batches at the pins, expected one", name, batch_log.size() - first));
+    else if (batch_log[first].first_id != opener_id || batch_log[first].messages != count)
+      fail($sformatf("%s: the batch starts with message %0d and holds %0d messages, expected %0d and %0d",
+                     name, batch_log[first].first_id, batch_log[first].messages, opener_id, count));
+  endtask
+
+  // Each case starts from a core reset on an idle ingress with credit to
+  // spare. Writes of 0 over a buffer keep it open, lower values close it at
+  // once when it is already older, and a constant TIMEOUT closes it exactly
+  // TIMEOUT cycles after the open.
+  task automatic timeout_write_phase();
+    int dests[] = '{0, 13, 31, 22, 5};
+    int ages[] = '{101, 150, 201, 137, 30};
+    int limits[] = '{20, 60, 41, 27, 60};
+
+    // buffer opened with age closes off
+    foreach (dests[i])
+      timeout_write_case(dests[i], 0, ages[i], limits[i], 1);
+
+    // lowered over a buffer that is already older
+    timeout_write_case(3, 1000, 100, 20, 0);
+    timeout_write_case(17, 1000, 100, 60, 0);
+    timeout_write_case(28, 1000, 160, 35, 1);
+
+    // age closes turned off
+    timeout_write_case(9, 500, 50, 0, 1);
+    timeout_write_case(26, 500, 50, 0, 0);
+    timeout_write_case(1, 500, 120, 0, 1);
+
+    // unchanged, and a value below 4
+    timeout_write_case(11, 40, 10, 40, 1);
+    timeout_write_case(4, 2, 1, 2, 0);
+    settle();
   endtask
 
   // ERROR CLEAR
