@@ -19,6 +19,7 @@ package cmb_ref_model_pkg;
   localparam int DESTINATIONS = 32;
   localparam int LANE_FIFO_DEPTH = 32;
   localparam int TIMEOUT_RESET = 1024;
+  localparam int LOADED_HELD = 16;           // held buffers that keep the dry-link close on after a stall
 
   typedef enum int {
     MSG_OPEN,                            // beats still arriving at the ingress
@@ -936,7 +937,7 @@ package cmb_ref_model_pkg;
       stall_next = d_valid && first && need_new && (held_two || (!spare_valid && free_index < 0));
 
       // DRY LINK RULE
-      loaded_next = stall_window != 0 && held_count >= 16;
+      loaded_next = stall_window != 0 && held_count >= LOADED_HELD;
       dry_next = (stall || loaded) && drain_low && !ahead_valid && !ready_any && holdoff == 0 && !dry_mode;
 
       // INGRESS

@@ -1523,9 +1523,9 @@ module nosing_cmb_tb;
   //
   // Both cases hold at most 33 buffers once the closes start (31 one-message
   // buffers and the hot destination's two), and after the wait a close needs
-  // 16 held. That allows 18 closes, one more under the wait itself, and one
-  // more because the rule reads a held count that lags a release by a few
-  // cycles, so 20 at most.
+  // LOADED_HELD held. That allows 34 - LOADED_HELD closes, one more under the
+  // wait itself, and one more because the rule reads a held count that lags a
+  // release by a few cycles, so 20 at most with 16.
   function automatic void check_dry_closes(int first);
     int count = 0;
     int last = -1;
@@ -1569,8 +1569,9 @@ module nosing_cmb_tb;
                          count, closest, latest));
     if (count < 12)
       fail($sformatf("only %0d one-message batches left by dry-link closes", count));
-    else if (count > 20)
-      fail($sformatf("%0d one-message batches left by dry-link closes, more than 20 with 16 buffers held", count));
+    else if (count > 36 - LOADED_HELD)
+      fail($sformatf("%0d one-message batches left by dry-link closes, more than %0d with %0d buffers held",
+                     count, 36 - LOADED_HELD, LOADED_HELD));
     else if (closest < 8 * core_period - link_period)
       fail($sformatf("dry-link closes %0.3f ns apart, less than eight core cycles", closest));
   endfunction
