@@ -33,6 +33,8 @@ module nosing_cmb_tb;
   bit rate_open = 0;
   longint rate_cycles = 0;
   longint rate_beats = 0;
+  longint batched_messages = 0;
+  longint batched_headers = 0;
 
   // CLOCKS
 
@@ -337,7 +339,7 @@ module nosing_cmb_tb;
   // TRAFFIC
 
   typedef struct {
-    int dest_mode;                       // 0 uniform, 1 one destination, 2 round robin, 3 all but one
+    int dest_mode;                       // 0 uniform over the first spread, 1 one destination, 2 round robin, 3 all but one
     int dest;
     int spread;                          // destinations that a round robin visits
     int len_min;
@@ -387,7 +389,7 @@ module nosing_cmb_tb;
       1: dest = pr.dest;
       2: dest = index % pr.spread;
       3: dest = (pr.dest + rng.range(1, DESTINATIONS - 1)) % DESTINATIONS;
-      default: dest = rng.range(0, DESTINATIONS - 1);
+      default: dest = rng.range(0, pr.spread - 1);
     endcase
     length = rng.range(pr.len_min, pr.len_max);
     field = length;
@@ -855,6 +857,8 @@ module nosing_cmb_tb;
     record.done = $realtime;
     record.first_id = batch_messages[0].id;
     batch_log.push_back(record);
+    batched_messages += record.messages;
+    batched_headers += record.header_beats;
     if (batch_log.size() > 4096)
       void'(batch_log.pop_front());
     close_model.batch_at_pins(batch_messages);
@@ -1286,20 +1290,89 @@ module nosing_cmb_tb;
     #(100.0);
   endtask
 
+  // BATCHING FIGURES
+
+  int batching_first = 0;
+  longint batching_first_messages = 0;
+  longint batching_first_headers = 0;
+
+  function automatic void batching_start();
+    batching_first = batches;
+    batching_first_messages = batched_messages;
+    batching_first_headers = batched_headers;
+  endfunction
+
+  function automatic void batching_figure(string name);
+    int count = batches - batching_first;
+    longint messages = batched_messages - batching_first_messages;
+    longint headers = batched_headers - batching_first_headers;
+    if (count == 0 || messages == 0) begin
+      fail($sformatf("%s: no batch at the pins", name));
+      return;
+    end
+    $display("FIGURE %s_messages_per_batch %0.3f", name, 1.0 * messages / count);
+    $display("FIGURE %s_header_beats_per_message %0.4f", name, 1.0 * headers / messages);
+    model.note($sformatf("%s: %0d messages in %0d batches with %0d header beats", name, messages, count, headers));
+  endfunction
+
   // TESTS
+
+  // Workload traffic after a core reset, with a window of 48 beats, FILL 16
+  // and TIMEOUT 0, to the first dests destinations. A floor of 0 records the
+  // rate without a check.
+  task automatic fenced_rate(string name, int dests, int fence_every, int idle_percent, real span, real floor_pct);
+    profile_t pr = profile(1, 8);
+    pr.spread = dests;
+    pr.fence_every = fence_every;
+    pr.idle_percent = idle_percent;
+    pr.idle_max = 6;
+    phase($sformatf("%s: %0d destinations, a fence every %0d messages, %0d%% of them after idle cycles",
+                    name, dests, fence_every, idle_percent));
+    new_window(48, 0.0);
+    apply_reset(1, 0, 0, 40.0);
+    write_register(ADDR_FILL, 16);
+    write_register(ADDR_TIMEOUT, 0);
+    wait_tx_idle();
+    batching_start();
+    traffic_start(pr);
+    rate_measure(name, 3000.0, span, floor_pct);
+    traffic_stop();
+    batching_figure(name);
+  endtask
 
   task automatic test_workload();
     profile_t pr = profile(1, 8);
     write_register(ADDR_FILL, 16);
+    batching_start();
     traffic_start(pr);
     rate_measure("link_beats_pct", 2000.0, 66000.0, 99.9);
     traffic_stop();
+    batching_figure("workload");
     settle();
     model.note($sformatf("credit count wrapped: %0d, sent count wrapped: %0d", credit_wrapped, sent_wrapped));
     if (!credit_wrapped || !sent_wrapped)
       fail("the run ended before the credit and sent counts wrapped");
     check_ack_count();
     check_batch_count();
+
+    // fenced traffic, two buffers for every busy destination
+    if (model.buffers >= 64) begin
+      fenced_rate("fence_rate_d16_k128", 16, 128, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d32_k64", 32, 64, 0, 12000.0, 99.9);
+    end else begin
+      fenced_rate("fence_rate_d16_k64", 16, 64, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d16_k128", 16, 128, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d8_k128", 8, 128, 0, 12000.0, 99.9);
+    end
+
+    // Light load, one or two busy destinations. Back to back the ingress
+    // outruns the link, and with idle cycles ahead of half the messages it
+    // comes close to the link rate, so waits for a buffer come and go.
+    fenced_rate("light_d1", 1, 0, 0, 6000.0, 0.0);
+    fenced_rate("light_d2", 2, 0, 0, 6000.0, 0.0);
+    fenced_rate("light_d1_idle", 1, 0, 50, 6000.0, 0.0);
+    fenced_rate("light_d2_idle", 2, 0, 50, 6000.0, 0.0);
+    settle();
   endtask
 
   // THIRD BUFFER WITH THE LANE STOPPED
