@@ -19,7 +19,7 @@ package cmb_ref_model_pkg;
   localparam int DESTINATIONS = 32;
   localparam int LANE_FIFO_DEPTH = 32;
   localparam int TIMEOUT_RESET = 1024;
-  localparam int LOADED_HELD = 16;           // held buffers that keep the dry-link close on after a stall
+  localparam int LOADED_HELD = 6;            // held buffers that keep the dry-link close on after a stall
 
   typedef enum int {
     MSG_OPEN,                            // beats still arriving at the ingress

@@ -1598,7 +1598,7 @@ module nosing_cmb_tb;
   // buffers and the hot destination's two), and after the wait a close needs
   // LOADED_HELD held. That allows 34 - LOADED_HELD closes, one more under the
   // wait itself, and one more because the rule reads a held count that lags a
-  // release by a few cycles, so 20 at most with 16.
+  // release by a few cycles, so 30 at most with 6.
   function automatic void check_dry_closes(int first);
     int count = 0;
     int last = -1;
@@ -1705,7 +1705,8 @@ module nosing_cmb_tb;
   // Destinations 1 to 20 hold one message each. Destination 0 then fills two
   // buffers to a FILL of 16 beats, and its next message waits for a buffer
   // while the first drains, which opens the stall window. From there the
-  // dry-link close comes every eight core cycles while 16 buffers are held.
+  // dry-link close comes every eight core cycles while LOADED_HELD buffers
+  // are held.
   // One-message opens for destinations with no filling buffer follow nine
   // cycles apart, so they pass through every cycle of that rhythm. Most of
   // the buffers they open were last opened before every filling buffer, or
@@ -2016,7 +2017,7 @@ module nosing_cmb_tb;
     // so all 64 buffers are held, and the last destination's next message
     // waits for a third. The full batches then leave oldest first, and the
     // wait ends when the last of them is drained. From there the close is
-    // due while 16 buffers are held, with the ingress idle. By then only 33
+    // due while LOADED_HELD buffers are held, with the ingress idle. By then only 33
     // are held (31 one-message buffers and the last destination's two),
     // because every full batch has left.
     if (model.buffers >= 2 * DESTINATIONS) begin
