@@ -51,6 +51,7 @@ Port                      Dir   Clock      Description
 ========================= ===== ========== ==========================================
 
 Every ingress and completion port is registered at the block boundary.
+``in_valid`` and the beat may change in any cycle in which ``in_ready`` is 0.
 ``scan_mode`` and ``scan_en`` must be 0 in functional operation.
 
 Header sideband
@@ -103,13 +104,21 @@ A batch is one buffer's content: the header beats, then the payload beats.
   64 buffers it can come alone, for example at 32 buffers when every
   destination holds one buffer.
 - A buffer is closed when its fill reaches the ``FILL`` threshold, when the
-  next message for its destination does not fit, when it is ``TIMEOUT`` cycles
-  old, at a fence, and when the link is about to run dry while the ingress is
-  stalled for want of a buffer, or was stalled in the last 1,024 core cycles
-  and at least 16 buffers are held. In the last case the oldest filling buffer
-  is closed, leaving out one that opens in the same cycle. Releases 1.6 and
-  1.7 can take that buffer instead, a known fault listed in the release notes.
-  A batch always holds whole messages.
+  next message for its destination does not fit, on age ``TIMEOUT`` core
+  cycles after it opened, at a fence, and when the link is about to run dry
+  while the ingress is stalled for want of a buffer, or was stalled in the
+  last 1,024 core cycles and at least 6 buffers are held. In the last case the
+  oldest filling buffer is closed, leaving out one that opens in the same
+  cycle. Releases 1.6 and 1.7 can take that buffer instead, a known fault
+  listed in the release notes. A batch always holds whole messages.
+- The age counts from the cycle in which the buffer's first message is taken
+  from the decode stage, so a wait in the ingress before that does not count.
+  It is compared in every cycle with the ``TIMEOUT`` in force, so a write
+  applies to the buffers already open: one older than the new value closes a
+  few core cycles after the write (Nosing-CMB specification, Close and pick by
+  core cycle), and a write of 0 stops the age closes of every open buffer.
+- A ``FILL`` write closes no buffer. One at or above the new ``FILL`` closes
+  when its next message joins it.
 - Closed batches are sent oldest first, by the time their first beat was
   accepted, subject to the order rules above.
 
@@ -147,7 +156,7 @@ The payload beats follow, every beat of every message in acceptance order.
 ================= =======================================================
 bit 0             beat valid
 bit 1             header beat
-bit 2             last beat of the batch
+bit 2             first header beat or last payload beat of the batch
 bit 3             even parity, the XOR of the lane's 64 data bits
 ================= =======================================================
 
@@ -155,9 +164,12 @@ When bit 0 is 0 the other three bits are 0 and the data bits are not
 specified. A beat is never sent twice. Each bit is valid from 400 ps before to
 400 ps after the rising edge of its lane's ``ftx_clk<n>`` at the pins.
 
-A header beat that follows a payload beat without a last beat between them
-starts a new batch, and the receiver discards the incomplete one. This happens
-only after a reset, as described below.
+The first header beat of every batch carries bit 2, so a header beat with
+bit 2 starts a batch and one without it continues the header. A batch ends with
+its last payload beat. A header beat with bit 2 that comes before the last
+payload beat of the batch in progress starts a new batch, and the receiver
+discards the incomplete one. This happens only after a reset, which can cut a
+batch after any of its beats (Resets).
 
 Credits
 -------
@@ -196,8 +208,10 @@ the messages around them: a message accepted after a write is handled with the
 new value.
 
 A configuration read returns one completion with the register's 64 bits on
-``cpl_data``. Completions return in the order of the reads. While a completion
-waits for ``cpl_ready``, a further read holds the ingress. Reads of an address
+``cpl_data``. Completions return in the order of the reads. ``ACK_COUNT`` and
+``BATCH_COUNT`` are read when the read leaves the ingress, after any completion
+ahead of it has been taken. While a completion waits for ``cpl_ready``, a
+further read holds the ingress. Reads of an address
 that is not listed return 0, and writes to it or to a read-only register are
 ignored. Both count as address errors. A write to ``ERROR`` is the exception:
 it sets both of its counts to 0, whatever its write data, and is not an address
@@ -207,7 +221,7 @@ error.
 Address  Name            Access Reset        Bits
 ======== =============== ====== ============ ==============================================
 0x000    ``ID``          RO     see bits     7:0 ``BUFFERS``, 15:8 ``DEPTH``, 63:16 zero
-0x001    ``TIMEOUT``     RW     1024         15:0 age limit in core cycles, 0 disables age closes
+0x001    ``TIMEOUT``     RW     1024         15:0 age limit in core cycles, 0 disables age closes, 1 to 3 act as 4
 0x002    ``FILL``        RW     ``DEPTH``    6:0 fill threshold in beats, 0 or above ``DEPTH`` means ``DEPTH``
 0x003    ``ACK_COUNT``   RO     0            15:0 acknowledge count as last crossed
 0x004    ``MSG_COUNT``   RO     0            31:0 messages accepted, wraps
@@ -273,8 +287,9 @@ Resets
 Each reset is asynchronous in assertion and must stay asserted for at least
 16 ns, with every clock running. It is released synchronously inside the block.
 No port accepts a transfer while the logic behind it is in reset: ``in_ready``
-and ``cpl_valid`` stay 0 until the core domain and the lane FIFO flush are out
-of reset.
+stays 0 until the core domain and the lane FIFO flush are out of reset, and
+``cpl_valid`` until the core domain is. A link reset alone leaves the
+completion port running.
 
 ============ ================================================ =========================================
 Reset alone  Drops                                            Keeps
