@@ -708,6 +708,7 @@ module nosing_cmb_tb;
   int batches_dropped = 0;
   bit boundary_pending = 0;
   realtime boundary_time = 0;
+  realtime flush_time = -1.0e9;          // last core or link reset assertion
 
   real latency_limit = 0.0;
   real latency_worst = 0.0;
@@ -724,16 +725,27 @@ module nosing_cmb_tb;
     // first beat after a core or link reset
     if (boundary_pending && $realtime >= boundary_time) begin
       boundary_pending = 0;
-      if (!header)
-        fail("the first beat after a reset is not a header beat");
+      if (!header || !last)
+        fail("the first beat after a reset is not the first header beat of a batch");
+    end
+
+    // A header beat with the last bit starts a batch and discards an
+    // incomplete one, which only a core or link reset may leave behind.
+    if (header && last && parse_state != 0) begin
+      if (flush_time < batch_launch - 12.0) begin
+        if (parse_state == 1)
+          fail($sformatf("header beat %0d of a batch carries the last bit", batch_header_beats + 1));
+        else
+          fail("a batch starts before the last payload beat of the one ahead, with no reset between");
+      end
       drop_batch();
     end
 
     if (header) begin
-      if (last)
-        fail("last bit set on a header beat");
-      if (parse_state == 2) begin
-        fail("header beat inside a batch");
+      if (!last && parse_state == 0)
+        fail("the first header beat of a batch lacks the last bit");
+      if (!last && parse_state == 2) begin
+        fail("a header beat without the last bit follows a payload beat");
         drop_batch();
       end
       if (parse_state == 0) begin
@@ -1177,6 +1189,7 @@ module nosing_cmb_tb;
     if (tx_packet != null && tx_beat > 0)
       tx_packet = null;
     cpl_hold = 0;
+    flush_time = $realtime;
     boundary_pending = 1;
     if (boundary_time < $realtime + 12.0)
       boundary_time = $realtime + 12.0;
@@ -1184,6 +1197,7 @@ module nosing_cmb_tb;
 
   function automatic void link_reset_asserted();
     link_events.push_back(model.mark_at_risk($realtime + 10.0, 0));
+    flush_time = $realtime;
     boundary_pending = 1;
     if (boundary_time < $realtime + 5.0)
       boundary_time = $realtime + 5.0;
