@@ -709,6 +709,7 @@ module nosing_cmb_tb;
   bit boundary_pending = 0;
   realtime boundary_time = 0;
   realtime flush_time = -1.0e9;          // last core or link reset assertion
+  longint header_beats_seen = 0;
 
   real latency_limit = 0.0;
   real latency_worst = 0.0;
@@ -758,6 +759,7 @@ module nosing_cmb_tb;
       for (int w = 0; w < 8; w++)
         batch_words.push_back(data[32*w +: 32]);
       batch_header_beats++;
+      header_beats_seen++;
       if (batch_header_beats > (model.depth + 7) / 8)
         fail($sformatf("batch has %0d header beats", batch_header_beats));
       return;
@@ -3251,6 +3253,177 @@ module nosing_cmb_tb;
     read_wait(ADDR_FILL, value, CHECK_MODEL);
   endtask
 
+  // BATCH START AFTER A CUT
+
+  int cut_misses = 0;
+
+  // Batch A of one-beat messages to one destination, then batch B of three
+  // two-beat messages to another, both closed by a map write, and a reset
+  // asserted offset ns after the write was accepted. The cut is placed by
+  // the beats of A that reached the PHY before the release. After a core
+  // reset B is lost with A, so three more two-beat messages follow it.
+  task automatic cut_trial(bit core, bit link, bit credit, int count, real offset,
+                           output int header, output int payload);
+    cmb_message first[$];
+    cmb_message next[$];
+    int dest_a = rng.range(0, DESTINATIONS - 1);
+    int dest_b;
+    int dropped;
+    int size;
+    bit leftover;
+    bit cut;
+    longint header_base;
+    longint beat_base;
+    realtime start;
+    string miss = "";
+    string kind = {core ? " core" : "", link ? " link" : "", credit ? " credit" : ""};
+
+    do
+      dest_b = rng.range(0, DESTINATIONS - 1);
+    while (model.dest_map[dest_b] == model.dest_map[dest_a]);
+    write_register(ADDR_FILL, 0);
+    write_register(ADDR_TIMEOUT, 0);
+    wait_tx_idle();
+    leftover = parse_state != 0;
+    dropped = batches_dropped;
+    header_base = header_beats_seen;
+    beat_base = phy_beats;
+
+    for (int i = 0; i < count; i++)
+      send(make_message(dest_a, 1, 0));
+    for (int i = 0; i < 3; i++)
+      send(make_message(dest_b, 2, 0));
+    write_register(ADDR_DEST_MAP + 16'(dest_a), 64'(model.dest_map[dest_a]));
+    wait_tx_idle();
+    size = model.in_order.size();
+    for (int i = 0; i < count; i++)
+      first.push_back(model.in_order[size - count - 3 + i]);
+    for (int i = 0; i < 3; i++)
+      next.push_back(model.in_order[size - 3 + i]);
+
+    if (beat_time + offset > $realtime)
+      #(beat_time + offset - $realtime);
+    apply_reset(core, link, credit, 16.0);
+    header = header_beats_seen - header_base;
+    payload = phy_beats - beat_base - header;
+
+    if (core) begin
+      for (int i = 0; i < 3; i++)
+        send(make_message(dest_b, 2, 0));
+      write_register(ADDR_DEST_MAP + 16'(dest_a), 64'(model.dest_map[dest_a]));
+      wait_tx_idle();
+      next.delete();
+      size = model.in_order.size();
+      for (int i = 0; i < 3; i++)
+        next.push_back(model.in_order[size - 3 + i]);
+    end
+
+    // A that left whole leaves B open to the cut
+    if (payload >= count)
+      return;
+
+    start = $realtime;
+    while (!delivered_all(next) && $realtime - start < 2000.0)
+      #(10.0);
+    wait_link_quiet(40.0);
+    cut = header > 0 || payload > 0;
+    if (!delivered_all(next))
+      miss = core ? "the messages sent after it not received whole" : "batch B not received whole";
+    else if (batches_dropped - dropped != cut + leftover)
+      miss = $sformatf("%0d batches discarded", batches_dropped - dropped - leftover);
+    else if (cut && delivered_any(first))
+      miss = "batch A delivered";
+    if (miss != "") begin
+      cut_misses++;
+      fail($sformatf("%s after the%s reset that cut batch A after %0d header and %0d payload beats",
+                     miss, kind, header, payload));
+      if (cut_misses <= 12)
+        model.note($sformatf("batch start miss: the%s reset %0.1f ns after the map write cut batch A after %0d of %0d header beats and %0d payload beats, %s",
+                             kind, offset, header, (count + 7) / 8, payload, miss));
+    end
+  endtask
+
+  function automatic bit delivered_all(cmb_message batch[$]);
+    foreach (batch[i])
+      if (batch[i].state != MSG_DELIVERED)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit delivered_any(cmb_message batch[$]);
+    foreach (batch[i])
+      if (batch[i].state == MSG_DELIVERED)
+        return 1;
+    return 0;
+  endfunction
+
+  // Each reset kind is first stepped by 2 ns from the map write until a beat
+  // of A gets out before the release, then by 0.5 ns from a little earlier
+  // until the cut is two payload beats into A. The clock phases move from
+  // one batch to the next, so the fine steps are repeated from random starts
+  // while a header beat was missed, up to five times. A fills every word of
+  // its header beats, and the kinds with a credit reset leave three words of
+  // its last one empty.
+  task automatic batch_start_sweep();
+    int kinds[6] = '{3'b010, 3'b011, 3'b100, 3'b101, 3'b110, 3'b111};
+    int trials = 0;
+    new_window(1024, 0.0);
+    foreach (kinds[k]) begin
+      bit core = kinds[k][2];
+      bit link = kinds[k][1];
+      bit credit = kinds[k][0];
+      int count = model.depth - (credit ? 11 : 8);
+      int beats = (count + 7) / 8;
+      bit after_header[] = new[beats + 1];
+      bit in_payload = 0;
+      int header;
+      int payload;
+      real offset = 2.0;
+      real first_out;
+      string missed;
+      string kind = {core ? " core" : "", link ? " link" : "", credit ? " credit" : ""};
+
+      do begin
+        cut_trial(core, link, credit, count, offset, header, payload);
+        trials++;
+        offset += 2.0;
+      end while (header + payload == 0 && offset < 40.0);
+      first_out = offset - 2.0;
+
+      for (int pass = 0; pass < 5; pass++) begin
+        missed = "";
+        for (int h = 1; h <= beats; h++)
+          if (!after_header[h])
+            missed = {missed, $sformatf(" %0d", h)};
+        if (pass > 0 && missed == "" && in_payload)
+          break;
+        offset = first_out - 2.5 + ((pass == 0) ? 0.0 : rng.range(0, 499) / 1000.0);
+        do begin
+          cut_trial(core, link, credit, count, offset, header, payload);
+          trials++;
+          if (payload == 0 && header >= 1 && header <= beats)
+            after_header[header] = 1;
+          if (payload > 0 && payload < count)
+            in_payload = 1;
+          offset += 0.5;
+        end while (payload < 2 && offset < first_out + 2.0 * beats + 10.0);
+      end
+
+      missed = "";
+      for (int h = 1; h <= beats; h++)
+        if (!after_header[h])
+          missed = {missed, $sformatf(" %0d", h)};
+      if (missed != "")
+        fail($sformatf("no%s reset cut batch A right after header beat%s of %0d", kind, missed, beats));
+      if (!in_payload)
+        fail($sformatf("no%s reset cut batch A inside its payload", kind));
+      model.note($sformatf("batch start after the%s reset: %0d cuts so far", kind, trials));
+    end
+    model.note($sformatf("batch start: %0d cuts, %0d with a batch lost or discarded wrongly", trials, cut_misses));
+    if (cut_misses > 0)
+      fail($sformatf("%0d of %0d cuts lost a batch or discarded one wrongly", cut_misses, trials));
+  endtask
+
   // Minimum-length resets started at swept times after a credit clock edge.
   task automatic test_reset_sweep();
     profile_t pr = profile(1, 8);
@@ -3289,6 +3462,9 @@ module nosing_cmb_tb;
     release_summary();
     settle();
     check_ack_count();
+
+    phase("batch start after a reset that cuts a batch");
+    batch_start_sweep();
     read_wait(ADDR_FILL, value, CHECK_MODEL);
   endtask
 
