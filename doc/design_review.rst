@@ -27,7 +27,10 @@ from the RTL. It stayed open in release 1.7, whose RTL is release 1.6's, and
 release 1.8 fixes it. R72 to R82 are the findings of a review of release
 1.8's three changes taken together (the close fix, the second hold pass of the
 routed ECO and the derivative's own cell), made on the first trial layouts of
-both designs (trial r19a) before the release's layouts were chosen. The targets that rows R37
+both designs (trial r19a) before the release's layouts were chosen. R83 to R86
+are faults of release 1.8 seen in RTL simulation of both designs at 64 and 32
+buffers, at the ports and in the link side alone, and release 1.9 fixes them.
+R87 is a stop of the clock-tree stage in release 1.9's first layout trial. The targets that rows R37
 to R58 name for release 1.2 and 1.4 stand
 at those releases' commits. Each fault is
 fixed in the specification and covered by the test or run named in the last
@@ -820,3 +823,56 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
      - minor
      - Both texts name release 1.8's change.
      - Reading of the Makefile and README at the release commit
+   * - R83
+     - A ``TIMEOUT`` write did not reach buffers already open: the assembler
+       copied ``TIMEOUT`` into a down-counter at each open and decided age
+       closes from that copy. A buffer opened with ``TIMEOUT`` 0 never closed
+       on age after a write of 20 to 60, a lowered value still closed about
+       the old age, and a write of 0 did not stop a close.
+     - major
+     - The age counts up from the open and is compared in every cycle with
+       the ``TIMEOUT`` in force. A constant ``TIMEOUT`` closes on the same
+       edge as before.
+     - ``test=config`` (13 cases of writes over an open buffer; 11 fail on
+       release 1.8's assembler)
+   * - R84
+     - A reset that cut a batch right after a full header beat left nothing
+       at the pins to tell the next batch's header from a further header
+       beat of the cut one, so a receiver merged the two. Core, link and
+       both resets gave it.
+     - major
+     - The first header beat of every batch carries the last bit, and the
+       interface gives the receiver's rule.
+     - ``test=reset_sweep`` (a cut after every header beat and inside the
+       payload, every reset kind; fails on release 1.8's drain), and the
+       batch parser of every run
+   * - R85
+     - Each link-side region (four lanes, the pacing with the sent count,
+       the FIFO read side, the credit crossing) sampled the link reset
+       synchronizer's asynchronous assertion in a flop of its own. Flops
+       that took it an edge apart left the sent count one beat off the
+       beats at the pins, or one lane a beat apart.
+     - major
+     - One register drives them all, and the credit side's three reset flops
+       became one. Sign-off's crossing entries name the flops each reason
+       covers.
+     - ``make bench-link-side`` and ``make bench-link-side-bad`` (the
+       register forced an edge late; release 1.8's pacing or lane flop late
+       fails), sign-off ``crossings``
+   * - R86
+     - With a fence every 64 or 128 messages the link carried a beat in as
+       few as 98.95% of its cycles at ``FILL`` 16, against the 99.9%
+       promised: after a stall the dry-link close waited for 16 held
+       buffers, which the small buffers of a new fence epoch did not reach.
+     - major
+     - The threshold is 6, above the four buffers of two busy destinations.
+     - ``test=workload`` (five fence cases at 64 and 32 buffers, 99.9%
+       floor), run r21a
+   * - R87
+     - The clock-tree stage stopped in release 1.9's first trial because the
+       spare plan named no group after lane 1, and the stage looked for
+       ``spare_lane1_1`` by name.
+     - minor
+     - A lane without a group of its own takes the ``lnk_clk`` spare flops of
+       the nearest group that no other lane took.
+     - The clock-tree stage's log in run r21
