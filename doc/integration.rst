@@ -8,7 +8,7 @@ give what the chip needs to place, connect, time and power it. The ports and
 their behaviour are in the interface document, and the design behind them in
 the specification.
 
-Figures come from run r19, the release run of release 1.8 named in the
+Figures come from run r21, the release run of release 1.9 named in the
 release notes, unless a paragraph names another run. Release 1.5 is the
 1.25 GHz speed grade. Its outline, pins, port budgets, supplies and the link,
 lane and credit clocks are release 1.4's, so it drops into the same slot.
@@ -19,7 +19,11 @@ strobes after a credit release are counted, both as the block has always
 behaved. Release 1.8 gives the derivative a cell name of its own and builds
 both layouts again; the pins, budgets and behaviour at the pins are release
 1.7's, except that a batch closed after a dry link is no longer a buffer that
-opened in the same cycle (interface, Batches).
+opened in the same cycle (interface, Batches). Release 1.9 keeps the pins,
+budgets and outline and changes four behaviours at the ports: the first header
+beat of a batch carries bit 2 (PHY receiver below), a ``TIMEOUT`` write applies
+to open buffers, the link side takes a link reset on one edge in every region,
+and the dry-link close after a stall needs 6 held buffers, not 16.
 
 Outline and pins
 ----------------
@@ -115,9 +119,7 @@ released inside the block through a synchronizer on each domain's own clock.
 Each must stay asserted for at least 16 ns with every clock running. They may
 be asserted in any order and together, and a reset of one domain alone is
 allowed at any time; the interface document gives what each one drops and
-keeps. No port takes a transfer while the logic behind it is in reset, so
-``in_ready`` and ``cpl_valid`` stay 0 until the core domain and the lane FIFO
-flush are out of reset.
+keeps, and when each port acts after the release.
 
 The PHY's credit count must restart from its free space when ``crx_rst_n`` is
 released. The block clears its sent count while ``crx_rst_n`` is asserted and
@@ -186,6 +188,17 @@ SDC              ``func``,          as signed off, standing alone
                  ``shift``
 ================ ================== ====================================================
 
+PHY receiver
+------------
+
+From release 1.9 the first header beat of every batch carries bit 2 of
+``ftx_ctl<n>``, which before marked only a batch's last payload beat. A
+receiver starts a batch at a header beat with bit 2 and discards a batch that
+it was still receiving there, which happens only after a reset (interface,
+Link beats). A receiver built to release 1.8's text, which took bit 2 as the
+end of a batch alone, must change, since a reset that cut a batch right after
+a header beat left nothing at the pins to mark where the next batch began.
+
 Software
 --------
 
@@ -220,6 +233,11 @@ layout, so patterns are generated again for release 1.5 too. Nothing else that
 software sees changes in release 1.5. Values that count core cycles
 (``TIMEOUT``) are 10.6% shorter in time at 1.25 GHz: the reset value of 1,024
 cycles is 817 ns instead of 914 ns.
+
+From release 1.9 a ``TIMEOUT`` write applies to the buffers already open: a
+buffer older than the new value closes a few cycles after the write, and a
+write of 0 stops the age closes of every open buffer. Up to release 1.8 a
+write reached a destination only at its next open.
 
 Wide-payload derivative
 -----------------------
