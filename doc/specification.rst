@@ -947,14 +947,17 @@ and the mean signal wire is 32.3 ohm and 0.173 fF a micron, so each leg takes
 of each type, of a flop of its own clock and, behind a gate, of a clock gate.
 A register's distance is counted to the centre of a group, whose cells stand
 in a square of rows around it and must lie within 3 um of it after
-legalization. Groups are planned to cover every register within 18 um, which
-leaves 2 um for legalization. ``scripts/spare_reach.tcl`` measures the final
-layout against the 20 um.
+legalization. Groups are planned to cover every register within 18.5 um, which
+leaves 1.5 um for legalization. ``scripts/spare_reach.tcl`` measures the final
+layout against the 20 um. Up to release 1.8 the cover was 18 um, and the
+farthest register then lay 18.8 um from a spare type in both designs (run
+r21b). On release 1.9's placement of release 1.5's configuration 18 um took 90
+groups, 2.2% of the cells, where 18.5 um takes about 80.
 
 **Plan.** The groups are placed after global placement, from the registers'
 legalized places, before repair. The configuration unit is covered first, by
 groups of its own that hold the logic twice. Then the westmost register left
-out of every group's 18 um takes the next group, at the free place within
+out of every group's cover takes the next group, at the free place within
 reach that covers the most registers left out. Diamonds of 18 um (648 um2)
 over the 32,300 um2 that the macros leave would need about 50 groups if the
 registers filled the rows evenly; they lie in bands and channels between the

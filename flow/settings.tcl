@@ -72,9 +72,11 @@ set lane_clock_chain 80
 
 # SPARE CELLS
 # Every register lies within spare_reach of each spare type (specification, Spare cells). Groups
-# are planned closer, for the spread of a group and its legalization.
+# are planned closer, for the spread of a group and its legalization, which put the farthest
+# register 0.8 um beyond the cover distance in both designs (run r21b). At 18.0 um release 1.5's
+# configuration took 90 groups, 2.2% of its cells, against the plan's 2%.
 set spare_reach 20.0
-set spare_cover 18.0
+set spare_cover 18.5
 set spare_vt L
 set spare_logic {INVx1 2 BUFx2 1 NAND2x1 1 NOR2x1 1 NAND3x1 1 NOR3x1 1 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x1 1}
 set spare_flop DFFHQNx1
