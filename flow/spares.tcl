@@ -74,9 +74,12 @@ set macro_boxes [lmap inst [$block getInsts] {
     set box [$inst getBBox]
     list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }]
+# A group's cells stand in a square around its place, so a place on the core's south or west edge
+# pushes half of them inwards in legalization: in trial r21c a group on the south edge spread its
+# cells 3.0 um from its centre. Places keep 1 um from those edges, as from the north edge.
 proc free_place {x y} {
     global macro_boxes core
-    if {$x < [$core xMin] || $x > [$core xMax] - 8000 || $y < [$core yMin] || $y > [$core yMax] - 1000} { return 0 }
+    if {$x < [$core xMin] + 1000 || $x > [$core xMax] - 8000 || $y < [$core yMin] + 1000 || $y > [$core yMax] - 1000} { return 0 }
     foreach box $macro_boxes {
         lassign $box x0 y0 x1 y1
         if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 0 }
