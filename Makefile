@@ -333,12 +333,16 @@ BENCH_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' design.json | tr 
 
 BENCH_TB := tb/nosing_cmb_tb.sv
 BENCH_MODEL := model/cmb_ref_model.sv
+# The testbench's processes compile to one C++ function of about 10 MB, which the compiler took 15
+# to 25 minutes to optimize. Unoptimized it builds in under 3 minutes and runs about four times
+# slower, which the one-test runs of CI afford. Sign-off builds and times its own bench.
+BENCH_OPT := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 $(BENCH_DIR)/%/sim: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL) tb/macros/*.v $(DESIGN_FILE)
 	mkdir -p $(@D)
 	if [ $* = b32 ]; then sed 's/^  `CMB_DUT dut (/  `CMB_DUT #(.BUFFERS(32)) dut (/' $(BENCH_TB) > $(@D)/tb.sv; \
 	    grep -q 'BUFFERS(32)' $(@D)/tb.sv; else cp $(BENCH_TB) $(@D)/tb.sv; fi
-	verilator --binary --timing -Wno-fatal -j 4 --top-module nosing_cmb_tb +define+CMB_DUT=$(DESIGN_TOP) -f $(FILE_LIST) \
+	verilator --binary --timing -Wno-fatal -j 4 $(BENCH_OPT) --top-module nosing_cmb_tb +define+CMB_DUT=$(DESIGN_TOP) -f $(FILE_LIST) \
 	    $(BENCH_MODEL) $(@D)/tb.sv tb/macros/*.v $(BENCH_CELLS) --Mdir $(@D)/obj -o ../sim > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 
@@ -376,7 +380,7 @@ bench-r71-bad: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL)
 	patch -s -p1 -o "$$(realpath $(R71_BAD))/cmb_arbiter.v" rtl/cmb_arbiter.v < tests/rtl_release_1.8_out.patch
 	sed 's@^rtl/cmb_arbiter.v$$@$(R71_BAD)/cmb_arbiter.v@' $(FILE_LIST) > $(R71_BAD)/files.f
 	grep -q '^$(R71_BAD)/cmb_arbiter.v$$' $(R71_BAD)/files.f
-	verilator --binary --timing -Wno-fatal -j 4 --top-module nosing_cmb_tb +define+CMB_DUT=$(DESIGN_TOP) -f $(R71_BAD)/files.f \
+	verilator --binary --timing -Wno-fatal -j 4 $(BENCH_OPT) --top-module nosing_cmb_tb +define+CMB_DUT=$(DESIGN_TOP) -f $(R71_BAD)/files.f \
 	    $(BENCH_MODEL) $(BENCH_TB) tb/macros/*.v $(BENCH_CELLS) --Mdir $(R71_BAD)/obj -o ../sim > $(R71_BAD)/build.log 2>&1 \
 	    || { tail -20 $(R71_BAD)/build.log; exit 1; }
 	timeout 900 $(R71_BAD)/sim +test=batching +period_ns=0.798 > $(R71_BAD)/batching.log 2>&1; \
