@@ -74,3 +74,7 @@ r19f,r19_release.rst,r19e with the gate taps of one tree net three rows apart,64
 r19g,r19_release.rst,r19f with the routed ECO's setup repair aiming at 40 ps,64,GDS,,,38.6,38.6,0,12.0,0,0,,61,trial; flow final report; derivative +39.8 ps +12.1 ps after 6 cells resized; release flow and layouts
 r19,r19_release.rst,commit bfb5c7a clean checkout,64,GDS,52706,62388,41.6,41.6,0,9.4,0,0,,61,derivative figures; SIGNOFF PASS for release 1.5 (29) and the derivative (29); release runs 30 and 30; layouts equal to r19g; release 1.5 +40.0 ps setup +9.2 ps hold 145.05 mW; derivative mutants 29 of 30 (7 survives) and control 15 of 20; not landed (CI out of disk)
 r20,r20_release.rst,commit aa1a2ce clean checkout,64,GDS,52706,62388,41.6,41.6,0,9.4,0,0,,61,derivative figures; SIGNOFF PASS for release 1.5 (29) and the derivative (29); release runs 30 and 30; layouts equal to r19 (same final.def); new phases for the derivative's survivors; mutants 29 of 30 (22) and 30 of 30 with control 20 of 20 in both; release 1.8
+r21a,r21_release.rst,RTL copies with LOADED_HELD from the command line,64,simulation,,,,,,,,,,,testbench study of the dry-link threshold: fence cases at 16 under 99.9% (as low as 98.950%); 6 gives 100.000% in every case and seed and keeps light-load batching; 3 and 4 fail the batching run
+r21b,r21_release.rst,commit 4db2b94 with the clock-tree fix,64,GDS,,,55.1,55.1,0,12.0,0,0,,61,trial; flow final report; derivative +40.8 ps +12.0 ps; first trial stopped in the clock-tree stage (no spare group of lane 1); spares 82 and 82 groups at a cover of 18 um
+r21c,r21_release.rst,commit a3fb924 (threshold 6; spare cover 18.5 um),64,GDS,53314,,40.8,40.8,0,12.1,0,0,,61,release 1.5 signed off (29) but make spare-reach failed: a cell of spare_arbiter_5 3.0 um from its group's centre on the core's south edge; stopped before the derivative's sign-off
+r21,r21_release.rst,commit 17832c2,64,GDS,53314,62851,36.2,36.2,0,10.4,0,0,,61,release 1.5 figures from sign-off; SIGNOFF PASS for release 1.5 (29) and the derivative (29); derivative +47.2 ps setup +8.8 ps hold 129.89 mW; release 1.5 141.94 mW; spares 1260 (2.005%, unmet) and 1177 (1.86%); mutants 29 of 30 (23) control 20 of 20 and 30 of 30 control 19 of 20 (104); release 1.9
