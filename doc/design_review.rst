@@ -866,8 +866,8 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        buffers, which the small buffers of a new fence epoch did not reach.
      - major
      - The threshold is 6, above the four buffers of two busy destinations.
-     - ``test=workload`` (five fence cases at 64 and 32 buffers, 99.9%
-       floor), run r21a
+     - ``test=workload`` (two fence cases at 64 buffers and three at 32,
+       99.9% floor; 100.000% in run r21), run r21a
    * - R87
      - The clock-tree stage stopped in release 1.9's first trial because the
        spare plan named no group after lane 1, and the stage looked for
@@ -875,4 +875,4 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
      - minor
      - A lane without a group of its own takes the ``lnk_clk`` spare flops of
        the nearest group that no other lane took.
-     - The clock-tree stage's log in run r21
+     - The clock-tree stage's log in run r21 (lane 1 in both designs)

@@ -90,7 +90,7 @@ most 7 core cycles and 5 link cycles after the core edge that registers its
 close: 10.586 ns at 1.25 GHz (11.25 ns at 1.12 GHz). The worst case of the
 specification's budget is 9.66 ns, when a synchronizer resolves a cycle late.
 The testbench measured 9.58 ns from the edge that accepts the closing beat
-over its sweep of the link phase (runs r16 to r19, both designs).
+over its sweep of the link phase (runs r16 to r21, both designs).
 
 Port budgets
 ------------
@@ -155,11 +155,12 @@ The block has one supply, ``VDD`` and ``VSS``, and is timed at SS (0.63 V,
 100 C) and FF. Its grid has
 rails on M1 and M2 and straps on M5, M6 and M7. The M7 straps, 0.544 um wide on
 a 10.8 um pitch, are the supply pins, and the chip's grid joins them from M8.
-Static drop inside the block in the workload was 1.67% on ``VDD`` and 1.36% on
+Static drop inside the block in the workload was 1.63% on ``VDD`` and 1.32% on
 ``VSS``, of the 3% that each rail may lose, so about 1.3% is
-left for the chip's grid above M7. Power in the workload was 145.1 mW at
-1.25 GHz (141.5 mW at 1.12 GHz in release 1.4), of which the spare flops and
-clock gates, which are clocked at every edge, take about 0.27 mW. The 885 um2 of decap cells beside the clock tree, the lane launch
+left for the chip's grid above M7. Power in the workload was 141.9 mW at
+1.25 GHz (141.5 mW at 1.12 GHz in release 1.4, with a shorter workload run), of
+which the spare flops and clock gates, which are clocked at every edge, take
+about 0.27 mW. The 886 um2 of decap cells beside the clock tree, the lane launch
 flops, the macro pin drivers and the arbiter give about 13 pF between the
 rails, and leak about 0.04 uW by the kit's transistor models. The power rests
 on the macros' estimated power (1.0 mW for a payload macro, 0.6 mW for
@@ -252,10 +253,10 @@ Item                                Release 1.5                Derivative
 SRAM macros inside                  48                         32
 Payload macros                      32 ``fakeram_256x64``      16 ``fakeram_256x128``
 Estimated power a payload macro     1.0 mW                     2.0 mW
-Power in the workload               145.1 mW                   132.2 mW
-Static drop, VDD and VSS            1.67%, 1.36%               1.67%, 1.36%
-``core_clk`` insertion at SS        278.9 to 314.6 ps          283.3 to 317.3 ps
-Decap                               885 um2                    899 um2
+Power in the workload               141.9 mW                   129.9 mW
+Static drop, VDD and VSS            1.63%, 1.32%               1.63%, 1.32%
+``core_clk`` insertion at SS        269.7 to 307.1 ps          280.3 to 312.3 ps
+Decap                               886 um2                    899 um2
 =================================== ========================== ==========================
 
 The outline, pins, port budgets, clocks, latency, resets, supplies and the

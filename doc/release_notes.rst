@@ -1,6 +1,86 @@
 Nosing-CMB release notes
 ========================
 
+Release 1.9
+-----------
+
+Release 1.9 mends four faults of release 1.8 at the ports of both designs and
+lays both out again. Outline, pin order and sides, clocks, modes and port
+budgets are release 1.8's. A PHY receiver and software see these changes:
+
+- The first header beat of every batch carries the last bit (``ftx_ctl``
+  bit 2), so a receiver finds where a batch starts after any reset. A reset
+  that cut a batch right after a full header beat left nothing at the pins to
+  tell the next batch's header from a further header beat of the cut one, and
+  a receiver merged the two (R84). The interface's Link beats gives the
+  receiver's rule, and the integration notes what a receiver built to
+  release 1.8 changes.
+- A ``TIMEOUT`` write applies to the buffers already open: the age counts up
+  from the open and is compared in every cycle with the ``TIMEOUT`` in force.
+  Up to release 1.8 a write reached a destination only at its next open
+  (R83). With ``TIMEOUT`` constant every close registers on the same edge as
+  before.
+- The link side takes a link reset through one register, so the lanes, the
+  pacing with its sent count, the FIFO read side and the credit crossing
+  change on the same edge. Separate flops could leave the sent count a beat
+  off the beats at the pins, or one lane a beat apart, when they took the
+  assertion an edge apart (R85). The credit side's reset flops became one as
+  well. No release bound moves.
+- The dry-link close after a stall needs 6 held buffers, not 16. With a fence
+  every 64 or 128 messages the link carried a beat in as few as 98.95% of its
+  cycles, against the 99.9% promised at ``FILL`` 16 and up (R86).
+
+The testbench gained a phase for each fault, each failing on release 1.8's
+RTL, and the link side's unit bench a late-reset phase with a bad case in CI
+(design review R83 to R86). Sign-off's crossing entries of the reset pins in
+the ``func`` mode now name the flops that their reasons cover, one entry a
+pin. The flow takes the ``lnk_clk`` spare flops of the nearest group for a lane
+that has no spare group of its own (R87), plans spare groups within 18.5 um
+instead of 18 um, and keeps their places 1 um off the core's south and west
+edges.
+
+The release commit is ``17832c2``, signed off in run r21 (record
+``runs/r21_release.rst``): ``make signoff SIGNOFF_FLAGS=--record`` ended with
+SIGNOFF PASS for both configurations, 29 checks passed each, and every own
+check passed on both layouts::
+
+   SIGNOFF PASS nosing_cmb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS nosing_cmb_wide: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The release run of release 1.5's configuration then ended with::
+
+   SIGNOFF PASS nosing_cmb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The derivative's release run was not made in this release.
+
+Two targets are unmet. Release 1.5's configuration holds 1,260 spare cells,
+2.005% of its 62,851 cells, three cells over the plan's 2%. The derivative's
+control draw leaves mutant 104 surviving, a branch of the new age logic for
+destination 4, with no test or proof. Nothing stands in
+``signoff/pending``.
+
+Figures
+~~~~~~~
+
+=================================  ======================  ======================
+Figure (run r21, sign-off)         Release 1.5             Derivative
+=================================  ======================  ======================
+Setup, ``func``, SS and FF         +36.2 ps, +60.6 ps      +47.2 ps, +59.9 ps
+Hold at FF (flow's final report)   +10.4 ps (+12.1 ps)     +8.8 ps (+12.0 ps)
+Hold buffers (budget)              1,578 (2,796)           2,118 (2,677)
+Static drop, VDD                   1.63%                   1.63%
+Power in the workload              141.94 mW               129.89 mW
+Spare cells                        1,260 in 81 groups      1,177 in 78 groups
+Close to header, link rate         9.58 ns, 100.000%       9.58 ns, 100.000%
+Link rate with fences              100.000%                100.000%
+Mutants, control                   29 of 30, 20 of 20      30 of 30, 19 of 20
+=================================  ======================  ======================
+
+Against release 1.8 (run r20), setup at SS moved by -3.8 ps in release 1.5's
+configuration and +5.6 ps in the derivative. Power is taken over the whole
+workload run, which now also holds the fence and light-load phases, so its
+3.1 and 2.3 mW less than run r20 are not a like-for-like comparison.
+
 Release 1.8
 -----------
 

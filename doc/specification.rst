@@ -958,7 +958,9 @@ groups, 2.2% of the cells, where 18.5 um takes about 80.
 legalized places, before repair. The configuration unit is covered first, by
 groups of its own that hold the logic twice. Then the westmost register left
 out of every group's cover takes the next group, at the free place within
-reach that covers the most registers left out. Diamonds of 18 um (648 um2)
+reach that covers the most registers left out. A free place lies off the
+macros and 1 um inside the core's edges (8 um on the east edge), so that
+legalization keeps a group's cells within 3 um of its centre. Diamonds of 18 um (648 um2)
 over the 32,300 um2 that the macros leave would need about 50 groups if the
 registers filled the rows evenly; they lie in bands and channels between the
 macros, so the cover takes about 80, some 20 um apart. A group is named after
