@@ -242,8 +242,11 @@ Its critical path was the bench built for ``make bench-800``: the testbench's
 processes compile to one C++ function of about 10 MB, and the optimizing
 compiler spent over 25 minutes on it under that load (sign-off's own build,
 which splits such functions, took about 3). The Makefile's bench builds are
-unoptimized from commit {{O0_COMMIT}}: the bench then built in 2.5 minutes, and
-its batching run took 22 s. {{O0_CHECK}}
+unoptimized from commit ``a691346``: the bench then built in 2.5 minutes, and
+its batching run took 22 s. ``.ci/run`` on a clean clone of ``a691346`` with
+an empty home folder then passed all 35 steps in 23 min 9 s, using 8.4 GB of
+``build/``; its first 7 minutes overlapped the end of release 1.5's release
+run, and it ran alone after that.
 
 What failed or went unchecked
 -----------------------------
@@ -262,7 +265,9 @@ What failed or went unchecked
 - A phase that forced a region's reset flop inside the sign-off testbench was
   written and not kept, because sign-off runs that bench on netlists and
   mutated RTL, where an inside reference cannot stand.
-- CI's time alone was not measured for this release (above).
+- CI's trial on ``a691346`` shared its first 7 minutes with the end of a
+  sign-off run, so its 23 min 9 s is a little above CI's time alone.
+- The derivative's release run (``--release``) was not made.
 - R80 stays open. Releases 1.0 to 1.8 were not built again. No scan patterns
   were generated for either design.
 - Power, static drop and every path through a macro rest on the macros'
