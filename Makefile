@@ -271,11 +271,11 @@ equivalence: $(FLOW_DIR)/placed.def
 	    status=$$?; tail -n 15 $(EQUIV_LOG); exit $$status
 
 # RTL EQUIVALENCE
-# The sources of rtl/files.f, with the wide payload off and the fixes of releases 1.9 and 1.8
+# The sources of rtl/files.f, with the wide payload off and the fixes of releases 1.10, 1.9 and 1.8
 # taken out (in that order), are proved equal to those of release 1.5, so those fixes are the only
 # changes since. The check must run in the resolved build folder, not through the build link.
 RELEASE_COMMIT := e1b2543
-RELEASE_CHANGES := tests/rtl_release_1.9_out.patch tests/rtl_release_1.8_out.patch
+RELEASE_CHANGES := tests/rtl_release_1.10_out.patch tests/rtl_release_1.9_out.patch tests/rtl_release_1.8_out.patch
 RTL_EQUIV_LOG := $(BUILD)/rtl_equivalence
 
 .PHONY: rtl-equivalence rtl-equivalence-bad

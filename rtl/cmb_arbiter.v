@@ -24,6 +24,7 @@ module cmb_arbiter #(
   // DRY LINK
   input                      stall,
   input                      drain_low,
+  input                      decode_valid,
   output reg                 dry_valid,
   output reg [BW-1:0]        dry_buffer,
   output reg [4:0]           dry_dest,
@@ -205,6 +206,7 @@ module cmb_arbiter #(
   // DRY LINK CLOSE
   localparam [9:0] STALL_WINDOW = 10'd1023;
   localparam [6:0] LOADED_HELD  = 7'd6;
+  localparam [6:0] BUSY_RUN     = 7'd127;
 
   reg  [9:0] stall_window;
   reg  [6:0] held_count;
@@ -228,14 +230,50 @@ module cmb_arbiter #(
     end
   end
 
+  // The fence window opens when the current epoch moves on, which a fence or a map write does, and
+  // lasts 1,024 cycles like the stall window.
+  reg  [6:0] epoch_seen;
+  reg  [9:0] fence_window;
+
+  always @(posedge clk) begin
+    epoch_seen <= current_epoch;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      fence_window <= 10'd0;
+    end else if (epoch_seen != current_epoch) begin
+      fence_window <= STALL_WINDOW;
+    end else if (fence_window != 10'd0) begin
+      fence_window <= fence_window - 10'd1;
+    end
+  end
+
+  // Cycles in a row in which the decode stage has held a beat, counted up to BUSY_RUN.
+  reg  [6:0] busy_run;
+
+  always @(posedge clk) begin
+    if (reset | ~decode_valid) begin
+      busy_run <= 7'd0;
+    end else if (busy_run != BUSY_RUN) begin
+      busy_run <= busy_run + 7'd1;
+    end
+  end
+
   // After a long stall many buffers hold part of a batch and none fills for hundreds of cycles, so
   // the close stays on for 1,024 cycles while 6 buffers are held. One or two busy destinations hold
   // four at most, and their buffers are left to close on fill rather than leave with one message.
+  // After a fence the new epoch holds no more buffers than there are busy destinations, so within
+  // 1,024 cycles of a new epoch the close also stays on while the decode stage has held a beat in
+  // each of the last 127 cycles: the ingress then offers beats as fast as the core takes them,
+  // faster than the link sends them. At light load the decode stage empties and batches close on
+  // fill.
   always @(posedge clk) begin
     if (reset) begin
       loaded <= 1'b0;
     end else begin
-      loaded <= (stall_window != 10'd0) & (held_count >= LOADED_HELD);
+      loaded <= (stall_window != 10'd0)
+              & ((held_count >= LOADED_HELD) | ((fence_window != 10'd0) & (busy_run == BUSY_RUN)));
     end
   end
 

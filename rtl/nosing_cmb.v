@@ -259,6 +259,7 @@ module nosing_cmb #(
     .release_buffer (release_buffer),
     .stall          (stall),
     .drain_low      (drain_low),
+    .decode_valid   (d_valid),
     .dry_valid      (dry_valid),
     .dry_buffer     (dry_buffer),
     .dry_dest       (dry_dest),
