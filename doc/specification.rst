@@ -127,27 +127,29 @@ A buffer is filling from its first message until it is closed. It is closed:
 - on fence, when a fence is accepted, which closes every filling buffer;
 - on a dry link, when nothing is eligible, nothing is picked ahead and the
   drain has at most four reads left, while the ingress holds a message for
-  want of a buffer, or has held one in the last 1,024 core cycles and at least
-  6 buffers are held. The oldest filling buffer is then closed. A buffer
-  in the cycle of its open is left out, and nothing closes if it is the only
-  filling one (design review, R71, fixed in release 1.8).
+  want of a buffer, or has held one in the last 1,024 core cycles and either
+  at least 6 buffers are held or, within 1,024 core cycles of a new epoch, the
+  decode stage has held a beat in each of the last 127 core cycles. The oldest
+  filling buffer is then closed. A buffer in the cycle of its open is left
+  out, and nothing closes if it is the only filling one (design review, R71).
 
 A dry-link close needs a loaded ingress. While a message waits for a buffer no
 filling buffer can grow, so closing one costs nothing. After a long wait many
 buffers hold part of a batch, and none of them reaches ``FILL`` for several
-hundred cycles, so the rule holds for 1,024 cycles after the last wait. We
-ask for 6 held buffers then because a busy destination holds at most two, and
-its filling buffer has only just opened when the drain runs low. Closed there,
-it would leave with one message, and the link would idle between such batches,
-so one or two busy destinations (four buffers) never meet the rule. A fence
-leaves the same state with many destinations: it closes every filling buffer,
-and while that epoch drains the next one's buffers stay few and small. With
-16, as up to release 1.8, the link then idled until a buffer reached ``FILL``,
-and with a fence every 64 or 128 messages it carried a beat in as few as
-98.95% of its cycles. With 6 it carried one in every cycle, one or two busy
-destinations at light load kept batches of the same size, and 3 or 4 made
-such batches smaller (run r21a, design review R86). In any other state a buffer closes
-only on fill, age or fence, so batching keeps its effect at light load.
+hundred cycles, so the rule holds for 1,024 cycles after the last wait. A busy
+destination holds at most two buffers, and its filling buffer has only just
+opened when the drain runs low. Closed there, it would leave with one message
+and the link would idle between such batches, so the rule then asks for 6 held
+buffers, which one or two busy destinations (four buffers) never reach. A
+fence closes every filling buffer, and while that epoch drains the next one
+holds one buffer for each busy destination, few and small when few
+destinations are busy. Within 1,024 cycles of a new epoch the rule therefore
+also holds while the decode stage has not been empty for 127 cycles, which
+means that the ingress offers beats as fast as the core takes them, faster
+than the link sends them. At light load the decode stage empties, and without
+a fence one or two busy destinations never meet the rule. In any other state a
+buffer closes only on fill, age or fence, so batching keeps its effect at light
+load.
 
 After a dry-link close the next one waits seven core cycles, which lets the
 closed batch become eligible before the rule looks again. Dry-link closes
@@ -262,8 +264,15 @@ stall register                         1 in cycle t+1 when in cycle t a first be
                                        buffer exists
 stall window                           1,023 at the edge after a cycle with the stall
                                        register at 1, then one less each cycle
-``loaded``                             1 in cycle t+1 when in cycle t the window is
-                                       not 0 and the held count is at least 6
+fence window                           1,023 in cycle r+2 when a fence or map write
+                                       taken in cycle r starts an epoch (current from
+                                       r+1), then one less each cycle
+busy run                               0 in cycle t+1 when the decode stage holds no
+                                       beat in cycle t, otherwise one more, up to 127
+``loaded``                             1 in cycle t+1 when in cycle t the stall
+                                       window is not 0, and the held count is at
+                                       least 6 or the fence window is not 0 and the
+                                       busy run is 127
 dry mode                               1 in cycle d+1 when in cycle d the stall
                                        register or ``loaded`` is 1, the drain is low,
                                        no batch is ahead, no buffer is ready, the
