@@ -115,8 +115,8 @@ A batch is one buffer's content: the header beats, then the payload beats.
   from the decode stage, so a wait in the ingress before that does not count.
   It is compared in every cycle with the ``TIMEOUT`` in force, so a write
   applies to the buffers already open: one older than the new value closes a
-  few core cycles after the write (Nosing-CMB specification, Close and pick by
-  core cycle), and a write of 0 stops the age closes of every open buffer.
+  few core cycles after the write, and a message taken before that close still
+  joins it (Nosing-CMB specification, Close and pick by core cycle), and a write of 0 stops the age closes of every open buffer.
 - A ``FILL`` write closes no buffer. One at or above the new ``FILL`` closes
   when its next message joins it.
 - Closed batches are sent oldest first, by the time their first beat was

@@ -230,12 +230,14 @@ no fit or fence                        in which the first beat is taken (r), so 
 age close                              a message taken from the decode stage at most
                                        ``TIMEOUT`` cycles after the buffer's first
                                        message joins it; one taken later opens a new
-                                       buffer. After a ``TIMEOUT`` write taken in
-                                       cycle w, the close of a buffer already that
-                                       old registers at the edge that ends cycle
-                                       w+3. Due closes take the close port one a
-                                       cycle, lowest destination first, ahead of a
-                                       dry-link close
+                                       buffer while ``TIMEOUT`` is unchanged. After a
+                                       ``TIMEOUT`` write taken in cycle w, the close
+                                       of a buffer already that old registers at the
+                                       edge that ends cycle w+3, and a message taken
+                                       in cycle w+3 or earlier still joins it. Due
+                                       closes take the close port one a cycle,
+                                       lowest destination first, ahead of a dry-link
+                                       close
 write to a bank                        two cycles after the decode stage takes its
                                        beat (the centre's command register, then the
                                        end's input register); a read one cycle after
@@ -958,10 +960,7 @@ A register's distance is counted to the centre of a group, whose cells stand
 in a square of rows around it and must lie within 3 um of it after
 legalization. Groups are planned to cover every register within 18.5 um, which
 leaves 1.5 um for legalization. ``scripts/spare_reach.tcl`` measures the final
-layout against the 20 um. Up to release 1.8 the cover was 18 um, and the
-farthest register then lay 18.8 um from a spare type in both designs (run
-r21b). On release 1.9's placement of release 1.5's configuration 18 um took 90
-groups, 2.2% of the cells, where 18.5 um takes about 80.
+layout against the 20 um.
 
 **Plan.** The groups are placed after global placement, from the registers'
 legalized places, before repair. The configuration unit is covered first, by
