@@ -12,6 +12,7 @@ optimize_mirroring
 # The setup repair moved a few registers of the payload path 14 to 19 um after the spare cover,
 # one of them to 20.1 um from its nearest group (run r18a), so such registers get a group here.
 source flow/spare_topup.tcl
+source flow/spare_pack.tcl
 check_placement -verbose
 
 # REPORTS

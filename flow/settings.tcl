@@ -84,6 +84,7 @@ set spare_flops 2                      ;# for each clock with registers within r
 set spare_gate ICGx1
 set spare_tie TIELOx1
 set spare_tie_loads 20
+set spare_pack_spread 2.5              ;# um from the group's centre after legalization
 # The configuration unit's registers are covered first, by groups of their own that hold the logic
 # twice: the clear of release 1.2 as a metal change needs about 36 two-input gates and 36
 # inverters (specification, Spare cells).
