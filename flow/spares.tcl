@@ -133,6 +133,7 @@ set left {}
 set index 0
 foreach register $order { dict set left $index $register; incr index }
 set groups {}
+set widened {}
 
 # The regions likeliest to change are covered first, each by groups of its own: the median of its
 # registers still left out takes the next group.
@@ -167,9 +168,34 @@ while {[dict size $left]} {
     if {$place eq ""} { error "no free place near the register at ([expr {$fx / $dbu}], [expr {$fy / $dbu}])" }
     lassign $place cx cy
     set regions [take_group $cx $cy $radius]
+    if {$radius > $reach} { lappend widened [llength $groups] }
     lappend groups [list $cx $cy [lindex [lsort -stride 2 -index 1 -integer -decreasing $regions] 0]]
 }
 puts "Groups: $seeded for $spare_seed_regions, [expr {[llength $groups] - $seeded}] for reach"
+
+# REDUNDANT GROUPS
+# The sweep leaves groups whose registers all lie within the cover distance of later or earlier
+# groups. They are dropped, the last planned first. The seeded groups and those planned at twice
+# the reach stay.
+set planned [llength $groups]
+for {set index [expr {$planned - 1}]} {$index >= $seeded} {incr index -1} {
+    if {$index in $widened} continue
+    lassign [lindex $groups $index] cx cy
+    set others [lreplace $groups $index $index]
+    set needed 0
+    foreach register $registers {
+        lassign $register x y
+        if {abs($x - $cx) + abs($y - $cy) > $reach} continue
+        set covered 0
+        foreach other $others {
+            lassign $other ox oy
+            if {abs($x - $ox) + abs($y - $oy) <= $reach} { set covered 1; break }
+        }
+        if {!$covered} { set needed 1; break }
+    }
+    if {!$needed} { set groups $others }
+}
+puts "Groups dropped as covered by others: [expr {$planned - [llength $groups]}]"
 
 # A register may also need a flop of its clock, or a gate, from a group planned for a neighbour.
 # Each group takes the clocks and gating of every register within the full reach, with
