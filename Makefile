@@ -105,7 +105,7 @@ fill_FROM := $(FLOW_DIR)/eco.odb
 final_FROM := $(FLOW_DIR)/fill.odb
 STAGE_SCRIPT = $(or $($(1)_SCRIPT),flow/$(1).tcl)
 decap_INPUTS := flow/decap_classes.tcl
-detail_place_INPUTS := flow/spare_topup.tcl
+detail_place_INPUTS := flow/spare_topup.tcl flow/spare_pack.tcl
 
 $(FLOW_DIR)/%.sum: FORCE
 	$(call stamp,$(FLOW_COMMON) flow/timing.tcl flow/clocked.tcl $(call STAGE_SCRIPT,$*) $($*_INPUTS) $(SDC_FILES),PAYLOAD_MACRO=$(PAYLOAD_MACRO) TOP=$(DESIGN_TOP) PREFIX=$(INSTANCE_PREFIX))
