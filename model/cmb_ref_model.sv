@@ -20,6 +20,8 @@ package cmb_ref_model_pkg;
   localparam int LANE_FIFO_DEPTH = 32;
   localparam int TIMEOUT_RESET = 1024;
   localparam int LOADED_HELD = 6;            // held buffers that keep the dry-link close on after a stall
+  localparam int BUSY_RUN = 127;             // busy decode cycles that keep it on after a new epoch
+  localparam int FENCE_WINDOW = 1023;
 
   typedef enum int {
     MSG_OPEN,                            // beats still arriving at the ingress
@@ -552,6 +554,8 @@ package cmb_ref_model_pkg;
     int full_count = 0;                  // times the held count reached BUFFERS
     int full_count_loads = 0;            // loaded set from a count of BUFFERS
     int full_count_dry = 0;              // dry mode entered on such a load alone
+    int busy_dry = 0;                    // dry mode entered on a load through the busy run alone
+    int busy_stops = 0;                  // dry modes that only a short busy run held back
     int stalls = 0;
     longint reads = 0;
     int worst_fifo = 0;
@@ -622,8 +626,13 @@ package cmb_ref_model_pkg;
     int ahead_msgs;
     int stall_window;
     int held_count;
+    int epoch_seen;
+    int fence_window;
+    int busy_run;
     bit loaded;
     bit loaded_full;
+    bit loaded_busy;                     // loaded through the busy run, not the held count
+    bit loaded_without_busy;             // the rule with the busy run taken as 127
     bit dry_mode;
     int holdoff;
     bit dry_valid;
@@ -704,6 +713,8 @@ package cmb_ref_model_pkg;
       full_count = 0;
       full_count_loads = 0;
       full_count_dry = 0;
+      busy_dry = 0;
+      busy_stops = 0;
       stalls = 0;
       reads = 0;
       worst_fifo = 0;
@@ -728,8 +739,13 @@ package cmb_ref_model_pkg;
       ahead_valid = 0;
       stall_window = 0;
       held_count = 0;
+      epoch_seen = 0;
+      fence_window = 0;
+      busy_run = 0;
       loaded = 0;
       loaded_full = 0;
+      loaded_busy = 0;
+      loaded_without_busy = 0;
       dry_mode = 0;
       holdoff = 0;
       dry_valid = 0;
@@ -815,7 +831,11 @@ package cmb_ref_model_pkg;
       int selected_buffer;
       bit stall_next;
       bit loaded_next;
+      bit held_term;
+      bit busy_term;
+      bit epoch_moved;
       bit dry_next;
+      bit dry_ready;
       bit head_valid;
       close_beat_t head;
       bit consume;
@@ -937,8 +957,15 @@ package cmb_ref_model_pkg;
       stall_next = d_valid && first && need_new && (held_two || (!spare_valid && free_index < 0));
 
       // DRY LINK RULE
-      loaded_next = stall_window != 0 && held_count >= LOADED_HELD;
-      dry_next = (stall || loaded) && drain_low && !ahead_valid && !ready_any && holdoff == 0 && !dry_mode;
+      held_term = held_count >= LOADED_HELD;
+      busy_term = fence_window != 0 && busy_run == BUSY_RUN;
+      loaded_next = stall_window != 0 && (held_term || busy_term);
+      // The arbiter registers the epoch, so the fence window starts two
+      // cycles after the fence that moves it.
+      epoch_moved = epoch_seen != current_epoch;
+      epoch_seen = current_epoch;
+      dry_ready = drain_low && !ahead_valid && !ready_any && holdoff == 0 && !dry_mode;
+      dry_next = (stall || loaded) && dry_ready;
 
       // INGRESS
       head_valid = skid.size() > 0 || port_valid;
@@ -980,6 +1007,10 @@ package cmb_ref_model_pkg;
         full_count_loads++;
       if (dry_next && !stall && loaded && loaded_full)
         full_count_dry++;
+      if (dry_next && !stall && loaded_busy)
+        busy_dry++;
+      if (dry_ready && !stall && !loaded && loaded_without_busy)
+        busy_stops++;
       if (stall_next && !stall)
         stalls++;
 
@@ -1132,8 +1163,12 @@ package cmb_ref_model_pkg;
       if (open_valid)
         opened_at[open_buffer] = opens++;
       loaded_full = loaded_next && held_count == buffers;
+      loaded_busy = loaded_next && !held_term;
+      loaded_without_busy = stall_window != 0 && (held_term || fence_window != 0);
       loaded = loaded_next;
       held_count = held_count + open_valid - release_valid;
+      fence_window = epoch_moved ? FENCE_WINDOW : (fence_window > 0 ? fence_window - 1 : 0);
+      busy_run = !d_valid ? 0 : (busy_run < BUSY_RUN ? busy_run + 1 : BUSY_RUN);
       open_valid = opening;
       open_buffer = open_buffer_next;
       stall_window = stall ? 1023 : (stall_window > 0 ? stall_window - 1 : 0);
