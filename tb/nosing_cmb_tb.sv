@@ -1336,21 +1336,33 @@ module nosing_cmb_tb;
   // Workload traffic after a core reset, with a window of 48 beats, FILL 16
   // and TIMEOUT 0, to the first dests destinations. A floor of 0 records the
   // rate without a check.
-  task automatic fenced_rate(string name, int dests, int fence_every, int idle_percent, real span, real floor_pct);
+  function automatic profile_t fenced_profile(int dests, int fence_every, int idle_percent);
     profile_t pr = profile(1, 8);
     pr.spread = dests;
     pr.fence_every = fence_every;
     pr.idle_percent = idle_percent;
     pr.idle_max = 6;
+    return pr;
+  endfunction
+
+  function automatic void fenced_phase(string name, int dests, int fence_every, int idle_percent);
     phase($sformatf("%s: %0d destinations, a fence every %0d messages, %0d%% of them after idle cycles",
                     name, dests, fence_every, idle_percent));
+  endfunction
+
+  task automatic fenced_setup();
     new_window(48, 0.0);
     apply_reset(1, 0, 0, 40.0);
     write_register(ADDR_FILL, 16);
     write_register(ADDR_TIMEOUT, 0);
     wait_tx_idle();
+  endtask
+
+  task automatic fenced_rate(string name, int dests, int fence_every, int idle_percent, real span, real floor_pct);
+    fenced_phase(name, dests, fence_every, idle_percent);
+    fenced_setup();
     batching_start();
-    traffic_start(pr);
+    traffic_start(fenced_profile(dests, fence_every, idle_percent));
     rate_measure(name, 3000.0, span, floor_pct);
     traffic_stop();
     batching_figure(name);
@@ -1370,16 +1382,6 @@ module nosing_cmb_tb;
       fail("the run ended before the credit and sent counts wrapped");
     check_ack_count();
     check_batch_count();
-
-    // fenced traffic, two buffers for every busy destination
-    if (model.buffers >= 64) begin
-      fenced_rate("fence_rate_d16_k128", 16, 128, 0, 12000.0, 99.9);
-      fenced_rate("fence_rate_d32_k64", 32, 64, 0, 12000.0, 99.9);
-    end else begin
-      fenced_rate("fence_rate_d16_k64", 16, 64, 0, 12000.0, 99.9);
-      fenced_rate("fence_rate_d16_k128", 16, 128, 0, 12000.0, 99.9);
-      fenced_rate("fence_rate_d8_k128", 8, 128, 0, 12000.0, 99.9);
-    end
 
     // Light load, one or two busy destinations. Back to back the ingress
     // outruns the link, and with idle cycles ahead of half the messages it
@@ -1611,8 +1613,9 @@ module nosing_cmb_tb;
   // earlier batch of the run, whose own header can only have been late.
   //
   // Both cases hold at most 33 buffers once the closes start (31 one-message
-  // buffers and the hot destination's two), and after the wait a close needs
-  // LOADED_HELD held. That allows 34 - LOADED_HELD closes, one more under the
+  // buffers and the hot destination's two). After the wait the ingress is
+  // idle, so the busy run stays short and a close needs LOADED_HELD held.
+  // That allows 34 - LOADED_HELD closes, one more under the
   // wait itself, and one more because the rule reads a held count that lags a
   // release by a few cycles, so 30 at most with 6.
   function automatic void check_dry_closes(int first);
@@ -1879,6 +1882,109 @@ module nosing_cmb_tb;
       fail($sformatf("only %0d of 48 hot batches started in the payload bank under test", moved));
   endtask
 
+  // FENCES OVER FEW DESTINATIONS
+
+  // The close model cannot follow the rate cases, whose link is the
+  // bottleneck and whose lane FIFO fills. With idle cycles ahead of every
+  // message the reads stay within the model's bound, and the decode stage
+  // empties every few messages, so the busy run alone keeps the fence window
+  // from making the close due.
+  task automatic fenced_close(string name, int dests, int fence_every, real span);
+    profile_t pr = fenced_profile(dests, fence_every, 100);
+    fenced_phase(name, dests, fence_every, 100);
+    fenced_setup();
+    #(200.0);
+    close_pin_base = phy_beats;
+    close_model.start(24);
+    batching_start();
+    traffic_start(pr);
+    rate_measure(name, 1000.0, span, 0.0);
+    traffic_stop();
+    batching_figure(name);
+    send(make_message(0, 1, 1));
+    wait_tx_idle();
+    #(2500.0);
+    close_model.stop();
+    model.note($sformatf("close model: %0d batches predicted, %0d matched at the pins, %0d dry-link closes, %0d waits for a buffer, %0d dry modes through the busy run alone, %0d held back by the busy run alone, at most %0d reads ahead of the pins",
+                         close_model.expected_count, close_model.matched, close_model.dry_closes, close_model.stalls,
+                         close_model.busy_dry, close_model.busy_stops, close_model.worst_fifo));
+    if (close_model.busy_stops < 100)
+      fail($sformatf("close model: %s held back only %0d dry modes through the busy run alone, fewer than 100",
+                     name, close_model.busy_stops));
+  endtask
+
+  // Eight destinations fill one batch each, and destination 0 fills two
+  // more, so its next message waits behind them for a buffer. The ingress
+  // stays busy all along. When the wait ends, one-beat messages to
+  // destinations 0 and 1 open two buffers, and the drain can run out before
+  // either reaches FILL. The stall window is open then, the decode stage has
+  // held a beat for hundreds of cycles and only three buffers are held, but
+  // with no fence since the core reset the dry-link close must stay off.
+  // Every batch of the phase therefore leaves with exactly 16 payload beats.
+  task automatic unfenced_wait(string name, int rounds);
+    int first;
+    int count;
+    int short_batches = 0;
+    phase($sformatf("%s: a wait for a buffer, then two destinations back to back without a fence", name));
+    fenced_setup();
+    first = batches;
+    for (int round = 0; round < rounds; round++) begin
+      for (int d = 2; d < 10; d++)
+        repeat (2) begin
+          wait_tx_queue_below(8);
+          send(make_message(d, 8, 0));
+        end
+      repeat (4) begin
+        wait_tx_queue_below(8);
+        send(make_message(0, 8, 0));
+      end
+      for (int i = 0; i < 32; i++) begin
+        wait_tx_queue_below(8);
+        send(make_message(i % 2, 1, 0));
+      end
+      wait_tx_idle();
+      #(500.0);
+    end
+    count = batches - first;
+    for (int b = batch_log.size() - count; b < batch_log.size(); b++)
+      if (batch_log[b].payload != 16)
+        short_batches++;
+    model.note($sformatf("%s: %0d batches, %0d of them without 16 payload beats", name, count, short_batches));
+    if (count != 12 * rounds)
+      fail($sformatf("%s: %0d batches at the pins, expected %0d", name, count, 12 * rounds));
+    else if (short_batches > 0)
+      fail($sformatf("%s: %0d batches left without 16 payload beats, so a dry-link close came without a fence", name, short_batches));
+  endtask
+
+  task automatic test_fence_rate();
+    // fenced traffic, two buffers for every busy destination
+    if (model.buffers >= 64) begin
+      fenced_rate("fence_rate_d16_k128", 16, 128, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d32_k64", 32, 64, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d1_k8", 1, 8, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d2_k8", 2, 8, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d3_k12", 3, 12, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d4_k16", 4, 16, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d4_k32", 4, 32, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d5_k32", 5, 32, 0, 12000.0, 99.9);
+    end else begin
+      fenced_rate("fence_rate_d16_k64", 16, 64, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d16_k128", 16, 128, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d8_k128", 8, 128, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d1_k8", 1, 8, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d2_k8", 2, 8, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d3_k12", 3, 12, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d5_k16", 5, 16, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d6_k32", 6, 32, 0, 12000.0, 99.9);
+      fenced_rate("fence_rate_d8_k32", 8, 32, 0, 12000.0, 99.9);
+    end
+
+    // parts of the dry-link rule
+    fenced_close("fence_light_d2_k8", 2, 8, 6000.0);
+    unfenced_wait("unfenced_wait", 8);
+    settle();
+  endtask
+
   task automatic test_batching();
     profile_t pr;
     cmb_packet packet;
@@ -2010,8 +2116,8 @@ module nosing_cmb_tb;
     // Thirty-one destinations hold one message each. Destination 0 then
     // fills one buffer and most of a second, and its next message waits for a
     // buffer. From there the dry-link close feeds the link, oldest buffer
-    // first and once every eight core cycles at most, until fewer than 16
-    // buffers are held.
+    // first and once every eight core cycles at most, until fewer than
+    // LOADED_HELD buffers are held.
     phase("dry-link closes of one-message buffers in a row");
     write_register(ADDR_FILL, 0);
     write_register(ADDR_TIMEOUT, 0);
@@ -3604,6 +3710,7 @@ module nosing_cmb_tb;
 
     case (test_name)
       "workload": test_workload();
+      "fence_rate": test_fence_rate();
       "credit": test_credit();
       "latency": test_latency();
       "batching": test_batching();
