@@ -388,6 +388,27 @@ bench-r71-bad: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL)
 	grep -m 1 'ERROR close model: batch .* at the pins is destination' $(R71_BAD)/batching.log
 	@echo "PASS the batching run fails with the close fix taken out"
 
+# With release 1.10's close change taken out through its RTL equivalence patch, fences over few
+# busy destinations leave the link idle until a buffer reaches FILL, and the fence_rate run must
+# miss its floor of 99.9%.
+FENCE_RATE_BAD := $(BENCH_DIR)/fence_rate_out
+.PHONY: bench-fence-rate-bad
+bench-fence-rate-bad: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL)
+	rm -rf $(FENCE_RATE_BAD) && mkdir -p $(FENCE_RATE_BAD)/rtl
+	cp rtl/cmb_arbiter.v rtl/nosing_cmb.v $(FENCE_RATE_BAD)/rtl/
+	patch -s -p1 -d $(FENCE_RATE_BAD) < tests/rtl_release_1.10_out.patch
+	! grep -q decode_valid $(FENCE_RATE_BAD)/rtl/cmb_arbiter.v
+	sed -e 's@^rtl/cmb_arbiter.v$$@$(FENCE_RATE_BAD)/rtl/cmb_arbiter.v@' \
+	    -e 's@^rtl/nosing_cmb.v$$@$(FENCE_RATE_BAD)/rtl/nosing_cmb.v@' $(FILE_LIST) > $(FENCE_RATE_BAD)/files.f
+	test $$(grep -c '^$(FENCE_RATE_BAD)/rtl/' $(FENCE_RATE_BAD)/files.f) -eq 2
+	verilator --binary --timing -Wno-fatal -j 4 $(BENCH_OPT) --top-module nosing_cmb_tb +define+CMB_DUT=$(DESIGN_TOP) -f $(FENCE_RATE_BAD)/files.f \
+	    $(BENCH_MODEL) $(BENCH_TB) tb/macros/*.v $(BENCH_CELLS) --Mdir $(FENCE_RATE_BAD)/obj -o ../sim > $(FENCE_RATE_BAD)/build.log 2>&1 \
+	    || { tail -20 $(FENCE_RATE_BAD)/build.log; exit 1; }
+	timeout 900 $(FENCE_RATE_BAD)/sim +test=fence_rate +period_ns=0.798 > $(FENCE_RATE_BAD)/fence_rate.log 2>&1; \
+	    test "$$(grep -v '^- ' $(FENCE_RATE_BAD)/fence_rate.log | tail -n 1)" != "BENCH PASS"
+	grep -m 1 'ERROR fence_rate_d[0-9]*_k[0-9]* is [0-9.]*%, below 99.9%' $(FENCE_RATE_BAD)/fence_rate.log
+	@echo "PASS the fence_rate run misses its floor with release 1.10's close change taken out"
+
 # LINK SIDE UNIT BENCH
 # The link side runs alone with the FIFO macro model, where the bench can force its internal
 # registers. The bad cases build it from release 1.8's link side, in which every region took the
