@@ -551,14 +551,14 @@ signoff-one: route views
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the
 # sources and those of each design's layout run side by side. The batching run with the close fix
-# taken out and the link side's unit bench with its bad case end the derivative's stream, which
-# finishes first: at the end of the sources' stream the batching run took CI from about 22 to 28
-# minutes.
+# taken out, the link side's unit bench with its bad case and the fence_rate run with release
+# 1.10's close change taken out end the derivative's stream, which finishes first: at the end of
+# the sources' stream the batching run took CI from about 22 to 28 minutes.
 SOURCE_STEPS := function wide-function rtl-equivalence rtl-equivalence-bad formal formal-bad decap-cells \
                 decap-cells-bad bench-800 view-names wide-view-names view-names-bad
 LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
                 congestion-map-bad
-WIDE_STEPS := $(addprefix wide-,$(LAYOUT_STEPS)) bench-r71-bad bench-link-side bench-link-side-bad
+WIDE_STEPS := $(addprefix wide-,$(LAYOUT_STEPS)) bench-r71-bad bench-link-side bench-link-side-bad bench-fence-rate-bad
 CHECK_LOG := $(BUILD)/check
 
 .PHONY: check check-steps
