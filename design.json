@@ -73,7 +73,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +period_ns=0.798",
-      "+test=fence_rate +period_ns=0.798",
       "+test=credit +period_ns=0.798",
       "+test=latency +period_ns=0.798",
       "+test=batching +period_ns=0.798",

@@ -1390,6 +1390,7 @@ module nosing_cmb_tb;
     fenced_rate("light_d2", 2, 0, 0, 6000.0, 0.0);
     fenced_rate("light_d1_idle", 1, 0, 50, 6000.0, 0.0);
     fenced_rate("light_d2_idle", 2, 0, 50, 6000.0, 0.0);
+    fence_phase();
     settle();
   endtask
 
@@ -1956,7 +1957,9 @@ module nosing_cmb_tb;
       fail($sformatf("%s: %0d batches left without 16 payload beats, so a dry-link close came without a fence", name, short_batches));
   endtask
 
-  task automatic test_fence_rate();
+  // The sign-off list holds twelve runs at most, so the workload run ends
+  // with this phase. test=fence_rate runs it alone.
+  task automatic fence_phase();
     // fenced traffic, two buffers for every busy destination
     if (model.buffers >= 64) begin
       fenced_rate("fence_rate_d16_k128", 16, 128, 0, 12000.0, 99.9);
@@ -1982,6 +1985,10 @@ module nosing_cmb_tb;
     // parts of the dry-link rule
     fenced_close("fence_light_d2_k8", 2, 8, 6000.0);
     unfenced_wait("unfenced_wait", 8);
+  endtask
+
+  task automatic test_fence_rate();
+    fence_phase();
     settle();
   endtask
 
