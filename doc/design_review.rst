@@ -30,7 +30,9 @@ routed ECO and the derivative's own cell), made on the first trial layouts of
 both designs (trial r19a) before the release's layouts were chosen. R83 to R86
 are faults of release 1.8 seen in RTL simulation of both designs at 64 and 32
 buffers, at the ports and in the link side alone, and release 1.9 fixes them.
-R87 is a stop of the clock-tree stage in release 1.9's first layout trial. The targets that rows R37
+R87 is a stop of the clock-tree stage in release 1.9's first layout trial.
+R88 is a fault of release 1.9 seen in RTL simulation of both designs at 64
+and 32 buffers, and release 1.10 fixes it. The targets that rows R37
 to R58 name for release 1.2 and 1.4 stand
 at those releases' commits. Each fault is
 fixed in the specification and covered by the test or run named in the last
@@ -876,3 +878,18 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
      - A lane without a group of its own takes the ``lnk_clk`` spare flops of
        the nearest group that no other lane took.
      - The clock-tree stage's log in run r21 (lane 1 in both designs)
+   * - R88
+     - With a fence every 8 to 32 messages over 1 to 8 busy destinations the
+       link carried a beat in as few as 98.78% of its cycles at ``FILL`` 16,
+       against the 99.9% promised: once the fenced epoch had drained, the next
+       one held a buffer for each busy destination, fewer than the 6 that the
+       dry-link close needed after a stall.
+     - major
+     - Within 1,024 core cycles of a new epoch the close also holds while the
+       decode stage has held a beat in each of the last 127 core cycles, so
+       light load, and few destinations without a fence, keep their batches.
+     - ``test=workload``, fence phase (cases over 1 to 32 destinations at 64
+       and 32 buffers, 99.9% floor; fences at light load with the close
+       predicted; two destinations after a wait without a fence),
+       ``make bench-fence-rate-bad``, runs r22p and r22. Open: one
+       destination with a fence every 8 messages, 99.800% at 32 buffers

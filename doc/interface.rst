@@ -107,8 +107,10 @@ A batch is one buffer's content: the header beats, then the payload beats.
   next message for its destination does not fit, on age ``TIMEOUT`` core
   cycles after it opened, at a fence, and when the link is about to run dry
   while the ingress is stalled for want of a buffer, or was stalled in the
-  last 1,024 core cycles and at least 6 buffers are held. In the last case the
-  oldest filling buffer is closed, leaving out one that opens in the same
+  last 1,024 core cycles and either at least 6 buffers are held or, within
+  1,024 core cycles of a fence, the sender has kept the decode stage busy for
+  the last 127 core cycles (a beat offered in every cycle). In the last case
+  the oldest filling buffer is closed, leaving out one that opens in the same
   cycle. Releases 1.6 and 1.7 can take that buffer instead, a known fault
   listed in the release notes. A batch always holds whole messages.
 - The age counts from the cycle in which the buffer's first message is taken
@@ -130,7 +132,14 @@ testbench checks both against that prediction.
 
 The full link rate is promised for ``FILL`` of 16 beats or more while every busy
 destination can hold two buffers, which at 64 buffers means all 32 destinations
-and at 32 buffers 16 of them at a time. Below ``FILL`` = 16 the header beats
+and at 32 buffers 16 of them at a time. One case falls short of it: with a single
+busy destination and a fence every 8 messages the link carried a beat in 99.84
+to 100% of its cycles, under 99.9% in 2 of 18 seeds at either buffer count
+(run r22p), and the testbench's case gives 99.942% at 64 buffers and 99.800% at
+32. The cause was not traced. With two to eight busy destinations and a fence
+every 8 to 32 messages (six seeds a case, run r22p), and in the testbench's
+cases over 2 to 32 destinations (run r22), the link carried a beat in every
+cycle. Below ``FILL`` = 16 the header beats
 take a larger share and the ingress may not keep up. At 32 buffers with more
 than 16 busy destinations, a message that needs a second buffer may wait for a
 drained batch, and at least 31.3% of the link cycles with credit carry a beat
