@@ -362,6 +362,18 @@ bench: $(BENCH_DIR)/b64/sim
 bench32: $(BENCH_DIR)/b32/sim
 	$(call run_bench,b32)
 
+# The fence phase alone, at 64 and at 32 buffers. Inside the workload run it draws other stimulus.
+# Alone at 32 buffers its one-destination case reads 99.800% and misses the floor of 99.9%, a
+# listed miss (interface, Batches), so this target is not in CI.
+.PHONY: bench-fence-rate
+bench-fence-rate: $(BENCH_DIR)/b64/sim $(BENCH_DIR)/b32/sim
+	@status=0; for buffers in b64 b32; do \
+	    timeout 900 $(BENCH_DIR)/$$buffers/sim +test=fence_rate +period_ns=0.798 > $(BENCH_DIR)/$$buffers/fence_rate.log 2>&1; \
+	    grep -h '^FIGURE fence_rate_d[0-9]*_k[0-9]* ' $(BENCH_DIR)/$$buffers/fence_rate.log | sed "s/^/$$buffers /"; \
+	    if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$buffers/fence_rate.log | tail -n 1)" = "BENCH PASS" ]; \
+	    then echo "pass $$buffers fence_rate"; else echo "FAIL $$buffers fence_rate"; status=1; fi; \
+	done; exit $$status
+
 # At exactly 0.800 ns five core cycles equal four link cycles, so the latency run meets five
 # clock phases only and must fail on its phase sweep (specification, Speed grade).
 .PHONY: bench-800
