@@ -893,3 +893,4 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
        predicted; two destinations after a wait without a fence),
        ``make bench-fence-rate-bad``, runs r22p and r22. Open: one
        destination with a fence every 8 messages, 99.800% at 32 buffers
+       (``make bench-fence-rate``)

@@ -8,7 +8,7 @@ give what the chip needs to place, connect, time and power it. The ports and
 their behaviour are in the interface document, and the design behind them in
 the specification.
 
-Figures come from run r21, the release run of release 1.9 named in the
+Figures come from run r22, the release run of release 1.10 named in the
 release notes, unless a paragraph names another run. Release 1.5 is the
 1.25 GHz speed grade. Its outline, pins, port budgets, supplies and the link,
 lane and credit clocks are release 1.4's, so it drops into the same slot.
@@ -23,7 +23,10 @@ opened in the same cycle (interface, Batches). Release 1.9 keeps the pins,
 budgets and outline and changes four behaviours at the ports: the first header
 beat of a batch carries bit 2 (PHY receiver below), a ``TIMEOUT`` write applies
 to open buffers, the link side takes a link reset on one edge in every region,
-and the dry-link close after a stall needs 6 held buffers, not 16.
+and the dry-link close after a stall needs 6 held buffers, not 16. Release
+1.10 keeps all of that and changes only which batches a dry link closes after a
+fence (interface, Batches), so that fences over few busy destinations keep the
+link rate.
 
 Outline and pins
 ----------------
@@ -73,12 +76,12 @@ does.
 ``core_clk`` is timed at 0.798 ns, 2 ps under 0.800 ns (specification, Speed
 grade of 1.25 GHz), with 26.8 ps of setup uncertainty. A PLL at exactly
 0.800 ns is covered, since its period is longer. The block's models are written at 0.798 ns.
-``core_clk`` reaches its registers and macro clock pins 279 to 315 ps after the
-pin at SS, and ``lnk_clk`` 121 to 155 ps after its pin. Each
+``core_clk`` reaches its registers and macro clock pins 296 to 333 ps after the
+pin at SS, and ``lnk_clk`` 127 to 168 ps after its pin. Each
 forwarded clock is ``lnk_clk`` inverted at the leaf that clocks its lane's
 launch flops, so its rising edge falls in the middle of the bit at the pins.
 Two delay cells after each lane's clock inverter stand for the launch flops'
-clock-to-output. The lane clocks leave within 10.3 ps of each other at SS, well
+clock-to-output. The lane clocks leave within 12.0 ps of each other at SS, well
 inside the 150 ps that the PHY allows, and the PHY deskews the rest. The per-lane table in the
 documents gives each bit's offset from its clock at SS and FF.
 
@@ -155,12 +158,12 @@ The block has one supply, ``VDD`` and ``VSS``, and is timed at SS (0.63 V,
 100 C) and FF. Its grid has
 rails on M1 and M2 and straps on M5, M6 and M7. The M7 straps, 0.544 um wide on
 a 10.8 um pitch, are the supply pins, and the chip's grid joins them from M8.
-Static drop inside the block in the workload was 1.63% on ``VDD`` and 1.32% on
-``VSS``, of the 3% that each rail may lose, so about 1.3% is
-left for the chip's grid above M7. Power in the workload was 141.9 mW at
+Static drop inside the block in the workload was 1.57% on ``VDD`` and 1.28% on
+``VSS``, of the 3% that each rail may lose, so about 1.4% is
+left for the chip's grid above M7. Power in the workload was 139.3 mW at
 1.25 GHz (141.5 mW at 1.12 GHz in release 1.4, with a shorter workload run), of
-which the spare flops and clock gates, which are clocked at every edge, take
-about 0.27 mW. The 886 um2 of decap cells beside the clock tree, the lane launch
+which the spare cells, whose flops and clock gates are clocked at every edge,
+take about 0.26 mW. The 885 um2 of decap cells beside the clock tree, the lane launch
 flops, the macro pin drivers and the arbiter give about 13 pF between the
 rails, and leak about 0.04 uW by the kit's transistor models. The power rests
 on the macros' estimated power (1.0 mW for a payload macro, 0.6 mW for
@@ -253,10 +256,10 @@ Item                                Release 1.5                Derivative
 SRAM macros inside                  48                         32
 Payload macros                      32 ``fakeram_256x64``      16 ``fakeram_256x128``
 Estimated power a payload macro     1.0 mW                     2.0 mW
-Power in the workload               141.9 mW                   129.9 mW
-Static drop, VDD and VSS            1.63%, 1.32%               1.63%, 1.32%
-``core_clk`` insertion at SS        269.7 to 307.1 ps          280.3 to 312.3 ps
-Decap                               886 um2                    899 um2
+Power in the workload               139.3 mW                   128.0 mW
+Static drop, VDD and VSS            1.57%, 1.28%               1.57%, 1.28%
+``core_clk`` insertion at SS        295.7 to 333.2 ps          284.7 to 314.2 ps
+Decap                               885 um2                    900 um2
 =================================== ========================== ==========================
 
 The outline, pins, port budgets, clocks, latency, resets, supplies and the

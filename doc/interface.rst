@@ -135,8 +135,9 @@ destination can hold two buffers, which at 64 buffers means all 32 destinations
 and at 32 buffers 16 of them at a time. One case falls short of it: with a single
 busy destination and a fence every 8 messages the link carried a beat in 99.84
 to 100% of its cycles, under 99.9% in 2 of 18 seeds at either buffer count
-(run r22p), and the testbench's case gives 99.942% at 64 buffers and 99.800% at
-32. The cause was not traced. With two to eight busy destinations and a fence
+(run r22p). The testbench's fence phase run alone (``make bench-fence-rate``)
+gives 99.942% at 64 buffers and 99.800% at 32, and 100.000% at both inside
+the workload run, whose stimulus differs. The cause was not traced. With two to eight busy destinations and a fence
 every 8 to 32 messages (six seeds a case, run r22p), and in the testbench's
 cases over 2 to 32 destinations (run r22), the link carried a beat in every
 cycle. Below ``FILL`` = 16 the header beats

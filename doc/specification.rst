@@ -966,9 +966,14 @@ layout against the 20 um.
 legalized places, before repair. The configuration unit is covered first, by
 groups of its own that hold the logic twice. Then the westmost register left
 out of every group's cover takes the next group, at the free place within
-reach that covers the most registers left out. A free place lies off the
-macros and 1 um inside the core's edges (8 um on the east edge), so that
-legalization keeps a group's cells within 3 um of its centre. Diamonds of 18 um (648 um2)
+reach that covers the most registers left out. A group whose registers all
+lie within the cover distance of other groups is then dropped, the last
+planned first, leaving out the configuration unit's groups and those planned
+at twice the reach. A free place lies off the macros and 1 um inside the
+core's edges (8 um on the east edge), so that legalization keeps a group's
+cells within 3 um of its centre. A cell that legalization still leaves more
+than 2.5 um from its group's centre moves to the nearest free sites within
+2.5 um, where it displaces no other cell. Diamonds of 18 um (648 um2)
 over the 32,300 um2 that the macros leave would need about 50 groups if the
 registers filled the rows evenly; they lie in bands and channels between the
 macros, so the cover takes about 80, some 20 um apart. A group is named after
