@@ -563,14 +563,16 @@ signoff-one: route views
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them. The checks of the
 # sources and those of each design's layout run side by side. The batching run with the close fix
-# taken out, the link side's unit bench with its bad case and the fence_rate run with release
-# 1.10's close change taken out end the derivative's stream, which finishes first: at the end of
-# the sources' stream the batching run took CI from about 22 to 28 minutes.
+# taken out and the link side's unit bench with its bad case end the derivative's stream, and the
+# fence_rate run with release 1.10's close change taken out ends release 1.5's: at the end of the
+# sources' stream the batching run took CI from about 22 to 28 minutes, and at the end of the
+# derivative's the fence_rate run took it from about 25 to 28.
 SOURCE_STEPS := function wide-function rtl-equivalence rtl-equivalence-bad formal formal-bad decap-cells \
                 decap-cells-bad bench-800 view-names wide-view-names view-names-bad
 LAYOUT_STEPS := place early check-floorplan check-floorplan-bad ci-flow ci-flow-bad equivalence checks checks-bad \
                 congestion-map-bad
-WIDE_STEPS := $(addprefix wide-,$(LAYOUT_STEPS)) bench-r71-bad bench-link-side bench-link-side-bad bench-fence-rate-bad
+BASE_STEPS := $(LAYOUT_STEPS) bench-fence-rate-bad
+WIDE_STEPS := $(addprefix wide-,$(LAYOUT_STEPS)) bench-r71-bad bench-link-side bench-link-side-bad
 CHECK_LOG := $(BUILD)/check
 
 .PHONY: check check-steps
@@ -578,7 +580,7 @@ check:
 	@mkdir -p $(CHECK_LOG)
 	@$(MAKE) --no-print-directory check-steps STEPS="$(SOURCE_STEPS)" > $(CHECK_LOG)/sources.txt 2>&1 & sources=$$!; \
 	    $(MAKE) --no-print-directory check-steps STEPS="$(WIDE_STEPS)" > $(CHECK_LOG)/wide.txt 2>&1 & wide=$$!; \
-	    $(MAKE) --no-print-directory check-steps STEPS="$(LAYOUT_STEPS)" > $(CHECK_LOG)/layouts.txt 2>&1; layouts=$$?; \
+	    $(MAKE) --no-print-directory check-steps STEPS="$(BASE_STEPS)" > $(CHECK_LOG)/layouts.txt 2>&1; layouts=$$?; \
 	    wait $$sources; sources=$$?; wait $$wide; wide=$$?; \
 	    cat $(CHECK_LOG)/sources.txt $(CHECK_LOG)/layouts.txt $(CHECK_LOG)/wide.txt; \
 	    test $$sources -eq 0 -a $$layouts -eq 0 -a $$wide -eq 0
