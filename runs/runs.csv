@@ -78,3 +78,7 @@ r21a,r21_release.rst,RTL copies with LOADED_HELD from the command line,64,simula
 r21b,r21_release.rst,commit 4db2b94 with the clock-tree fix,64,GDS,,,55.1,55.1,0,12.0,0,0,,61,trial; flow final report; derivative +40.8 ps +12.0 ps; first trial stopped in the clock-tree stage (no spare group of lane 1); spares 82 and 82 groups at a cover of 18 um
 r21c,r21_release.rst,commit a3fb924 (threshold 6; spare cover 18.5 um),64,GDS,53314,,40.8,40.8,0,12.1,0,0,,61,release 1.5 signed off (29) but make spare-reach failed: a cell of spare_arbiter_5 3.0 um from its group's centre on the core's south edge; stopped before the derivative's sign-off
 r21,r21_release.rst,commit 17832c2,64,GDS,53314,62851,36.2,36.2,0,10.4,0,0,,61,release 1.5 figures from sign-off; SIGNOFF PASS for release 1.5 (29) and the derivative (29); derivative +47.2 ps setup +8.8 ps hold 129.89 mW; release 1.5 141.94 mW; spares 1260 (2.005%, unmet) and 1177 (1.86%); mutants 29 of 30 (23) control 20 of 20 and 30 of 30 control 19 of 20 (104); release 1.9
+r22p,r22_release.rst,RTL copies with the loaded condition from a define,64,simulation,,,,,,,,,,,testbench study of the dry-link rule after a fence: release 1.9's rule as low as 98.925% (one destination a fence every 8 messages) and 99.758% (two); busy run and fence window together give 100.000% in every case with two to eight destinations and keep batching without fences and at light load; one destination with a fence every 8 messages 99.842 to 100% over 18 seeds
+r22a,r22_release.rst,commit 1e08ce0,64,GDS,53602,,31.2,31.2,0,12.0,0,0,,61,flow final report; derivative +33.4 ps +12.0 ps; make spare-reach failed on release 1.5 (spare_arbiter_8 3.3 um from its centre); spares 72 and 84 groups
+r22b,r22_release.rst,commit 2794503 (spare packing),64,GDS,53602,,30.2,30.2,0,12.0,0,0,,61,flow final report; derivative +37.1 ps +12.1 ps; every own check passed; derivative's spares 84 groups 1290 cells (2.03%)
+r22,r22_release.rst,commit ae4c9ec,64,GDS,53602,63051,33.6,33.6,0,8.8,0,0,,61,release 1.5 figures from sign-off; SIGNOFF PASS for release 1.5 (29) and the derivative (29); derivative +48.4 ps setup +9.6 ps hold 127.95 mW; release 1.5 139.30 mW; spares 1105 (1.75%) and 1246 (1.96%); mutants 29 of 30 (23) control 20 of 20 and 30 of 30 control 19 of 20 (104); fence phase 100.000% in the workload run; make bench-fence-rate 99.800% at 32 buffers (unmet); release 1.10
