@@ -1,6 +1,79 @@
 Nosing-CMB release notes
 ========================
 
+Release 1.10
+------------
+
+Release 1.10 mends one fault of release 1.9 in the arbiter of both designs and
+lays both out again. Outline, pin order and sides, clocks, modes, port budgets
+and the behaviour at the pins are release 1.9's, except for the batches that a
+dry link closes after a fence:
+
+- After a fence or map write has started an epoch, the dry-link close also
+  holds for 1,024 core cycles while the decode stage has held a beat in each
+  of the last 127 core cycles, besides while 6 buffers are held. With a fence
+  every 8 to 32 messages over one to eight busy destinations the link carried a
+  beat in as few as 98.78% of its cycles, against the 99.9% promised at
+  ``FILL`` 16 and up: once a fenced epoch had drained, the next one held one
+  buffer for each busy destination, fewer than the 6 that the close needed
+  (R88). Batches without a fence, and at light load with fences, close as in
+  release 1.9.
+- One case stays short of the promise: one busy destination with a fence
+  every 8 messages, 99.84 to 100% of link cycles over 18 seeds (2 under
+  99.9%), and 99.800% in the testbench's case at 32 buffers when the fence
+  phase runs alone (``make bench-fence-rate``).
+
+The testbench's workload run ends with a fence phase that holds the new cases,
+a light load with fences under the close model and a wait for a buffer
+without a fence, and ``make bench-fence-rate-bad`` (in CI) shows the phase
+failing with the change taken out. The flow drops spare groups that other
+groups cover and moves a spare cell that legalization leaves more than 2.5 um
+from its group's centre back within that distance.
+
+The release commit is ``ae4c9ec``, signed off in run r22 (record
+``runs/r22_release.rst``): ``make signoff SIGNOFF_FLAGS=--record`` ended with
+SIGNOFF PASS for both configurations, 29 checks passed each, and every own
+check passed on both layouts::
+
+   SIGNOFF PASS nosing_cmb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS nosing_cmb_wide: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The release run of release 1.5's configuration then ended with::
+
+   SIGNOFF PASS nosing_cmb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and the derivative's release run, on the checkout at ``20a607f`` (which
+changes only the order of CI's steps and documents), with::
+
+   SIGNOFF PASS nosing_cmb_wide: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Two targets are unmet: the one-destination case above, and the derivative's
+control draw of mutants, which leaves mutant 104 surviving as in release 1.9,
+with no test or proof. Nothing stands in ``signoff/pending``.
+
+Figures
+~~~~~~~
+
+=================================  ======================  ======================
+Figure (run r22, sign-off)         Release 1.5             Derivative
+=================================  ======================  ======================
+Setup, ``func``, SS and FF         +33.6 ps, +58.4 ps      +48.4 ps, +59.5 ps
+Hold at FF (flow's final report)   +8.8 ps (+12.0 ps)      +9.6 ps (+12.0 ps)
+Hold buffers (budget)              1,856 (2,796)           2,015 (2,677)
+Static drop, VDD                   1.57%                   1.57%
+Power in the workload              139.30 mW               127.95 mW
+Spare cells                        1,105 in 72 groups      1,246 in 81 groups
+Close to header, link rate         9.58 ns, 100.000%       9.58 ns, 100.000%
+Link rate with fences (workload)   100.000%                100.000%
+Mutants, control                   29 of 30, 20 of 20      30 of 30, 19 of 20
+=================================  ======================  ======================
+
+Against release 1.9 (run r21), setup at SS moved by -2.6 ps in release 1.5's
+configuration and +1.2 ps in the derivative. Power is taken over the whole
+workload run, which now ends with the fence phase, so its 2.6 and 1.9 mW less
+than run r21 are not a like-for-like comparison.
+
+
 Release 1.9
 -----------
 

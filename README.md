@@ -13,21 +13,25 @@ slot:
 | release 1.5 | `signoff/nosing_cmb.toml` | `nosing_cmb` | 32 `fakeram_256x64` | 48 | `build/` |
 | the wide-payload derivative (release 1.6) | `signoff/nosing_cmb_wide.toml` | `nosing_cmb_wide` | 16 `fakeram_256x128` | 32 | `build/wide/` |
 
-![Routed derivative, run r21](runs/r21_release/wide_final_small.png)
+![Routed derivative, run r22](runs/r22_release/wide_final_small.png)
 
-Release 1.9 mends four faults of release 1.8 at the ports of both designs and
-lays both out again. The first header beat of every batch now carries the
-last bit, so a PHY receiver finds where a batch starts after any reset (R84).
-A `TIMEOUT` write applies to the buffers already open (R83). The link side
-takes a link reset through one register, so its lanes, pacing, FIFO read side
-and credit crossing change on the same edge (R85). The dry-link close after a
-stall needs 6 held buffers instead of 16, which keeps the full link rate with
-fences (R86). Each fault has a test that fails on release 1.8's RTL. The run
-record is [runs/r21_release.rst](runs/r21_release.rst) (the threshold study
-r21a, the trials r21b and the release run r21), the release notes are in
-[doc/release_notes.rst](doc/release_notes.rst), the integration notes in
-[doc/integration.rst](doc/integration.rst) and the review in
-[doc/design_review.rst](doc/design_review.rst) (R83 to R87).
+Release 1.10 mends one fault of release 1.9 in both designs and lays both out
+again. After a fence the dry-link close also holds while the sender keeps the
+decode stage busy, so fences over few busy destinations no longer leave the
+link idle between batches (R88). One case stays short of the full rate (below).
+The flow's spare plan drops groups that other groups cover, and the placement
+stage moves a spare cell that legalization pushed too far back towards its
+group. The run record is [runs/r22_release.rst](runs/r22_release.rst) (the
+study r22p, the first layouts r22a and r22b and the release run r22), the
+release notes are in [doc/release_notes.rst](doc/release_notes.rst), the
+integration notes in [doc/integration.rst](doc/integration.rst) and the review
+in [doc/design_review.rst](doc/design_review.rst) (R88).
+
+Release 1.9 mended four faults of release 1.8 at the ports: the first header
+beat of every batch carries the last bit (R84), a `TIMEOUT` write applies to
+the buffers already open (R83), the link side takes a link reset through one
+register (R85), and the dry-link close after a stall needs 6 held buffers
+instead of 16 (R86).
 
 Release 1.8 fixed the dry-link close fault R71 and gave the derivative its own
 top module and cell, `nosing_cmb_wide`, which holds the batcher as `u_core`,
@@ -36,76 +40,82 @@ Its function, outline, pin order and sides, clocks at the 1.25 GHz grade,
 shift mode and port budgets are release 1.5's, and each bank end's bank sits
 in one 256 x 128 macro instead of two 256 x 64 macros. The define
 `CMB_WIDE_PAYLOAD` selects it (`rtl/files_wide.f`, `design_wide.json`); with
-the define off, and the fixes of releases 1.9 and 1.8 taken out through
+the define off, and the fixes of releases 1.10, 1.9 and 1.8 taken out through
 patches, the RTL is proved equal to release 1.5's. The specification's section
 "Wide-payload derivative" gives its trial, plan and what differs, and its
 review is R65 to R70.
 
-Release 1.9 is **signed off**, with two targets unmet (below). On commit
-`17832c2`, `make signoff` ended with SIGNOFF PASS for both configurations
+Release 1.10 is **signed off**, with two targets unmet (below). On commit
+`ae4c9ec`, `make signoff` ended with SIGNOFF PASS for both configurations
 (29 checks passed each) and every own check passing, after both designs were
-laid out again from that commit's flow (run r21). The release run of release 1.5's configuration (`signoff run --release`) then
-ended with SIGNOFF PASS, 30 checks passed. The derivative's release run was not
-made in this release, so that CI's trial could run alone. Earlier
-releases stay buildable from their commits: release 1.8 is commit `aa1a2ce`
-(run r20), release 1.7 `6bc9d61` (run r18), release 1.6 `110a8c7` (run r17),
-release 1.5 `e1b2543` (run r16), release 1.4 `1312150` (run r15, with its
-metal-only ECO on release 1.3's layout), release 1.3 `9a9b0ff` (run r14),
-release 1.2 `c73deb6` (run r13), release 1.1 `b8b7eaf` (run r12) and release
-1.0 `c0be44d` (run r11); none of them was built again in this release. The
-tree's own release 1.5 configuration builds release 1.5's RTL, with the fixes
-of releases 1.8 and 1.9, on the flow that both designs share.
+laid out again from that commit's flow (run r22). The release run of release
+1.5's configuration (`signoff run --release`) then ended with SIGNOFF PASS, 30
+checks passed, and the derivative's ended with SIGNOFF PASS, 30 checks passed
+(on the checkout at `20a607f`, which changes only the order of CI's steps and
+documents). Earlier
+releases stay buildable from their commits: release 1.9 is commit `17832c2`
+(run r21), release 1.8 `aa1a2ce` (run r20), release 1.7 `6bc9d61` (run r18),
+release 1.6 `110a8c7` (run r17), release 1.5 `e1b2543` (run r16), release 1.4
+`1312150` (run r15, with its metal-only ECO on release 1.3's layout), release
+1.3 `9a9b0ff` (run r14), release 1.2 `c73deb6` (run r13), release 1.1
+`b8b7eaf` (run r12) and release 1.0 `c0be44d` (run r11); none of them was built
+again in this release. The tree's own release 1.5 configuration builds release
+1.5's RTL, with the fixes of releases 1.8 to 1.10, on the flow that both
+designs share.
 
-Unmet in release 1.9: release 1.5's configuration holds 1,260 spare cells,
-2.005% of its 62,851 cells, three cells over the plan's 2%; and in the
-derivative's control draw of mutants one mutant of the new age logic survives
+Unmet in release 1.10: with one busy destination and a fence every 8
+messages the link carries a beat in 99.84 to 100% of its cycles (under the
+99.9% target in 2 of 18 seeds, run r22p), and the fence phase run alone
+(`make bench-fence-rate`) reads 99.800% at 32 buffers in both designs; and in
+the derivative's control draw of mutants one mutant of the age logic survives
 (number 104, destination 4's age-on clear with `age_any` inverted), for which
 no test was written.
 
 ## Targets and results
 
-Figures come from run r21 on commit `17832c2`, which laid out and signed off
-both designs with release 1.9's RTL, flow and testbench (runs/r21_release.rst).
-Later commits change documents, the run record, the lane documents that the
-run wrote, and the bench build's compiler setting for CI.
+Figures come from run r22 on commit `ae4c9ec`, which laid out and signed off
+both designs with release 1.10's RTL, flow and testbench (runs/r22_release.rst).
+Later commits change documents, the run record and the lane documents that the
+run wrote.
 
-| Target | Limit | Derivative (r21) | Release 1.5 (r21) | Source |
+| Target | Limit | Derivative (r22) | Release 1.5 (r22) | Source |
 |---|---|---|---|---|
 | `core_clk` period | at most 0.798 ns | 0.798 ns | 0.798 ns | sign-off goal |
-| Setup, `func` | met at SS and FF with OCV | +47.2 ps SS, +59.9 ps FF | +36.2 ps SS, +60.6 ps FF | sign-off |
-| Setup, `shift` | met at SS and FF | +301.7 ps SS, +430.3 ps FF | +278.6 ps SS, +432.5 ps FF | sign-off |
-| Hold, both modes | met at SS and FF; about +8 ps at FF expected at sign-off, no endpoint under 12 ps in the flow's final report | +8.8 ps FF, +23.3 ps SS (flow +12.0 ps) | +10.4 ps FF, +28.1 ps SS (flow +12.1 ps) | sign-off, routed ECO |
-| `scan_en` in the shift mode | timed, setup and hold at SS and FF | setup +4.63 ns SS, hold +244.1 ps FF at its ends | setup +4.79 ns SS, hold +272.3 ps FF | sign-off's shift mode, `make scan-enable-window` |
-| `scan_en` window at the pins | 0.40 to 3.0 ns after the shift edge | met, earliest change 0.16 ns (FF) | met, earliest change 0.13 ns (FF) | `make scan-enable-window` |
-| Lane bits, PHY window | 400 ps either side of the clock | met, worst setup 54.4 ps and hold 53.4 ps at SS | met, worst setup 55.6 ps and hold 49.1 ps at SS | `make lane-table` |
-| Lane bits, relation to their clock | 40 ps either way | -6.0 to +5.8 ps SS, -8.6 to +3.5 ps FF | -4.8 to +8.0 ps SS, -7.7 to +5.9 ps FF | `make lane-table` |
-| Lane clocks | within 150 ps | 9.1 ps | 10.5 ps | `make clock-report` |
-| `core_clk` skew, insertion | 45 ps, 380 ps | 32.0 ps, 312.3 ps (sign-off's skew 34.0 ps) | 37.5 ps, 307.1 ps (sign-off's skew 37.0 ps) | `make clock-report` |
-| `core_clk` trunk, tree below it | 135 ps, 230 ps | 123.3 ps, 189.0 ps | 122.1 ps, 185.1 ps | `make clock-report` |
-| `lnk_clk` skew, insertion | 60 ps, 380 ps | 35.1 ps, 148.1 ps | 37.0 ps, 155.1 ps | `make clock-report` |
-| Port registers from the mean | 35 ps | 8.1 ps | 9.3 ps | `make clock-report` |
-| Hold buffers | the design's budget, in all and on SRAM inputs | 2,118, 586 (budget 2,677 and 997) | 1,578, 459 (budget 2,796 and 2,169) | `make hold-classes` |
-| SLVT share | at most 25% of cells | 8.9% | 9.9% | `make cell-mix` |
-| Static drop | 3% a rail | VDD 1.63%, VSS 1.32% (estimate: macro power) | VDD 1.63%, VSS 1.32% | sign-off |
+| Setup, `func` | met at SS and FF with OCV | +48.4 ps SS, +59.5 ps FF | +33.6 ps SS, +58.4 ps FF | sign-off |
+| Setup, `shift` | met at SS and FF | +353.0 ps SS, +431.2 ps FF | +284.1 ps SS, +428.2 ps FF | sign-off |
+| Hold, both modes | met at SS and FF; about +8 ps at FF expected at sign-off, no endpoint under 12 ps in the flow's final report | +9.6 ps FF, +27.6 ps SS (flow +12.0 ps) | +8.8 ps FF, +27.4 ps SS (flow +12.0 ps) | sign-off, routed ECO |
+| `scan_en` in the shift mode | timed, setup and hold at SS and FF | setup +4.69 ns SS, hold +261.3 ps FF at its ends | setup +4.95 ns SS, hold +231.3 ps FF | sign-off's shift mode, `make scan-enable-window` |
+| `scan_en` window at the pins | 0.40 to 3.0 ns after the shift edge | met, earliest change 0.14 ns (FF) | met, earliest change 0.17 ns (FF) | `make scan-enable-window` |
+| Lane bits, PHY window | 400 ps either side of the clock | met, worst setup 55.9 ps and hold 49.5 ps at SS | met, worst setup 53.0 ps and hold 51.0 ps at SS | `make lane-table` |
+| Lane bits, relation to their clock | 40 ps either way | -4.5 to +8.7 ps SS, -8.8 to +4.9 ps FF | -7.2 to +5.5 ps SS, -10.0 to +3.8 ps FF | `make lane-table` |
+| Lane clocks | within 150 ps | 5.5 ps | 12.0 ps | `make clock-report` |
+| `core_clk` skew, insertion | 45 ps, 380 ps | 29.5 ps, 314.2 ps (sign-off's skew 30.6 ps) | 37.5 ps, 333.2 ps (sign-off's skew 38.2 ps) | `make clock-report` |
+| `core_clk` trunk, tree below it | 135 ps, 230 ps | 121.6 ps, 192.6 ps | 121.1 ps, 212.1 ps | `make clock-report` |
+| `lnk_clk` skew, insertion | 60 ps, 380 ps | 38.2 ps, 161.5 ps | 40.7 ps, 167.8 ps | `make clock-report` |
+| Port registers from the mean | 35 ps | 5.3 ps | 8.2 ps | `make clock-report` |
+| Hold buffers | the design's budget, in all and on SRAM inputs | 2,015, 525 (budget 2,677 and 997) | 1,856, 370 (budget 2,796 and 2,169) | `make hold-classes` |
+| SLVT share | at most 25% of cells | 11.0% | 10.0% | `make cell-mix` |
+| Static drop | 3% a rail | VDD 1.57%, VSS 1.28% (estimate: macro power) | VDD 1.57%, VSS 1.28% | sign-off |
 | Die area | at most 60,670 um2 | 60,670 um2 | 60,670 um2 | sign-off |
-| Spare cells | 1 to 2% of cells | 1,177 in 78 groups (1.86% of 63,330) | **unmet**: 1,260 in 81 groups (2.005% of 62,851), 3 cells over | `make spare-reach`, `make cell-mix` |
-| Spare reach | every register within 20 um of each type, at most 5% of registers under the 73.7 ps that 20 um needs (derivative) | farthest 19.4 um; 1.91% under 73.7 ps; a change at 18.3 um on a register kept +14.6 ps | farthest 19.4 um; 0.94% under 73.7 ps (reported only) | `make spare-reach`, `make spare-trial` |
-| Decap | by switching power | 899 um2 (its own classes) | 886 um2 (run r13's classes) | flow, `make decap-power` |
-| Power in the workload | derivative at most 136 mW (expected 132.3 mW), release 1.5 at most 158 mW | 129.89 mW (estimate: macro power) | 141.94 mW | sign-off, `make power-breakdown` |
-| Link rate while credits allow | at least 99.9%, also with fences | 100.000%; with a fence every 64 or 128 messages 100.000% | the same | bench `test=workload` |
+| Spare cells | 1 to 2% of cells | 1,246 in 81 groups (1.96% of 63,430) | 1,105 in 72 groups (1.75% of 63,051) | `make spare-reach`, sign-off's placed cells |
+| Spare reach | every register within 20 um of each type, at most 5% of registers under the 73.7 ps that 20 um needs (derivative) | farthest 19.2 um; 1.55% under 73.7 ps; a change at 19.5 um on a register kept +27.0 ps | farthest 19.7 um; 2.01% under 73.7 ps (reported only) | `make spare-reach`, `make spare-trial` |
+| Decap | by switching power | 900 um2 (its own classes) | 885 um2 (run r13's classes) | flow, `make decap-power` |
+| Power in the workload | derivative at most 136 mW (expected 132.3 mW), release 1.5 at most 158 mW | 127.95 mW (estimate: macro power) | 139.30 mW | sign-off, `make power-breakdown` |
+| Link rate while credits allow | at least 99.9%, also with fences | 100.000%; every fence case of the workload run 100.000%; **unmet** alone at 32 buffers: one destination with a fence every 8 messages 99.800% | the same | bench `test=workload`, `make bench-fence-rate` |
 | Close to header | 10.58 ns | 9.58 ns | 9.58 ns | bench `test=latency`, sign-off goal |
-| Bench runs | 12 at 64 and at 32 buffers, under 40 s together | 12 and 12, 25.5 s at 64 buffers | 12 and 12, 33.9 s at 64 buffers | sign-off `bench`, `make bench32` |
+| Bench runs | 12 at 64 and at 32 buffers, under 40 s together | 12 and 12, 30.5 s at 64 buffers | 12 and 12, 32.3 s at 64 buffers | sign-off `bench`, `make bench32` |
 | `TIMEOUT` write over open buffers | the value in force decides the age close | 13 cases, each close edge as predicted | the same | bench `test=config` |
-| Batch start after a reset cut | the next batch whole after every cut | 113 cuts at 64 buffers, 161 at 32, none with a batch lost or merged | the same | bench `test=reset_sweep` |
+| Batch start after a reset cut | the next batch whole after every cut | 110 cuts at 64 buffers, 187 at 32, none with a batch lost or merged | the same | bench `test=reset_sweep` |
 | Link reset in the link side | one edge in every region | sent count equals the beats at the pins with the register an edge late | the same module | `make bench-link-side` |
+| Dry-link close after a fence | on while the decode stage stays busy, off at light load and without a fence | the close model's prediction held with fences at light load; 96 of 96 batches full after a wait without a fence | the same, at 64 and 32 buffers | bench `test=workload` (fence phase), `make bench-fence-rate-bad` |
 | Dry-link close in the cycle of an open | the opened buffer left out | 5 such closes met and checked a seed | the same, at 64 and 32 buffers | bench `test=batching` |
 | Batch order after a dry link | predicted exactly | 6,001 of 6,001 batches | 6,001 of 6,001 at 64 and at 32 buffers | bench `test=batching` |
-| Coverage, lines and branches | 90% | 99.75%, 99.11% | 99.75%, 99.11% | sign-off |
+| Coverage, lines and branches | 90% | 99.76%, 99.14% | 99.76%, 99.14% | sign-off |
 | Mutants | the descriptor-bank mutant the only survivor, control 20 of 20 | **unmet**: 30 of 30, control 19 of 20 (104 survives) | 29 of 30 (23, the descriptor-bank mutant, survives), control 20 of 20 | sign-off |
 | DRC and LVS | clean | passed (DRC on sampled windows) | passed | sign-off |
 | Hand-off views | rebuilt equal to the committed ones, each naming its design's cell | equal (`views/wide`), `nosing_cmb_wide` | equal (`views/`), `nosing_cmb` | sign-off `rebuilt`, `make views` |
-| RTL with the option off | equal to release 1.5's with the fixes of releases 1.9 and 1.8 taken out | - | proved equal to `e1b2543` (4,130 points) | `make rtl-equivalence` |
-| CI | at most 30 minutes | 23 min 9 s for both designs on a clean clone of commit `a691346` with an empty home folder (35 steps; its first 7 minutes beside the end of a sign-off run) | the same run | `make check` |
+| RTL with the option off | equal to release 1.5's with the fixes of releases 1.10, 1.9 and 1.8 taken out | - | proved equal to `e1b2543` (4,130 points) | `make rtl-equivalence` |
+| CI | at most 30 minutes | 21 min 49 s for both designs on a clean clone of commit `20a607f` with an empty home folder, alone on the machine (36 steps); 28 min 19 s on `d80eee1`, whose step order CI no longer has | the same run | `make check` |
 
 The latency limit counts from the edge that registers a close. The bench
 measures from the edge that accepts the closing beat in RTL and still checks
@@ -127,6 +137,15 @@ another cell. `make lane-doc` writes the per-lane table into
 [doc/lane_table_wide.rst](doc/lane_table_wide.rst).
 
 ## What is closed and what is open
+
+Closed in release 1.10: R88, the link rate with fences over two to eight busy
+destinations, with a fence phase in `test=workload` that holds the new cases,
+a light load with fences under the close model and a wait for a buffer
+without a fence, and a CI case (`make bench-fence-rate-bad`) that fails with
+the change taken out; the age-close row of the specification after a
+`TIMEOUT` write; a spare plan within 2% of the cells in both designs, with
+redundant groups dropped and spare cells kept within 2.5 um of their group's
+centre; both designs laid out and signed off again.
 
 Closed in release 1.9: R83 to R86, each with a test that fails on release
 1.8's RTL (a `TIMEOUT` write over an open buffer in `test=config`, a batch cut
@@ -180,12 +199,20 @@ Open and known:
   of 8 (seed 1, copies with release 1.8's drain, `first beat 4 lnk_clk
   edge(s) late after the link credit release`). Seeds 2 to 4 at 8, and 16 and
   6 at seed 1, passed, and the cause was not looked into.
-- Release 1.5's spare plan holds 1,260 cells in 81 groups, 2.005% of its
-  62,851 cells, three cells over the plan's 2% (unmet). The greedy plan's
-  group count moves by several groups with the placement: 90 at a cover of
-  18 um and 80 at 18.5 um on one placement, and 81 once groups kept 1 um off
-  the core's south and west edges (run record r21). A plan with one group
-  fewer needs another layout and sign-off, which this release did not make.
+- One busy destination with a fence every 8 messages keeps the link busy in
+  99.84 to 100% of its cycles, not the 99.9% promised (unmet, run r22p). The
+  fence phase run alone (`make bench-fence-rate`, outside CI) fails on that
+  case at 32 buffers with 99.800%; inside the workload run, whose stimulus
+  differs, it reads 100.000%. The cause was not traced.
+- The fence phase shows release 1.9's fault through its one-destination case
+  alone at its seed; the other cases missed the floor on release 1.9's RTL
+  only at other seeds (run r22p). No test holds the busy run's length of 127
+  cycles, nor the fence window's length and start: with 63 cycles every run
+  passed. A rule without the fence window left 4 of the 96 batches of
+  `unfenced_wait` short, so that case rests on timing.
+- The greedy spare plan's group count moves with the placement (84 groups
+  before the redundant ones were dropped in the derivative, 81 after); the
+  share stands at 1.96% there.
 - The derivative's control draw leaves mutant 104 surviving (unmet): in the
   generate branch of destination 4, `age_any` inverted in the clear of
   `dest_age_on`. While no age close is due the first-one index reads 0, so
@@ -252,9 +279,10 @@ met 0.798 ns at placement (run r16a). Release 1.6 adds the derivative's option
 RTL, and release 1.8 fixes the fault it found (R71) in the arbiter, with a top
 module of the derivative's own around the batcher. Release 1.9 fixes four
 faults at the ports in the assembler (R83), the drain (R84), the link side
-(R85) and the arbiter's threshold (R86); `make rtl-equivalence` takes them out
-through `tests/rtl_release_1.9_out.patch` before it proves the rest equal to
-release 1.5. The outline that 62% utilization gave
+(R85) and the arbiter's threshold (R86), and release 1.10 the arbiter's close
+after a fence (R88); `make rtl-equivalence` takes them out through
+`tests/rtl_release_1.10_out.patch` and `tests/rtl_release_1.9_out.patch` before
+it proves the rest equal to release 1.5. The outline that 62% utilization gave
 at 4:1 at freeze is fixed in the floorplan: a core of 482.544 x 120.960 um
 (58,369 um2) in a die of 484.272 x 125.280 um (60,670 um2). The specification
 gives its derivation.
@@ -284,7 +312,8 @@ derivative's stream then runs the batching test on the RTL with the close fix
 taken out, which must fail (`make bench-r71-bad`), and the link side's unit
 bench with the link reset register forced an edge late (`make
 bench-link-side`) and its bad case on release 1.8's link side, which must fail
-(`make bench-link-side-bad`).
+(`make bench-link-side-bad`), and the fence phase on the RTL with release
+1.10's close change taken out, which must fail (`make bench-fence-rate-bad`).
 
 `make WIDE=1 TARGET` (or `make wide-TARGET`) runs any target on the
 derivative. Other targets: `make signoff` (both designs: the flow to GDS, the
@@ -297,7 +326,8 @@ power-breakdown`, `make decap-power`, `make hold-classes`, `make path-classes`
 route around the payload channels), `make spare-trial` (one change at the edge
 of spare reach), `make spare-picture`, `make rtl-equivalence`, `make
 decap-cells`, `make bench`, `make bench32`, `make bench-800`, `make
-bench-link-side`, `make formal`,
+bench-link-side`, `make bench-fence-rate` (the fence phase alone at 64 and 32
+buffers, outside CI, where it fails on its one listed miss), `make formal`,
 `make model` (outside CI), `make route`, `make checks`.
 
 ## Tools
