@@ -89,7 +89,9 @@ destinations may leave in any order, except across a fence.
 
 A fence is a message with the fence bit, or a write to a ``DEST_MAP`` register.
 Every message accepted before a fence leaves before the fenced message (or, for
-a map write, the next message) and every message after it.
+a map write, the next message) and every message after it. A fence starts a
+new epoch when a message has been taken since the current epoch began, so a
+run of map writes with no message between them starts one epoch.
 
 Batches
 -------
@@ -108,8 +110,8 @@ A batch is one buffer's content: the header beats, then the payload beats.
   cycles after it opened, at a fence, and when the link is about to run dry
   while the ingress is stalled for want of a buffer, or was stalled in the
   last 1,024 core cycles and either at least 6 buffers are held or, within
-  1,024 core cycles of a fence, the sender has kept the decode stage busy for
-  the last 127 core cycles (a beat offered in every cycle). In the last case
+  1,024 core cycles of a fence that starts an epoch, the decode stage has
+  held a beat in each of the last 127 core cycles. In the last case
   the oldest filling buffer is closed, leaving out one that opens in the same
   cycle. Releases 1.6 and 1.7 can take that buffer instead, a known fault
   listed in the release notes. A batch always holds whole messages.
