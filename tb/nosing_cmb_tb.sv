@@ -414,10 +414,18 @@ module nosing_cmb_tb;
     end
   endtask
 
+  // A new profile for the running loop, which keeps its message index
+  bit traffic_change = 0;
+  profile_t traffic_next;
+
   task automatic traffic_loop(profile_t pr);
     int index = 0;
     traffic_busy = 1;
     while (traffic_on) begin
+      if (traffic_change) begin
+        pr = traffic_next;
+        traffic_change = 0;
+      end
       if (traffic_pause || tx_queue.size() >= 8)
         @(posedge core_clk);
       else begin
@@ -1989,6 +1997,71 @@ module nosing_cmb_tb;
 
   task automatic test_fence_rate();
     fence_phase();
+    settle();
+  endtask
+
+  // RATE SCOPE
+
+  // A lead of 1 or 8 beats runs 7 us of messages of that length first, with
+  // the same destinations and fences, and then changes the lengths without a
+  // pause. The fence spacing runs on across the change.
+  task automatic scope_rate(int dests, int len_min, int len_max, int fence_every, int lead, real floor_pct,
+                            bit show_batching = 0);
+    profile_t pr = fenced_profile(dests, fence_every, 0);
+    string lengths = len_min == len_max ? $sformatf("l%0d", len_min) : $sformatf("l%0dto%0d", len_min, len_max);
+    string start = lead == 0 ? "reset" : $sformatf("after%0d", lead);
+    string name = $sformatf("rate_scope_d%0d_%s_k%0d_%s", dests, lengths, fence_every, start);
+    phase($sformatf("%s: %0d destinations, %0d to %0d beats, a fence every %0d messages, from %s", name, dests,
+                    len_min, len_max, fence_every, lead == 0 ? "a core reset" : $sformatf("%0d-beat messages", lead)));
+    fenced_setup();
+    if (lead > 0) begin
+      pr.len_min = lead;
+      pr.len_max = lead;
+      traffic_start(pr);
+      #(7000.0);
+      traffic_next = pr;
+      traffic_next.len_min = len_min;
+      traffic_next.len_max = len_max;
+      traffic_change = 1;
+    end else begin
+      pr.len_min = len_min;
+      pr.len_max = len_max;
+      traffic_start(pr);
+    end
+    batching_start();
+    rate_measure(name, 3000.0, 6000.0, floor_pct);
+    traffic_stop();
+    if (show_batching)
+      batching_figure(name);
+  endtask
+
+  // every start state: a core reset alone, after 1-beat and after 8-beat messages
+  task automatic scope_case(int dests, int len_min, int len_max, int fence_every);
+    scope_rate(dests, len_min, len_max, fence_every, 0, 99.9);
+    scope_rate(dests, len_min, len_max, fence_every, 1, 99.9);
+    scope_rate(dests, len_min, len_max, fence_every, 8, 99.9);
+  endtask
+
+  task automatic test_rate_scope();
+    // full rate, two buffers for every busy destination
+    scope_case(1, 1, 1, 64);
+    scope_case(1, 8, 8, 8);
+    scope_case(1, 1, 8, 64);
+    scope_case(2, 1, 1, 8);
+    scope_case(2, 8, 8, 1);
+    scope_case(3, 1, 8, 8);
+    scope_case(16, 1, 1, 8);
+    scope_case(16, 2, 2, 4);
+    if (model.buffers >= 64) begin
+      scope_case(32, 3, 3, 128);
+      scope_case(24, 4, 4, 64);
+    end
+
+    // lowest figures outside the scope
+    scope_rate(1, 1, 1, 1, 0, 41.7);
+    scope_rate(1, 1, 1, 8, 8, 69.5, 1);
+    scope_rate(2, 1, 1, 1, 0, 64.2);
+    scope_rate(16, 1, 1, 1, 0, 75.0);
     settle();
   endtask
 
@@ -3707,6 +3780,9 @@ module nosing_cmb_tb;
       "reset", "reset_sweep", "stress": phy_window = 64;
       default: phy_window = 1024;
     endcase
+    // The rate scope's 30 start states take about 460 us at 64 buffers.
+    if (test_name == "rate_scope")
+      time_limit = 600000.0;
     bench_ready = 1;
     clocks_ready = 1;
     model.note($sformatf("test %s, seed %0d, core period %0.4f ns, clock offsets %0.3f, %0.3f and %0.3f ns",
@@ -3718,6 +3794,7 @@ module nosing_cmb_tb;
     case (test_name)
       "workload": test_workload();
       "fence_rate": test_fence_rate();
+      "rate_scope": test_rate_scope();
       "credit": test_credit();
       "latency": test_latency();
       "batching": test_batching();
