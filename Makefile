@@ -374,6 +374,18 @@ bench-fence-rate: $(BENCH_DIR)/b64/sim $(BENCH_DIR)/b32/sim
 	    then echo "pass $$buffers fence_rate"; else echo "FAIL $$buffers fence_rate"; status=1; fi; \
 	done; exit $$status
 
+# The rate scope of the link at 64 and 32 buffers (interface, Batches): full rate inside it from
+# every start state, and the specification's lowest figures outside it. Not a sign-off run.
+.PHONY: bench-rate-scope
+bench-rate-scope: $(BENCH_DIR)/b64/sim $(BENCH_DIR)/b32/sim
+	@status=0; for buffers in b64 b32; do \
+	    timeout 900 $(BENCH_DIR)/$$buffers/sim +test=rate_scope +period_ns=0.798 > $(BENCH_DIR)/$$buffers/rate_scope.log 2>&1; \
+	    grep -h '^FIGURE rate_scope_' $(BENCH_DIR)/$$buffers/rate_scope.log | sed "s/^/$$buffers /"; \
+	    grep -h 'ERROR rate_scope_' $(BENCH_DIR)/$$buffers/rate_scope.log | sed "s/^/$$buffers /"; \
+	    if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$buffers/rate_scope.log | tail -n 1)" = "BENCH PASS" ]; \
+	    then echo "pass $$buffers rate_scope"; else echo "FAIL $$buffers rate_scope"; status=1; fi; \
+	done; exit $$status
+
 # At exactly 0.800 ns five core cycles equal four link cycles, so the latency run meets five
 # clock phases only and must fail on its phase sweep (specification, Speed grade).
 .PHONY: bench-800
