@@ -386,6 +386,29 @@ bench-rate-scope: $(BENCH_DIR)/b64/sim $(BENCH_DIR)/b32/sim
 	    then echo "pass $$buffers rate_scope"; else echo "FAIL $$buffers rate_scope"; status=1; fi; \
 	done; exit $$status
 
+# The bad design never sets the arbiter's dry mode, so no batch leaves before FILL or a fence. With
+# 24 or 32 busy destinations every buffer then holds part of a batch, and the link waits for one to
+# fill, so a case inside the rate scope must read below 99.9%. Release 1.9's RTL (release 1.10's
+# close change taken out) holds the full rate in every case of the run at its seed, so it cannot
+# serve here.
+RATE_SCOPE_BAD := $(BENCH_DIR)/rate_scope_dry_out
+.PHONY: bench-rate-scope-bad
+bench-rate-scope-bad: $(RTL_FILES) $(BENCH_TB) $(BENCH_MODEL) tests/rate_scope_bad.patch
+	rm -rf $(RATE_SCOPE_BAD) && mkdir -p $(RATE_SCOPE_BAD)/rtl
+	cp rtl/cmb_arbiter.v $(RATE_SCOPE_BAD)/rtl/
+	patch -s -p1 -d $(RATE_SCOPE_BAD) < tests/rate_scope_bad.patch
+	! grep -q 'dry_mode <= (stall' $(RATE_SCOPE_BAD)/rtl/cmb_arbiter.v
+	sed 's@^rtl/cmb_arbiter.v$$@$(RATE_SCOPE_BAD)/rtl/cmb_arbiter.v@' $(FILE_LIST) > $(RATE_SCOPE_BAD)/files.f
+	grep -q '^$(RATE_SCOPE_BAD)/rtl/cmb_arbiter.v$$' $(RATE_SCOPE_BAD)/files.f
+	verilator --binary --timing -Wno-fatal -j 4 $(BENCH_OPT) --top-module nosing_cmb_tb +define+CMB_DUT=$(DESIGN_TOP) -f $(RATE_SCOPE_BAD)/files.f \
+	    $(BENCH_MODEL) $(BENCH_TB) tb/macros/*.v $(BENCH_CELLS) --Mdir $(RATE_SCOPE_BAD)/obj -o ../sim > $(RATE_SCOPE_BAD)/build.log 2>&1 \
+	    || { tail -20 $(RATE_SCOPE_BAD)/build.log; exit 1; }
+	timeout 900 $(RATE_SCOPE_BAD)/sim +test=rate_scope +period_ns=0.798 > $(RATE_SCOPE_BAD)/rate_scope.log 2>&1; \
+	    test "$$(grep -v '^- ' $(RATE_SCOPE_BAD)/rate_scope.log | tail -n 1)" != "BENCH PASS"
+	grep -h '^FIGURE rate_scope_' $(RATE_SCOPE_BAD)/rate_scope.log
+	grep -m 1 'ERROR rate_scope_d[0-9]*_l[0-9to]*_k[0-9]*_[a-z0-9]* is [0-9.]*%, below 99.9%' $(RATE_SCOPE_BAD)/rate_scope.log
+	@echo "PASS the rate_scope run misses 99.9% inside the scope with the dry-link close taken out"
+
 # At exactly 0.800 ns five core cycles equal four link cycles, so the latency run meets five
 # clock phases only and must fail on its phase sweep (specification, Speed grade).
 .PHONY: bench-800
