@@ -3780,7 +3780,7 @@ module nosing_cmb_tb;
       "reset", "reset_sweep", "stress": phy_window = 64;
       default: phy_window = 1024;
     endcase
-    // The rate scope's 30 start states take about 460 us at 64 buffers.
+    // The rate_scope run takes about 480 us at 64 buffers, past the usual limit.
     if (test_name == "rate_scope")
       time_limit = 600000.0;
     bench_ready = 1;
