@@ -2065,6 +2065,58 @@ module nosing_cmb_tb;
     settle();
   endtask
 
+  // RATE PROBE
+
+  // One fenced case from plusargs for the rate grid, optionally after a lead
+  // of other lengths with the same destinations and fences.
+  task automatic test_rate_probe();
+    int dests = 1;
+    int len_min = 1;
+    int len_max = 8;
+    int fence_every = 8;
+    int lead_min = 0;
+    int lead_max = 0;
+    int fill = 16;
+    int timeout = 0;
+    real lead_ns = 0.0;
+    real warm = 3000.0;
+    real span = 12000.0;
+    profile_t pr;
+    void'($value$plusargs("dests=%d", dests));
+    void'($value$plusargs("lmin=%d", len_min));
+    void'($value$plusargs("lmax=%d", len_max));
+    void'($value$plusargs("k=%d", fence_every));
+    void'($value$plusargs("plmin=%d", lead_min));
+    void'($value$plusargs("plmax=%d", lead_max));
+    void'($value$plusargs("pre_ns=%f", lead_ns));
+    void'($value$plusargs("fill=%d", fill));
+    void'($value$plusargs("timeout=%d", timeout));
+    void'($value$plusargs("warm=%f", warm));
+    void'($value$plusargs("span=%f", span));
+    fenced_setup();
+    if (fill != 16)
+      write_register(ADDR_FILL, fill);
+    if (timeout != 0)
+      write_register(ADDR_TIMEOUT, timeout);
+    batching_start();
+    pr = fenced_profile(dests, fence_every, 0);
+    pr.len_min = len_min;
+    pr.len_max = len_max;
+    if (lead_min > 0) begin
+      profile_t lead = pr;
+      lead.len_min = lead_min;
+      lead.len_max = lead_max;
+      traffic_start(lead);
+      #(lead_ns);
+      traffic_next = pr;
+      traffic_change = 1;
+    end else
+      traffic_start(pr);
+    rate_measure("probe", warm, span, 0.0);
+    traffic_stop();
+    batching_figure("probe");
+  endtask
+
   task automatic test_batching();
     profile_t pr;
     cmb_packet packet;
@@ -3795,6 +3847,7 @@ module nosing_cmb_tb;
       "workload": test_workload();
       "fence_rate": test_fence_rate();
       "rate_scope": test_rate_scope();
+      "rate_probe": test_rate_probe();
       "credit": test_credit();
       "latency": test_latency();
       "batching": test_batching();
