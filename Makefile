@@ -386,6 +386,19 @@ bench-rate-scope: $(BENCH_DIR)/b64/sim $(BENCH_DIR)/b32/sim
 	    then echo "pass $$buffers rate_scope"; else echo "FAIL $$buffers rate_scope"; status=1; fi; \
 	done; exit $$status
 
+# The grid of fenced traffic behind the interface's rate scope (run r23p): every case inside the
+# scope must reach 99.9% from each of three start states. Outside CI, about half an hour at 64
+# buffers with ten runs side by side.
+RATE_GRID_SETS ?= one,few,many
+RATE_GRID_SEEDS ?= 1
+RATE_GRID_JOBS ?= 10
+.PHONY: rate-grid
+rate-grid: $(BENCH_DIR)/b64/sim $(BENCH_DIR)/b32/sim
+	$(PYTHON) scripts/rate_grid.py --sim $(BENCH_DIR)/b64/sim --buffers 64 --sets $(RATE_GRID_SETS) \
+	    --seeds $(RATE_GRID_SEEDS) --jobs $(RATE_GRID_JOBS) --out $(BENCH_DIR)/b64/rate_grid.csv
+	$(PYTHON) scripts/rate_grid.py --sim $(BENCH_DIR)/b32/sim --buffers 32 --sets $(RATE_GRID_SETS) \
+	    --seeds $(RATE_GRID_SEEDS) --jobs $(RATE_GRID_JOBS) --out $(BENCH_DIR)/b32/rate_grid.csv
+
 # The bad design never sets the arbiter's dry mode, so no batch leaves before FILL or a fence. With
 # 24 or 32 busy destinations every buffer then holds part of a batch, and the link waits for one to
 # fill, so a case inside the rate scope must read below 99.9%. Release 1.9's RTL (release 1.10's
