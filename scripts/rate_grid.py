@@ -146,6 +146,8 @@ def run(sim, case, start, seed):
         text = result.stdout
     except subprocess.TimeoutExpired:
         return None, None, "time-out"
+    except OSError as error:
+        return None, None, str(error)
     rate = re.search(r"^FIGURE probe ([0-9.]+)$", text, re.M)
     batch = re.search(r"^FIGURE probe_messages_per_batch ([0-9.]+)$", text, re.M)
     if not rate or not batch:
