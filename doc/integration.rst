@@ -26,7 +26,10 @@ to open buffers, the link side takes a link reset on one edge in every region,
 and the dry-link close after a stall needs 6 held buffers, not 16. Release
 1.10 keeps all of that and changes only which batches a dry link closes after a
 fence (interface, Batches), so that fences over few busy destinations keep the
-link rate.
+link rate. The full rate with fences needs epochs of 8 payload beats or more
+(64 or more with one busy destination, and messages of 3 beats or more on
+average with over 16), and the interface (Batches) lists what the link
+carries outside that scope.
 
 Outline and pins
 ----------------

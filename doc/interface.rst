@@ -132,21 +132,64 @@ of room and no buffer closes on age, the beats accepted at the ingress after a
 core reset therefore fix every batch and the batch order at the lanes, and the
 testbench checks both against that prediction.
 
-The full link rate is promised for ``FILL`` of 16 beats or more while every busy
-destination can hold two buffers, which at 64 buffers means all 32 destinations
-and at 32 buffers 16 of them at a time. One case falls short of it: with a single
-busy destination and a fence every 8 messages the link carried a beat in 99.84
-to 100% of its cycles, under 99.9% in 2 of 18 seeds at either buffer count
-(run r22p). The testbench's fence phase run alone (``make bench-fence-rate``)
-gives 99.942% at 64 buffers and 99.800% at 32, and 100.000% at both inside
-the workload run, whose stimulus differs. The cause was not traced. With two to eight busy destinations and a fence
-every 8 to 32 messages (six seeds a case, run r22p), and in the testbench's
-cases over 2 to 32 destinations (run r22), the link carried a beat in every
-cycle. Below ``FILL`` = 16 the header beats
-take a larger share and the ingress may not keep up. At 32 buffers with more
-than 16 busy destinations, a message that needs a second buffer may wait for a
-drained batch, and at least 31.3% of the link cycles with credit carry a beat
-(two beats every eight core cycles of 0.798 ns).
+The full link rate, a beat in at least 99.9% of the link cycles with credit, is
+promised for ``FILL`` of 16 beats or more while every busy destination can hold
+two buffers, which at 64 buffers means all 32 destinations and at 32 buffers 16
+of them at a time, and while fences leave long enough epochs. An epoch runs
+from a fence that starts one to the next, and its beats are the payload beats
+of the messages taken in it:
+
+================== ====================================================
+Busy destinations  Payload beats in every epoch
+================== ====================================================
+1                  64 or more
+2 to 16            8 or more
+17 to 32           8 or more, in messages of 3 beats or more on average
+================== ====================================================
+
+Without fences the full rate holds at every message length.
+
+Outside this scope the link idles between batches. Each batch costs a few core
+cycles besides its reads, the batches of an epoch can be picked only after the
+last batch of the epoch before, and a destination keeps each of its two
+buffers until its batch has drained, so a fence to a destination that holds
+two buffers waits for one. With one busy destination, whether a dry-link close
+splits an epoch then depends on the core cycle in which the drain runs low,
+and the same traffic can settle into different batch patterns. With one-beat
+messages and a fence every 8 messages, for example, batches of 8 messages keep
+a beat in every link cycle, while batches of 7 and 1 messages in turn carry one
+in 69.5% of them, and the traffic before decides which of the two holds. The
+lowest shares measured outside the scope are:
+
+================= ================= ================== ===============================
+Busy destinations Beats a message   A fence every      Link cycles with a beat
+================= ================= ================== ===============================
+1                 1                 message            41.7%
+1                 1                 8 messages         69.5% (100% from a core reset)
+1                 1                 32 messages        97.1%
+1                 1 or 2            8 messages         91.1%
+1                 1 to 3            6 messages         90.7%
+1                 1 to 8            message            79.2%
+1                 1 to 8            2, 4, 6 or 8       95.3%, 96.0%, 99.0%, 99.8%
+                                    messages
+1                 2, 4 or 8         24 beats           90.4%
+1                 2, 4 or 5         40 or 50 beats     98.0%
+2                 1                 1 to 6 messages    64.2% to 99.1%
+16 or 32          1                 1, 2 or 3 messages 75.0%, 91.3%, 95.4%
+17 to 32          1 or 2            64 to 256 messages 99.5%
+================= ================= ================== ===============================
+
+Each figure is the lowest measured in runs r23p and r23, rounded down to 0.1%,
+from a core reset and after 7 us
+of one-beat and of eight-beat messages to the same destinations with the same
+fences, in release 1.5's configuration over seeds 1 to 12 at 64 buffers and 1
+to 6 at 32, and in the derivative over seeds 1 and 2 at both buffer counts (all
+rows but 17 destinations and a fence every 64 messages). More than 16
+destinations were measured at 64 buffers only. Below
+``FILL`` = 16 the header beats take a larger share and the ingress may not keep
+up. At 32 buffers with more than 16 busy destinations, a message that needs a
+second buffer may wait for a drained batch, and at least 31.3% of the link
+cycles with credit carry a beat (two beats every eight core cycles of 0.798 ns).
 
 Link beats
 ----------

@@ -696,7 +696,8 @@ promised at 32 buffers follows from that:
 
 - While at most 16 destinations hold buffers, each fills one buffer while its
   other one drains, as at 64 buffers, and the full link rate is promised for
-  ``FILL`` of 16 beats or more.
+  ``FILL`` of 16 beats or more, with fences in the scope that the interface
+  gives (Batches).
 - While more destinations are busy, some hold one buffer each, and a message
   that needs a second one waits in the ingress for a drained batch. Once the
   closed batches have left, nothing is eligible and the dry-link close feeds
