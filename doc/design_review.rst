@@ -32,7 +32,9 @@ are faults of release 1.8 seen in RTL simulation of both designs at 64 and 32
 buffers, at the ports and in the link side alone, and release 1.9 fixes them.
 R87 is a stop of the clock-tree stage in release 1.9's first layout trial.
 R88 is a fault of release 1.9 seen in RTL simulation of both designs at 64
-and 32 buffers, and release 1.10 fixes it. The targets that rows R37
+and 32 buffers, and release 1.10 fixes it. R89 is a shortfall of release
+1.10's link rate with fences seen in RTL simulation of both designs, which the
+interface now bounds. The targets that rows R37
 to R58 name for release 1.2 and 1.4 stand
 at those releases' commits. Each fault is
 fixed in the specification and covered by the test or run named in the last
@@ -891,6 +893,26 @@ column. Bench runs are named by their plusargs, as in ``design.json``.
      - ``test=workload``, fence phase (cases over 1 to 32 destinations at 64
        and 32 buffers, 99.9% floor; fences at light load with the close
        predicted; two destinations after a wait without a fence),
-       ``make bench-fence-rate-bad``, runs r22p and r22. Open: one
-       destination with a fence every 8 messages, 99.800% at 32 buffers
-       (``make bench-fence-rate``)
+       ``make bench-fence-rate-bad``, runs r22p and r22. The fence phase's
+       one-destination case (99.800% at 32 buffers when run alone, ``make
+       bench-fence-rate``) lies outside the scope that R89 states
+   * - R89
+     - Where fences keep epochs short the link carried a beat in as few as
+       41.7% of its cycles at ``FILL`` 16 (one busy destination, one-beat
+       messages, a fence on each), against the 99.9% promised for every fenced
+       case. With one busy destination and a fence every 8 one-beat messages
+       the batches settled into 7 and 1 messages in turn after a run of 8-beat
+       messages, 69.5% of the link cycles, and 2- to 8-beat messages with 24,
+       40 or 50 beats an epoch gave 90.4 to 98.0%.
+     - major
+     - None in the RTL. Each batch costs core cycles besides its reads, and a
+       destination keeps its two buffers until they drain, so short epochs
+       leave the link idle. A trial rule that kept the close off in the first
+       16 cycles of an epoch gave 90.2% in the 8-message one-beat case from a
+       core reset (r23p), and no rule was changed. The interface (Batches) promises the full
+       rate where every epoch holds 64 payload beats or more with one busy
+       destination and 8 or more with 2 to 16 (with 17 to 32 also messages of
+       3 beats or more on average), and lists the lowest shares outside.
+     - ``test=rate_scope`` (``make bench-rate-scope``, 99.9% inside the scope
+       from three start states, the listed floors outside),
+       ``make bench-rate-scope-bad``, ``make rate-grid``, run r23p

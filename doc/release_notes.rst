@@ -18,10 +18,16 @@ dry link closes after a fence:
   buffer for each busy destination, fewer than the 6 that the close needed
   (R88). Batches without a fence, and at light load with fences, close as in
   release 1.9.
-- One case stays short of the promise: one busy destination with a fence
-  every 8 messages, 99.84 to 100% of link cycles over 18 seeds (2 under
-  99.9%), and 99.800% in the testbench's case at 32 buffers when the fence
-  phase runs alone (``make bench-fence-rate``).
+- The full link rate holds where fences leave long enough epochs: every epoch
+  of 64 payload beats or more with one busy destination, and of 8 or more
+  with 2 to 16 (with 17 to 32 also messages of 3 beats or more on average).
+  Shorter epochs leave the link idle between batches, as low as 41.7% of its
+  cycles with one destination and a fence on every one-beat message, and one
+  busy destination can settle into batches of 7 and 1 messages that carry a
+  beat in 69.5% of the cycles (R89). The interface (Batches) lists the lowest
+  shares outside the scope. The fence phase's one-destination case lies
+  outside it and reads 99.800% at 32 buffers when the phase runs alone
+  (``make bench-fence-rate``).
 
 The testbench's workload run ends with a fence phase that holds the new cases,
 a light load with fences under the close model and a wait for a buffer
@@ -47,9 +53,13 @@ changes only the order of CI's steps and documents), with::
 
    SIGNOFF PASS nosing_cmb_wide: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Two targets are unmet: the one-destination case above, and the derivative's
-control draw of mutants, which leaves mutant 104 surviving as in release 1.9,
-with no test or proof. Nothing stands in ``signoff/pending``.
+Two targets are unmet: the link rate with fences outside the scope above, and
+the derivative's control draw of mutants, which leaves mutant 104 surviving as
+in release 1.9, with no test or proof. Nothing stands in ``signoff/pending``.
+The testbench's ``test=rate_scope`` (``make bench-rate-scope``) checks the
+scope from three start states and the lowest listed shares outside it. It
+is not in the sign-off's list of bench runs, and the sign-off runs above were
+made on ``ae4c9ec``, before it was added. Its own runs are run r23.
 
 Figures
 ~~~~~~~

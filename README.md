@@ -18,7 +18,9 @@ slot:
 Release 1.10 mends one fault of release 1.9 in both designs and lays both out
 again. After a fence the dry-link close also holds while the sender keeps the
 decode stage busy, so fences over few busy destinations no longer leave the
-link idle between batches (R88). One case stays short of the full rate (below).
+link idle between batches (R88). The full rate holds where fences leave long
+enough epochs, and the interface gives that scope and the link rate outside it
+(R89).
 The flow's spare plan drops groups that other groups cover, and the placement
 stage moves a spare cell that legalization pushed too far back towards its
 group. The run record is [runs/r22_release.rst](runs/r22_release.rst) (the
@@ -52,8 +54,11 @@ laid out again from that commit's flow (run r22). The release run of release
 1.5's configuration (`signoff run --release`) then ended with SIGNOFF PASS, 30
 checks passed, and the derivative's ended with SIGNOFF PASS, 30 checks passed
 (on the checkout at `20a607f`, which changes only the order of CI's steps and
-documents). Earlier
-releases stay buildable from their commits: release 1.9 is commit `17832c2`
+documents). Later commits leave the RTL, constraints, flow and layouts as they
+are and add two testbench tests outside the sign-off's list of bench runs
+(`test=rate_scope` and `test=rate_probe`); the sign-off was not run again on
+them, and `make bench` and `make bench32` pass 12 of 12 with the new
+testbench (run r23). Earlier releases stay buildable from their commits: release 1.9 is commit `17832c2`
 (run r21), release 1.8 `aa1a2ce` (run r20), release 1.7 `6bc9d61` (run r18),
 release 1.6 `110a8c7` (run r17), release 1.5 `e1b2543` (run r16), release 1.4
 `1312150` (run r15, with its metal-only ECO on release 1.3's layout), release
@@ -63,20 +68,25 @@ again in this release. The tree's own release 1.5 configuration builds release
 1.5's RTL, with the fixes of releases 1.8 to 1.10, on the flow that both
 designs share.
 
-Unmet in release 1.10: with one busy destination and a fence every 8
-messages the link carries a beat in 99.84 to 100% of its cycles (under the
-99.9% target in 2 of 18 seeds, run r22p), and the fence phase run alone
-(`make bench-fence-rate`) reads 99.800% at 32 buffers in both designs; and in
-the derivative's control draw of mutants one mutant of the age logic survives
-(number 104, destination 4's age-on clear with `age_any` inverted), for which
-no test was written.
+Unmet in release 1.10: the full link rate is not met where fences keep epochs
+short, outside the scope that the interface states (Batches). There the link
+carries a beat in as few as 41.7% of its cycles (one busy destination,
+one-beat messages, a fence on each), and one busy destination can settle into
+batches of 7 and 1 messages that carry a beat in 69.5% of the cycles (run
+r23p). The fence phase run alone (`make bench-fence-rate`) fails at 32 buffers
+in both designs on its one-destination case, which lies outside that scope.
+In the derivative's control draw of mutants one mutant of the age logic
+survives (number 104, destination 4's age-on clear with `age_any` inverted),
+for which no test was written.
 
 ## Targets and results
 
 Figures come from run r22 on commit `ae4c9ec`, which laid out and signed off
 both designs with release 1.10's RTL, flow and testbench (runs/r22_release.rst).
-Later commits change documents, the run record and the lane documents that the
-run wrote.
+The link rate with fences outside the workload run comes from runs r23p and
+r23 (runs/r23_rate_scope.rst), made on the same RTL with the testbench of
+commit `07ad4b8`, which holds `test=rate_scope` and `test=rate_probe`, and the
+rate grid of commit `b1e119a`. Later commits change documents and run records.
 
 | Target | Limit | Derivative (r22) | Release 1.5 (r22) | Source |
 |---|---|---|---|---|
@@ -101,7 +111,7 @@ run wrote.
 | Spare reach | every register within 20 um of each type, at most 5% of registers under the 73.7 ps that 20 um needs (derivative) | farthest 19.2 um; 1.55% under 73.7 ps; a change at 19.5 um on a register kept +27.0 ps | farthest 19.7 um; 2.01% under 73.7 ps (reported only) | `make spare-reach`, `make spare-trial` |
 | Decap | by switching power | 900 um2 (its own classes) | 885 um2 (run r13's classes) | flow, `make decap-power` |
 | Power in the workload | derivative at most 136 mW (expected 132.3 mW), release 1.5 at most 158 mW | 127.95 mW (estimate: macro power) | 139.30 mW | sign-off, `make power-breakdown` |
-| Link rate while credits allow | at least 99.9%, also with fences | 100.000%; every fence case of the workload run 100.000%; **unmet** alone at 32 buffers: one destination with a fence every 8 messages 99.800% | the same | bench `test=workload`, `make bench-fence-rate` |
+| Link rate while credits allow | at least 99.9%, also with fences | 100.000%; with fences at least 99.9% in every case of the interface's scope (981 cases in three start states at 64 buffers, r23p) and of `test=rate_scope`; **unmet** outside that scope: as low as 41.7% (one destination, one-beat messages, a fence on each), 69.5% in the 7-and-1 batch pattern, 99.800% in the fence phase's one-destination case alone at 32 buffers | the same | bench `test=workload`, `make bench-rate-scope`, `make rate-grid`, `make bench-fence-rate` |
 | Close to header | 10.58 ns | 9.58 ns | 9.58 ns | bench `test=latency`, sign-off goal |
 | Bench runs | 12 at 64 and at 32 buffers, under 40 s together | 12 and 12, 30.5 s at 64 buffers | 12 and 12, 32.3 s at 64 buffers | sign-off `bench`, `make bench32` |
 | `TIMEOUT` write over open buffers | the value in force decides the age close | 13 cases, each close edge as predicted | the same | bench `test=config` |
@@ -199,13 +209,25 @@ Open and known:
   of 8 (seed 1, copies with release 1.8's drain, `first beat 4 lnk_clk
   edge(s) late after the link credit release`). Seeds 2 to 4 at 8, and 16 and
   6 at seed 1, passed, and the cause was not looked into.
-- One busy destination with a fence every 8 messages keeps the link busy in
-  99.84 to 100% of its cycles, not the 99.9% promised (unmet, run r22p). The
-  fence phase run alone (`make bench-fence-rate`, outside CI) fails on that
-  case at 32 buffers with 99.800%; inside the workload run, whose stimulus
-  differs, it reads 100.000%. The cause was not traced.
+- Where fences keep epochs short the link misses the full rate, and the
+  interface's scope (Batches) leaves those cases out: epochs under 64 payload
+  beats with one busy destination, under 8 beats with 2 to 16, and with 17 to
+  32 also messages under 3 beats on average. The lowest shares measured there
+  (runs r23p and r23) are 41.7% with one destination and a fence on every
+  one-beat message (64.2% with two destinations, 75.0% with 16 or 32), 69.5%
+  for one destination with a
+  fence every 8 one-beat messages once the batches have settled into 7 and 1
+  messages (100% from a core reset), 90.4 to 98.0% for one destination with
+  2- to 8-beat messages and 24 to 50 beats an epoch, and 99.5% with 17 to 32
+  destinations and one-beat messages. With one busy destination the figures
+  hang on the core cycle in which the drain runs low, so the scope leaves a
+  margin: every case of 52 beats an epoch or more read 100.000% there. The
+  fence phase run alone (`make bench-fence-rate`, outside CI) fails at 32
+  buffers with 99.800% on its one-destination case (1 to 8 beats, a fence
+  every 8 messages), outside the scope; inside the workload run, whose
+  stimulus differs, it reads 100.000%. The phase's floor of 99.9% is kept.
 - The fence phase shows release 1.9's fault through its one-destination case
-  alone at its seed; the other cases missed the floor on release 1.9's RTL
+  alone at its seed, a case outside the scope of the full rate; the other cases missed the floor on release 1.9's RTL
   only at other seeds (run r22p). No test holds the busy run's length of 127
   cycles, nor the fence window's length and start: with 63 cycles every run
   passed. A rule without the fence window left 4 of the 96 batches of
@@ -327,7 +349,12 @@ route around the payload channels), `make spare-trial` (one change at the edge
 of spare reach), `make spare-picture`, `make rtl-equivalence`, `make
 decap-cells`, `make bench`, `make bench32`, `make bench-800`, `make
 bench-link-side`, `make bench-fence-rate` (the fence phase alone at 64 and 32
-buffers, outside CI, where it fails on its one listed miss), `make formal`,
+buffers, outside CI, where it fails on its one-destination case), `make
+bench-rate-scope` (the link rate inside the interface's scope from three start
+states and the lowest figures outside it, at 64 and 32 buffers), `make
+bench-rate-scope-bad` (the same run on the design with the dry-link close
+taken out, which must fail), `make rate-grid` (the grid of run r23p, about
+half an hour at 64 buffers on ten cores), `make formal`,
 `make model` (outside CI), `make route`, `make checks`.
 
 ## Tools
