@@ -42,6 +42,13 @@ the eight-message case from a reset, as release 1.9's RTL does (90.225%), and
 with one to eight beats and a fence every 8. No close rule was changed, and
 the interface states the scope instead.
 
+Outside the scope release 1.10's rule is worse than release 1.9's in some
+one-destination cases. Release 1.9's RTL gave 100.000% with one- or two-beat
+messages and a fence every 8 (seeds 1 to 3, from a reset and after eight-beat
+messages), where release 1.10 gives 91.1 to 93.3%, and 90.225% with one-beat
+messages in both start states, where release 1.10 gives 100% from a reset and
+69.6% after eight-beat messages.
+
 r23p: the grid
 --------------
 

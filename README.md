@@ -226,6 +226,11 @@ Open and known:
   buffers with 99.800% on its one-destination case (1 to 8 beats, a fence
   every 8 messages), outside the scope; inside the workload run, whose
   stimulus differs, it reads 100.000%. The phase's floor of 99.9% is kept.
+  Outside the scope release 1.10's close rule is worse than release 1.9's in
+  some one-destination cases: one- or two-beat messages with a fence every 8
+  read 91.1% against 100.000%, and one-beat messages after eight-beat ones
+  69.5% against 90.2% (run r23p). The one other rule tried lost release
+  1.10's gains, and no further rule was tried.
 - The fence phase shows release 1.9's fault through its one-destination case
   alone at its seed, a case outside the scope of the full rate; the other cases missed the floor on release 1.9's RTL
   only at other seeds (run r22p). No test holds the busy run's length of 127
