@@ -167,22 +167,22 @@ Busy destinations Beats a message   A fence every      Link cycles with a beat
 1                 1                 message            41.7%
 1                 1                 8 messages         69.5% (100% from a core reset)
 1                 1                 32 messages        97.1%
-1                 1 or 2            8 messages         91.1%
-1                 1 to 3            6 messages         90.7%
-1                 1 to 8            message            79.2%
-1                 1 to 8            2, 4, 6 or 8       95.3%, 96.0%, 99.0%, 99.8%
+1                 1 or 2            8 messages         90.8%
+1                 1 to 3            6 messages         90.6%
+1                 1 to 8            message            79.0%
+1                 1 to 8            2, 4, 6 or 8       95.3%, 95.1%, 99.0%, 99.7%
                                     messages
 1                 2, 4 or 8         24 beats           90.4%
 1                 2, 4 or 5         40 or 50 beats     98.0%
 2                 1                 1 to 6 messages    64.2% to 99.1%
 16 or 32          1                 1, 2 or 3 messages 75.0%, 91.3%, 95.4%
-17 to 32          1 or 2            64 to 256 messages 99.5%
+17 to 32          1 or 2            64 to 256 messages 99.4%
 ================= ================= ================== ===============================
 
 Each figure is the lowest measured in runs r23p and r23, rounded down to 0.1%,
 from a core reset and after 7 us
 of one-beat and of eight-beat messages to the same destinations with the same
-fences, in release 1.5's configuration over seeds 1 to 12 at 64 buffers and 1
+fences, in release 1.5's configuration over seeds 1 to 40 at 64 buffers and 1
 to 6 at 32, and in the derivative over seeds 1 and 2 at both buffer counts (all
 rows but 17 destinations and a fence every 64 messages). More than 16
 destinations were measured at 64 buffers only. Below

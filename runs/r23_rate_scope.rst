@@ -45,7 +45,7 @@ the interface states the scope instead.
 Outside the scope release 1.10's rule is worse than release 1.9's in some
 one-destination cases. Release 1.9's RTL gave 100.000% with one- or two-beat
 messages and a fence every 8 (seeds 1 to 3, from a reset and after eight-beat
-messages), where release 1.10 gives 91.1 to 93.3%, and 90.225% with one-beat
+messages), where release 1.10 gives 90.8 to 93.3%, and 90.225% with one-beat
 messages in both start states, where release 1.10 gives 100% from a reset and
 69.6% after eight-beat messages.
 
@@ -66,7 +66,8 @@ probe under another flag name, before the test was committed. The committed
 test gave the same figure and messages per batch in 1,908 of 1,908 runs
 compared (seeds 1 and 2 of the ``outside`` set in release 1.5's configuration
 at 64 buffers, of the ``edges`` set in it at 32 buffers, and of the ``edges``
-set in the derivative at 64 buffers). Every run's figures are in
+set in the derivative at 64 buffers). Seeds 13 to 40 of the ``outside`` set
+were run with the committed test. Every run's figures are in
 ``runs/r23_rate_scope/``, one CSV a row of the table, written by
 ``scripts/rate_grid.py``.
 
@@ -75,6 +76,8 @@ Set            Design, buffers       Seeds   Runs   In scope  Lowest in scope Lo
 ============== ===================== ======= ====== ========= =============== ==============
 one, few, many release 1.5, 64       1       4,224  981       99.958%         51.517%
 outside        release 1.5, 64       1 to 12 1,872  0                         41.775%
+outside        release 1.5, 64       13 to   4,368  0                         41.767%
+                                     40
 outside        release 1.5, 32       1 to 6  936    0                         41.775%
 edges          release 1.5, 32       1, 2    798    56        100.000%        41.775%
 edges          derivative, 64        1, 2    798    83        99.983%         41.775%
@@ -129,6 +132,12 @@ Run                                 Result
 design, ``edges``, seed 1           the scope
 ``make bench``, ``make bench32``    12 of 12 at 64 and at 32 buffers in both
                                     designs
+``.ci/run`` on a clean clone of     36 of 36 steps in 20 min 37 s with an
+``b79fb12``                         empty home, 11 GB of ``build/``; its
+                                    ``function`` steps (sign-off's design,
+                                    bench, coverage and mutant checks):
+                                    ``SIGNOFF PARTIAL``, 4 passed, in both
+                                    configurations
 =================================== =========================================
 
 Lines of the base design's run at 64 buffers::
@@ -161,5 +170,6 @@ Not checked
 - ``make bench-fence-rate`` still fails at 32 buffers on its one-destination
   case (1 to 8 beats, a fence every 8 messages, 99.800%), which lies outside
   the scope. Its floor stays at 99.9%.
-- The sign-off was not run again: the testbench gained two tests that are not
-  in its list of bench runs, and nothing else that sign-off reads changed.
+- The whole sign-off was not run again: the testbench gained two tests that
+  are not in its list of bench runs, and nothing else that sign-off reads
+  changed. Its checks of the sources ran in CI with the new testbench.

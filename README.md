@@ -56,9 +56,10 @@ checks passed, and the derivative's ended with SIGNOFF PASS, 30 checks passed
 (on the checkout at `20a607f`, which changes only the order of CI's steps and
 documents). Later commits leave the RTL, constraints, flow and layouts as they
 are and add two testbench tests outside the sign-off's list of bench runs
-(`test=rate_scope` and `test=rate_probe`); the sign-off was not run again on
-them, and `make bench` and `make bench32` pass 12 of 12 with the new
-testbench (run r23). Earlier releases stay buildable from their commits: release 1.9 is commit `17832c2`
+(`test=rate_scope` and `test=rate_probe`). The whole sign-off was not run
+again on them. With the new testbench, sign-off's design, bench, coverage and
+mutant checks (`make function`, in CI) passed for both configurations, and
+`make bench` and `make bench32` pass 12 of 12 in both designs (run r23). Earlier releases stay buildable from their commits: release 1.9 is commit `17832c2`
 (run r21), release 1.8 `aa1a2ce` (run r20), release 1.7 `6bc9d61` (run r18),
 release 1.6 `110a8c7` (run r17), release 1.5 `e1b2543` (run r16), release 1.4
 `1312150` (run r15, with its metal-only ECO on release 1.3's layout), release
@@ -218,7 +219,7 @@ Open and known:
   for one destination with a
   fence every 8 one-beat messages once the batches have settled into 7 and 1
   messages (100% from a core reset), 90.4 to 98.0% for one destination with
-  2- to 8-beat messages and 24 to 50 beats an epoch, and 99.5% with 17 to 32
+  2- to 8-beat messages and 24 to 50 beats an epoch, and 99.4% with 17 to 32
   destinations and one-beat messages. With one busy destination the figures
   hang on the core cycle in which the drain runs low, so the scope leaves a
   margin: every case of 52 beats an epoch or more read 100.000% there. The
@@ -228,7 +229,7 @@ Open and known:
   stimulus differs, it reads 100.000%. The phase's floor of 99.9% is kept.
   Outside the scope release 1.10's close rule is worse than release 1.9's in
   some one-destination cases: one- or two-beat messages with a fence every 8
-  read 91.1% against 100.000%, and one-beat messages after eight-beat ones
+  read 90.8% against 100.000%, and one-beat messages after eight-beat ones
   69.5% against 90.2% (run r23p). The one other rule tried lost release
   1.10's gains, and no further rule was tried.
 - The fence phase shows release 1.9's fault through its one-destination case
