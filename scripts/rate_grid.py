@@ -163,12 +163,13 @@ def main():
     parser.add_argument("--seeds", default="1,2")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--inside", action="store_true", help="only the cases inside the scope")
     args = parser.parse_args()
 
     cases = []
     for name in args.sets.split(","):
         for case in SETS[name]():
-            if case not in cases:
+            if case not in cases and (not args.inside or in_scope(*case, args.buffers)):
                 cases.append(case)
     seeds = [int(seed) for seed in args.seeds.split(",")]
     jobs = [(case, start, seed) for case in cases for start in STARTS for seed in seeds]
