@@ -180,14 +180,15 @@ Busy destinations Beats a message   A fence every      Link cycles with a beat
 ================= ================= ================== ===============================
 
 Each figure is the lowest measured in runs r23p and r23, rounded down to 0.1%,
-from a core reset and after 7 us
-of one-beat and of eight-beat messages to the same destinations with the same
-fences, in release 1.5's configuration over seeds 1 to 40 at 64 buffers and 1
-to 6 at 32, and in the derivative over seeds 1 and 2 at both buffer counts (all
-rows but 17 destinations and a fence every 64 messages). More than 16
-destinations were measured at 64 buffers only. Below
-``FILL`` = 16 the header beats take a larger share and the ingress may not keep
-up. At 32 buffers with more than 16 busy destinations, a message that needs a
+from a core reset and after 7 us of one-beat and of eight-beat messages to the
+same destinations with the same fences. Release 1.5's configuration ran seeds
+1 to 40 at 64 buffers and 1 to 6 at 32, and the derivative seeds 1 and 2 at
+both buffer counts (every row except the cases of 17 destinations and of a
+fence every 64 messages). More than 16 destinations were measured at 64
+buffers only.
+
+Below ``FILL`` = 16 the header beats take a larger share and the ingress may
+not keep up. At 32 buffers with more than 16 busy destinations, a message that needs a
 second buffer may wait for a drained batch, and at least 31.3% of the link
 cycles with credit carry a beat (two beats every eight core cycles of 0.798 ns).
 

@@ -66,8 +66,9 @@ probe under another flag name, before the test was committed. The committed
 test gave the same figure and messages per batch in 1,908 of 1,908 runs
 compared (seeds 1 and 2 of the ``outside`` set in release 1.5's configuration
 at 64 buffers, of the ``edges`` set in it at 32 buffers, and of the ``edges``
-set in the derivative at 64 buffers). Seeds 13 to 40 of the ``outside`` set
-were run with the committed test. Every run's figures are in
+set in the derivative at 64 buffers). Seeds 13 to 40 of the ``outside`` set,
+and seeds 3 to 20 of the cases of the ``edges`` set inside the scope
+(``--inside``), were run with the committed test. Every run's figures are in
 ``runs/r23_rate_scope/``, one CSV a row of the table, written by
 ``scripts/rate_grid.py``.
 
@@ -79,6 +80,7 @@ outside        release 1.5, 64       1 to 12 1,872  0                         41
 outside        release 1.5, 64       13 to   4,368  0                         41.767%
                                      40
 outside        release 1.5, 32       1 to 6  936    0                         41.775%
+edges, inside  release 1.5, 64       3 to 20 4,482  83        99.942%
 edges          release 1.5, 32       1, 2    798    56        100.000%        41.775%
 edges          derivative, 64        1, 2    798    83        99.983%         41.775%
 edges          derivative, 32        1, 2    798    56        100.000%        41.775%

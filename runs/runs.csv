@@ -82,5 +82,5 @@ r22p,r22_release.rst,RTL copies with the loaded condition from a define,64,simul
 r22a,r22_release.rst,commit 1e08ce0,64,GDS,53602,,31.2,31.2,0,12.0,0,0,,61,flow final report; derivative +33.4 ps +12.0 ps; make spare-reach failed on release 1.5 (spare_arbiter_8 3.3 um from its centre); spares 72 and 84 groups
 r22b,r22_release.rst,commit 2794503 (spare packing),64,GDS,53602,,30.2,30.2,0,12.0,0,0,,61,flow final report; derivative +37.1 ps +12.1 ps; every own check passed; derivative's spares 84 groups 1290 cells (2.03%)
 r22,r22_release.rst,commit ae4c9ec,64,GDS,53602,63051,33.6,33.6,0,8.8,0,0,,61,release 1.5 figures from sign-off; SIGNOFF PASS for release 1.5 (29) and the derivative (29); derivative +48.4 ps setup +9.6 ps hold 127.95 mW; release 1.5 139.30 mW; spares 1105 (1.75%) and 1246 (1.96%); mutants 29 of 30 (23) control 20 of 20 and 30 of 30 control 19 of 20 (104); fence phase 100.000% in the workload run; make bench-fence-rate 99.800% at 32 buffers (unmet); release 1.10
-r23p,r23_rate_scope.rst,release 1.10 RTL (ae4c9ec) with the rate probe,64,simulation,,,,,,,,,,,link rate over fenced traffic in three start states: 981 cases inside the scope at 64 buffers all 99.9% or more (lowest 99.958%); outside as low as 41.767% (one destination one-beat messages a fence on each; seeds 1 to 40) and 69.600% (7-and-1 batches after eight-beat messages); same figures at 32 buffers and in the derivative on the edges set; a close held off for 16 cycles after a new epoch gave 90.2% and was not kept
+r23p,r23_rate_scope.rst,release 1.10 RTL (ae4c9ec) with the rate probe,64,simulation,,,,,,,,,,,link rate over fenced traffic in three start states: 981 cases inside the scope at 64 buffers all 99.9% or more (lowest 99.958%); outside as low as 41.767% (one destination one-beat messages a fence on each; seeds 1 to 40) and 69.600% (7-and-1 batches after eight-beat messages); the 83 edge cases inside the scope at least 99.942% over seeds 3 to 20; same figures at 32 buffers and in the derivative on the edges set; a close held off for 16 cycles after a new epoch gave 90.2% and was not kept
 r23,r23_rate_scope.rst,commit 6d508eb testbench on release 1.10 RTL,64,simulation,,,,,,,,,,,test=rate_scope passes at 64 and 32 buffers in both designs (inside the scope 100.000%; outside 41.767 to 75.167% against floors 41.7 69.5 64.2 75.0%); fails with the dry-link close taken out (97.867%); make bench and bench32 12 of 12

@@ -87,7 +87,7 @@ both designs with release 1.10's RTL, flow and testbench (runs/r22_release.rst).
 The link rate with fences outside the workload run comes from runs r23p and
 r23 (runs/r23_rate_scope.rst), made on the same RTL with the testbench of
 commit `07ad4b8`, which holds `test=rate_scope` and `test=rate_probe`, and the
-rate grid of commit `b1e119a`. Later commits change documents and run records.
+rate grid of commit `2a3f815`. Later commits change documents and run records.
 
 | Target | Limit | Derivative (r22) | Release 1.5 (r22) | Source |
 |---|---|---|---|---|
@@ -112,7 +112,7 @@ rate grid of commit `b1e119a`. Later commits change documents and run records.
 | Spare reach | every register within 20 um of each type, at most 5% of registers under the 73.7 ps that 20 um needs (derivative) | farthest 19.2 um; 1.55% under 73.7 ps; a change at 19.5 um on a register kept +27.0 ps | farthest 19.7 um; 2.01% under 73.7 ps (reported only) | `make spare-reach`, `make spare-trial` |
 | Decap | by switching power | 900 um2 (its own classes) | 885 um2 (run r13's classes) | flow, `make decap-power` |
 | Power in the workload | derivative at most 136 mW (expected 132.3 mW), release 1.5 at most 158 mW | 127.95 mW (estimate: macro power) | 139.30 mW | sign-off, `make power-breakdown` |
-| Link rate while credits allow | at least 99.9%, also with fences | 100.000%; with fences at least 99.9% in every case of the interface's scope (981 cases in three start states at 64 buffers, r23p) and of `test=rate_scope`; **unmet** outside that scope: as low as 41.7% (one destination, one-beat messages, a fence on each), 69.5% in the 7-and-1 batch pattern, 99.800% in the fence phase's one-destination case alone at 32 buffers | the same | bench `test=workload`, `make bench-rate-scope`, `make rate-grid`, `make bench-fence-rate` |
+| Link rate while credits allow | at least 99.9%, also with fences | 100.000%; with fences at least 99.9% in every case of the interface's scope (981 cases in three start states at 64 buffers, the 83 at its edges over seeds 1 to 20, r23p) and of `test=rate_scope`; **unmet** outside that scope: as low as 41.7% (one destination, one-beat messages, a fence on each), 69.5% in the 7-and-1 batch pattern, 99.800% in the fence phase's one-destination case alone at 32 buffers | the same | bench `test=workload`, `make bench-rate-scope`, `make rate-grid`, `make bench-fence-rate` |
 | Close to header | 10.58 ns | 9.58 ns | 9.58 ns | bench `test=latency`, sign-off goal |
 | Bench runs | 12 at 64 and at 32 buffers, under 40 s together | 12 and 12, 30.5 s at 64 buffers | 12 and 12, 32.3 s at 64 buffers | sign-off `bench`, `make bench32` |
 | `TIMEOUT` write over open buffers | the value in force decides the age close | 13 cases, each close edge as predicted | the same | bench `test=config` |
